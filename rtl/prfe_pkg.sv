@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// prfe_pkg.sv    Shared constants of the phase-reference front end
+// ----------------------------------------------------------------------
+
+package prfe_pkg;
+
+  // Frame format
+  localparam int BLOCK_REFS     = 256;
+  localparam int PREAMBLE_REFS  = 32;
+  localparam int LINE_SLOTS     = 68;
+
+  // Front end
+  localparam int FLUSH_CYCLES   = 320;
+  localparam int RESTART_CYCLES = 1024;
+
+  // Back end
+  localparam int RELEASE_DEPTH  = 400;
+
+  // Register block identity
+  localparam logic [31:0] ID_VALUE      = 32'h5052_4645;
+  localparam logic [7:0]  VERSION_VALUE = 8'h01;
+
+endpackage
