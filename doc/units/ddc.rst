@@ -1,0 +1,282 @@
+Down-converter
+==============
+
+The down-converter (``prfe_ddc``) takes the two ADC samples of every cycle,
+mixes them to baseband with a 32-bit NCO and a quarter-wave sine table, and
+decimates by 4 with a third-order CIC filter. It gives one complex sample
+every two cycles, which is two samples per symbol. While the ADC valid is low
+it takes zero samples in place of the missing ones, and after a long gap it
+ends the segment and holds its registers until the valid returns.
+
+The unit's ports are listed below. All are synchronous to ``sclk``, and
+``clk`` is the same clock after the unit's gate.
+
+================== ===== ===== ==================================================
+Port               Dir   Width Description
+================== ===== ===== ==================================================
+``sclk``           in    1     Free-running sample clock
+``clk``            in    1     Gated sample clock of the unit
+``rst``            in    1     Synchronized sample-domain reset, active high
+``adc_valid``      in    1     Both samples valid
+``adc_data0``      in    12    Earlier sample, two's complement
+``adc_data1``      in    12    Later sample, two's complement
+``cfg_run``        in    1     CTRL.RUN
+``cfg_nco_freq``   in    32    NCO_FREQ, phase increment per ADC sample
+``out_valid``      out   1     One complex sample
+``out_i``          out   16    In-phase sample, two's complement
+``out_q``          out   16    Quadrature sample, two's complement
+``out_eos``        out   1     End of segment, with the last beat of the segment
+``out_rok``        out   1     Restart-ok tag of the beat
+``busy``           out   1     Clock request to the clock controller
+================== ===== ===== ==================================================
+
+Capture
+-------
+
+``adc_valid``, ``adc_data0`` and ``adc_data1`` go straight into registers on
+``sclk``, with no reset and no enable, because the input delay leaves no room
+for logic ahead of them. Everything after these registers runs on ``clk``
+except the restart counter. The effective valid of a cycle is the captured
+valid ANDed with ``cfg_run``.
+
+A cycle is taken by the data path when its effective valid is 1, and then it
+carries the two captured samples. It is also taken while the unit flushes a
+gap, and then it carries two zero samples. Samples are numbered n = 0, 1, 2
+and so on in the order taken since reset, zeros included, so taken cycle j
+carries sample 2j from ``adc_data0`` and sample 2j+1 from ``adc_data1``.
+
+Numerically controlled oscillator
+---------------------------------
+
+The phase of sample n is::
+
+    phi[n] = n * F mod 2^32
+
+where F is ``cfg_nco_freq`` in turns times 2^32. The accumulator is reset to
+zero and advances by 2F in each taken cycle, and the odd sample adds F to it.
+A change of NCO_FREQ takes effect in the next taken cycle without a phase
+step.
+
+The table index of sample n is the top 10 bits of its phase,
+k[n] = phi[n] >> 22. The quarter-wave table holds the 256 values::
+
+    T[a] = floor(2047 * sin(2 * pi * (2a + 1) / 2048) + 1/2),    a = 0 ... 255
+
+so T[0] = 6 and T[255] = 2047. Each value is the sine at the centre of its
+phase interval. Truncating the phase to 10 bits and reading the centre value
+is therefore the same as rounding the phase half up to the nearest table
+point.
+
+The full-wave value S(k) for a 10-bit index k = 256q + a is taken from T by
+the quadrant q as shown in the following table.
+
+========= ============== ==========
+Quadrant  Address        S(k)
+========= ============== ==========
+0         a              +T[a]
+1         255 - a        +T[255 - a]
+2         a              -T[a]
+3         255 - a        -T[255 - a]
+========= ============== ==========
+
+The cosine of sample n is S(k[n] + 256) and the negated sine is
+S(k[n] + 512), both indices taken modulo 1024. In the RTL one 128-row table
+holds the pairs T[b] and T[255 - b], so one lookup gives both values of a
+sample.
+
+Mixer
+-----
+
+Each sample x[n] is multiplied by the cosine and by the negated sine::
+
+    u_I[n] = x[n] * S(k[n] + 256)
+    u_Q[n] = x[n] * S(k[n] + 512)
+
+This makes I + jQ = x e^(-j phi), so a tone at the NCO frequency,
+x = A cos(phi + theta), comes out at zero frequency with phase theta. The
+phase is offset by half a table step (pi / 1024) because of the centred
+table. The products fit in 23 bits, because a sample is at most 2048 and a
+table value at most 2047 in magnitude.
+
+Each of the four 12-bit multipliers has two pipeline stages. The first stage
+forms the products of x with the low six bits (unsigned) and the high six
+bits (signed) of the table value, and the second adds them with one
+carry-propagate adder.
+
+Decimator
+---------
+
+The decimator is a third-order CIC filter for a factor of 4, with the
+response (1 + z^-1 + z^-2 + z^-3)^3, built in its non-recursive form. Output
+m of each component is::
+
+    y[m] = sum over j = 0 ... 9 of h[j] * u[4m + 3 - j]
+
+with h = 1, 3, 6, 10, 12, 12, 10, 6, 3, 1 and u[n] = 0 for n < 0. Output m is
+complete when the taken cycle that carries samples 4m + 2 and 4m + 3 has been
+processed, so outputs follow every second taken cycle. The first taken cycle
+after reset is the first of a pair.
+
+The 29-bit sum is narrowed to 16 bits by rounding half up::
+
+    out = floor((y[m] + 2^12) / 2^13)
+
+The DC gain from an input sample to the output is 64 x 2047 / 8192, about
+16, so a full-scale tone at the NCO frequency gives a magnitude of about
+16,370. The largest magnitude of y[m] is 64 x 2048 x 2047, which gives
+32,752 after rounding, so the output needs no saturation and none is built.
+
+In the RTL the filter is transposed. Three partial sums per component carry
+the outputs m, m + 1 and m + 2, and the rounding half is added once into
+every output through the partial sum of output m + 2. The two partial sums
+that an output starts from are reset to 2^12, which matches zero history.
+
+Pipeline and rate
+-----------------
+
+The pipeline has the stages below. Each is one ``clk`` cycle and has at most
+one carry-propagate adder in any path.
+
+====== =============================================================
+Stage  Registers
+====== =============================================================
+0      Port capture on ``sclk``
+1      NCO phase of both samples, samples or zeros, control tags
+2      Cosine and negated sine of both samples
+3      Partial products of the four multipliers
+4      Products u_I and u_Q of both samples
+5      Decimator partial sums and output sum
+6      Output registers
+====== =============================================================
+
+A beat is valid in cycle c + 7 when the newest sample that it depends on was
+on the pins in cycle c. At full load a beat is valid in every second cycle.
+
+Gaps and segments
+-----------------
+
+When the effective valid drops, the unit keeps taking cycles with zero
+samples, so that the symbol timing is kept and the symbols already received
+pass through the filters. The flush ends with the zero cycle that is at least
+the FLUSH_CYCLES-th zero cycle of the gap and is also the second cycle of a
+decimator pair. A flush is therefore FLUSH_CYCLES or FLUSH_CYCLES + 1 zero
+cycles long, the second when the gap starts on the second cycle of a pair.
+``out_eos`` is asserted with the beat of that last zero cycle, and the unit
+then holds.
+
+A gap shorter than the flush is filled with zeros and ends no segment. If
+the valid returns during a flush, the next cycle carries samples again and no
+eos is given.
+
+In the hold, ``busy`` is low and ``clk`` stops, so the NCO phase, the
+decimator phase and the partial sums keep their values. When the effective
+valid returns, the unit takes that cycle and continues from the held state.
+After reset the unit is in the hold and gives no eos until a segment has been
+started and ended.
+
+Restart tag
+-----------
+
+``out_rok`` is 1 from reset. After an eos it is 0 until RESTART_CYCLES
+sample-clock cycles have passed, counting every cycle, the hold included. The rule for a beat is as follows. Let c be the ADC cycle of the
+beat's newest sample and e the ADC cycle of the last flush input of the
+latest eos before it. The beat has rok = 1 if there has been no eos since
+reset or if c - e is at least RESTART_CYCLES, and rok = 0 otherwise. The beat
+that carries the eos has the rok of the segment that it ends.
+
+The restart counter runs on ``sclk`` because it must count while ``clk`` is
+stopped. It is loaded with 1 at the ``clk`` edge that takes the last flush
+input, which always has a ``clk`` edge because ``busy`` is high while the unit
+flushes. Each taken cycle samples the counter, and the tag travels with the
+data.
+
+Clock request
+-------------
+
+``busy`` is high in a cycle when the captured effective valid is 1, when the
+unit is flushing, when any pipeline stage holds a taken cycle, or when
+``out_valid`` is 1. The captured valid is on ``sclk``, so a returning valid is
+always seen, and ``clk`` ticks at the end of the cycle in which it is
+captured. ``out_valid`` and ``out_eos`` are always 0 before ``busy`` drops.
+The port capture registers and the restart counter are on ``sclk`` and need
+no request.
+
+Reset
+-----
+
+``rst`` puts the unit in the hold with an empty pipeline. The NCO
+accumulator and the decimator phase are cleared, the decimator partial sums
+are set to the rounding half, ``out_valid`` and ``out_eos`` are cleared and
+``out_rok`` and the restart tag are set. Beats in flight are dropped. The
+data pipeline registers and the port capture registers have no reset,
+because no result depends on their value before a cycle is taken.
+
+A copy of ``rst`` is captured on ``sclk`` beside the port registers, and a
+capture made while ``rst`` was high is never taken. The first sample taken
+after reset is therefore the one on the pins in the first cycle with ``rst``
+low. The clock controller opens ``clk`` during reset, and one edge with
+``rst`` high is enough.
+
+Model
+-----
+
+The model is ``ddc(cfg, adc)`` in the model folder. It reads CTRL and
+NCO_FREQ from the configuration and one (valid, data0, data1) entry per
+sample-clock cycle, and returns the stream of beats and eos entries. The
+``cycle`` of a beat or eos is the index of the ADC entry that holds its newest
+sample, so the RTL gives it 7 cycles after that entry. The model computes the
+decimator as the direct sum above and the table from its formula, not from
+the RTL's structure. It keeps RUN and NCO_FREQ constant over a run, and it
+reads FLUSH_CYCLES and RESTART_CYCLES from the package ``prfe_pkg``, as the
+RTL does.
+
+Verification
+------------
+
+The unit testbench feeds the same ADC entries to the model and to the RTL
+under a model of the unit clock gate, and compares every beat (I, Q, rok,
+cycle) and every eos. It also fails when ``out_valid`` or ``out_eos`` is set
+while ``busy`` is low. ``make -C tests/unit/ddc`` runs the cases below for
+three seeds and checks the RTL table against the formula. Each stretch of
+input between resets is given to the model afresh, and beats that a reset
+catches in the pipeline are not expected.
+
+=============== =============================================================
+Case            Content
+=============== =============================================================
+steady          1,500 valid cycles of random samples, random NCO_FREQ
+reset           Reset in traffic, during a flush and in the hold
+gaps            Random bursts with gaps of 1 to 1,500 cycles, including
+                FLUSH_CYCLES - 2 to FLUSH_CYCLES + 2, starting on either
+                cycle of a pair
+restart         Restarts inside and after RESTART_CYCLES, eos in the hold
+full_scale      Samples of -2048 and 2047 only
+constant        Constant -2048 and 2047 at NCO_FREQ = 0
+run_off         Valid high with RUN = 0, so no beat and no clock edge
+single          A segment of one cycle, then one of two cycles
+=============== =============================================================
+
+The results of the last run are below. ``make -C tests/unit/ddc negative``
+changes one expected beat and was seen to fail. Two altered copies of the RTL
+were also seen to fail, one with ``out_valid`` left out of ``busy`` (gating
+check) and one that takes a capture made during reset (reset case). The
+first reset case was also run in a four-state simulator, from unknown
+register values, and gave the same output.
+
+============================= ==========================================
+Run                           Result
+============================= ==========================================
+Sine table against formula    256 entries, 0 errors
+24 cases (8 cases, 3 seeds)   All pass, 21,378 beats and 57 eos compared
+Corrupted expected beat       Fails, as intended
+Reset case, four-state        Same output as the two-state run
+============================= ==========================================
+
+Not covered by the unit testbench are changes of RUN or NCO_FREQ during a
+run. A trial synthesis at the SS corner with RVT cells gave 6,500 cells, of
+which 737 are flip-flops (870 um2), with the 889 ps clock met by the
+synthesis estimate. No layout has been run.
+
+The port capture registers load in every cycle, so they toggle in the idle
+state whenever the ADC data pins toggle, and that power counts as idle
+power.
