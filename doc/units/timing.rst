@@ -1,0 +1,352 @@
+..
+   ----------------------------------------------------------------------
+   timing.rst    Timing recovery unit
+   ----------------------------------------------------------------------
+
+Timing recovery
+===============
+
+The timing unit (``prfe_timing``) takes the matched filter's output at two
+samples per symbol and delivers one on-time interpolant per symbol. A cubic
+interpolator in Farrow form computes I and Q in parallel at a fractional
+position set by a timing NCO. The NCO asks for two interpolants per symbol,
+the on-time one and the midpoint before it. A Gardner detector compares them,
+and a proportional-integral loop filter steers the NCO's step. The loop is
+built for a transmitter symbol clock within 200 ppm of the ADC's, and its
+gains are set in the TIMING register.
+
+Every value in this section is an integer. The notation below is used
+throughout.
+
+.. table:: Arithmetic notation
+
+   ==================  =================================================================
+   Term                Definition
+   ==================  =================================================================
+   rnd(x, s)           floor((x + 2^(s-1)) / 2^s) for s of 1 or more, and x for s = 0
+   clamp(x, a, b)      a if x < a, b if x > b, and x otherwise
+   sat16(x)            clamp(x, -32768, 32767)
+   ==================  =================================================================
+
+Ports
+-----
+
+The unit runs on its own gated clock, and all its ports are in the ``sclk``
+domain. They are listed below.
+
+.. table:: Timing unit ports
+
+   ==============  =====  =====  ====================================================
+   Port            Dir    Width  Use
+   ==============  =====  =====  ====================================================
+   ``clk``         in     1      Gated sample clock
+   ``rst``         in     1      Synchronous reset, active high
+   ``in_valid``    in     1      One matched-filter sample, at most one every 2 cycles
+   ``in_i``        in     16     I, signed
+   ``in_q``        in     16     Q, signed
+   ``in_eos``      in     1      End of segment
+   ``in_rok``      in     1      Restart allowed, travels with the sample
+   ``cfg_timing``  in     32     TIMING register
+   ``out_valid``   out    1      One on-time symbol, at most one every 2 cycles
+   ``out_i``       out    16     I, signed, saturated
+   ``out_q``       out    16     Q, signed, saturated
+   ``out_eos``     out    1      End of segment
+   ``out_rok``     out    1      rok of the sample that produced the symbol
+   ``busy``        out    1      Data in flight or an output register set
+   ==============  =====  =====  ====================================================
+
+Input samples are numbered n = 0, 1, 2 and so on from reset, across all
+segments. An eos beat without a sample does not count. The value of sample n
+is x[n], taken for I and Q alike, and x[n] is 0 for n < 0.
+
+Interpolator
+------------
+
+When sample n arrives, the window (x[n-3], x[n-2], x[n-1], x[n]) is written
+(x_m, x_0, x_1, x_2). Every interpolant produced at that sample lies between
+x_0 and x_1, at x_0 plus the fraction mu of a sample. mu is a 12-bit unsigned
+number (0 to 4095, that is 0 to 4095/4096 of a sample).
+
+The interpolator is the cubic Lagrange polynomial through the four window
+samples, evaluated in Farrow form. Its coefficients, scaled by 6, are exact
+integers.
+
+.. table:: Farrow coefficients
+
+   ======  ==========================================  =============
+   Name    Value                                       Signed width
+   ======  ==========================================  =============
+   e1      -2 x_m - 3 x_0 + 6 x_1 - x_2                20
+   e2      3 x_m - 6 x_0 + 3 x_1                       20
+   e3      -x_m + 3 x_0 - 3 x_1 + x_2                  19
+   ======  ==========================================  =============
+
+The polynomial is evaluated by Horner's rule with one rounding per product.
+The division by 6 is folded into a scaled fraction f6 = rnd(2796203 mu, 17),
+which is mu / 6 in units of 2^-19 (2796203 is 2^24 / 6 rounded up). Each step
+below is done for I and for Q.
+
+.. table:: Interpolant arithmetic
+
+   ======  ==========================================  =============
+   Step    Value                                       Signed width
+   ======  ==========================================  =============
+   s2      e2 + rnd(e3 mu, 12)                         20
+   s1      e1 + rnd(s2 mu, 12)                         20
+   y       sat16(x_0 + rnd(s1 f6, 19))                 16
+   ======  ==========================================  =============
+
+Without rounding this is y = x_0 + mu (e1 + mu (e2 + mu e3)) / 6 with mu as
+a fraction of a sample. The weights reach a sum of magnitudes of 1.25 at
+mu = 1/2, so two full-scale samples of one sign between two of the other
+interpolate to about 40,960, and the saturation is needed.
+
+The cubic Lagrange form was chosen over the Catmull-Rom cubic because its
+error at two samples per symbol is smaller. On the test signal of the unit
+testbench (raised-cosine pulse, roll-off 0.25) the detector's balance point
+moved by up to 0.017 samples with mu, against 0.044 samples for the
+Catmull-Rom cubic.
+
+Timing NCO
+----------
+
+The NCO holds the position p of the next interpolant, counted from x_0 of the
+current window in units of 2^-12 of a sample (13 bits, always below 5,120),
+the step W between interpolants in the same units, and a kind bit that
+alternates between symbol and midpoint. Reset sets p = 0, W = 4096 and the kind to
+symbol. At the nominal rate W is one sample, so an interpolant falls on every
+sample and every second one is a symbol.
+
+At each sample the NCO first takes the loop update that is due, if any (see
+the loop filter below), then steps as follows.
+
+#. If p >= 4096, no interpolant is produced and p becomes p - 4096.
+#. Otherwise an interpolant is produced with mu = p. With a = p + W, if
+   a >= 4096, p becomes a - 4096.
+#. Otherwise a second interpolant is produced with mu = a, and p becomes
+   a + W - 4096.
+
+Each interpolant takes the current kind, and the kind then toggles. W lies
+between 3,072 and 5,120, so a sample gives at most two interpolants, and no
+sample gives two symbols. The two interpolants of a sample are a symbol and a
+midpoint, in either order. Only symbols leave the unit.
+
+Timing error detector
+---------------------
+
+When symbol k is produced, the detector takes the symbol y_k, the previous
+symbol y_(k-1) and the midpoint m_k produced between them. Reset sets y_(-1),
+m_0 and g_(-1) to zero. The detector computes the following.
+
+.. table:: Detector arithmetic
+
+   ======  ================================================================  =============
+   Step    Value                                                             Signed width
+   ======  ================================================================  =============
+   g_k     (y_k.i - y_(k-1).i) m_k.i + (y_k.q - y_(k-1).q) m_k.q             34
+   e_k     g_k + g_(k-1)                                                     35
+   ======  ================================================================  =============
+
+The detector output e_k is the sum of two Gardner errors. References and
+quantum symbols alternate, so each single error holds a term of about half
+the reference power that changes sign from one symbol to the next. The sum
+over two symbols cancels that term and keeps the timing slope. A positive e_k
+means that the symbols are taken late.
+
+Loop filter
+-----------
+
+The loop filter has a proportional path and an integrator. Its shifts come
+from the TIMING register, KP = TIMING[4:0] and KI = TIMING[12:8]. The
+integrator I counts in units of 2^-24 of a sample and resets to 0. Each
+symbol updates the filter as follows.
+
+.. table:: Loop filter arithmetic
+
+   ======  ==============================================================  ================
+   Step    Value                                                           Range
+   ======  ==============================================================  ================
+   I_k     clamp(I_(k-1) + rnd(e_k, KI), -4194304, 4194303)                23 bits signed
+   v_k     clamp(rnd(e_k, KP) + rnd(I_k, 12), -1024, 1024)                 -1,024 to 1,024
+   W       4096 - v_k                                                      3,072 to 5,120
+   ======  ==============================================================  ================
+
+The loop cannot close within a symbol, so its delay is fixed in samples.
+Symbol k is produced at sample n_k, and v_k is first used by the NCO at
+sample n_k + 9, before its step at that sample. The W of the latest update
+that is due stays in force until the next one. The model and the RTL
+therefore agree whatever the gaps in the input. At the nominal rate of one
+sample every 2 cycles the delay is 18 cycles.
+
+The unit reads the shifts at each symbol, so a write takes effect from a
+symbol that is not defined exactly. Firmware should write TIMING while the
+unit is idle. The register's fields are given below.
+
+.. table:: TIMING register (0x028)
+
+   =======  ======  =======  ====================================================
+   Bits     Name    Reset    Use
+   =======  ======  =======  ====================================================
+   [4:0]    KP      20       Proportional shift
+   [7:5]            0        Reserved, read as written, no effect
+   [12:8]   KI      14       Integral shift
+   [31:13]          0        Reserved, read as written, no effect
+   =======  ======  =======  ====================================================
+
+The reset value is 0x0000_0E14.
+
+Gain range and lock time
+------------------------
+
+The detector's mean output grows with the square of the reference amplitude A
+at the filter output (the magnitude of a reference symbol at its peak). On the
+test signal it is about 1.5 A^2 per sample of timing error. Each symbol moves
+the NCO by two steps, so the loop gains per symbol are the following.
+
+.. table:: Loop gains per symbol
+
+   ==============  ==========================  =====================================
+   Gain            Value                       Bound
+   ==============  ==========================  =====================================
+   Proportional    G_p = 3 A^2 2^-(KP+12)      G_p <= 1/8
+   Integral        G_i = 3 A^2 2^-(KI+24)      G_i <= G_p^2 / 2
+   ==============  ==========================  =====================================
+
+The update of symbol k acts about five symbols after the timing that it
+measured. A proportional loop with that delay oscillates above
+G_p = 2 sin(pi/22), about 0.28, so the bound of 1/8 leaves a margin of more
+than two. The reset shifts suit A = 8192, where they give G_p = 3/64 and
+G_i = 3/4096, a damping of about 0.9. Each doubling of A adds 2 to both
+shifts, as the table below shows.
+
+.. table:: Shifts by reference amplitude
+
+   =========  ====  ====
+   A          KP    KI
+   =========  ====  ====
+   2048       16    10
+   4096       18    12
+   8192       20    14
+   16384      22    16
+   32767      24    18
+   =========  ====  ====
+
+Any shift from 0 to 31 is accepted. The clamps keep W within its range, but
+a loop outside the bounds above can oscillate or lose lock.
+
+Lock time is counted in symbols from the first symbol of a segment until the
+on-time interpolants stay within 0.05 samples of the transmitted symbol
+instants. The following runs of the model and the RTL, with the reset shifts
+and A = 8192 unless stated, give the figures below. The start offset is the
+time of the first transmitted symbol after sample 0, in symbols.
+
+.. table:: Lock time
+
+   ==========================  ============  ========  ===========  ==============  =============
+   Run                         Start offset  Clock     Lock         Mean error      RMS error
+   ==========================  ============  ========  ===========  ==============  =============
+   nominal                     0.30          0 ppm     133 symbols  -0.0085 sample  0.0019 sample
+   plus200                     0.45          +200 ppm  169 symbols  0.0001 sample   0.0128 sample
+   minus200                    0.10          -200 ppm  104 symbols  0.0001 sample   0.0129 sample
+   halfsymbol                  0.50          0 ppm     227 symbols  0.0004 sample   0.0038 sample
+   amplitude16k (A = 16384,    0.25          +100 ppm  128 symbols  -0.0080 sample  0.0110 sample
+   KP = 22, KI = 16)
+   ==========================  ============  ========  ===========  ==============  =============
+
+A model sweep over start offsets from 0.05 to 0.95 symbols, at -200, 0 and
++200 ppm and three noise seeds, locked within 251 symbols in every case. The
+lock time is therefore taken as 300 symbols (1,200 cycles) at the reset
+shifts. Model runs at each amplitude of the shift table, with its shifts,
+locked within 290 symbols at start offsets of 0.1 to 0.49 symbols and
+-200, 0 and +200 ppm. Lock time grows as 1/G_p for smaller gains. The mean error depends on
+mu through the interpolator's error, and at an offset the NCO sweeps all of
+mu, so the RMS error then contains that bias.
+
+Segments and side bits
+----------------------
+
+An eos beat resets nothing. The unit passes it on after every symbol that
+was produced from samples up to the one that carried it. An eos that arrives
+with a sample leaves with that sample's last interpolant. One that arrives
+later leaves with the second interpolant of the last sample if that is still
+to come, and otherwise in a slot of its own. ``out_eos`` is asserted with
+``out_valid`` low when its slot holds a midpoint or nothing. While no sample
+arrives, the NCO, the loop filter, the window and every pending update hold,
+and the next segment resumes from them.
+
+Each symbol carries the rok bit of the sample that produced it.
+
+In the reference model (``model/timing.py``) a symbol beat carries the cycle
+of the sample that produced it, and an eos beat keeps its own cycle.
+
+A new burst starts at an arbitrary symbol phase against the held NCO. The
+loop then acquires as it does after reset, within the lock time above. The
+integrator keeps its frequency estimate, which stays valid while the
+transmitter's clock is unchanged. The slowest start is about half a symbol
+off, where the detector output is zero but unstable. The first preamble of
+the burst can fall within the acquisition and be missed, in which case the
+frame is acquired on a later preamble. This is a known weakness and is not
+corrected.
+
+Implementation
+--------------
+
+Each interpolant passes a pipeline of eight stages, and I and Q have their
+own datapaths. A multiplication takes two stages, partial products of half
+the fraction and then one carry-propagate sum. The stages below are counted
+in cycles from the arrival of the sample.
+
+.. table:: Pipeline
+
+   =======  ===============================================================
+   Stage    Work
+   =======  ===============================================================
+   0        NCO step, issue of the first interpolant (the second follows a
+            cycle later)
+   1        Farrow coefficients from the window
+   2, 3     s2
+   4, 5     s1
+   6, 7     y, saturation, output register
+   8        Detector difference
+   9        Detector products
+   10       e_k
+   11       Gain shifts
+   12       Integrator
+   13       v_k into the update queue
+   =======  ===============================================================
+
+A symbol appears at the output 8 cycles after its sample is taken, or 9 if it
+is the second interpolant of that sample. Its update is queued 14 or 15 cycles
+after the sample. W is loaded from the queue at the arrival of sample
+n_k + 8, for use from sample n_k + 9, and that arrival comes at least 16
+cycles after sample n_k. The queue is tagged with the sample number modulo 16 and
+holds six updates, the most that can be pending because symbols lie at least
+1.5 samples apart.
+
+``busy`` is asserted while any interpolant, eos or detector stage is in
+flight and while an output register is set. Updates waiting in the queue do
+not assert it, because they need no clock until the next sample arrives.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/timing``) feeds one input stream to the model
+and to the RTL in Verilator and compares every output beat (I, Q, rok, eos
+and its position), and checks that each symbol leaves 8 or 9 cycles after its
+sample. The clock of the unit is gated from its own busy and the offered
+beats, as the clock controller does. The runs cover the cases in the lock
+time table, four segments with gaps and eos in and after the last sample,
+irregular input pacing with long stops, full-scale random input with the
+largest and the smallest gains (saturation and every clamp), and 400 short
+segments that end in each of the nine combinations of zero, one or two
+interpolants in the last sample and eos 0, 1 or 2 and more cycles after it.
+Assertions check that no update reaches the queue after it is due and that
+the queue never overflows. A change of the model's loop delay, and two
+changes of the eos path in the RTL, were each seen to fail the testbench.
+With the loop delay cut to 8 samples in both, the assertion on late updates
+failed at +200 ppm.
+Removing the detector stages from ``busy`` was not detected, because a
+stalled update still reaches the queue before it is due. The same testbench
+was run in four states on six of the cases, with output identical to the
+two-state run and no unknown control output after reset. No netlist was
+simulated.

@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------
+# timing.py    Bit-exact model of the timing recovery unit
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Constants
+# ======================================================================
+
+ONE_SAMPLE     = 1 << 12
+LOOP_DELAY     = 9
+
+INTEGRAL_MIN   = -(1 << 22)
+INTEGRAL_MAX   = (1 << 22) - 1
+CORRECTION_MAX = 1 << 10
+
+SIXTH          = 2796203
+
+
+# ======================================================================
+# Arithmetic helpers
+# ======================================================================
+
+def round_half_up(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def saturate16(value):
+    return clamp(value, -32768, 32767)
+
+
+def gains(cfg):
+    timing = cfg['TIMING']
+    return timing & 0x1F, (timing >> 8) & 0x1F
+
+
+# ======================================================================
+# Interpolator
+# ======================================================================
+
+def interpolate(window, mu):
+    x_m, x_0, x_1, x_2 = window
+    e1 = -2 * x_m - 3 * x_0 + 6 * x_1 - x_2
+    e2 = 3 * x_m - 6 * x_0 + 3 * x_1
+    e3 = -x_m + 3 * x_0 - 3 * x_1 + x_2
+    s2 = e2 + round_half_up(e3 * mu, 12)
+    s1 = e1 + round_half_up(s2 * mu, 12)
+    return saturate16(x_0 + round_half_up(s1 * sixth(mu), 19))
+
+
+def sixth(mu):
+    return round_half_up(mu * SIXTH, 17)
+
+
+# ======================================================================
+# Timing recovery
+# ======================================================================
+
+class TimingLoop:
+
+    def __init__(self, cfg):
+        self.shift_p, self.shift_i = gains(cfg)
+        self.window_i = [0, 0, 0, 0]
+        self.window_q = [0, 0, 0, 0]
+        self.sample = 0
+        self.position = 0
+        self.step = ONE_SAMPLE
+        self.symbol_next = True
+        self.previous = (0, 0)
+        self.midpoint = (0, 0)
+        self.previous_error = 0
+        self.integral = 0
+        self.pending = []
+        self.interpolants = 0
+        self.trace = []
+
+    def detect(self, symbol):
+        gardner = ((symbol[0] - self.previous[0]) * self.midpoint[0]
+                   + (symbol[1] - self.previous[1]) * self.midpoint[1])
+        error = gardner + self.previous_error
+        self.previous_error = gardner
+        self.previous = symbol
+        return error
+
+    def filter(self, error):
+        self.integral = clamp(self.integral + round_half_up(error, self.shift_i),
+                              INTEGRAL_MIN, INTEGRAL_MAX)
+        correction = round_half_up(error, self.shift_p) + round_half_up(self.integral, 12)
+        return clamp(correction, -CORRECTION_MAX, CORRECTION_MAX)
+
+    def push(self, i, q):
+        n = self.sample
+        self.sample += 1
+        self.window_i = self.window_i[1:] + [i]
+        self.window_q = self.window_q[1:] + [q]
+
+        # Due loop update
+        while self.pending and self.pending[0][0] + LOOP_DELAY <= n:
+            self.step = ONE_SAMPLE - self.pending.pop(0)[1]
+
+        # NCO step
+        positions = []
+        if self.position >= ONE_SAMPLE:
+            self.position -= ONE_SAMPLE
+        else:
+            positions.append(self.position)
+            after = self.position + self.step
+            if after >= ONE_SAMPLE:
+                self.position = after - ONE_SAMPLE
+            else:
+                positions.append(after)
+                self.position = after + self.step - ONE_SAMPLE
+
+        # Interpolants
+        self.interpolants = len(positions)
+        symbols = []
+        for mu in positions:
+            value = (interpolate(self.window_i, mu), interpolate(self.window_q, mu))
+            if self.symbol_next:
+                error = self.detect(value)
+                correction = self.filter(error)
+                self.pending.append((n, correction))
+                self.trace.append({'sample': n, 'mu': mu, 'error': error,
+                                   'integral': self.integral,
+                                   'correction': correction})
+                symbols.append(value)
+            else:
+                self.midpoint = value
+            self.symbol_next = not self.symbol_next
+        return symbols
+
+
+def timing(cfg, stream, trace=None):
+    loop = TimingLoop(cfg)
+    out = []
+    for beat in stream:
+        if beat.get('eos'):
+            out.append({'eos': True, 'cycle': beat['cycle']})
+            continue
+        for i, q in loop.push(beat['i'], beat['q']):
+            out.append({'i': i, 'q': q, 'rok': beat['rok'], 'cycle': beat['cycle']})
+    if trace is not None:
+        trace.extend(loop.trace)
+    return out
