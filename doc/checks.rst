@@ -1,0 +1,190 @@
+..
+   ----------------------------------------------------------------------
+   checks.rst    Project checks beside the sign-off command
+   ----------------------------------------------------------------------
+
+===================
+PRFE project checks
+===================
+
+.. sectnum::
+
+Reset to known outputs
+======================
+
+The four-state reset run powers the block up from an unknown state and
+checks that no control output is unknown once the resets have been released.
+The testbench ``tests/reset/prfe_reset_tb.sv`` drives the block as a system
+would at power-up. Both clocks run from time 0 (``sclk`` at 0.8889 ns,
+``hclk`` at 2.5 ns), each with a start phase drawn from the seed.
+``srst_n`` is low for 20 ns from time 0. ``hresetn`` is low for one rising
+edge of ``hclk`` and is released at the falling edge after it. These are the
+minimum lengths that the specification gives in its section Clock and reset
+control, and they are the testbench parameters ``SRST_NS`` and
+``HRST_CYCLES``.
+``adc_valid``, ``scan_en`` and ``scan_mode`` are low throughout, and the
+AHB inputs are idle except for one read. Every register and every SRAM word
+starts unknown.
+
+The outputs are read at falling clock edges, where a netlist has settled as
+well. The table below lists what is checked and from when.
+
+.. table:: Checks of the reset run
+
+   ====================  ==================================  ==========================================
+   Output                Read at                             Must be known
+   ====================  ==================================  ==========================================
+   ``m_axis_tvalid``     Every falling edge of ``sclk``      From the release of ``srst_n`` to the end
+   ``m_axis_tlast``      Every falling edge of ``sclk``      From the release of ``srst_n`` to the end
+   ``ahb_hreadyout``     Every falling edge of ``hclk``      From the release of ``hresetn`` to the end
+   ``ahb_hresp``         Every falling edge of ``hclk``      From the release of ``hresetn`` to the end
+   ``ahb_hrdata``        End of the STATUS read              All 32 bits
+   ====================  ==================================  ==========================================
+
+The STATUS register (0x034) is read 8 ``hclk`` cycles after both resets
+have been released. The read must end within 64 wait states with an OKAY
+response. The run then goes on for 512 ``sclk`` cycles and ends with a line
+``RESET-X PASS`` or ``RESET-X FAIL``. Each problem is also reported as an
+error with its time and the values seen, and the simulator then exits with a
+non-zero code. ``make reset-x`` fails on that code, and also when the log
+holds no ``RESET-X PASS`` line, so a crash, a missing file or the 5 us
+time-out fails the run.
+
+The units' assertions are held off until both resets have been released.
+Their disable condition is the synchronized reset, which is unknown until the
+synchronizer has filled, so they would fire on the first edges. From the
+release on, a failing assertion fails the run.
+
+``make reset-x`` runs the RTL through ``tests/reset/rtl.f``. A netlist runs
+through ``tests/reset/netlist.f``, selected by ``RESET_FILES``, with the
+netlist in ``RESET_NETLIST``. The seed is ``SIM_SEED``.
+
+The run does not cover a reset of one domain alone, a reset in mid-traffic,
+or a random start state. The testbench runs sreset, hreset and resets_both
+cover those. The data outputs (``m_axis_tdata``, ``ahb_hrdata`` outside the
+read) and ``scan_out`` are not checked, and the run has no cell delays.
+
+``make reset-x-broken`` deletes the reset of ``m_axis_tlast`` from a copy of
+the RTL under ``build/checks/reset_broken/`` and requires the run to fail on
+that output. It fails with the line below.
+
+.. code-block:: text
+
+   20.644 ns: stream control unknown after reset: m_axis_tvalid 0, m_axis_tlast x
+
+SLVT share
+==========
+
+``tests/checks/slvt_share.py NETLIST --limit 32`` counts the cells of a
+synthesized or final netlist and fails when the SLVT cells are more than 32%
+of them, the SLVT limit of the statement of work, section Targets. The limit
+is passed by the caller, and a share of exactly 32% passes. The counts
+follow the hierarchy down from the top module. The table below gives what is
+counted.
+
+.. table:: Cells of the SLVT share
+
+   ======================================  ==========================================
+   Instance master                         Counted as
+   ======================================  ==========================================
+   ``*_ASAP7_75t_SL``                      SLVT cell, and one of all cells
+   ``*_ASAP7_75t_R``, ``*_ASAP7_75t_L``    One of all cells
+   ``TAPCELL*``, ``FILLER*``, ``DECAP*``   Not counted
+   ``fakeram*``                            Not counted
+   ======================================  ==========================================
+
+The script also fails on a netlist that it cannot read, on a master of no
+kind in the table, and on a netlist without standard cells. It judges the
+netlist that it is given, by cell count and not by area.
+
+It was seen to fail on a copy of a placed netlist in which every RVT cell had
+been renamed to its SLVT twin (72.01% of 73,901 cells), on a small netlist
+with 9 SLVT cells of 25 (36%), and on one with an unknown master. The same
+small netlist with 8 SLVT cells of 25 (32%) passes.
+
+Scan shift
+==========
+
+The scan shift run checks every chain of the scanned netlist from its scan
+input to its scan output. ``tests/checks/scan_chains.py`` first traces the
+chains through the netlist. From ``scan_in[k]`` it follows the net through
+buffers and inverters to the one scan input (``SI``) of a scan flop that it
+reaches, goes on from that flop's ``QN``, and stops at ``scan_out[k]``. A
+chain inverts when its flops and inverters add up to an odd number, because
+the scan flops have only ``QN``. The trace fails when a chain is cut, forks,
+loops, holds no flop or ends at another scan output, and when any flop of the
+netlist is on no chain. It writes the chain lengths and inversions to
+``build/checks/scan/scan_chains.svh`` and the order of each chain to
+``scan_chains.txt`` beside it.
+
+The testbench ``tests/scan/prfe_scan_tb.sv`` holds ``scan_mode`` and
+``scan_en`` at 1, runs ``sclk`` and ``hclk`` together at the 10 ns shift
+period and shifts twice the longest chain plus 16 bits into every chain.
+Each chain gets its own pseudo-random sequence, salted from the seed. After
+shift n, the output of a chain of length L must equal the bit shifted in at
+shift n - L, inverted when the chain inverts. Every chain is compared over at
+least its own length, so every bit compared has passed every flop of its
+chain. The run prints one line a chain with its length and the bits compared
+and wrong, and ends with ``SCAN-SHIFT PASS`` or ``SCAN-SHIFT FAIL``. A wrong
+or unknown output bit fails the run, and ``make scan-shift`` fails as the
+reset run does.
+
+``make scan-shift`` reads the netlist in ``SCAN_NETLIST`` (by default
+``build/prfe/place.v``, the netlist written after the chains are stitched).
+
+The run does not cover capture, the shift at speed, chain balance or the
+split of the chains by clock. It has no cell delays, so it is meant for the
+placed netlist. After the clock tree is built, a flop deep in the tree can
+see its edge after its neighbour's output has changed, and a correct chain
+can then fail.
+
+``make scan-shift-broken`` ties the scan input of the middle flop of chain
+``SCAN_CUT_CHAIN`` (3 by default) low in a copy of the netlist. The trace of
+that copy must fail on the cut, and a shift of the copy with the intact chain
+lengths must fail on that chain alone. On a placed netlist of 8 chains
+(1,879 to 1,880 flops and 96 flops) the trace reported the line below, and
+the shift found 965 wrong bits of 1,898 on chain 3 and none on the others.
+
+.. code-block:: text
+
+   scan chains FAIL: chain 3 is cut after u_sync.u_energy.threshold[23]$_DFFE_PP_: no scan input or scan output follows
+
+Kit models
+==========
+
+The runs use the kit's own Verilog models, copied at run time into
+``build/checks/kit/`` by ``tests/checks/cell_models.py``. The kit models only
+the RVT cells, so the copy repeats every cell model under its LVT and SLVT
+names, which have the same function. The SRAM models OR each write into the
+old word, and the copies write plainly, as the macros do. The script fails
+when a model file is missing or the write line is not found exactly once.
+
+Runs
+====
+
+The table below lists the runs made with these checks and their results. The
+scanned netlist that the layout flow writes had not been produced, so the
+scan shift ran on netlists of a trial placement.
+
+.. table:: Runs
+
+   ==========================================  =================================  ==================================================
+   Check                                       Input                              Result
+   ==========================================  =================================  ==================================================
+   ``make reset-x``, seeds 1 to 8              RTL                                Pass
+   ``make reset-x``, seeds 1 to 3              Synthesized netlist                Pass
+   ``make reset-x``, seeds 1 and 2             Trial placed netlist, with scan    Pass
+   ``make reset-x-broken``                     RTL copy                           Fails on ``m_axis_tlast``, as it must
+   SLVT share                                  Synthesized netlist                0.00% of 70,349 cells, pass
+   SLVT share                                  Trial placed netlist               6.37% of 73,901 cells, pass
+   ``make scan-shift``                         Trial placed netlist               Fail, every bit of all 8 chains wrong
+   ``make scan-shift``                         The same, leaf gates mended        Pass, 8 chains
+   ``make scan-shift-broken``                  The same, one link cut             Fails on chain 3, as it must
+   ==========================================  =================================  ==================================================
+
+The trial placed netlist fails the scan shift because 1,323 of its 1,331
+clock gates, those that synthesis added on register banks, have their test
+enable tied low. In shift mode they hold their clocks, so the flops behind
+them do not shift and every chain outputs unknown bits. A copy in which those
+test enables were joined to ``scan_en`` passes. The scan shift and the reset
+run on the routed netlist have not been run.
