@@ -1,0 +1,276 @@
+..
+   ----------------------------------------------------------------------
+   regs.rst    Register block and its clock crossing
+   ----------------------------------------------------------------------
+
+Register block
+==============
+
+The register block (``prfe_regs``) is the block's AHB-Lite subordinate. It
+has two halves joined by a request and acknowledge handshake. The fabric side
+(``prfe_regs_host``) runs on ``hclk``. It decodes every transfer, answers ID
+and PARAMS itself and drives the bus outputs straight from flops. The sample
+side (``prfe_regs_sample``) runs on ``gclk_regs``, the register block's gated
+sample clock. It holds the configuration registers, STATUS and the seven event
+counters, and drives the ``cfg_*`` outputs straight from flops. The register
+map and what firmware sees are given in the PRFE interface specification.
+
+The ports are listed below. The ``cfg_*`` outputs, ``locked``, ``idle`` and
+the ``ev_*`` inputs are in the sample domain.
+
+.. table:: Ports of prfe_regs
+
+   ======================  ====  ============  ==========================================
+   Port                    Dir   Width         Use
+   ======================  ====  ============  ==========================================
+   ``hclk``                in    1             Fabric clock
+   ``hresetn``             in    1             Fabric reset, active low, synchronous
+   ``srst_h``              in    1             ``srst_n`` seen in ``hclk``, active high
+   ``sclk``                in    1             Free-running sample clock
+   ``clk_s``               in    1             Gated sample clock (``gclk_regs``)
+   ``srst_s``              in    1             Sample-domain reset, active high
+   ``hrst_s``              in    1             Not used
+   ``ahb_*``               in    see below     AHB-Lite inputs
+   ``ahb_hreadyout``       out   1             Ready, from a flop
+   ``ahb_hrdata``          out   32            Read data, from flops
+   ``ahb_hresp``           out   1             Error response, from a flop
+   ``cfg_run``             out   1             CTRL.RUN
+   ``cfg_nco_freq``        out   32            NCO_FREQ
+   ``cfg_frame``           out   32            FRAME, reserved bits 0
+   ``cfg_corr``            out   32            CORR, reserved bits 0
+   ``cfg_preamble``        out   64            {PREAMBLE1, PREAMBLE0}
+   ``cfg_timing``          out   32            TIMING
+   ``cfg_gain``            out   32            GAIN
+   ``cfg_floor``           out   16            FLOOR[15:0]
+   ``cfg_coef``            out   16 RRC_TAPS   COEF[k] in bits 16k + 15 to 16k
+   ``locked``              in    1             STATUS.LOCKED
+   ``idle``                in    1             STATUS.IDLE
+   ``ev_*``                in    1 each        Counter events, one-cycle pulses
+   ``busy``                out   1             Clock request to the clock controller
+   ======================  ====  ============  ==========================================
+
+The AHB inputs are ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+``ahb_hwdata[31:0]`` and ``ahb_hready``. ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` do not change any response.
+
+Fabric side
+-----------
+
+A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
+are high at a rising edge of ``hclk``. The address phase is decoded in the
+cycle before that edge, within the 1.4 ns that the AHB input budget leaves,
+and the outcome is registered. A transfer is malformed when ``ahb_hsize`` is
+not 2, when ``ahb_haddr[1:0]`` is not 0 or when its word is not in the
+register map. The four outcomes are below.
+
+.. table:: Outcome of an address phase
+
+   ======================================  ==================================================
+   Transfer                                Data phase
+   ======================================  ==================================================
+   Malformed                               ERROR, two cycles
+   Sample-domain word, ``srst_h`` high     ERROR, two cycles
+   ID or PARAMS                            OKAY with no wait state, a write ignored
+   Sample-domain word                      Wait states until the crossing answers, then OKAY
+   ======================================  ==================================================
+
+An ERROR holds ``ahb_hreadyout`` low and ``ahb_hresp`` high for one cycle and
+both high for the next. In that second cycle a new address phase is accepted
+like any other. A read of ID or PARAMS loads ``ahb_hrdata`` at the address
+edge. A sample-domain access keeps its word address and direction in a
+pending register and waits in state WAIT with ``ahb_hreadyout`` low. In every
+WAIT cycle ``srst_h`` takes priority and turns the access into an ERROR. The
+access is launched at the first WAIT edge at which the crossing is free, and
+that edge also takes ``ahb_hwdata``. When the answer has come back, the read data is
+loaded into ``ahb_hrdata``, ``ahb_hreadyout`` rises and the data phase ends.
+
+Crossing
+--------
+
+The crossing is a four-phase handshake. The request register ``xfer_req``
+and its held data (``xfer_addr``, ``xfer_write`` and ``xfer_wdata``) are in
+the ``hclk`` domain. The acknowledge ``xfer_ack`` and the read data
+``xfer_rdata`` are in the sample domain. Each handshake signal crosses
+through its own ``prfe_cdc_sync`` of two stages. The request is synchronized
+on the free-running ``sclk``, because it is what opens the sample side's
+gate.
+
+1. The fabric side loads the held data and sets ``xfer_req``.
+2. The sample side sees the synchronized request, captures the held data into
+   its own registers, decodes the address in the next cycle and makes the
+   access in the cycle after. In that cycle it loads ``xfer_rdata`` and sets
+   ``xfer_ack``.
+3. The fabric side sees the synchronized acknowledge, ends the data phase and
+   clears ``xfer_req``.
+4. The sample side sees the request low and clears ``xfer_ack``. The crossing
+   is free again when the fabric side sees the acknowledge low.
+
+The held data does not change while the request is high, and the sample side
+captures it at least two ``sclk`` periods after the request changed, so it is
+stable when captured. ``xfer_rdata`` does not change while the acknowledge is
+high, and the fabric side reads it at least two ``hclk`` periods after it
+changed. An assertion in the RTL checks that the held data is stable while a
+request waits.
+
+A four-phase handshake is used in place of a two-phase toggle because of the
+two resets. The fabric side withdraws its request when it sees ``srst_n``,
+and the sample side drops its acknowledge when ``srst_s`` resets it. With
+levels, a reset can only take the acknowledge low, which the fabric side
+never reads as an answer. With toggles, the sample side's reset can move the
+acknowledge toggle to the value that the fabric side waits for while the
+fabric side has not yet seen the reset, and an access would end with OKAY
+without having been made.
+
+The crossing's data paths need bounds in the constraints, because the
+synchronizers' latency is all that separates launch and capture. The paths
+from ``xfer_addr``, ``xfer_write`` and ``xfer_wdata`` to the sample side's
+capture registers must be at most one ``sclk`` period (0.889 ns), and the
+path from ``xfer_rdata`` to ``ahb_hrdata``'s flops at most one ``hclk``
+period (2.5 ns), both without clock latency. The paths into the first stages
+of ``u_req_sync`` and ``u_ack_sync`` are bounded like every other
+synchronizer input.
+
+Wait states
+-----------
+
+A sample-domain access is launched at the first edge after its address phase
+when the crossing is free. The request reaches the sample side's output of
+``u_req_sync`` two or three ``sclk`` edges later, and three more edges take it
+through capture, decode and access, so the acknowledge rises at most 5.3 ns
+after the launch. It reaches the fabric side two or three ``hclk`` edges after
+that, and the data phase ends at the next edge. The bounds that follow, each
+with every synchronizer taking its late edge, are the ones that the interface
+specification states.
+
+.. table:: Wait states of a sample-domain access
+
+   ========================================================  ======
+   Case                                                      Bound
+   ========================================================  ======
+   Crossing free                                             7
+   Previous sample-domain access still returning to rest     10
+   First access after ``hresetn`` with a request in flight   15
+   ========================================================  ======
+
+With every synchronizer on its early edge the first case takes 5 wait
+states. The second row adds the return of the previous handshake, at most 3
+cycles. The third adds the rest of the request that ``hresetn`` left on the
+crossing, at most 8 cycles. The RTL asserts that no data phase has more than
+WAIT_LIMIT (16) wait states while ``hresetn`` is high.
+
+Sample side
+-----------
+
+The configuration registers reset on ``srst_s`` to the values of the register
+map. Only the defined fields are stored. Reserved bits of CTRL, FRAME, CORR,
+FLOOR and COEF read as 0 and are 0 in ``cfg_*``. TIMING keeps all 32 bits,
+and its reset value TIMING_RESET (0x0000_0E14) must stay equal to the one in
+the timing unit's section. A write takes effect at one ``clk_s`` edge for the
+whole register.
+
+Each counter is 32 bits wide and wraps. In its clearing cycle a write loads
+the event input of that cycle, so an event that coincides with the clear is
+counted. A read returns the count up to the cycle before the access cycle.
+STATUS is read in the access cycle, from ``locked`` and the registered
+``idle`` flag.
+
+The address is decoded into write selects in the cycle after the capture, so
+the access cycle only gates the selects with one flop. This keeps the
+decoder out of the counters' paths, which hold a 32-bit increment.
+
+``busy`` is high while the synchronized request differs from the
+acknowledge, in the decode and access cycles, and in every cycle in which an
+``ev_*`` input is high. The clock controller also keeps the gate open during
+``srst_s``. The gate is closed otherwise, so in idle the sample side costs no
+clock power, and an access in idle opens it for four ``sclk`` edges.
+
+Resets
+------
+
+While ``srst_h`` is high, every access to a sample-domain word ends with
+ERROR, including one that is waiting on the crossing. The request is
+withdrawn at the first edge with ``srst_h`` high. ID and PARAMS answer as
+usual. The sample side is held in reset, so its configuration and counters
+return to their reset values, and a write that completed just before the
+reset is lost to it. The access in the first cycle after ``srst_h`` falls is
+made normally. The sample side may still be in reset for a fraction of a
+cycle, in which case it serves the request when the reset ends.
+
+``hresetn`` resets the fabric side's state, ``ahb_hreadyout`` (to 1),
+``ahb_hresp`` (to 0) and ``ahb_hrdata`` (to 0) at its first low edge.
+``xfer_req`` and the held data are reset only by ``srst_h``. A request that
+was launched before ``hresetn`` therefore always completes with the data that
+it was launched with. A read so completed is discarded. A request is launched
+only at an edge at which ``hresetn`` is high, so an access whose address phase
+or first WAIT edge falls on a low ``hresetn`` is never made. After the
+release, the fabric side accepts a transfer in the first cycle, and a
+sample-domain access waits until the crossing is free (the third row of the
+wait state table). ``hrst_s`` is not needed for any of this.
+
+Verification
+------------
+
+``make -C tests/unit/regs`` builds the unit testbench of ``prfe_regs`` and
+``prfe_clkctl`` in the simulator and runs it for each seed. The two clocks
+run at 888.9 ps and 2.5 ns with a random phase between them, and the design
+starts from random flop values. An AHB manager in the testbench issues single
+and pipelined transfers. The testbench covers the following:
+
+* the reset value of every register after power-up and after each reset,
+  and a write and read-back of every read-write register, compared with the
+  ``cfg_*`` outputs,
+* ERROR for every non-word size, every misalignment and ten unmapped
+  addresses, OKAY with no wait state for IDLE and BUSY transfers, and ignored
+  writes to ID, PARAMS and STATUS,
+* 20 pipelined runs of 16 random reads, writes, ID reads and malformed
+  transfers, so that sample-domain accesses follow each other at once,
+* counts of random events on all seven counters, reads during events, a
+  clearing write against an event in the cycle before, in and after the
+  clear, and the wrap from 0xFFFF_FFFE (set by forcing the counter),
+* ``srst_n`` of 20 ns starting in each ``hclk`` cycle from 3 before a read or
+  a write to 15 after it, at a random phase, with the response checked
+  against ``srst_h`` as the rule above gives, and a write and read-back in
+  the first cycle after the release,
+* ``hresetn`` of 1 to 3 cycles starting at each of 14 edges of a write, with
+  the result (old or new value) checked, ``cfg_gain`` checked in every cycle
+  for a value that was never written, and a write in the first cycle after
+  the release, to another register and to the same one,
+* both resets at their minimum length, overlapping at random during
+  pipelined traffic, followed by a check of every reset value,
+* the gate enables, scan mode and the idle flag of the clock controller.
+
+The results are below.
+
+.. table:: Unit testbench results
+
+   ====================================================  ============================================
+   Run                                                   Result
+   ====================================================  ============================================
+   Seeds 1 to 60, two-state from random flop values      60 passed, about 6,150 checks each
+   Seeds 1 to 3, four-state from unknown values          3 passed, no unknown output after reset
+   Seeds 4 and 5, four-state, random start of the DUT    2 passed
+   Largest number of wait states seen                    9
+   ``make negative``                                     Both altered designs fail
+   ====================================================  ============================================
+
+``make negative`` runs the testbench on two altered copies of the RTL, one
+in which events no longer request the clock and one in which a waiting access
+ignores ``srst_h``. Fifteen further alterations, each run once on three
+seeds, failed the testbench, and one that leaves ``ahb_hrdata`` without a
+reset failed the four-state run. Three passed it, because at these clock
+rates they change nothing at the ports: ``hresetn`` also clearing
+``xfer_req``, no reset of ``xfer_ack``, and ``xfer_rdata`` also loaded on
+writes.
+
+The simulator does not model metastability, so each synchronizer always
+takes its early edge. The bounds of the wait state table that rest on late
+edges are derived, not observed. No gate-level simulation and no layout have
+been run.
+
+A trial synthesis at the SS corner with RVT cells gave 3,769 cells, of which
+896 are flops, and 469.0 um2, against the estimate of 3,000. Most of its
+846 OAI22 cells and many of its 816 inverters hold the flops' enables, which
+inferred leaf clock gates would replace. The longest path is a counter's increment. Its estimate is 4 ps over
+the 889 ps period with RVT cells only, and 4 ps under it (3,671 cells) with
+LVT cells allowed.
