@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# tools.mk    Tool names and recipes for synthesis, simulation, equivalence
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Tools
+# ======================================================================
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# ======================================================================
+# Design and libraries
+# ======================================================================
+
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+# Filter length, when it is set apart from the RTL's default
+RRC_TAPS ?=
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Threshold flavours that synthesis may use. SLVT is left out of the
+# first pass, and any pass that admits it is held to the SLVT share.
+SYNTH_VT          ?= LVT RVT
+SLVT_MAX_PERCENT  := 32
+
+# Slow corner cells first, because the first file sets the units (ps and
+# fF). The SRAM views are in ns and pF and come last.
+LIBERTY := $(foreach vt,$(SYNTH_VT), \
+             $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+           $(ASAP7_LIB)/fakeram7_256x34.lib \
+           $(ASAP7_LIB)/fakeram7_256x32.lib \
+           $(ASAP7_LIB)/fakeram_256x64.lib
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_THREADS := 4
+SYNTH_DIR     := build/prfe/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/prfe.v
+SYNTH_SDC     := constraints/prfe_func.sdc
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constraints/prfe_common.sdc
+	@echo "synthesis: $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)
+	@mkdir -p $(SYNTH_DIR)
+	@SYNTH_OUT=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_LIBERTY="$(strip $(LIBERTY))" \
+	SYNTH_SDC=$(SYNTH_SDC) \
+	SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
+	RTL_FILES="$(RTL_FILES)" \
+	RRC_TAPS=$(RRC_TAPS) \
+	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001|SEQ-011|SLVT share' $(SYNTH_DIR)/synth.log
+
+# ======================================================================
+# Simulation
+# ======================================================================
+
+# Four-state reset runs and scan shift runs
+include tools/sim.mk
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+
+# The last netlist of the flow, which the top Makefile sets to the one
+# with stitched scan chains before it includes this file
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+
+# The checker refuses paths through a link, and build is one
+EQUIV_DIR := $(shell realpath -m build)/prfe/eqcheck
+
+comma         := ,
+space         := $(subst x, ,x)
+EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(LIBERTY)),'$(lib)'))
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL in $(EQUIV_DIR)"
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@$(SYNTH) ref --top prfe $(addprefix --lib ,$(LIBERTY)) --ignore-assertions \
+	  $(if $(RRC_TAPS),-G RRC_TAPS=$(RRC_TAPS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	@python3 tools/eqcheck/drop_ports.py --top prfe --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/prfe.v
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	@golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	    -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -n 3 eqcheck.out; exit $$status
