@@ -95,7 +95,7 @@ to ``sclk`` and every AHB port to ``hclk``.
    North  ``ahb_hrdata``          out   32     ``hclk``  Read data, from flops
    North  ``ahb_hresp``           out   1      ``hclk``  ERROR when high, from a flop
    South  ``scan_en``             in    1                Scan shift enable
-   South  ``scan_mode``           in    1                Test mode, low in functional use
+   South  ``scan_mode``           in    1                Test mode, opens every unit clock gate
    South  ``scan_in``             in    8                Scan chain inputs
    South  ``scan_out``            out   8                Scan chain outputs, low until the chains are stitched
    =====  ======================  ====  =====  ========  =================================================

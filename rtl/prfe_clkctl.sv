@@ -6,7 +6,6 @@ module prfe_clkctl (
   input  logic sclk,
   input  logic hclk,
   input  logic srst_n,
-  input  logic hresetn,
   input  logic scan_en,
   input  logic scan_mode,
 
@@ -30,7 +29,6 @@ module prfe_clkctl (
 
   output logic srst_s,
   output logic srst_h,
-  output logic hrst_s,
   output logic idle
 );
 
@@ -40,7 +38,6 @@ module prfe_clkctl (
 
   logic srst_n_s;
   logic srst_n_h;
-  logic hresetn_s;
 
   prfe_cdc_sync u_srst_sync_s (
     .clk (sclk),
@@ -54,17 +51,8 @@ module prfe_clkctl (
     .q   (srst_n_h)
   );
 
-  prfe_cdc_sync u_hrst_sync_s (
-    .clk (sclk),
-    .d   (hresetn),
-    .q   (hresetn_s)
-  );
-
-  // In scan mode the pins drive the resets directly, so the tester
-  // controls them and no synchronizer flop resets the design in capture.
-  assign srst_s = scan_mode ? !srst_n  : !srst_n_s;
-  assign srst_h = scan_mode ? !srst_n  : !srst_n_h;
-  assign hrst_s = scan_mode ? !hresetn : !hresetn_s;
+  assign srst_s = !srst_n_s;
+  assign srst_h = !srst_n_h;
 
   // ====================================================================
   // Unit clock gates
@@ -72,6 +60,11 @@ module prfe_clkctl (
 
   // Enables are combinational so that a busy flag opens the gate for the
   // edge that ends the same cycle. Reset keeps every gate open.
+  // Test mode opens them too, so a capture cycle clocks every unit.
+  logic test_en;
+
+  assign test_en = scan_en || scan_mode;
+
   logic en_ddc;
   logic en_rrc;
   logic en_timing;
@@ -93,56 +86,56 @@ module prfe_clkctl (
   prfe_icg u_icg_ddc (
     .clk     (sclk),
     .en      (en_ddc),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_ddc)
   );
 
   prfe_icg u_icg_rrc (
     .clk     (sclk),
     .en      (en_rrc),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_rrc)
   );
 
   prfe_icg u_icg_timing (
     .clk     (sclk),
     .en      (en_timing),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_timing)
   );
 
   prfe_icg u_icg_sync (
     .clk     (sclk),
     .en      (en_sync),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_sync)
   );
 
   prfe_icg u_icg_phase (
     .clk     (sclk),
     .en      (en_phase),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_phase)
   );
 
   prfe_icg u_icg_qbuf (
     .clk     (sclk),
     .en      (en_qbuf),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_qbuf)
   );
 
   prfe_icg u_icg_derot (
     .clk     (sclk),
     .en      (en_derot),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_derot)
   );
 
   prfe_icg u_icg_regs (
     .clk     (sclk),
     .en      (en_regs),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (gclk_regs)
   );
 

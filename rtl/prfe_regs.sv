@@ -14,7 +14,6 @@ module prfe_regs #(
   input  logic                   sclk,
   input  logic                   clk_s,
   input  logic                   srst_s,
-  input  logic                   hrst_s,
 
   // AHB-Lite subordinate
   input  logic                   ahb_hsel,
@@ -55,8 +54,7 @@ module prfe_regs #(
   output logic                   busy
 );
 
-  // hburst and hprot do not change the response. hrst_s is not needed,
-  // because a request in flight always completes.
+  // hburst and hprot do not change the response
 
   logic        xfer_req;
   logic [9:0]  xfer_addr;

@@ -25,14 +25,12 @@ and regs.
    ``sclk``         in    1                  Sample clock, free running
    ``hclk``         in    1                  Fabric clock
    ``srst_n``       in    1      async       Sample-domain reset, active low
-   ``hresetn``      in    1      ``hclk``    Fabric-domain reset, active low
    ``scan_en``      in    1                  Scan shift enable, test enable of every gate
-   ``scan_mode``    in    1                  Test mode, resets taken from the pins
+   ``scan_mode``    in    1                  Test mode, opens every unit gate
    ``busy_*``       in    1      ``sclk``    Clock request of the unit
    ``gclk_*``       out   1                  Gated sample clock of the unit
    ``srst_s``       out   1      ``sclk``    Sample-domain reset, active high
    ``srst_h``       out   1      ``hclk``    ``srst_n`` as seen in ``hclk``, active high
-   ``hrst_s``       out   1      ``sclk``    ``hresetn`` as seen in ``sclk``, active high
    ``idle``         out   1      ``sclk``    No data-path unit busy and no reset
    ===============  ====  =====  ==========  =============================================
 
@@ -52,21 +50,16 @@ resolves late, on the third edge of its clock after the input changes.
    ==========  ===========  =========  ==============================================
    ``srst_s``  ``srst_n``   ``sclk``   Every sample-domain register, every gate enable
    ``srst_h``  ``srst_n``   ``hclk``   Register block, fabric side
-   ``hrst_s``  ``hresetn``  ``sclk``   Nothing in the block at present
    ==========  ===========  =========  ==============================================
 
 ``hresetn`` is released synchronously to ``hclk`` as AHB requires. It resets
 the ``hclk`` registers directly, so the first transfer after its release is
-accepted. ``hrst_s`` is kept as a port because the register block lets a
-request in flight complete and has no use for it (see the register block's
-section on resets).
+accepted. The sample domain does not see ``hresetn`` at all, because the
+register block lets a request already on the crossing complete (see the
+register block's section on resets).
 
-In scan mode (``scan_mode`` high) the three outputs follow the pins directly:
-``srst_s`` and ``srst_h`` are the inverse of ``srst_n``, and ``hrst_s`` is
-the inverse of ``hresetn``. The tester then controls the resets, and no
-synchronizer flop resets the design during capture. In functional mode
-``scan_mode`` is held low, and the bypass is a constant that timing and the
-crossing check take out by case analysis.
+There is no reset bypass for test. The synchronizers are scan flops like any
+other, so a tester sets the sample-domain reset through the chains.
 
 Unit clock gates
 ----------------
@@ -96,8 +89,9 @@ the gate for the edge at the end of that same cycle. This is the edge that
 captures an upstream unit's output valid, and the edge that counts an event
 in the register block. The path from a unit's busy flag to the gate's enable
 pin is therefore a full-cycle path of ``sclk`` ending at the gate, and it is
-timed as such. ``scan_en`` drives every gate's test enable, so every gate
-passes the clock during scan shift.
+timed as such. The test enable of every unit gate is ``scan_en`` OR
+``scan_mode``, so every gate passes the clock during scan shift, and in a
+capture cycle of test mode every unit is clocked whatever its busy flag.
 
 The gates open one ``sclk`` edge after ``srst_s`` rises and pass every edge
 until it falls. The first synchronizer stage is not used to open them
@@ -148,8 +142,7 @@ sample-domain register ends with ERROR.
 ``hresetn`` must stay low for at least one ``hclk`` cycle, that is, for one
 rising edge of ``hclk``. That edge resets every ``hclk`` register that
 ``hresetn`` controls. A pulse of one ``hclk`` cycle lasts 2.5 ns, longer
-than two ``sclk`` periods, so ``hrst_s`` is high for at least one ``sclk``
-cycle. While ``hresetn`` is applied, the sample domain keeps running on its
+than two ``sclk`` periods. While ``hresetn`` is applied, the sample domain keeps running on its
 configuration and its counters keep counting.
 
 At power-up both resets must be applied with both clocks running, and
@@ -180,7 +173,7 @@ The controller is tested together with the register block in
 ``tests/unit/regs`` (see the register block's section). The testbench checks
 every row of the gate enable table with one busy flag at a time, that every
 gate passes every edge while ``srst_s`` is high and no unit is busy, that
-``scan_en`` opens every gate, that the resets follow the pins in scan mode,
+``scan_en`` and ``scan_mode`` each open every gate,
 and the idle flag during and after reset. It runs the kit's cell model of the
 clock gate.
 

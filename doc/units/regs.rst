@@ -29,7 +29,6 @@ the ``ev_*`` inputs are in the sample domain.
    ``sclk``                in    1             Free-running sample clock
    ``clk_s``               in    1             Gated sample clock (``gclk_regs``)
    ``srst_s``              in    1             Sample-domain reset, active high
-   ``hrst_s``              in    1             Not used
    ``ahb_*``               in    see below     AHB-Lite inputs
    ``ahb_hreadyout``       out   1             Ready, from a flop
    ``ahb_hrdata``          out   32            Read data, from flops
@@ -206,7 +205,7 @@ only at an edge at which ``hresetn`` is high, so an access whose address phase
 or first WAIT edge falls on a low ``hresetn`` is never made. After the
 release, the fabric side accepts a transfer in the first cycle, and a
 sample-domain access waits until the crossing is free (the third row of the
-wait state table). ``hrst_s`` is not needed for any of this.
+wait state table).
 
 Verification
 ------------

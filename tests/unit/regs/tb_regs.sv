@@ -76,7 +76,6 @@ module tb_regs;
 
   logic srst_s;
   logic srst_h;
-  logic hrst_s;
   logic idle;
 
   logic        hsel;
@@ -108,7 +107,6 @@ module tb_regs;
     .sclk        (sclk),
     .hclk        (hclk),
     .srst_n      (srst_n),
-    .hresetn     (hresetn),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .busy_ddc    (busy_ddc),
@@ -129,7 +127,6 @@ module tb_regs;
     .gclk_regs   (gclk_regs),
     .srst_s      (srst_s),
     .srst_h      (srst_h),
-    .hrst_s      (hrst_s),
     .idle        (idle)
   );
 
@@ -142,7 +139,6 @@ module tb_regs;
     .sclk             (sclk),
     .clk_s            (gclk_regs),
     .srst_s           (srst_s),
-    .hrst_s           (hrst_s),
     .ahb_hsel         (hsel),
     .ahb_haddr        (haddr),
     .ahb_htrans       (htrans),
@@ -857,23 +853,22 @@ module tb_regs;
     end
     scan_en = 1'b0;
 
-    // Scan mode takes the resets from the pins
+    // Test mode opens every gate too
+    @(posedge sclk);
+    #(SKEW);
     scan_mode = 1'b1;
-    #0.1;
-    checks++;
-    if (srst_s || srst_h || hrst_s) begin
-      fail("scan_mode: resets asserted with both pins high");
+    @(posedge sclk);
+    #(SKEW);
+    start_edges = gate_edges;
+    start  = sclk_edges;
+    repeat (10) @(posedge sclk);
+    #(SKEW);
+    for (int unit = 0; unit < 8; unit++) begin
+      checks++;
+      if (gate_edges[unit] - start_edges[unit] != sclk_edges - start) begin
+        fail($sformatf("scan_mode: gate %0d passed %0d edges", unit, gate_edges[unit] - start_edges[unit]));
+      end
     end
-    srst_n  = 1'b0;
-    hresetn = 1'b0;
-    #0.1;
-    checks++;
-    if (!srst_s || !srst_h || !hrst_s) begin
-      fail("scan_mode: resets do not follow the pins");
-    end
-    srst_n  = 1'b1;
-    hresetn = 1'b1;
-    #0.1;
     scan_mode = 1'b0;
     repeat (4) step();
     shadow_reset();
@@ -1110,7 +1105,7 @@ module tb_regs;
     step();
 
     checks++;
-    if ($isunknown({hreadyout, hresp, hrdata, busy_regs, srst_s, srst_h, hrst_s, idle,
+    if ($isunknown({hreadyout, hresp, hrdata, busy_regs, srst_s, srst_h, idle,
                     cfg_run, cfg_nco_freq, cfg_frame, cfg_corr, cfg_preamble, cfg_timing,
                     cfg_gain, cfg_floor, cfg_coef})) begin
       fail("control or configuration output unknown after reset");
