@@ -138,6 +138,12 @@ specification's section on the derotator.
 
 ``m_axis_tlast`` is high with the last symbol of a frame.
 
+Beats follow the transmitter's symbol clock. At the nominal rate they average
+one every 8 cycles. Two beats are never closer than 6 cycles, which happens
+when the transmitter runs up to 200 ppm fast, and after a frame end or a gap
+the remaining symbols leave one every 8 cycles. A sink must accept a beat in
+any cycle that meets these rules.
+
 Bus interface
 =============
 
