@@ -1,0 +1,185 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl    Outline, macros, pins, taps, grid and scan flops
+# ----------------------------------------------------------------------
+
+source flow/prfe/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/checks.tcl
+source flow/prfe/scan.tcl
+
+set_thread_count $thread_count
+read_kit
+read_verilog $netlist_file
+link_design $design_name
+read_constraints
+
+# ======================================================================
+# Core size
+# ======================================================================
+
+# Every flop is counted as its scan twin, and every macro by its LEF
+# outline, so that the swap below does not raise the utilization.
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin $master]
+  if {$twin ne ""} {
+    set master $twin
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set row_count [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
+set core_height [expr {$row_count * $row_height}]
+set site_count [expr {round($aspect_ratio * $core_height / $site_width)}]
+set core_width [expr {$site_count * $site_width}]
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+set die_urx [expr {$core_urx + $core_margin}]
+set die_ury [expr {$core_ury + $core_margin}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_urx $die_ury] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $route_layers -]
+
+swap_scan_flops
+enable_inferred_gates
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# Macro pins sit on M4 at multiples of the M4 pitch from the macro's
+# origin, so each macro origin is put on that pitch to keep pins on track.
+set tech [[ord::get_db] getTech]
+set track_pitch [microns [[$tech findLayer $pin_layer_hor] getPitch]]
+
+proc macros_of {master_name} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
+set pin_exclusions {}
+dict for {side masters} $macro_rows {
+  set pairs {}
+  set row_width 0.0
+  set row_height_macro 0.0
+  foreach master_name $masters {
+    set insts [macros_of $master_name]
+    if {[llength $insts] != 2} {
+      error "floorplan: $master_name has [llength $insts] instances, a pair is expected"
+    }
+    set master [[lindex $insts 0] getMaster]
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    lappend pairs $insts $width
+    set row_width [expr {$row_width + 2 * $width + $macro_channel}]
+    set row_height_macro [expr {max($row_height_macro, $height)}]
+  }
+
+  switch -- $side {
+    south {
+      set x [expr {$core_urx - $south_row_east_gap - $row_width}]
+      set y $core_lly
+      lappend pin_exclusions "bottom:[expr {$x - $macro_halo}]-[expr {$x + $row_width + $macro_halo}]"
+    }
+    north_east {
+      set x [expr {$core_urx - $row_width - 2 * [llength $masters] * $site_width}]
+      set y [snap_down [expr {$core_ury - $row_height_macro}] $track_pitch]
+      lappend pin_exclusions "top:[expr {$x - $macro_halo}]-$die_urx"
+      lappend pin_exclusions "right:[expr {$y - $macro_halo}]-$die_ury"
+    }
+    default {
+      error "floorplan: unknown macro row side $side"
+    }
+  }
+
+  foreach {insts width} $pairs {
+    set west [snap_up $x $site_width $core_llx]
+    set east [snap_up [expr {$west + $width + $macro_channel}] $site_width $core_llx]
+    place_macro -macro_name [[lindex $insts 0] getName] -location [list $west $y] -orientation MY -exact
+    place_macro -macro_name [[lindex $insts 1] getName] -location [list $east $y] -orientation R0 -exact
+    set x [expr {$east + $width}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set halo [dbu $macro_halo]
+    odb::dbBlockage_create $block \
+      [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }
+}
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+foreach {edge start end ports} $pin_groups {
+  if {$edge in {left right}} {
+    set length $die_ury
+  } else {
+    set length $die_urx
+  }
+  set names {}
+  foreach pattern $ports {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names \
+    -region "$edge:[expr {$start * $length}]-[expr {$end * $length}]"
+}
+
+set exclusions {}
+foreach span $pin_exclusions {
+  lappend exclusions -exclude $span
+}
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
+  -min_distance $pin_min_distance -corner_avoidance $pin_corner_avoidance {*}$exclusions
+
+# ======================================================================
+# Taps and grid
+# ======================================================================
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $tap_row_halo -halo_width_y $tap_row_halo
+
+source flow/prfe/pdn.tcl
+
+check_macros
+save_stage floorplan

@@ -1,0 +1,164 @@
+# ----------------------------------------------------------------------
+# setup.tcl    Layout settings of the prfe block
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Run
+# ======================================================================
+
+set design_name          prfe
+set build_dir            $::env(BUILD_DIR)
+set netlist_file         $::env(DESIGN_NETLIST)
+set sdc_file             $::env(DESIGN_SDC)
+set thread_count         $::env(FLOW_THREADS)
+
+# ======================================================================
+# Kit
+# ======================================================================
+
+set platform_dir         $::env(FLOW_HOME)/platforms/asap7
+set tech_lef             $platform_dir/lef/asap7_tech_1x_201209.lef
+set lib_dir              $platform_dir/lib/NLDM
+set threshold_tags       {R L SL}
+set site_name            asap7sc7p5t
+set tap_master           TAPCELL_ASAP7_75t_R
+
+set cell_lefs {}
+foreach tag $threshold_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+set macro_masters        {fakeram7_256x34 fakeram7_256x32 fakeram_256x64}
+set macro_lefs           {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# Corner name, Liberty corner tag
+set corners {
+  ss  SS
+  ff  FF
+}
+
+# Cells kept out of every repair. The x1p and xp sizes are barred to
+# ease congestion, and the flops below have no scan twin.
+set dont_use_cells {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_*
+  DFFASRHQN*
+  DFFL*
+  SDFL*
+}
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+set rc_script            $platform_dir/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops grid analysis.
+# These are the extraction rules' values.
+set upper_layer_rc {
+  M8  8.4e-3
+  M9  8.9e-3
+}
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+set utilization          0.53
+set aspect_ratio         1.25
+set core_margin          2.16
+
+# Signals may use M1 to M7, and the router starts at M2, above the rails
+set signal_layers        {M1 M7}
+set route_layers         {M2 M7}
+set power_layers         {M8 M9}
+set pin_layer_hor        M4
+set pin_layer_ver        M5
+
+# Macro rows: side of the core, then the masters from west to east.
+# Each master's two instances form one pair, MY to the west and R0 to
+# the east, so that their pin edges face across one channel.
+set macro_rows {
+  south      {fakeram7_256x34 fakeram7_256x32}
+  north_east {fakeram_256x64}
+}
+set macro_halo           2.0
+set macro_channel        18.36
+set south_row_east_gap   27.0
+
+# Pin groups: edge, start and end as fractions of that edge, ports
+set pin_groups {
+  left   0.20 0.80 {sclk srst_n adc_valid adc_data0[*] adc_data1[*]}
+  right  0.08 0.60 {m_axis_tvalid m_axis_tlast m_axis_tdata[*]}
+  top    0.06 0.60 {hclk hresetn ahb_*}
+  bottom 0.04 0.40 {scan_en scan_mode scan_in[*] scan_out[*]}
+}
+
+set pin_min_distance     0.48
+set pin_corner_avoidance 4.0
+
+# ======================================================================
+# Taps
+# ======================================================================
+
+set tap_distance         25
+set tap_row_halo         $macro_halo
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+set rail_width           0.018
+set strap_pitch          6.48
+set m9_width             1.6
+set m9_offset            1.62
+
+# M8 runs along the rails, so each M8 strap is kept narrow and put in the
+# middle of a row (0.27 um), clear of both rails and of the stacks that
+# rise from them.
+set m8_width             0.08
+set m8_offset            [expr {6.5 * 0.27 - $m8_width / 2}]
+
+set m2_m9_columns        2
+set upper_cut_pitch      0.114
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+set scan_port_in         scan_in
+set scan_port_out        scan_out
+set scan_port_en         scan_en
+set chain_balance        0.05
+set chain_band           10.0
+set sync_stage_pattern   {*sync*stage*}
+
+# Clock, chain count
+set scan_chains {
+  sclk  7
+  hclk  1
+}
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set place_density        0.62
+set setup_margin         0
+set port_register_ports  {adc_valid adc_data0[*] adc_data1[*] m_axis_*}
+set port_register_reach  15.0
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+set clock_wire_layer     M5
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size   20
+set clock_cluster_diameter 40
+set hold_margin          0

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci.sh    Landing checks, one line of verdict each
+# ----------------------------------------------------------------------
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+names=()
+
+check() {
+  local name=$1
+  shift
+  echo "==== $name"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log build/ci/$name.log)"
+    tail -n 40 "build/ci/$name.log"
+    failed=$((failed + 1))
+    names+=("$name")
+  fi
+}
+
+# Function: lock, design and bench, then mutants
+check function signoff run signoff/prfe.toml --only lock,design,bench --out build/ci/function
+check mutants signoff run signoff/prfe.toml --only mutants --out build/ci/mutants
+
+# Flow through global placement
+check flow make place
+check equivalence make equivalence
+check early signoff run signoff/prfe.toml --early build/prfe/place.def --out build/ci/early
+check floorplan make check-floorplan
+
+echo "CI: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
