@@ -8,6 +8,9 @@
 
 SYNTH := gatesyn
 PNR   := laypnr
+
+# One layout script per call, then exit
+PNR_RUN := $(PNR) -exit -no_init -no_splash
 SIM   := poppy
 EQUIV := eqcheck
 
@@ -89,10 +92,20 @@ EQUIV_DIR := $(shell realpath -m build)/prfe/eqcheck
 
 comma         := ,
 space         := $(subst x, ,x)
-EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(LIBERTY)),'$(lib)'))
+# Placement repair may use SLVT cells, so the check reads every flavour
+EQUIV_LIBERTY_FILES := $(foreach vt,LVT RVT SLVT, \
+             $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+           $(ASAP7_LIB)/fakeram7_256x34.lib \
+           $(ASAP7_LIB)/fakeram7_256x32.lib \
+           $(ASAP7_LIB)/fakeram_256x64.lib
+EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(EQUIV_LIBERTY_FILES)),'$(lib)'))
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL in $(EQUIV_DIR)"
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
