@@ -1,0 +1,270 @@
+Phase estimator
+===============
+
+The phase estimator (``prfe_phase``) measures the phase and magnitude of every
+reference with a pipelined CORDIC, filters the phases forward with a
+steady-state Kalman gain as they arrive, and smooths each block of 256
+references backward once its last reference is in. The same CORDIC also
+turns the derotator's symbols, since each pass takes one slot of the
+pipeline and both kinds come at most once every 6 cycles. Forward estimates are kept
+in two 256x34 SRAMs and smoothed phases with their magnitudes in two 256x32
+SRAMs, which the derotator reads. The unit also keeps a descriptor for each
+block in flight, which tells the derotator how the block's quantum symbols
+pair with its references.
+
+Phases are unsigned fractions of a turn. A 16-bit phase ``p`` stands for
+``p / 2**16`` turn, and the 18-bit forward and backward states carry two
+guard bits below that (``x / 2**18`` turn). Differences of phases are taken
+modulo the word width and read as two's complement, which is the innovation
+wrap to half a turn either way.
+
+Ports
+-----
+
+The unit runs on its gated clock ``clk`` and resets synchronously on ``rst``.
+Its ports are listed in the table below. The four-entry descriptor arrays are
+indexed by the block's sequence number modulo 4.
+
+=============================  ====  =========  ===================================================
+Port                           Dir   Width      Use
+=============================  ====  =========  ===================================================
+``clk``, ``rst``               in    1          Gated sample clock, synchronous reset
+``ref_valid``                  in    1          One reference, at least 6 cycles after the previous
+``ref_i``, ``ref_q``           in    16         Reference, signed
+``ref_acq``                    in    1          First reference after an acquisition
+``ref_first``                  in    1          First reference of a frame
+``ref_preamble``               in    1          One of the 32 preamble references
+``ref_frame``                  in    12         Frame index
+``qsym_valid``                 in    1          One quantum symbol (only its timing is used)
+``frame_end``                  in    1          Frame ended by a gap or a loss of lock
+``cfg_gain``                   in    32         GAIN register
+``cfg_floor``                  in    16         FLOOR register, magnitude floor
+``fwd_free``                   out   1          A forward RAM is free
+``block_length``               out   4 x 9      References in the block, 1 to 256
+``block_frame``                out   4 x 12     Frame index of the block
+``block_first``                out   4          The block starts a frame
+``block_tail_symbol``          out   4          A quantum symbol follows the block's last reference
+``block_frame_last``           out   4          The block is the last of its frame
+``block_gap_end``              out   4          The block was ended by ``frame_end``
+``block_closed``               out   4          Length and tail of the block are final
+``block_ready``                out   4          The block's smoothed RAM is complete
+``block_ram``                  out   4          Smoothed RAM that holds the block
+``block_done``                 in    1          The derotator has finished the oldest block
+``smooth_rd_ce``               in    2          Read of smoothed RAM 0 or 1 by the derotator
+``smooth_rd_addr``             in    2 x 8      Read address per smoothed RAM
+``smooth_rd_data``             out   2 x 32     Read data per smoothed RAM, {magnitude, phase}
+``rotate_valid``               in    1          Rotating pass from the derotator
+``rotate_i``, ``rotate_q``     in    16         Symbol to turn, signed
+``rotate_phase``               in    16         Angle of the clockwise turn
+``rotated_valid``              out   1          Result of a rotating pass, 19 cycles later
+``rotated_i``, ``rotated_q``   out   19         Turned symbol, before saturation
+``busy``                       out   1          Data in flight or a RAM in use
+=============================  ====  =========  ===================================================
+
+Phase measurement
+-----------------
+
+The CORDIC works on ``x`` and ``y`` of 20 bits, signed, with two fractional
+bits, and on an angle ``z`` of 20 bits in units of ``2**-20`` turn. A
+vectoring pass first turns the reference into the right half plane and then
+runs 16 iterations, one a stage. The rotating pass is given with the
+derotator.
+
+.. code-block:: text
+
+   if I < 0:  x = -4*I,  y = -4*Q,  z = 0x80000
+   else:      x =  4*I,  y =  4*Q,  z = 0
+   for j = 0 .. 15:
+     if y >= 0:  x, y, z = x + (y >> j),  y - (x >> j),  z + A[j]
+     else:       x, y, z = x - (y >> j),  y + (x >> j),  z - A[j]
+   phase     = ((z + 8) >> 4) mod 2**16
+   magnitude = min(65535, (x * 39797 + 2**17) >> 18)
+
+Shifts are arithmetic and ``z`` wraps modulo ``2**20``. The table holds
+``A[j] = round(atan(2**-j) / (2*pi) * 2**20)``, which gives the values
+below.
+
+=====  ========  =====  ========  =====  ========  =====  ========
+``j``  ``A[j]``  ``j``  ``A[j]``  ``j``  ``A[j]``  ``j``  ``A[j]``
+=====  ========  =====  ========  =====  ========  =====  ========
+0      131072    4      10417     8      652       12     41
+1      77376     5      5213      9      326       13     20
+2      40884     6      2607      10     163       14     10
+3      20753     7      1304      11     81        15     5
+=====  ========  =====  ========  =====  ========  =====  ========
+
+The magnitude is gain compensated. The constant 39797 (0x9B75) is
+``round(2**16 * prod(1 / sqrt(1 + 2**(-2j))))`` over the 16 iterations. The
+product is formed in two stages, four products by one hex digit each and then
+their sum. A reference of full scale on both axes gives a magnitude of about
+46,341, so the limit at 65,535 is never reached in practice. A reference of
+zero gives magnitude 0 and a phase of 0x4707, which the floor normally
+excludes.
+
+The phase error grows as the magnitude falls, because ``x`` and ``y`` keep only
+two fractional bits. The bounds below hold against the exact angle and length
+and are checked on the model by the unit testbench (200,000 points, corners
+included). The magnitude error is at most 2.5 LSB at any magnitude.
+
+====================  ==================
+Magnitude             Phase error, LSB
+====================  ==================
+16,000 and above      1.5
+8,000 to 16,000       2
+4,000 to 8,000        3.5
+2,000 to 4,000        6
+1,000 to 2,000        12
+====================  ==================
+
+Forward pass
+------------
+
+Reference ``k`` gives the measured phase ``z[k]`` and magnitude ``m[k]``. It is
+weak when ``m[k] < FLOOR`` (``cfg_floor``, unsigned). The forward state
+``x_f`` (18 bits) is updated once per reference.
+
+.. code-block:: text
+
+   e      = ((z[k] << 2) - x_f[k-1]) mod 2**18          read as signed
+   delta  = (e * Kf + 2**15) >> 16                      Kf = cfg_gain[15:0]
+   x_f[k] = x_f[k-1]                 if weak
+            z[k] << 2                if a load is pending and not weak
+            (x_f[k-1] + delta) mod 2**18   otherwise
+
+``Kf`` is an unsigned fraction (0x10000 would be 1). A load is pending after
+reset and from every reference with ``ref_acq``, and the first reference that
+is not weak takes it and clears it. References of a frame that continues the
+previous one, and blocks within a frame, carry the state on. The forward word
+``{m[k], x_f[k]}`` (magnitude in bits 33:18) is written at the reference's
+address in its block.
+
+A reference is held in an input register and enters the CORDIC in the next
+cycle, or one cycle later when a rotating pass takes that cycle. The stages
+from the CORDIC's entry to the RAM write are: half-plane turn, 16 iterations,
+rounding with the first magnitude stage, the second magnitude stage,
+innovation, two compression stages, and the state update with the write
+register. A reference is therefore written 24 or 25 cycles after it arrives.
+The state loop closes in 4 cycles. The queue of reference fields has 4
+entries and the update reads the measurement registers three cycles after
+they are loaded, so references must arrive at least 6 cycles apart (an RTL
+assertion).
+
+Both passes share one product circuit. The innovation stage also forms
+``3 * e`` and holds the gain. The gain is taken two bits at a time, each
+selecting 0, ``e``, ``2e`` or ``3e`` as one of eight rows. Two stages of
+carry-save adders reduce the rows to four and then to two, and the update
+adds these, the rounding constant and the old state (placed above bit 16) in
+one adder.
+
+Blocks
+------
+
+A block holds consecutive references of one frame. It starts with the first
+reference after reset, after a full block or after ``frame_end``, and takes a
+forward RAM that is free at that moment. An RTL assertion requires that one
+is free. A block ends after its 256th reference or at ``frame_end``. A frame
+always starts a block, so ``ref_first`` marks block position 0 only.
+
+Quantum symbol ``k`` of a block follows reference ``k`` and is paired with it.
+The last reference of a block may have no quantum symbol when ``frame_end``
+comes first. The block's tail records what follows its last reference, and
+it is closed by the next reference or by ``frame_end``, as the table below
+shows. ``frame_end`` with no block open and no tail open is ignored.
+
+============================  =====================  ======================  =================
+Event after last reference    ``block_tail_symbol``  ``block_frame_last``    ``block_gap_end``
+============================  =====================  ======================  =================
+Reference with ``ref_first``  1 if a symbol came     1                       0
+Reference without it          1 if a symbol came     0                       0
+``frame_end``                 1 if a symbol came     1                       1
+============================  =====================  ======================  =================
+
+The block then has ``count = length - 1 + block_tail_symbol`` quantum symbols.
+A reference is accounted in the cycle of its state update, 23 or 24 cycles
+after it arrives. Quantum symbols and ``frame_end`` are accounted exactly 24
+cycles after they arrive. Events reach the unit at least one cycle apart, and
+a quantum symbol at least two cycles before the next reference, so this keeps
+their order. The unit expects the gate's order: at
+most one event a cycle, one quantum symbol after each reference at most, and
+``ref_first`` only at a block start. RTL assertions check each of these. A descriptor entry is written when its block starts and
+stays valid until ``block_done``. The preamble and first flags of the
+symbols follow from the descriptor alone: reference ``k`` of a block with
+``block_first`` is a preamble reference when ``k < 32``. An RTL assertion
+checks this against ``ref_preamble``.
+
+Backward pass
+-------------
+
+A block is smoothed once it has ended, in order of the blocks, when the
+backward engine is idle and a smoothed RAM is free. The engine reads the
+forward RAM from the last address down, one reference every 4 cycles.
+
+.. code-block:: text
+
+   x_s[L-1] = x_f[L-1]                                 L = block length
+   d        = (x_s[k+1] - x_f[k]) mod 2**18            read as signed
+   x_s[k]   = (x_f[k] + ((d * Kb + 2**15) >> 16)) mod 2**18
+                                                       Kb = cfg_gain[31:16]
+   p[k]     = ((x_s[k] + 2) >> 2) mod 2**16
+
+Weak references are handled by the forward pass alone, so the recursion
+treats every reference alike. The smoothed word ``{m[k], p[k]}`` (magnitude in
+bits 31:16) is written at address ``k``. The pass of a block of length ``L``
+takes ``4L + 5`` cycles from its first read. The forward RAM is then free, and
+``block_ready`` is set.
+
+The recursion loop is the difference, the two compression stages and the
+update, 4 cycles. The read of address ``k`` is issued 3 cycles before the
+difference that uses it, and the smoothed word is written in the cycle after
+the update.
+
+RAMs
+----
+
+The four RAMs are single-port macros behind the wrappers, with registered
+inputs and a capture register on each read port. Read data is in the capture
+register two cycles after the request reaches the RAM's input register. The
+instances and their words are listed in the table below.
+
+=========================  ==========  =======================================
+Instance                   Wrapper     Word
+=========================  ==========  =======================================
+``u_fwd_ram0``, ``1``      256x34      ``{m[k], x_f[k]}``
+``u_smooth_ram0``, ``1``   256x32      ``{m[k], p[k]}``
+=========================  ==========  =======================================
+
+The table below lists which port of the unit may reach each RAM, and when.
+No RAM is ever asked for two accesses in one cycle.
+
+=========================  =================================  ==================================
+RAM state                  Writes                             Reads
+=========================  =================================  ==================================
+Forward, filling           Forward pass, once per address     None
+Forward, waiting           None                               None
+Forward, backward pass     None                               Backward engine, once per address
+Smoothed, backward pass    Backward engine, once per address  None
+Smoothed, ready            None                               Derotator only
+=========================  =================================  ==================================
+
+A forward RAM is busy from the start of its block to the end of its backward
+pass. A smoothed RAM is busy from the start of its backward pass to
+``block_done`` for its block. ``fwd_free`` is a register that is 1 while
+either forward RAM is free. Where both RAMs of a kind are free, RAM 0 is
+taken.
+
+Busy
+----
+
+``busy`` is high while a reference, quantum symbol, ``frame_end`` or rotating
+pass is in the pipeline, while the backward engine runs, while any RAM is busy, and while a
+block tail is open. The derotator reads the smoothed RAMs only while its own
+``busy`` is high, which keeps this unit's clock running.
+
+Size
+----
+
+A scratch synthesis of the unit alone at SS (LVT and RVT, no layout) gave
+9,889 cells, of which 2,516 are flip-flops, besides the four macros. The
+CORDIC holds about 1,350 of the flip-flops and the two product circuits about
+540. The worst estimated slack was -42 ps, in the first compression stage of
+the forward product, before any repair.

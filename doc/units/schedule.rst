@@ -1,0 +1,168 @@
+Back-end RAM schedule
+=====================
+
+The back end holds three blocks of 256 references at a time: one filled
+forward, one smoothed backward and one derotated. Each of the six RAMs is
+taken from a busy flag when it is needed and given back when its last reader
+is done, so a block that a gap ends early shifts the schedule without
+breaking it. This section gives the schedule in steady state and after such a
+gap, derives the restart time that the gap needs, and sets RESTART_CYCLES.
+
+Times are in cycles of ``sclk`` at the back end's inputs. A block ends when
+its last reference is accounted, 23 or 24 cycles after that reference
+arrives. The
+figures come from the unit testbench (the runs ``gap_after_10`` and
+``gap_after_80``, with the trace option) and agree with the derivation to a
+few cycles.
+
+Steady state
+------------
+
+At the nominal rate a block of 256 pairs takes 2,048 cycles. Its backward
+pass starts one cycle after it ends and takes ``4 * 256 + 5`` = 1,029 cycles.
+Its last symbol is released about 3,150 cycles after it ends, once 400 later
+symbols have entered the store. The schedule repeats every two blocks with
+the RAMs of each pair swapped, as the table below shows for block ``b``,
+which ends at cycle 0.
+
+================  ==================  ==================  ==================  ==================
+Cycles            Forward RAM A       Forward RAM B       Smoothed RAM A      Smoothed RAM B
+================  ==================  ==================  ==================  ==================
+0 to 1,030        b, backward reads   b+1, filling        b, backward writes  b-1, derotated
+1,030 to 1,100    free                b+1, filling        b, ready            b-1, derotated
+1,100 to 2,048    free                b+1, filling        b, derotated        free
+2,048 to 3,078    b+2, filling        b+1, backward       b, derotated        b+1, backward
+3,078 to 3,150    b+2, filling        free                b, derotated        b+1, ready
+3,150 to 4,096    b+2, filling        free                free                b+1, derotated
+================  ==================  ==================  ==================  ==================
+
+Each forward RAM is free for about 1,018 cycles before its next block starts,
+and each smoothed RAM for about 950 cycles before its next backward pass. The
+last symbol of block ``b`` needs reference 0 of block ``b+1``, which is ready
+at 3,078, about 70 cycles before the depth condition releases that symbol.
+RELEASE_DEPTH is set by this relation, ``8 * RELEASE_DEPTH`` must exceed
+``2,048 + 1,029`` plus the pipelines, and 400 gives 3,200.
+
+The symbol store holds about 402 symbols in steady state, so a slot is
+written again about 620 symbols (5,000 cycles) after it was read.
+
+Block ended early by a gap
+--------------------------
+
+When ``frame_end`` ends block ``b`` after ``L`` references, the derotator
+flushes the symbols still waiting, about 400, at one every 8 cycles. Block
+``b-1`` is then in its backward pass, and block ``b`` must wait for a smoothed
+RAM until block ``b-2`` is released. The two tables below follow the cases of
+the design review, with ``L`` = 10 and ``L`` = 80. Time 0 is the cycle in which
+``frame_end`` reaches the back end.
+
+The first table is the case ``L`` = 10.
+
+=======  ====================================================================
+Cycle    Event
+=======  ====================================================================
+24       Block ``b`` ends with 10 references in forward RAM B
+960      Backward pass of ``b-1`` done, forward RAM A free, ``fwd_free`` = 1
+1,072    Block ``b-2`` released, smoothed RAM B free
+1,073    Backward pass of ``b`` into smoothed RAM B
+1,118    Backward pass of ``b`` done, forward RAM B free
+3,120    Block ``b-1`` released, smoothed RAM A free
+3,200    Block ``b`` released, last symbol of the frame
+=======  ====================================================================
+
+The second table is the case ``L`` = 80.
+
+=======  ====================================================================
+Cycle    Event
+=======  ====================================================================
+24       Block ``b`` ends with 80 references in forward RAM B
+408      Backward pass of ``b-1`` done, forward RAM A free, ``fwd_free`` = 1
+512      Block ``b-2`` released, smoothed RAM B free
+513      Backward pass of ``b`` into smoothed RAM B
+838      Backward pass of ``b`` done, forward RAM B free
+2,560    Block ``b-1`` released, smoothed RAM A free
+3,200    Block ``b`` released, last symbol of the frame
+=======  ====================================================================
+
+In both cases block ``b`` writes smoothed RAM B only after every symbol of
+block ``b-2`` has been released, and a new frame takes forward RAM A, whose
+backward pass has read every word. A new frame acquired at the earliest time
+allowed below starts its first block after cycle 1,470 and ends it after
+cycle 3,518. Its backward pass then finds smoothed RAM B free, because the
+old frame's flush ends by about cycle 3,250.
+
+No word is overwritten before it is read
+----------------------------------------
+
+Each RAM kind is covered by one rule, and the RTL asserts each rule.
+
+* A forward RAM is allocated only while it is free, and it becomes free only
+  when its backward pass has read address 0, the last of the block
+  (``a_block_start_free``, ``a_fwd_write_owner``, ``a_fwd_port``).
+* A smoothed RAM is allocated only while it is free, and it becomes free only
+  on ``block_done``, at least 4 cycles after the derotator's last read of it
+  (``a_smooth_write_owner``, ``a_smooth_read_owner``, ``a_smooth_port``).
+* The symbol store never holds more than 1,024 slots between the write slot
+  and the read slot (``a_store_capacity``). In steady state it holds about
+  402. After a gap it holds at most the old frame's 402 and the new frame's
+  symbols until the flush ends, about 220, so about 620.
+
+The unit testbench also keeps a shadow bit for every word of the six RAMs and
+fails when a word is written again before it was read, except smoothed words
+that no symbol needs, which are cleared with their block.
+
+Restart after a frame end
+-------------------------
+
+A forward RAM is free again at the latest when the backward pass of the last
+full block ends. The worst case is a block that ends with a single reference
+right after a full block. The full block ends at most 24 cycles after its
+last reference, its pass ends 1,030 cycles later and ``fwd_free`` is
+registered, so the forward RAM is free at most 1,055 cycles after that
+reference. ``frame_end`` comes at least 7 cycles after it (a 6-cycle pair and
+one cycle to ``frame_end``), which gives at most 1,048 cycles from
+``frame_end`` to ``fwd_free``. The pass does not wait for a smoothed RAM when
+the previous frame end was one restart earlier, as shown above. The
+testbench measured at most 1,025 cycles over 8 seeds of its cases.
+
+The sync unit acquires only on a symbol tagged ``rok``, and the tag returns
+RESTART_CYCLES after the down-converter emits ``eos``. A detection therefore
+comes at least RESTART_CYCLES less the front-end latency (about 60 cycles)
+after ``frame_end``. The values that
+follow from this are listed in the table below.
+
+=======================================  ==============  ==========================================
+Quantity                                 Value           Derivation
+=======================================  ==============  ==========================================
+Frame end to ``fwd_free``, worst         1,048 cycles    Above
+Margin                                   172 cycles      16% of the worst case
+RESTART_CYCLES                           1,280           1,048 + 172 + 60
+Minimum restart gap (``adc_valid`` low)  1,600 cycles    FLUSH_CYCLES + RESTART_CYCLES, 1.42 us
+=======================================  ==============  ==========================================
+
+A burst whose preamble starts sooner is not acquired and is counted as
+missed. The testbench's restart case detects frames RESTART_CYCLES - 60
+cycles after each frame end and checks ``fwd_free`` there. With detections
+1,000 cycles after the frame end it reports 3 detections without a free
+forward RAM, and with 700 cycles the RTL assertion ``a_acquire_free`` fails.
+
+Latency
+-------
+
+A quantum symbol waits for 400 later symbols, 3,200 cycles at the nominal
+rate, and then takes 28 cycles through the derotator. The totals are listed
+in the table below. The back-end figures were measured by the unit testbench
+from a symbol's arrival to its output beat.
+
+==============================================  ===============  ===============
+Stage                                           Steady state     Worst measured
+==============================================  ===============  ===============
+ddc, rrc and timing pipelines                   about 60         about 60
+Look-ahead line and gate                        about 260        about 260
+Back end, arrival to output beat                3,230            3,501
+ADC sample to output symbol                     about 3,550      about 3,820
+==============================================  ===============  ===============
+
+The worst back-end figure comes from a frame end that reaches the back end
+300 cycles after its last symbol, since the flush starts only then. The
+limit of the specification is 6,400 cycles.
