@@ -104,10 +104,12 @@ def ddc(cfg, adc):
         last = False
         if valid and run:
             samples = (data0, data1)
+            fill = 0
             flush_count = 0
             held = False
         elif not held:
             samples = (0, 0)
+            fill = 1
             flush_count += 1
             last = flush_count >= FLUSH_CYCLES and taken % 2 == 1
         else:
@@ -137,6 +139,7 @@ def ddc(cfg, adc):
                 'i': narrow16(round_half_up(sum_i, OUTPUT_SHIFT)),
                 'q': narrow16(round_half_up(sum_q, OUTPUT_SHIFT)),
                 'rok': rok,
+                'fill': fill,
                 'cycle': cycle,
             })
             del mixed_i[:-len(CIC_TAPS)]

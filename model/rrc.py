@@ -40,6 +40,7 @@ def rrc(cfg, stream):
             'i': filter_output(coefficients, history_i),
             'q': filter_output(coefficients, history_q),
             'rok': beat['rok'],
+            'fill': beat.get('fill', 0),
             'cycle': beat['cycle'],
         })
 

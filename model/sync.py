@@ -2,9 +2,13 @@
 # sync.py    Frame synchronizer and gate, reference model
 # ----------------------------------------------------------------------
 
-BLOCK_PAIRS = 256
-PREAMBLE_REFS = 32
+BLOCK_PAIRS    = 256
+PREAMBLE_REFS  = 32
 TRIGGER_OFFSET = 2 * PREAMBLE_REFS - 2
+DECISION_DELAY = TRIGGER_OFFSET + 1
+MISS_HOLD      = 63
+ENERGY_BITS    = 8
+DEFAULT_TAPS   = 17
 
 
 def negate(x):
@@ -25,6 +29,10 @@ def coarse(x):
     return (x + 128) >> 8
 
 
+def cut_slots(taps):
+    return (4 * taps + 25) // 16
+
+
 def settings(cfg):
     frame = cfg.get('FRAME', 0x203)
     corr = cfg.get('CORR', 0x80) & 0xFF
@@ -33,10 +41,11 @@ def settings(cfg):
     turns = [(preamble >> (2 * k)) & 3 for k in range(PREAMBLE_REFS)]
     frame_slots = 2 * BLOCK_PAIRS * ((frame & 0xF) + 1)
     miss_limit = ((frame >> 8) & 0xF) or 1
-    return frame_slots, miss_limit, corr, turns
+    taps = len(cfg['COEF']) if 'COEF' in cfg else DEFAULT_TAPS
+    return frame_slots, miss_limit, corr, turns, cut_slots(taps)
 
 
-def detect(segment, start, corr, turns):
+def window(segment, start, turns):
     c_i = 0
     c_q = 0
     energy = 0
@@ -48,17 +57,28 @@ def detect(segment, start, corr, turns):
         c_i += r_i
         c_q += r_q
         energy += v_i * v_i + v_q * v_q
-    return 8 * (c_i * c_i + c_q * c_q) > corr * energy
+    return c_i * c_i + c_q * c_q, energy
+
+
+def scale_pair(first, second):
+    shift = max(0, max(first, second).bit_length() - ENERGY_BITS)
+    if shift == 0:
+        return first, second
+    half = 1 << (shift - 1)
+    return (first + half) >> shift, (second + half) >> shift
 
 
 def sync(cfg, stream):
-    frame_slots, miss_limit, corr, turns = settings(cfg)
+    frame_slots, miss_limit, corr, turns, cut = settings(cfg)
     events = []
     locked = False
     position = 0
     misses = 0
     frame = 0
     segment = []
+    windows = {}
+    fill_run = 0
+    miss_hold = 0
 
     for beat in stream:
 
@@ -70,23 +90,49 @@ def sync(cfg, stream):
                 frame = (frame + 1) & 0xFFF
                 locked = False
             segment = []
+            windows = {}
+            fill_run = 0
+            miss_hold = 0
             continue
 
         segment.append(beat)
         newest = len(segment) - 1
-        if newest < TRIGGER_OFFSET:
+        fill_run = fill_run + 1 if beat.get('fill', 0) else 0
+        if newest >= TRIGGER_OFFSET:
+            windows[newest - TRIGGER_OFFSET] = window(segment, newest - TRIGGER_OFFSET, turns)
+        if newest < DECISION_DELAY:
             continue
-        start = newest - TRIGGER_OFFSET
-        found = detect(segment, start, corr, turns)
+
+        # Decision for slot s, one slot after its own window
+        start = newest - DECISION_DELAY
+        magnitude, energy = windows.pop(start)
+        next_magnitude, next_energy = windows[start + 1]
+        found = 8 * magnitude > corr * energy
+        scaled, next_scaled = scale_pair(energy, next_energy)
+        peak = magnitude * next_scaled >= next_magnitude * scaled
         symbol = segment[start]
         acquired = False
+        miss_blocked = miss_hold > 0
+        if miss_blocked:
+            miss_hold -= 1
+
+        # Flush reached the slot
+        if fill_run >= cut + DECISION_DELAY + 1:
+            if locked:
+                events.append({'kind': 'frame_end'})
+                events.append({'kind': 'event', 'name': 'gap'})
+                frame = (frame + 1) & 0xFFF
+                locked = False
+            continue
 
         # Search
         if not locked:
-            if not found:
+            if not (found and peak):
                 continue
             if not segment[newest]['rok']:
-                events.append({'kind': 'event', 'name': 'missed'})
+                if not miss_blocked:
+                    events.append({'kind': 'event', 'name': 'missed'})
+                    miss_hold = MISS_HOLD
                 continue
             events.append({'kind': 'event', 'name': 'acquired'})
             locked = True

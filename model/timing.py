@@ -143,7 +143,8 @@ def timing(cfg, stream, trace=None):
             out.append({'eos': True, 'cycle': beat['cycle']})
             continue
         for i, q in loop.push(beat['i'], beat['q']):
-            out.append({'i': i, 'q': q, 'rok': beat['rok'], 'cycle': beat['cycle']})
+            out.append({'i': i, 'q': q, 'rok': beat['rok'], 'fill': beat.get('fill', 0),
+                        'cycle': beat['cycle']})
     if trace is not None:
         trace.extend(loop.trace)
     return out

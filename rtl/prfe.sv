@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module prfe #(
-  parameter int RRC_TAPS = 17
+  parameter int RRC_TAPS = 13
 ) (
   // ADC, west edge
   input  logic        sclk,
@@ -55,7 +55,6 @@ module prfe #(
 
   logic srst_s;
   logic srst_h;
-  logic hrst_s;
   logic idle;
 
   logic busy_ddc;
@@ -99,18 +98,21 @@ module prfe #(
   logic [15:0] ddc_q;
   logic        ddc_eos;
   logic        ddc_rok;
+  logic        ddc_fill;
 
   logic        rrc_valid;
   logic [15:0] rrc_i;
   logic [15:0] rrc_q;
   logic        rrc_eos;
   logic        rrc_rok;
+  logic        rrc_fill;
 
   logic        tim_valid;
   logic [15:0] tim_i;
   logic [15:0] tim_q;
   logic        tim_eos;
   logic        tim_rok;
+  logic        tim_fill;
 
   logic        ref_valid;
   logic [15:0] ref_i;
@@ -133,7 +135,6 @@ module prfe #(
     .sclk        (sclk),
     .hclk        (hclk),
     .srst_n      (srst_n),
-    .hresetn     (hresetn),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .busy_ddc    (busy_ddc),
@@ -154,7 +155,6 @@ module prfe #(
     .gclk_regs   (gclk_regs),
     .srst_s      (srst_s),
     .srst_h      (srst_h),
-    .hrst_s      (hrst_s),
     .idle        (idle)
   );
 
@@ -172,6 +172,7 @@ module prfe #(
     .out_q        (ddc_q),
     .out_eos      (ddc_eos),
     .out_rok      (ddc_rok),
+    .out_fill     (ddc_fill),
     .busy         (busy_ddc)
   );
 
@@ -185,12 +186,14 @@ module prfe #(
     .in_q      (ddc_q),
     .in_eos    (ddc_eos),
     .in_rok    (ddc_rok),
+    .in_fill   (ddc_fill),
     .cfg_coef  (cfg_coef),
     .out_valid (rrc_valid),
     .out_i     (rrc_i),
     .out_q     (rrc_q),
     .out_eos   (rrc_eos),
     .out_rok   (rrc_rok),
+    .out_fill  (rrc_fill),
     .busy      (busy_rrc)
   );
 
@@ -202,16 +205,20 @@ module prfe #(
     .in_q       (rrc_q),
     .in_eos     (rrc_eos),
     .in_rok     (rrc_rok),
+    .in_fill    (rrc_fill),
     .cfg_timing (cfg_timing),
     .out_valid  (tim_valid),
     .out_i      (tim_i),
     .out_q      (tim_q),
     .out_eos    (tim_eos),
     .out_rok    (tim_rok),
+    .out_fill   (tim_fill),
     .busy       (busy_timing)
   );
 
-  prfe_sync u_sync (
+  prfe_sync #(
+    .RRC_TAPS (RRC_TAPS)
+  ) u_sync (
     .clk              (gclk_sync),
     .rst              (srst_s),
     .in_valid         (tim_valid),
@@ -219,6 +226,7 @@ module prfe #(
     .in_q             (tim_q),
     .in_eos           (tim_eos),
     .in_rok           (tim_rok),
+    .in_fill          (tim_fill),
     .cfg_frame        (cfg_frame),
     .cfg_corr         (cfg_corr),
     .cfg_preamble     (cfg_preamble),
@@ -247,41 +255,120 @@ module prfe #(
   // Back end: phase, qbuf, derot
   // --------------------------------------------------------------------
 
+  logic [3:0][8:0]  block_length;
+  logic [3:0][11:0] block_frame;
+  logic [3:0]       block_first;
+  logic [3:0]       block_tail_symbol;
+  logic [3:0]       block_frame_last;
+  logic [3:0]       block_gap_end;
+  logic [3:0]       block_closed;
+  logic [3:0]       block_ready;
+  logic [3:0]       block_ram;
+  logic             block_done;
+  logic [1:0]       smooth_rd_ce;
+  logic [1:0][7:0]  smooth_rd_addr;
+  logic [1:0][31:0] smooth_rd_data;
+  logic             symbol_rd_ce;
+  logic [8:0]       symbol_rd_addr;
+  logic [1:0][63:0] symbol_rd_data;
+  logic [10:0]      symbol_count;
+  logic             symbol_flush;
+  logic             rotate_valid;
+  logic [15:0]      rotate_i;
+  logic [15:0]      rotate_q;
+  logic [15:0]      rotate_phase;
+  logic             rotated_valid;
+  logic [18:0]      rotated_i;
+  logic [18:0]      rotated_q;
+
   prfe_phase u_phase (
-    .clk          (gclk_phase),
-    .rst          (srst_s),
-    .ref_valid    (ref_valid),
-    .ref_i        (ref_i),
-    .ref_q        (ref_q),
-    .ref_acq      (ref_acq),
-    .ref_first    (ref_first),
-    .ref_preamble (ref_preamble),
-    .ref_frame    (ref_frame),
-    .frame_end    (frame_end),
-    .cfg_gain     (cfg_gain),
-    .cfg_floor    (cfg_floor),
-    .fwd_free     (fwd_free),
-    .busy         (busy_phase)
+    .clk               (gclk_phase),
+    .rst               (srst_s),
+    .ref_valid         (ref_valid),
+    .ref_i             (ref_i),
+    .ref_q             (ref_q),
+    .ref_acq           (ref_acq),
+    .ref_first         (ref_first),
+    .ref_preamble      (ref_preamble),
+    .ref_frame         (ref_frame),
+    .qsym_valid        (qsym_valid),
+    .frame_end         (frame_end),
+    .cfg_gain          (cfg_gain),
+    .cfg_floor         (cfg_floor),
+    .fwd_free          (fwd_free),
+    .block_length      (block_length),
+    .block_frame       (block_frame),
+    .block_first       (block_first),
+    .block_tail_symbol (block_tail_symbol),
+    .block_frame_last  (block_frame_last),
+    .block_gap_end     (block_gap_end),
+    .block_closed      (block_closed),
+    .block_ready       (block_ready),
+    .block_ram         (block_ram),
+    .block_done        (block_done),
+    .smooth_rd_ce      (smooth_rd_ce),
+    .smooth_rd_addr    (smooth_rd_addr),
+    .smooth_rd_data    (smooth_rd_data),
+    .rotate_valid      (rotate_valid),
+    .rotate_i          (rotate_i),
+    .rotate_q          (rotate_q),
+    .rotate_phase      (rotate_phase),
+    .rotated_valid     (rotated_valid),
+    .rotated_i         (rotated_i),
+    .rotated_q         (rotated_q),
+    .busy              (busy_phase)
   );
 
   prfe_qbuf u_qbuf (
-    .clk        (gclk_qbuf),
-    .rst        (srst_s),
-    .qsym_valid (qsym_valid),
-    .qsym_i     (qsym_i),
-    .qsym_q     (qsym_q),
-    .busy       (busy_qbuf)
+    .clk            (gclk_qbuf),
+    .rst            (srst_s),
+    .qsym_valid     (qsym_valid),
+    .qsym_i         (qsym_i),
+    .qsym_q         (qsym_q),
+    .frame_end      (frame_end),
+    .symbol_rd_ce   (symbol_rd_ce),
+    .symbol_rd_addr (symbol_rd_addr),
+    .symbol_rd_data (symbol_rd_data),
+    .symbol_count   (symbol_count),
+    .symbol_flush   (symbol_flush),
+    .busy           (busy_qbuf)
   );
 
   prfe_derot u_derot (
-    .clk           (gclk_derot),
-    .rst           (srst_s),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tlast  (m_axis_tlast),
-    .ev_symbol     (ev_symbol),
-    .ev_flagged    (ev_flagged),
-    .busy          (busy_derot)
+    .clk               (gclk_derot),
+    .rst               (srst_s),
+    .cfg_floor         (cfg_floor),
+    .block_length      (block_length),
+    .block_frame       (block_frame),
+    .block_first       (block_first),
+    .block_tail_symbol (block_tail_symbol),
+    .block_frame_last  (block_frame_last),
+    .block_gap_end     (block_gap_end),
+    .block_closed      (block_closed),
+    .block_ready       (block_ready),
+    .block_ram         (block_ram),
+    .block_done        (block_done),
+    .smooth_rd_ce      (smooth_rd_ce),
+    .smooth_rd_addr    (smooth_rd_addr),
+    .smooth_rd_data    (smooth_rd_data),
+    .symbol_rd_ce      (symbol_rd_ce),
+    .symbol_rd_addr    (symbol_rd_addr),
+    .symbol_rd_data    (symbol_rd_data),
+    .symbol_count      (symbol_count),
+    .symbol_flush      (symbol_flush),
+    .rotate_valid      (rotate_valid),
+    .rotate_i          (rotate_i),
+    .rotate_q          (rotate_q),
+    .rotate_phase      (rotate_phase),
+    .rotated_valid     (rotated_valid),
+    .rotated_i         (rotated_i),
+    .rotated_q         (rotated_q),
+    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tdata      (m_axis_tdata),
+    .m_axis_tlast      (m_axis_tlast),
+    .ev_symbol         (ev_symbol),
+    .ev_flagged        (ev_flagged),
+    .busy              (busy_derot)
   );
 
   prfe_regs #(
@@ -293,7 +380,6 @@ module prfe #(
     .sclk             (sclk),
     .clk_s            (gclk_regs),
     .srst_s           (srst_s),
-    .hrst_s           (hrst_s),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),

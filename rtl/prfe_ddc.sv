@@ -18,6 +18,7 @@ module prfe_ddc
   output logic [15:0] out_q,
   output logic        out_eos,
   output logic        out_rok,
+  output logic        out_fill,
   output logic        busy
 );
 
@@ -236,10 +237,15 @@ module prfe_ddc
   logic rok_2;
   logic rok_3;
   logic rok_4;
+  logic fill_1;
+  logic fill_2;
+  logic fill_3;
+  logic fill_4;
 
   logic done_5;
   logic last_5;
   logic rok_5;
+  logic fill_5;
 
   logic signed [28:0] sum_i;
   logic signed [28:0] sum_q;
@@ -275,6 +281,11 @@ module prfe_ddc
     rok_3    <= rok_2;
     rok_4    <= rok_3;
     rok_5    <= rok_4;
+    fill_1   <= ~sample_valid;
+    fill_2   <= fill_1;
+    fill_3   <= fill_2;
+    fill_4   <= fill_3;
+    fill_5   <= fill_4;
   end
 
   prfe_ddc_cic u_cic_i (
@@ -308,15 +319,17 @@ module prfe_ddc
       out_valid <= 1'b0;
       out_eos   <= 1'b0;
       out_rok   <= 1'b1;
+      out_fill  <= 1'b0;
       out_i     <= '0;
       out_q     <= '0;
     end else begin
       out_valid <= done_5;
       out_eos   <= done_5 & last_5;
       if (done_5) begin
-        out_rok <= rok_5;
-        out_i   <= sum_i[28:13];
-        out_q   <= sum_q[28:13];
+        out_rok  <= rok_5;
+        out_fill <= fill_5;
+        out_i    <= sum_i[28:13];
+        out_q    <= sum_q[28:13];
       end
     end
   end

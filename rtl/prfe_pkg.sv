@@ -7,11 +7,11 @@ package prfe_pkg;
   // Frame format
   localparam int BLOCK_REFS     = 256;
   localparam int PREAMBLE_REFS  = 32;
-  localparam int LINE_SLOTS     = 68;
+  localparam int LINE_SLOTS     = 70;
 
   // Front end
   localparam int FLUSH_CYCLES   = 320;
-  localparam int RESTART_CYCLES = 1024;
+  localparam int RESTART_CYCLES = 1280;
 
   // Back end
   localparam int RELEASE_DEPTH  = 400;

@@ -12,12 +12,14 @@ module prfe_rrc #(
   input  logic [15:0]            in_q,
   input  logic                   in_eos,
   input  logic                   in_rok,
+  input  logic                   in_fill,
   input  logic [RRC_TAPS*16-1:0] cfg_coef,
   output logic                   out_valid,
   output logic [15:0]            out_i,
   output logic [15:0]            out_q,
   output logic                   out_eos,
   output logic                   out_rok,
+  output logic                   out_fill,
   output logic                   busy
 );
 
@@ -36,6 +38,7 @@ module prfe_rrc #(
   logic [3:0] stage;
   logic [3:0] eos_pipe;
   logic [3:0] rok_pipe;
+  logic [3:0] fill_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,7 +51,8 @@ module prfe_rrc #(
   end
 
   always_ff @(posedge clk) begin
-    rok_pipe <= {rok_pipe[2:0], in_rok};
+    rok_pipe  <= {rok_pipe[2:0], in_rok};
+    fill_pipe <= {fill_pipe[2:0], in_fill};
   end
 
   // One multiplier serves I and Q, so inputs must be two cycles apart
@@ -115,15 +119,17 @@ module prfe_rrc #(
       out_valid <= 1'b0;
       out_eos   <= 1'b0;
       out_rok   <= 1'b1;
+      out_fill  <= 1'b0;
       out_i     <= '0;
       out_q     <= '0;
     end else begin
       out_valid <= stage[3];
       out_eos   <= eos_pipe[3];
       if (stage[3]) begin
-        out_rok <= rok_pipe[3];
-        out_i   <= saturate(sum_i[0]);
-        out_q   <= saturate(sum_q[0]);
+        out_rok  <= rok_pipe[3];
+        out_fill <= fill_pipe[3];
+        out_i    <= saturate(sum_i[0]);
+        out_q    <= saturate(sum_q[0]);
       end
     end
   end

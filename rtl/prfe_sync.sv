@@ -4,7 +4,9 @@
 
 module prfe_sync
   import prfe_pkg::*;
-(
+#(
+  parameter int RRC_TAPS = 17
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
@@ -12,6 +14,7 @@ module prfe_sync
   input  logic [15:0] in_q,
   input  logic        in_eos,
   input  logic        in_rok,
+  input  logic        in_fill,
   input  logic [31:0] cfg_frame,
   input  logic [31:0] cfg_corr,
   input  logic [63:0] cfg_preamble,
@@ -40,7 +43,13 @@ module prfe_sync
   localparam int BANKS   = LINE_SLOTS / 2;
   localparam int TAPS    = PREAMBLE_REFS;
   localparam int TRIGGER = 2 * TAPS - 2;
-  localparam int STAGES  = 10;
+  localparam int DECIDE  = TRIGGER + 1;
+  localparam int STAGES  = 12;
+
+  // Slots between the first fill slot and the first slot cut, from the
+  // group delays of the decimator, the matched filter and the interpolator
+  localparam int CUT     = (4 * RRC_TAPS + 25) / 16;
+  localparam int CUT_RUN = CUT + DECIDE + 1;
 
   // ====================================================================
   // Write pointer and segment count
@@ -48,6 +57,7 @@ module prfe_sync
 
   logic [6:0] write_addr;
   logic [6:0] segment_count;
+  logic [6:0] fill_run;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,6 +73,19 @@ module prfe_sync
       segment_count <= '0;
     end else if (in_valid && segment_count != 7'(TRIGGER + 2)) begin
       segment_count <= segment_count + 7'd1;
+    end
+  end
+
+  // Consecutive fill slots up to the newest, saturating at CUT_RUN
+  always_ff @(posedge clk) begin
+    if (rst || in_eos) begin
+      fill_run <= '0;
+    end else if (in_valid) begin
+      if (!in_fill) begin
+        fill_run <= '0;
+      end else if (fill_run != 7'(CUT_RUN)) begin
+        fill_run <= fill_run + 7'd1;
+      end
     end
   end
 
@@ -86,15 +109,16 @@ module prfe_sync
 
   logic [STAGES-1:0] step_valid;
   logic [STAGES:0]   step_eos;
-  logic [STAGES-1:0] step_window;
+  logic [STAGES-1:0] step_gate;
   logic [STAGES-1:0] step_rok;
+  logic [STAGES-1:0] step_cut;
   logic [6:0]        step_read [STAGES];
 
   logic [6:0] read_addr;
   logic [6:0] leave_addr;
 
-  assign read_addr  = (write_addr >= 7'(TRIGGER)) ? write_addr - 7'(TRIGGER)
-                                                  : write_addr + 7'(SLOTS - TRIGGER);
+  assign read_addr  = (write_addr >= 7'(DECIDE)) ? write_addr - 7'(DECIDE)
+                                                 : write_addr + 7'(SLOTS - DECIDE);
   assign leave_addr = (write_addr >= 7'(TRIGGER + 2)) ? write_addr - 7'(TRIGGER + 2)
                                                       : write_addr + 7'(SLOTS - TRIGGER - 2);
 
@@ -110,15 +134,17 @@ module prfe_sync
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      step_window[0] <= segment_count >= 7'(TRIGGER);
-      step_rok[0]    <= in_rok;
-      step_read[0]   <= read_addr;
+      step_gate[0] <= segment_count >= 7'(DECIDE);
+      step_rok[0]  <= in_rok;
+      step_cut[0]  <= in_fill && (fill_run >= 7'(CUT_RUN - 1));
+      step_read[0] <= read_addr;
     end
     for (int k = 1; k < STAGES; k++) begin
       if (step_valid[k-1]) begin
-        step_window[k] <= step_window[k-1];
-        step_rok[k]    <= step_rok[k-1];
-        step_read[k]   <= step_read[k-1];
+        step_gate[k] <= step_gate[k-1];
+        step_rok[k]  <= step_rok[k-1];
+        step_cut[k]  <= step_cut[k-1];
+        step_read[k] <= step_read[k-1];
       end
     end
   end
@@ -145,8 +171,8 @@ module prfe_sync
   // Preamble pattern per bank
   // ====================================================================
 
-  // Bank b holds preamble symbol 31 - ((h - b) mod 34) when the newest slot
-  // is in bank h, and nothing for two values of h - b. The pattern is loaded
+  // Bank b holds preamble symbol 31 - ((h - b) mod 35) when the newest slot
+  // is in bank h, and nothing for three values of h - b. The pattern is loaded
   // for h = 0 and turned by one bank each time h advances.
   logic [1:0] pattern_turns [BANKS];
   logic       pattern_used  [BANKS];
@@ -294,22 +320,24 @@ module prfe_sync
   // ====================================================================
 
   logic [27:0] threshold;
+  logic [20:0] window_energy;
   logic        energy_busy;
 
   prfe_sync_energy u_energy (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (step_valid[1]),
-    .in_parity (entry_parity_1),
-    .in_first  (energy_first_1),
-    .in_leave  (energy_leave_1),
-    .new_i     (newest_i),
-    .new_q     (newest_q),
-    .old_i     (leave_i),
-    .old_q     (leave_q),
-    .corr      (cfg_corr[7:0]),
-    .threshold (threshold),
-    .busy      (energy_busy)
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (step_valid[1]),
+    .in_parity     (entry_parity_1),
+    .in_first      (energy_first_1),
+    .in_leave      (energy_leave_1),
+    .new_i         (newest_i),
+    .new_q         (newest_q),
+    .old_i         (leave_i),
+    .old_q         (leave_q),
+    .corr          (cfg_corr[7:0]),
+    .threshold     (threshold),
+    .window_energy (window_energy),
+    .busy          (energy_busy)
   );
 
   // ====================================================================
@@ -358,10 +386,77 @@ module prfe_sync
   end
 
   logic found;
+  logic found_previous;
 
   always_ff @(posedge clk) begin
     if (step_valid[8]) begin
-      found <= {magnitude, 3'd0} > {1'b0, threshold};
+      found          <= {magnitude, 3'd0} > {1'b0, threshold};
+      found_previous <= found;
+    end
+  end
+
+  // ====================================================================
+  // Local peak, share of the previous window against this one
+  // ====================================================================
+
+  // Both energies are rounded to the same 8 significant bits first, so
+  // that the cross products M x E need 26 x 9 multipliers only.
+  logic [25:0] magnitude_previous;
+  logic [20:0] energy_previous;
+  logic [20:0] energy_either;
+  logic [4:0]  energy_shift;
+
+  assign energy_either = window_energy | energy_previous;
+
+  always_comb begin
+    energy_shift = '0;
+    for (int b = 8; b < 21; b++) begin
+      if (energy_either[b]) begin
+        energy_shift = 5'(b - 7);
+      end
+    end
+  end
+
+  function automatic logic [8:0] scale(input logic [20:0] value, input logic [4:0] shift);
+    logic [20:0] kept;
+    if (shift == 5'd0) begin
+      return value[8:0];
+    end
+    kept = value >> (shift - 5'd1);
+    return 9'((kept[9:0] + 10'd1) >> 1);
+  endfunction
+
+  logic [8:0] scaled_now;
+  logic [8:0] scaled_previous;
+
+  always_ff @(posedge clk) begin
+    if (step_valid[8]) begin
+      scaled_now      <= scale(window_energy, energy_shift);
+      scaled_previous <= scale(energy_previous, energy_shift);
+    end
+  end
+
+  logic [34:0] left_product;
+  logic [34:0] right_product;
+  logic        found_10;
+
+  always_ff @(posedge clk) begin
+    if (step_valid[9]) begin
+      left_product       <= magnitude_previous * scaled_now;
+      right_product      <= magnitude * scaled_previous;
+      found_10           <= found_previous;
+      magnitude_previous <= magnitude;
+      energy_previous    <= window_energy;
+    end
+  end
+
+  logic peak;
+  logic found_11;
+
+  always_ff @(posedge clk) begin
+    if (step_valid[10]) begin
+      peak     <= left_product >= right_product;
+      found_11 <= found_10;
     end
   end
 
@@ -384,9 +479,11 @@ module prfe_sync
   prfe_sync_gate u_gate (
     .clk              (clk),
     .rst              (rst),
-    .step_window      (step_valid[STAGES-1] && step_window[STAGES-1]),
-    .step_found       (found),
+    .step_gate        (step_valid[STAGES-1] && step_gate[STAGES-1]),
+    .step_found       (found_11),
+    .step_peak        (peak),
     .step_rok         (step_rok[STAGES-1]),
+    .step_cut         (step_cut[STAGES-1]),
     .step_eos         (step_eos[STAGES]),
     .symbol           (gate_symbol),
     .cfg_frame        (cfg_frame),

@@ -15,6 +15,7 @@ module prfe_sync_energy (
   input  logic [8:0]  old_q,
   input  logic [7:0]  corr,
   output logic [27:0] threshold,
+  output logic [20:0] window_energy,
   output logic        busy
 );
 
@@ -142,7 +143,8 @@ module prfe_sync_energy (
 
   always_ff @(posedge clk) begin
     if (valid[7]) begin
-      threshold <= {product_high[23:0], 4'd0} + {3'd0, product_low};
+      threshold     <= {product_high[23:0], 4'd0} + {3'd0, product_low};
+      window_energy <= energy;
     end
   end
 

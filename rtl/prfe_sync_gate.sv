@@ -5,9 +5,11 @@
 module prfe_sync_gate (
   input  logic        clk,
   input  logic        rst,
-  input  logic        step_window,
+  input  logic        step_gate,
   input  logic        step_found,
+  input  logic        step_peak,
   input  logic        step_rok,
+  input  logic        step_cut,
   input  logic        step_eos,
   input  logic [31:0] symbol,
   input  logic [31:0] cfg_frame,
@@ -49,8 +51,12 @@ module prfe_sync_gate (
   logic [3:0]  misses;
   logic [11:0] frame_count;
 
+  logic [5:0]  miss_hold;
+
   logic        searching;
   logic        framed;
+  logic        cut_end;
+  logic        detection;
   logic        acquire;
   logic        missed;
   logic        boundary;
@@ -66,15 +72,17 @@ module prfe_sync_gate (
   logic [11:0] frame_next;
   logic [3:0]  misses_next;
 
-  assign searching     = step_window && !locked;
-  assign framed        = step_window && locked;
-  assign acquire       = searching && step_found && step_rok && fwd_free;
-  assign missed        = searching && step_found && !(step_rok && fwd_free);
+  assign searching     = step_gate && !locked && !step_cut;
+  assign framed        = step_gate && locked && !step_cut;
+  assign cut_end       = step_gate && locked && step_cut;
+  assign detection     = step_found && step_peak;
+  assign acquire       = searching && detection && step_rok && fwd_free;
+  assign missed        = searching && detection && !(step_rok && fwd_free) && (miss_hold == 6'd0);
   assign boundary      = framed && (position == 13'd0);
   assign preamble_miss = boundary && !step_found;
   assign misses_next   = misses + 4'd1;
   assign lose          = preamble_miss && (misses_next >= miss_limit);
-  assign gap           = step_eos && locked;
+  assign gap           = (step_eos && locked) || cut_end;
   assign emit          = acquire || (framed && !lose);
   assign emit_position = acquire ? 13'd0 : position;
   assign emit_ref      = !emit_position[0];
@@ -113,6 +121,24 @@ module prfe_sync_gate (
     end else if (gap) begin
       locked      <= 1'b0;
       frame_count <= frame_next;
+    end
+  end
+
+  // ====================================================================
+  // Missed-frame hold
+  // ====================================================================
+
+  // One preamble can pass the test in two neighbouring windows, so a
+  // counted miss blocks the next 63 slots from counting again.
+  always_ff @(posedge clk) begin
+    if (rst || step_eos) begin
+      miss_hold <= '0;
+    end else if (step_gate) begin
+      if (missed) begin
+        miss_hold <= 6'd63;
+      end else if (miss_hold != 6'd0) begin
+        miss_hold <= miss_hold - 6'd1;
+      end
     end
   end
 
@@ -256,12 +282,12 @@ module prfe_sync_gate (
   // The back end keeps a forward RAM free whenever rok allows a restart
   a_free_on_acquire: assert property (
     @(posedge clk) disable iff (rst)
-    (searching && step_found && step_rok) |-> fwd_free
+    (searching && detection && step_rok) |-> fwd_free
   );
 
   a_steps_apart: assert property (
     @(posedge clk) disable iff (rst)
-    !(step_window && step_eos)
+    !(step_gate && step_eos)
   );
 
 endmodule

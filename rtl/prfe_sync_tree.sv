@@ -1,16 +1,16 @@
 // ----------------------------------------------------------------------
-// prfe_sync_tree.sv    Pipelined correlator sum over 34 taps
+// prfe_sync_tree.sv    Pipelined correlator sum over 35 banks
 // ----------------------------------------------------------------------
 
 module prfe_sync_tree (
   input  logic         clk,
   input  logic [5:0]   en,
-  input  logic [271:0] value,
-  input  logic [33:0]  bits,
+  input  logic [279:0] value,
+  input  logic [34:0]  bits,
   output logic [13:0]  sum
 );
 
-  logic [169:0] level1;
+  logic [179:0] level1;
   logic [16:0]  bits1;
   logic [98:0]  level2;
   logic [7:0]   bits2;
@@ -23,8 +23,8 @@ module prfe_sync_tree (
   logic         bits6;
 
   prfe_sync_level #(
-    .COUNT     (34),
-    .BITS      (34),
+    .COUNT     (35),
+    .BITS      (35),
     .WIDTH_IN  (8),
     .WIDTH_OUT (10)
   ) u_level1 (
@@ -37,7 +37,7 @@ module prfe_sync_tree (
   );
 
   prfe_sync_level #(
-    .COUNT     (17),
+    .COUNT     (18),
     .BITS      (17),
     .WIDTH_IN  (10),
     .WIDTH_OUT (11)

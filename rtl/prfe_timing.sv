@@ -10,12 +10,14 @@ module prfe_timing (
   input  logic [15:0] in_q,
   input  logic        in_eos,
   input  logic        in_rok,
+  input  logic        in_fill,
   input  logic [31:0] cfg_timing,
   output logic        out_valid,
   output logic [15:0] out_i,
   output logic [15:0] out_q,
   output logic        out_eos,
   output logic        out_rok,
+  output logic        out_fill,
   output logic        busy
 );
 
@@ -75,6 +77,7 @@ module prfe_timing (
   logic        eos_0;
   logic        symbol_0;
   logic        rok_0;
+  logic        fill_0;
   logic [3:0]  tag_0;
   logic [11:0] mu_0;
 
@@ -90,12 +93,14 @@ module prfe_timing (
       eos_0          <= 1'b0;
       symbol_0       <= 1'b0;
       rok_0          <= 1'b0;
+      fill_0         <= 1'b0;
       second_pending <= 1'b0;
       second_eos     <= 1'b0;
     end else if (in_valid) begin
       valid_0        <= !none;
       symbol_0       <= symbol_next;
       rok_0          <= in_rok;
+      fill_0         <= in_fill;
       second_pending <= !none && !single;
       second_eos     <= in_eos;
       if (none) begin
@@ -138,6 +143,7 @@ module prfe_timing (
   logic [STAGES:1] eos_s;
   logic [STAGES:1] symbol_s;
   logic [STAGES:1] rok_s;
+  logic [STAGES:1] fill_s;
   logic [3:0]      tag_s [STAGES:1];
 
   always_ff @(posedge clk) begin
@@ -154,15 +160,18 @@ module prfe_timing (
     if (rst) begin
       symbol_s <= '0;
       rok_s    <= '0;
+      fill_s   <= '0;
     end else begin
       if (valid_0) begin
         symbol_s[1] <= symbol_0;
         rok_s[1]    <= rok_0;
+        fill_s[1]   <= fill_0;
       end
       for (int k = 2; k <= STAGES; k++) begin
         if (valid_s[k - 1]) begin
           symbol_s[k] <= symbol_s[k - 1];
           rok_s[k]    <= rok_s[k - 1];
+          fill_s[k]   <= fill_s[k - 1];
         end
       end
     end
@@ -298,6 +307,7 @@ module prfe_timing (
   assign out_q     = y_q;
   assign out_eos   = eos_s[STAGES];
   assign out_rok   = rok_s[STAGES];
+  assign out_fill  = fill_s[STAGES];
 
   assign busy = valid_0 || eos_0 || second_pending || (|valid_s) || (|eos_s) || loop_busy;
 

@@ -27,6 +27,7 @@ Port               Dir   Width Description
 ``out_q``          out   16    Quadrature sample, two's complement
 ``out_eos``        out   1     End of segment, with the last beat of the segment
 ``out_rok``        out   1     Restart-ok tag of the beat
+``out_fill``       out   1     Newest sample of the beat is a flush zero
 ``busy``           out   1     Clock request to the clock controller
 ================== ===== ===== ==================================================
 
@@ -190,6 +191,18 @@ input, which always has a ``clk`` edge because ``busy`` is high while the unit
 flushes. Each taken cycle samples the counter, and the tag travels with the
 data.
 
+Fill tag
+--------
+
+``out_fill`` is 1 on a beat whose newest sample is a flush zero, that is,
+when the second taken cycle of its decimator pair was a flush cycle. A beat
+whose first cycle carried samples and whose second cycle was a flush cycle
+therefore has fill set, and so has the beat that carries the eos. When the
+valid returns during a flush, the beat of the returning cycle's pair has
+fill cleared if that cycle is the second of the pair. The tag is cleared by
+reset and travels with the data like the restart tag. The frame
+synchronizer uses it to end a frame at the last real symbol.
+
 Clock request
 -------------
 
@@ -206,8 +219,8 @@ Reset
 
 ``rst`` puts the unit in the hold with an empty pipeline. The NCO
 accumulator and the decimator phase are cleared, the decimator partial sums
-are set to the rounding half, ``out_valid`` and ``out_eos`` are cleared and
-``out_rok`` and the restart tag are set. Beats in flight are dropped. The
+are set to the rounding half, ``out_valid``, ``out_eos`` and ``out_fill`` are
+cleared and ``out_rok`` and the restart tag are set. Beats in flight are dropped. The
 data pipeline registers and the port capture registers have no reset,
 because no result depends on their value before a cycle is taken.
 
@@ -222,7 +235,8 @@ Model
 
 The model is ``ddc(cfg, adc)`` in the model folder. It reads CTRL and
 NCO_FREQ from the configuration and one (valid, data0, data1) entry per
-sample-clock cycle, and returns the stream of beats and eos entries. The
+sample-clock cycle, and returns the stream of beats (with ``i``, ``q``,
+``rok``, ``fill`` and ``cycle``) and eos entries. The
 ``cycle`` of a beat or eos is the index of the ADC entry that holds its newest
 sample, so the RTL gives it 7 cycles after that entry. The model computes the
 decimator as the direct sum above and the table from its formula, not from
@@ -235,7 +249,7 @@ Verification
 
 The unit testbench feeds the same ADC entries to the model and to the RTL
 under a model of the unit clock gate, and compares every beat (I, Q, rok,
-cycle) and every eos. It also fails when ``out_valid`` or ``out_eos`` is set
+fill, cycle) and every eos. It also fails when ``out_valid`` or ``out_eos`` is set
 while ``busy`` is low. ``make -C tests/unit/ddc`` runs the cases below for
 three seeds and checks the RTL table against the formula. Each stretch of
 input between resets is given to the model afresh, and beats that a reset
@@ -257,7 +271,9 @@ single          A segment of one cycle, then one of two cycles
 =============== =============================================================
 
 The results of the last run are below. ``make -C tests/unit/ddc negative``
-changes one expected beat and was seen to fail. Two altered copies of the RTL
+changes one expected beat, and in a second run clears the first expected
+fill bit, and both were seen to fail. The RTL before the fill tag fails
+the testbench, because it has no ``out_fill`` port. Two altered copies of the RTL
 were also seen to fail, one with ``out_valid`` left out of ``busy`` (gating
 check) and one that takes a capture made during reset (reset case). The
 first reset case was also run in a four-state simulator, from unknown
@@ -267,8 +283,10 @@ register values, and gave the same output.
 Run                           Result
 ============================= ==========================================
 Sine table against formula    256 entries, 0 errors
-24 cases (8 cases, 3 seeds)   All pass, 21,378 beats and 57 eos compared
+24 cases (8 cases, 3 seeds)   All pass, 21,378 beats (10,268 with fill)
+                              and 57 eos compared
 Corrupted expected beat       Fails, as intended
+Cleared expected fill bit     Fails, as intended
 Reset case, four-state        Same output as the two-state run
 ============================= ==========================================
 

@@ -22,12 +22,14 @@ Port               Dir   Width          Description
 ``in_q``           in    16             Quadrature sample
 ``in_eos``         in    1              End of segment
 ``in_rok``         in    1              Restart-ok tag of the input beat
+``in_fill``        in    1              Fill tag of the input beat
 ``cfg_coef``       in    16 x RRC_TAPS  COEF[k] in bits 16k + 15 to 16k
 ``out_valid``      out   1              One filtered complex sample
 ``out_i``          out   16             In-phase output
 ``out_q``          out   16             Quadrature output
 ``out_eos``        out   1              End of segment
 ``out_rok``        out   1              Restart-ok tag of the output beat
+``out_fill``       out   1              Fill tag of the output beat
 ``busy``           out   1              Clock request to the clock controller
 ================== ===== ============== ============================================
 
@@ -50,11 +52,11 @@ An eos does not clear the history, because every unit resumes a segment from
 its held state. The first outputs of a new segment therefore include the
 zeros of the previous flush, which have reached the filter by then.
 
-Beats, eos and rok
-------------------
+Beats, eos and tags
+-------------------
 
-Output beat n carries the ``rok`` of input beat n, and its ``cycle`` in the
-model is the input beat's. An ``in_eos`` that arrives with a valid input
+Output beat n carries the ``rok`` and ``fill`` tags of input beat n, and its
+``cycle`` in the model is the input beat's. An ``in_eos`` that arrives with a valid input
 leaves with that input's output. An ``in_eos`` that arrives alone leaves 5
 cycles later, and is still behind the output of every input before it.
 
@@ -129,8 +131,8 @@ Reset
 
 ``rst`` empties the pipeline, so beats and eos in flight are dropped, and
 sets every partial sum to 2^14, the state after an all-zero history. An
-input offered while ``rst`` is high is ignored. ``out_valid`` and ``out_eos``
-are cleared. The operand and partial product registers have no reset,
+input offered while ``rst`` is high is ignored. ``out_valid``, ``out_eos``
+and ``out_fill`` are cleared. The operand and partial product registers have no reset,
 because they are always written before they are used. The clock controller
 opens the unit's clock during reset, and one edge with ``rst`` high is
 enough.
@@ -151,15 +153,17 @@ Model
 
 The model is ``rrc(cfg, stream)`` in the model folder. It reads COEF from
 the configuration as a list of RRC_TAPS words and computes the output
-equation directly. Beats keep their ``rok`` and ``cycle``, and eos entries are
-passed in order.
+equation directly. Beats keep their ``rok``, ``fill`` and ``cycle``, and eos
+entries are passed in order.
 
 Verification
 ------------
 
 The unit testbench drives the same stream into the model and the RTL under a
 model of the unit clock gate, with idle cycles in which the gate closes, and
-compares every beat (I, Q, rok, cycle) and every eos. It also fails when
+compares every beat (I, Q, rok, fill, cycle) and every eos. The fill input
+is a pseudo-random bit of the cycle number, independent of rok, so that a
+swap of the two tags is seen. It also fails when
 ``out_valid`` or ``out_eos`` is set while ``busy`` is low.
 ``make -C tests/unit/rrc`` runs the cases below at 13, 17 and 25 taps with
 three seeds each. Each stretch of input between resets is given to the model
@@ -181,12 +185,13 @@ reset           Reset in traffic, with an eos in flight, and in the hold
 
 ``make -C tests/unit/rrc front`` runs the down-converter and the filter
 together at 17 taps, with both unit clock gates modelled, on the
-down-converter's cases that have RUN set and no reset. It compares the filter output with
-the two models chained, at a latency of 12 cycles from the ADC cycle.
+down-converter's cases that have RUN set and no reset. It compares the
+filter output, fill tags included, with the two models chained, at a
+latency of 12 cycles from the ADC cycle.
 
 The results of the last run are below. ``make -C tests/unit/rrc negative``
-changes one expected rok bit, and it also drives inputs in consecutive cycles.
-Both were seen to fail, and so was an altered copy of the RTL that resets
+changes one expected rok bit, in a second run one expected fill bit, and it
+also drives inputs in consecutive cycles. All three were seen to fail, and so was an altered copy of the RTL that resets
 the I partial sums to zero. The first reset case at 17 taps was also run in
 a four-state simulator, from unknown register values, and gave the same
 output.
@@ -199,6 +204,7 @@ Run                            Result
 25 taps, 24 cases              All pass, 5,952 beats and 36 eos compared
 Front end, 17 taps, 12 cases   All pass, 12,566 beats compared
 Corrupted expected rok         Fails, as intended
+Corrupted expected fill        Fails, as intended
 Inputs in consecutive cycles   Assertion fails, as intended
 Reset case, four-state         Same output as the two-state run
 ============================== ===========================================

@@ -46,12 +46,14 @@ domain. They are listed below.
    ``in_q``        in     16     Q, signed
    ``in_eos``      in     1      End of segment
    ``in_rok``      in     1      Restart allowed, travels with the sample
+   ``in_fill``     in     1      Sample computed from a flush zero, travels with it
    ``cfg_timing``  in     32     TIMING register
    ``out_valid``   out    1      One on-time symbol, at most one every 2 cycles
    ``out_i``       out    16     I, signed, saturated
    ``out_q``       out    16     Q, signed, saturated
    ``out_eos``     out    1      End of segment
    ``out_rok``     out    1      rok of the sample that produced the symbol
+   ``out_fill``    out    1      fill of the sample that produced the symbol
    ``busy``        out    1      Data in flight or an output register set
    ==============  =====  =====  ====================================================
 
@@ -274,7 +276,8 @@ to come, and otherwise in a slot of its own. ``out_eos`` is asserted with
 arrives, the NCO, the loop filter, the window and every pending update hold,
 and the next segment resumes from them.
 
-Each symbol carries the rok bit of the sample that produced it.
+Each symbol carries the rok and fill bits of the sample that produced it,
+so both are tags of the newest input that the symbol depends on.
 
 In the reference model (``model/timing.py``) a symbol beat carries the cycle
 of the sample that produced it, and an eos beat keeps its own cycle.
@@ -285,8 +288,11 @@ integrator keeps its frequency estimate, which stays valid while the
 transmitter's clock is unchanged. The slowest start is about half a symbol
 off, where the detector output is zero but unstable. The first preamble of
 the burst can fall within the acquisition and be missed, in which case the
-frame is acquired on a later preamble. This is a known weakness and is not
-corrected.
+frame is acquired on a later preamble. A preamble that is found during the
+acquisition is taken by the frame synchronizer only in the window whose
+share is a local peak, so that its references do not converge onto quantum
+symbols. A slot grid within about 0.01 symbol of half a symbol is the
+exception, described in the frame synchronizer's section.
 
 Implementation
 --------------
@@ -331,8 +337,8 @@ Verification
 ------------
 
 The unit testbench (``tests/unit/timing``) feeds one input stream to the model
-and to the RTL in Verilator and compares every output beat (I, Q, rok, eos
-and its position), and checks that each symbol leaves 8 or 9 cycles after its
+and to the RTL in Verilator and compares every output beat (I, Q, rok, fill,
+eos and its position), and checks that each symbol leaves 8 or 9 cycles after its
 sample. The clock of the unit is gated from its own busy and the offered
 beats, as the clock controller does. The runs cover the cases in the lock
 time table, four segments with gaps and eos in and after the last sample,
@@ -346,7 +352,11 @@ changes of the eos path in the RTL, were each seen to fail the testbench.
 With the loop delay cut to 8 samples in both, the assertion on late updates
 failed at +200 ppm.
 Removing the detector stages from ``busy`` was not detected, because a
-stalled update still reaches the queue before it is due. The same testbench
-was run in four states on six of the cases, with output identical to the
-two-state run and no unknown control output after reset. No netlist was
+stalled update still reaches the queue before it is due. The fill input is
+a pseudo-random bit of the cycle number, independent of rok, and a copy of
+the RTL that drives ``out_fill`` from the rok pipeline failed the nominal
+case at its first symbol. Before the fill tag, the testbench was run in
+four states on six of the cases, with output identical to the two-state
+run and no unknown control output after reset. After it, the segments case
+was run again in four states with the same result. No netlist was
 simulated.

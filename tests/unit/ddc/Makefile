@@ -21,9 +21,10 @@ all: $(SIM) table
 table:
 	python3 check_table.py $(ROOT)/rtl/prfe_ddc_sincos.sv
 
-# The compare must reject a changed expected beat
+# The compare must reject a changed expected beat and a changed fill bit
 negative: $(SIM)
 	! python3 run.py --sim $(SIM) --work $(BUILD) --seeds 1 --corrupt
+	! python3 run.py --sim $(SIM) --work $(BUILD) --seeds 1 --corrupt-fill
 
 $(SIM): $(SOURCES)
 	mkdir -p $(BUILD)

@@ -100,7 +100,7 @@ def expected_items(cfg, adc):
             if beat.get('eos'):
                 items.append(('E', cycle))
             else:
-                items.append(('B', cycle, beat['i'], beat['q'], beat['rok']))
+                items.append(('B', cycle, beat['i'], beat['q'], beat['rok'], beat['fill']))
         start = end
         while start < len(adc) and adc[start] is None:
             start += 1
@@ -114,8 +114,8 @@ def simulated_items(path):
         for line in handle:
             fields = line.split()
             if fields[0] == 'B':
-                cycle, i, q, rok, eos = (int(value) for value in fields[1:])
-                items.append(('B', cycle, i, q, rok))
+                cycle, i, q, rok, eos, fill = (int(value) for value in fields[1:])
+                items.append(('B', cycle, i, q, rok, fill))
                 if eos:
                     items.append(('E', cycle))
             elif fields[0] == 'E':
@@ -145,11 +145,14 @@ def main():
     parser.add_argument('--seeds', type=int, default=3)
     parser.add_argument('--corrupt', action='store_true',
                         help='change one expected beat, so that the compare must fail')
+    parser.add_argument('--corrupt-fill', action='store_true',
+                        help='clear the fill bit of the first expected fill beat')
     args = parser.parse_args()
 
     failures = 0
     total_beats = 0
     total_eos = 0
+    total_fill = 0
     for seed in range(args.seeds):
         rng = random.Random(seed)
         for name, run, frequency, adc in make_cases(rng):
@@ -167,8 +170,13 @@ def main():
             cfg = {'CTRL': run, 'NCO_FREQ': frequency}
             expected = expected_items(cfg, adc)
             if args.corrupt and len(expected) > 10:
-                kind, cycle, i, q, rok = expected[10]
-                expected[10] = (kind, cycle, i ^ 1, q, rok)
+                kind, cycle, i, q, rok, fill = expected[10]
+                expected[10] = (kind, cycle, i ^ 1, q, rok, fill)
+            if args.corrupt_fill:
+                for index, item in enumerate(expected):
+                    if item[0] == 'B' and item[5]:
+                        expected[index] = item[:5] + (0,)
+                        break
 
             result = subprocess.run(
                 [args.sim, f'+input={input_path}', f'+output={output_path}',
@@ -187,6 +195,7 @@ def main():
             cycles, edges, held = summary
             total_beats += len([item for item in simulated if item[0] == 'B'])
             total_eos += len([item for item in simulated if item[0] == 'E'])
+            total_fill += len([item for item in simulated if item[0] == 'B' and item[5]])
             status = 'FAIL' if problem else 'pass'
             print(f'{status} {tag:16s} beats {beats:5d}  eos {segments:2d}  '
                   f'cycles {cycles:6d}  clock edges {edges:6d}  held {held:6d}')
@@ -194,7 +203,11 @@ def main():
                 print(f'     {problem}')
                 failures += 1
 
-    print(f'{total_beats} beats and {total_eos} eos compared, {failures} failing cases')
+    print(f'{total_beats} beats ({total_fill} with fill) and {total_eos} eos compared, '
+          f'{failures} failing cases')
+    if total_fill == 0:
+        print('FAIL no beat with fill')
+        failures += 1
     return 1 if failures else 0
 
 

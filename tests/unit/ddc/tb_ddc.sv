@@ -19,6 +19,7 @@ module tb_ddc;
   logic [15:0] out_q;
   logic        out_eos;
   logic        out_rok;
+  logic        out_fill;
   logic        busy;
 
   logic        gate_enable;
@@ -52,6 +53,7 @@ module tb_ddc;
     .out_q        (out_q),
     .out_eos      (out_eos),
     .out_rok      (out_rok),
+    .out_fill     (out_fill),
     .busy         (busy)
   );
 
@@ -103,7 +105,8 @@ module tb_ddc;
     held_cycles = 0;
     while ($fscanf(input_file, "%d %d %d %d", valid, data0, data1, reset) == 4) begin
       if (out_valid) begin
-        $fwrite(output_file, "B %0d %0d %0d %0d %0d\n", cycle, $signed(out_i), $signed(out_q), out_rok, out_eos);
+        $fwrite(output_file, "B %0d %0d %0d %0d %0d %0d\n", cycle, $signed(out_i), $signed(out_q), out_rok, out_eos,
+                out_fill);
       end else if (out_eos) begin
         $fwrite(output_file, "E %0d\n", cycle);
       end

@@ -29,11 +29,12 @@ all: $(foreach n,$(TAPS),$(BUILD)/taps$(n)/Vtb_rrc)
 front: $(BUILD)/front/Vtb_front
 	python3 front.py --sim $< --taps 17 --work $(BUILD)
 
-# The compare must reject a changed expected beat
+# The compare must reject a changed expected rok or fill bit
 # and the filter must reject inputs in consecutive cycles
 negative: $(BUILD)/taps17/Vtb_rrc
 	! python3 run.py --sim $< --taps 17 --work $(BUILD) --seeds 1 --corrupt
-	printf '1 1 1 0 1 0 0\n1 2 2 0 1 0 0\n0 0 0 0 0 0 0\n0 0 0 0 0 0 0\n' > $(BUILD)/consecutive.in
+	! python3 run.py --sim $< --taps 17 --work $(BUILD) --seeds 1 --corrupt-fill
+	printf '1 1 1 0 1 0 0 0\n1 2 2 0 1 0 0 0\n0 0 0 0 0 0 0 0\n0 0 0 0 0 0 0 0\n' > $(BUILD)/consecutive.in
 	printf '0 ' > $(BUILD)/consecutive.coef
 	for k in $$(seq 16); do printf '1 ' >> $(BUILD)/consecutive.coef; done
 	! $< +input=$(BUILD)/consecutive.in +output=$(BUILD)/consecutive.out +coef=$(BUILD)/consecutive.coef

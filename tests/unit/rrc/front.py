@@ -64,7 +64,8 @@ def main():
                 if beat.get('eos'):
                     expected.append(('E', beat['cycle'] + LATENCY))
                 else:
-                    expected.append(('B', beat['cycle'] + LATENCY, beat['i'], beat['q'], beat['rok']))
+                    expected.append(('B', beat['cycle'] + LATENCY, beat['i'], beat['q'], beat['rok'],
+                                     beat['fill']))
 
             result = subprocess.run(
                 [args.sim, f'+input={input_path}', f'+output={output_path}',

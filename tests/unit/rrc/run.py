@@ -125,12 +125,17 @@ def make_cases(rng, taps):
 # Compare
 # ======================================================================
 
+def fill_bit(cycle):
+    # Independent of rok, so that a swap of the two tags is seen
+    return (cycle * 40503 >> 5) & 1
+
+
 def to_stream(lines, start, end):
     stream = []
     for cycle in range(start, end):
         valid, i, q, eos, rok, _ = lines[cycle]
         if valid:
-            stream.append({'i': i, 'q': q, 'rok': rok, 'cycle': cycle})
+            stream.append({'i': i, 'q': q, 'rok': rok, 'fill': fill_bit(cycle), 'cycle': cycle})
         if eos:
             stream.append({'eos': True, 'cycle': cycle})
     return stream
@@ -152,7 +157,7 @@ def expected_items(cfg, lines):
             if beat.get('eos'):
                 items.append(('E', cycle))
             else:
-                items.append(('B', cycle, beat['i'], beat['q'], beat['rok']))
+                items.append(('B', cycle, beat['i'], beat['q'], beat['rok'], beat['fill']))
         start = end
         while start < len(lines) and lines[start] is None:
             start += 1
@@ -166,8 +171,8 @@ def simulated_items(path):
         for line in handle:
             fields = line.split()
             if fields[0] == 'B':
-                cycle, i, q, rok, eos = (int(value) for value in fields[1:])
-                items.append(('B', cycle, i, q, rok))
+                cycle, i, q, rok, eos, fill = (int(value) for value in fields[1:])
+                items.append(('B', cycle, i, q, rok, fill))
                 if eos:
                     items.append(('E', cycle))
             elif fields[0] == 'E':
@@ -198,6 +203,8 @@ def main():
     parser.add_argument('--seeds', type=int, default=3)
     parser.add_argument('--corrupt', action='store_true',
                         help='change one expected beat, so that the compare must fail')
+    parser.add_argument('--corrupt-fill', action='store_true',
+                        help='change one expected fill bit')
     args = parser.parse_args()
 
     failures = 0
@@ -211,19 +218,23 @@ def main():
             coef_path = os.path.join(args.work, f'{tag}.coef')
             output_path = os.path.join(args.work, f'{tag}.out')
             with open(input_path, 'w') as handle:
-                for line in lines:
+                for cycle, line in enumerate(lines):
                     if line is None:
-                        handle.write('1 1 1 1 1 1 1\n')
+                        handle.write('1 1 1 1 1 1 1 1\n')
                     else:
                         valid, i, q, eos, rok, upstream = line
-                        handle.write(f'{valid} {i & 0xFFFF} {q & 0xFFFF} {eos} {rok} {upstream} 0\n')
+                        handle.write(f'{valid} {i & 0xFFFF} {q & 0xFFFF} {eos} {rok} {upstream} 0 '
+                                     f'{fill_bit(cycle)}\n')
             with open(coef_path, 'w') as handle:
                 handle.write(' '.join(str(word) for word in coefficients) + '\n')
 
             expected = expected_items({'COEF': coefficients}, lines)
             if args.corrupt and len(expected) > 10:
-                kind, cycle, i, q, rok = expected[10]
-                expected[10] = (kind, cycle, i, q, rok ^ 1)
+                kind, cycle, i, q, rok, fill = expected[10]
+                expected[10] = (kind, cycle, i, q, rok ^ 1, fill)
+            if args.corrupt_fill and len(expected) > 10:
+                kind, cycle, i, q, rok, fill = expected[10]
+                expected[10] = (kind, cycle, i, q, rok, fill ^ 1)
 
             result = subprocess.run(
                 [args.sim, f'+input={input_path}', f'+output={output_path}', f'+coef={coef_path}'],

@@ -24,6 +24,7 @@ module tb_front #(
   logic [15:0]            ddc_q;
   logic                   ddc_eos;
   logic                   ddc_rok;
+  logic                   ddc_fill;
   logic                   busy_ddc;
 
   logic                   rrc_valid;
@@ -31,6 +32,7 @@ module tb_front #(
   logic [15:0]            rrc_q;
   logic                   rrc_eos;
   logic                   rrc_rok;
+  logic                   rrc_fill;
   logic                   busy_rrc;
 
   logic                   enable_ddc;
@@ -62,6 +64,7 @@ module tb_front #(
     .out_q        (ddc_q),
     .out_eos      (ddc_eos),
     .out_rok      (ddc_rok),
+    .out_fill     (ddc_fill),
     .busy         (busy_ddc)
   );
 
@@ -75,12 +78,14 @@ module tb_front #(
     .in_q      (ddc_q),
     .in_eos    (ddc_eos),
     .in_rok    (ddc_rok),
+    .in_fill   (ddc_fill),
     .cfg_coef  (cfg_coef),
     .out_valid (rrc_valid),
     .out_i     (rrc_i),
     .out_q     (rrc_q),
     .out_eos   (rrc_eos),
     .out_rok   (rrc_rok),
+    .out_fill  (rrc_fill),
     .busy      (busy_rrc)
   );
 
@@ -141,7 +146,8 @@ module tb_front #(
     held_cycles = 0;
     while ($fscanf(input_file, "%d %d %d", valid, data0, data1) == 3) begin
       if (rrc_valid) begin
-        $fwrite(output_file, "B %0d %0d %0d %0d %0d\n", cycle, $signed(rrc_i), $signed(rrc_q), rrc_rok, rrc_eos);
+        $fwrite(output_file, "B %0d %0d %0d %0d %0d %0d\n", cycle, $signed(rrc_i), $signed(rrc_q), rrc_rok, rrc_eos,
+                rrc_fill);
       end else if (rrc_eos) begin
         $fwrite(output_file, "E %0d\n", cycle);
       end

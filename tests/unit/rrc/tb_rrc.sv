@@ -16,12 +16,14 @@ module tb_rrc #(
   logic [15:0]            in_q;
   logic                   in_eos;
   logic                   in_rok;
+  logic                   in_fill;
   logic [RRC_TAPS*16-1:0] cfg_coef;
   logic                   out_valid;
   logic [15:0]            out_i;
   logic [15:0]            out_q;
   logic                   out_eos;
   logic                   out_rok;
+  logic                   out_fill;
   logic                   busy;
 
   logic                   gate_enable;
@@ -46,12 +48,14 @@ module tb_rrc #(
     .in_q      (in_q),
     .in_eos    (in_eos),
     .in_rok    (in_rok),
+    .in_fill   (in_fill),
     .cfg_coef  (cfg_coef),
     .out_valid (out_valid),
     .out_i     (out_i),
     .out_q     (out_q),
     .out_eos   (out_eos),
     .out_rok   (out_rok),
+    .out_fill  (out_fill),
     .busy      (busy)
   );
 
@@ -76,6 +80,7 @@ module tb_rrc #(
     int    upstream;
     int    word;
     int    reset;
+    int    fill;
 
     if (!$value$plusargs("input=%s", input_name)) begin
       $fatal(1, "no +input");
@@ -107,6 +112,7 @@ module tb_rrc #(
     in_q = '0;
     in_eos = 1'b0;
     in_rok = 1'b0;
+    in_fill = 1'b0;
     repeat (4) @(negedge sclk);
     rst = 1'b0;
 
@@ -114,9 +120,11 @@ module tb_rrc #(
     // for the neighbour's busy, which also opens this unit's gate.
     cycle = 0;
     held_cycles = 0;
-    while ($fscanf(input_file, "%d %d %d %d %d %d %d", valid, sample_i, sample_q, eos, rok, upstream, reset) == 7) begin
+    while ($fscanf(input_file, "%d %d %d %d %d %d %d %d", valid, sample_i, sample_q, eos, rok, upstream, reset,
+                   fill) == 8) begin
       if (out_valid) begin
-        $fwrite(output_file, "B %0d %0d %0d %0d %0d\n", cycle, $signed(out_i), $signed(out_q), out_rok, out_eos);
+        $fwrite(output_file, "B %0d %0d %0d %0d %0d %0d\n", cycle, $signed(out_i), $signed(out_q), out_rok, out_eos,
+                out_fill);
       end else if (out_eos) begin
         $fwrite(output_file, "E %0d\n", cycle);
       end
@@ -130,6 +138,7 @@ module tb_rrc #(
       in_q = sample_q[15:0];
       in_eos = eos[0];
       in_rok = rok[0];
+      in_fill = fill[0];
       gate_enable = busy | in_valid | in_eos | upstream[0] | rst;
       if (!gate_enable) begin
         held_cycles++;

@@ -10,6 +10,7 @@ REFERENCE = 12000
 QUANTUM = 500
 NOISE = 300
 FLUSH_SLOTS = 80
+FILL_AHEAD = 5
 
 
 def clip(x):
@@ -31,7 +32,7 @@ class Source:
         self.phase += self.drift
         value *= cmath.exp(1j * self.phase)
         value += complex(self.rng.gauss(0, NOISE), self.rng.gauss(0, NOISE))
-        self.slots.append((clip(value.real), clip(value.imag), self.rok))
+        self.slots.append((clip(value.real), clip(value.imag), self.rok, 0))
 
     def noise(self, count):
         for _ in range(count):
@@ -48,8 +49,12 @@ class Source:
                 self.add(complex(self.rng.gauss(0, QUANTUM), self.rng.gauss(0, QUANTUM)))
 
     def flush(self):
+        # The last real symbols already carry fill, as the filters look ahead
+        for k in range(max(0, len(self.slots) - FILL_AHEAD), len(self.slots)):
+            if self.slots[k] != 'eos':
+                self.slots[k] = self.slots[k][:3] + (1,)
         for _ in range(FLUSH_SLOTS):
-            self.slots.append((0, 0, self.rok))
+            self.slots.append((0, 0, self.rok, 1))
 
     def eos(self):
         self.slots.append('eos')
@@ -109,6 +114,10 @@ def scenario(seed, frame_blocks, kind='frames'):
     return source.slots, preamble
 
 
+def idle():
+    return {'valid': 0, 'eos': 0, 'i': 0, 'q': 0, 'rok': 0, 'fill': 0}
+
+
 def schedule(slots, seed, spacing):
     rng = random.Random(seed + 1)
     cycle = 0
@@ -123,13 +132,13 @@ def schedule(slots, seed, spacing):
             else:
                 wait = rng.randrange(0, 6)
                 for _ in range(wait):
-                    vectors.append({'valid': 0, 'eos': 0, 'i': 0, 'q': 0, 'rok': 0})
+                    vectors.append(idle())
                     cycle += 1
-                vectors.append({'valid': 0, 'eos': 1, 'i': 0, 'q': 0, 'rok': 0})
+                vectors.append(dict(idle(), eos=1))
                 stream.append({'eos': True, 'cycle': cycle})
                 cycle += 1
             for _ in range(rng.choice([0, 1, 5, 40])):
-                vectors.append({'valid': 0, 'eos': 0, 'i': 0, 'q': 0, 'rok': 0})
+                vectors.append(idle())
                 cycle += 1
             continue
         if spacing == 'fast':
@@ -139,11 +148,11 @@ def schedule(slots, seed, spacing):
         else:
             gap = 2 if rng.random() < 0.02 else 4
         while cycle - last_valid < gap:
-            vectors.append({'valid': 0, 'eos': 0, 'i': 0, 'q': 0, 'rok': 0})
+            vectors.append(idle())
             cycle += 1
-        i, q, rok = slot
-        vectors.append({'valid': 1, 'eos': 0, 'i': i, 'q': q, 'rok': rok})
-        stream.append({'i': i, 'q': q, 'rok': rok, 'cycle': cycle})
+        i, q, rok, fill = slot
+        vectors.append({'valid': 1, 'eos': 0, 'i': i, 'q': q, 'rok': rok, 'fill': fill})
+        stream.append({'i': i, 'q': q, 'rok': rok, 'fill': fill, 'cycle': cycle})
         last_valid = cycle
         cycle += 1
     return stream, vectors
@@ -153,7 +162,7 @@ def vector_words(vectors, fwd_free_low=()):
     words = []
     for cycle, v in enumerate(vectors):
         free = 0 if cycle in fwd_free_low else 1
-        word = (free << 35) | (v['rok'] << 34) | (v['eos'] << 33) | (v['valid'] << 32) \
-            | ((v['q'] & 0xFFFF) << 16) | (v['i'] & 0xFFFF)
-        words.append('%09x' % word)
+        word = (v['fill'] << 36) | (free << 35) | (v['rok'] << 34) | (v['eos'] << 33) \
+            | (v['valid'] << 32) | ((v['q'] & 0xFFFF) << 16) | (v['i'] & 0xFFFF)
+        words.append('%010x' % word)
     return words

@@ -2,7 +2,9 @@
 // tb_prfe_sync.sv    Unit testbench of the frame synchronizer
 // ----------------------------------------------------------------------
 
-module tb_prfe_sync;
+module tb_prfe_sync #(
+  parameter int RRC_TAPS = 17
+);
 
   logic        clk = 1'b0;
   logic        gclk;
@@ -12,6 +14,7 @@ module tb_prfe_sync;
   logic [15:0] in_q;
   logic        in_eos;
   logic        in_rok;
+  logic        in_fill;
   logic        fwd_free;
   logic [31:0] cfg_frame;
   logic [31:0] cfg_corr;
@@ -55,7 +58,9 @@ module tb_prfe_sync;
 
   always #5 clk = !clk;
 
-  prfe_sync dut (
+  prfe_sync #(
+    .RRC_TAPS (RRC_TAPS)
+  ) dut (
     .clk              (gclk),
     .rst              (rst),
     .in_valid         (in_valid),
@@ -63,6 +68,7 @@ module tb_prfe_sync;
     .in_q             (in_q),
     .in_eos           (in_eos),
     .in_rok           (in_rok),
+    .in_fill          (in_fill),
     .cfg_frame        (cfg_frame),
     .cfg_corr         (cfg_corr),
     .cfg_preamble     (cfg_preamble),
@@ -91,8 +97,8 @@ module tb_prfe_sync;
   // Vectors and log
   // ====================================================================
 
-  // One word a cycle: fwd_free, rok, eos, valid, Q, I
-  logic [35:0] vectors [1 << 18];
+  // One word a cycle: fill, fwd_free, rok, eos, valid, Q, I
+  logic [36:0] vectors [1 << 18];
   string       vector_file;
   string       log_file;
   int          cycles;
@@ -115,6 +121,7 @@ module tb_prfe_sync;
     in_valid = 1'b0;
     in_eos   = 1'b0;
     in_rok   = 1'b0;
+    in_fill  = 1'b0;
     in_i     = '0;
     in_q     = '0;
     fwd_free = 1'b1;
@@ -122,7 +129,7 @@ module tb_prfe_sync;
     rst = 1'b0;
 
     for (int c = 0; c < cycles; c++) begin
-      {fwd_free, in_rok, in_eos, in_valid, in_q, in_i} = vectors[c];
+      {in_fill, fwd_free, in_rok, in_eos, in_valid, in_q, in_i} = vectors[c];
       @(negedge clk);
       record(c);
     end

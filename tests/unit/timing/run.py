@@ -26,6 +26,11 @@ LOCK_ERROR   = 0.05
 RTL = ['prfe_timing_interp.sv', 'prfe_timing_loop.sv', 'prfe_timing.sv']
 
 
+def fill_bit(cycle):
+    # Independent of rok, so that a swap of the two tags is seen
+    return (cycle * 40503 >> 5) & 1
+
+
 # ======================================================================
 # Cases
 # ======================================================================
@@ -150,8 +155,9 @@ def simulate(binary, work, case):
     beats = os.path.join(work, case['name'] + '.out')
     with open(vectors, 'w') as handle:
         handle.write('%08x\n' % case['timing'])
-        for valid, i, q, eos, rok in case['cycles']:
-            handle.write('%d %d %d %d %d\n' % (valid, i & 0xFFFF, q & 0xFFFF, eos, rok))
+        for cycle, (valid, i, q, eos, rok) in enumerate(case['cycles']):
+            handle.write('%d %d %d %d %d %d\n' % (valid, i & 0xFFFF, q & 0xFFFF, eos, rok,
+                                                 fill_bit(cycle) if valid else 0))
     result = subprocess.run([binary, '+in=' + vectors, '+out=' + beats],
                             capture_output=True, text=True)
     if result.returncode != 0 or '%Error' in result.stdout + result.stderr:
@@ -159,9 +165,9 @@ def simulate(binary, work, case):
     out = []
     with open(beats) as handle:
         for line in handle:
-            cycle, valid, i, q, eos, rok = (int(field) for field in line.split())
+            cycle, valid, i, q, eos, rok, fill = (int(field) for field in line.split())
             if valid:
-                out.append({'i': i, 'q': q, 'rok': rok, 'cycle': cycle})
+                out.append({'i': i, 'q': q, 'rok': rok, 'fill': fill, 'cycle': cycle})
             if eos:
                 out.append({'eos': True, 'cycle': cycle})
     return out, ''
@@ -175,7 +181,7 @@ def model_run(case):
     stream = []
     for cycle, (valid, i, q, eos, rok) in enumerate(case['cycles']):
         if valid:
-            stream.append({'i': i, 'q': q, 'rok': rok, 'cycle': cycle})
+            stream.append({'i': i, 'q': q, 'rok': rok, 'fill': fill_bit(cycle), 'cycle': cycle})
         if eos:
             stream.append({'eos': True, 'cycle': cycle})
     trace = []
@@ -206,7 +212,7 @@ def compare(expected, actual):
             return 'beat %d: eos differs (model %s, RTL %s)' % (index, want, got)
         if want.get('eos'):
             continue
-        for key in ('i', 'q', 'rok'):
+        for key in ('i', 'q', 'rok', 'fill'):
             if want[key] != got[key]:
                 return 'beat %d: %s differs (model %s, RTL %s)' % (index, key, want, got)
         if got['cycle'] - want['cycle'] not in LATENCY:

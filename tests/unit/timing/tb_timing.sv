@@ -11,12 +11,14 @@ module tb_timing;
   logic [15:0] in_q;
   logic        in_eos;
   logic        in_rok;
+  logic        in_fill;
   logic [31:0] cfg_timing;
   logic        out_valid;
   logic [15:0] out_i;
   logic [15:0] out_q;
   logic        out_eos;
   logic        out_rok;
+  logic        out_fill;
   logic        busy;
 
   // ====================================================================
@@ -51,12 +53,14 @@ module tb_timing;
     .in_q       (in_q),
     .in_eos     (in_eos),
     .in_rok     (in_rok),
+    .in_fill    (in_fill),
     .cfg_timing (cfg_timing),
     .out_valid  (out_valid),
     .out_i      (out_i),
     .out_q      (out_q),
     .out_eos    (out_eos),
     .out_rok    (out_rok),
+    .out_fill   (out_fill),
     .busy       (busy)
   );
 
@@ -75,6 +79,7 @@ module tb_timing;
   integer beat_q;
   integer beat_eos;
   integer beat_rok;
+  integer beat_fill;
   integer silent;
 
   initial begin
@@ -94,19 +99,22 @@ module tb_timing;
     in_q = '0;
     in_eos = 1'b0;
     in_rok = 1'b0;
+    in_fill = 1'b0;
     upstream_busy = 1'b0;
     repeat (4) @(posedge sclk);
     #1 rst = 1'b0;
 
     cycle = 0;
     while (!$feof(input_file)) begin
-      fields = $fscanf(input_file, "%d %d %d %d %d\n", beat_valid, beat_i, beat_q, beat_eos, beat_rok);
-      if (fields == 5) begin
+      fields = $fscanf(input_file, "%d %d %d %d %d %d\n", beat_valid, beat_i, beat_q, beat_eos, beat_rok,
+                       beat_fill);
+      if (fields == 6) begin
         in_valid = beat_valid[0];
         in_i = beat_i[15:0];
         in_q = beat_q[15:0];
         in_eos = beat_eos[0];
         in_rok = beat_rok[0];
+        in_fill = beat_fill[0];
         upstream_busy = beat_valid[0] || beat_eos[0];
         @(posedge sclk);
         #1;
@@ -128,13 +136,13 @@ module tb_timing;
     $finish;
   end
 
-  // Each line: cycle, valid, I, Q, eos, rok
+  // Each line: cycle, valid, I, Q, eos, rok, fill
   always @(negedge sclk) begin
     if (!rst && (out_valid || out_eos)) begin
-      $fwrite(output_file, "%0d %0d %0d %0d %0d %0d\n", cycle, out_valid,
-              $signed(out_i), $signed(out_q), out_eos, out_rok);
+      $fwrite(output_file, "%0d %0d %0d %0d %0d %0d %0d\n", cycle, out_valid,
+              $signed(out_i), $signed(out_q), out_eos, out_rok, out_fill);
     end
-    if (!rst && $isunknown({out_valid, out_eos, out_rok, busy})) begin
+    if (!rst && $isunknown({out_valid, out_eos, out_rok, out_fill, busy})) begin
       $error("unknown control output at cycle %0d", cycle);
     end
     if (!rst && (out_valid || out_eos) && !busy) begin
