@@ -1,0 +1,204 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst    Findings against the plan and their cover
+   ----------------------------------------------------------------------
+
+======================
+PRFE design review
+======================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was checked against the statement of work by working concrete cases
+through it. The table below lists each fault that a case showed, its
+severity, the fix taken into the specification and the test or run that
+covers it. Rows R1 to R11 come from the first pass over the plan and rows S1
+to S4 from a second pass. Rows A1 to A6 come from the same kind of review of
+the specification, after it had changed the plan's architecture (segments,
+the restart tag, the block schedule and the register crossing).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Power-up with ``adc_valid`` low: the unit gates shut after the
+       reset synchronizer fills, so registers behind them are never reset
+       and ``m_axis_tvalid`` can stay unknown.
+     - High
+     - The sample-domain reset forces every unit gate open. The minimum
+       ``srst_n`` length covers the synchronizer, the enable and one more
+       edge.
+     - Four-state reset simulation started with ``adc_valid`` low; bench
+       run sreset (reset applied in idle).
+   * - R2
+     - ``hresetn`` released with NONSEQ in the next cycle: behind a
+       synchronizer the transfer is lost with OKAY.
+     - High
+     - ``hresetn`` is released synchronously to ``hclk``, timed as an AHB
+       input and resets the ``hclk`` registers directly.
+     - Bench run hreset (write and read-back in the first cycle after
+       release).
+   * - R3
+     - An access to a sample-domain register in idle hangs behind a closed
+       gate. One in flight when ``srst_n`` asserts waits out the reset.
+     - High
+     - The sample half of the register block has its own gate, opened by
+       every access and during reset. ``srst_n`` reaches ``hclk`` through a
+       synchronizer, and an access in flight ends with ERROR.
+     - Bench runs regs, idle and sreset. An assertion bounds the wait
+       states of every access.
+   * - R4
+     - A gap ends a block after 10 or 80 references. RAMs allocated by
+       block parity are overwritten before they are read.
+     - High
+     - RAMs are allocated by busy flags. A backward pass waits for a free
+       smoothed RAM. A new frame is acquired only after the restart time,
+       when a forward RAM is free, and missed frames are counted.
+     - Bench run gaps. Assertions that no RAM word is overwritten before it
+       is read and that no frame is acquired without a free forward RAM.
+   * - R5
+     - At +50 ppm an input sample must give two interpolants, and a pair
+       arrives 6 cycles after the previous one.
+     - Medium
+     - Offset range 200 ppm either way. The interpolator gives up to two
+       interpolants per input sample, and every later unit accepts a pair
+       every 6 cycles.
+     - Bench runs ppm_plus and ppm_minus (symbols out equal symbols sent).
+   * - R6
+     - An iterative CORDIC gives 8 micro-rotations in 8 cycles, with an
+       error up to 81 LSB of the phase.
+     - High
+     - Pipelined 16-stage vectoring CORDIC.
+     - Bit-exact compare with the model. Directed CORDIC test against the
+       exact angle.
+   * - R7
+     - A 64-slot line: reference 0 of the preamble leaves the line before
+       the detection decision.
+     - Medium
+     - 68 slots, later 70 when the decision waited for a correlation
+       peak (row A1).
+     - Bench runs workload and edge (first reference and first quantum
+       symbol of each acquired frame are output).
+   * - R8
+     - The timing loop needs at least 13 stages and cannot close within a
+       symbol.
+     - Medium
+     - The loop delay is fixed in data terms in the specification and the
+       model, and the gain range is bounded for it.
+     - Bit-exact compare in the offset runs, and the stated lock time.
+   * - R9
+     - The look-ahead line and the correlator make sync 9,000 to 12,000
+       cells, so the total is about 59,000 at 17 taps.
+     - Medium
+     - Estimates corrected. The correlator uses the top 8 bits. The first
+       synthesis sets RRC_TAPS.
+     - First synthesis, cells per unit recorded in the run table.
+   * - R10
+     - At a fractional delay of 0.5 the cubic weights gain 1.25, and two
+       saturated inputs wrap in 16 bits.
+     - Low
+     - The interpolator output saturates, in the model too.
+     - Bench run edge (full-scale reference near a delay of 0.5).
+   * - R11
+     - Macro area taken from Liberty makes the core 62 um2 small.
+     - Low
+     - Macro area comes from the LEF outlines.
+     - Floorplan script and the floorplan check in CI.
+   * - S1
+     - Each burst starts at an arbitrary symbol phase. The look-ahead line
+       stores symbols already interpolated at the old phase, so the
+       preamble and the first symbols of a burst can be sampled half a
+       symbol off after a gap whose length is not a multiple of the symbol
+       period at 200 ppm.
+     - High
+     - Open. The fix is to store samples ahead of the interpolator and
+       estimate the timing over the stored preamble before interpolating
+       the burst.
+     - Test case added to the test plan (burst after a gap of an odd
+       number of half symbols at 200 ppm). Listed as open.
+   * - S2
+     - The forward pass has no defined starting phase after a gap, so the
+       first symbols of a burst are rotated by an error that decays over
+       about 22 references.
+     - High
+     - On acquisition the forward estimate is loaded from the first valid
+       reference's measured phase, with the preamble rotation removed. The
+       estimate is carried across block and frame boundaries in continuous
+       traffic.
+     - Bench runs partial and gaps, bit-exact against the model.
+   * - S3
+     - A backward recursion that closes in 6 cycles takes 1,536 cycles a
+       block, so the release depth is reached before the first smoothed
+       phase and the stream stalls in every block.
+     - Medium
+     - The backward recursion closes in 4 cycles.
+     - Bench run workload (output interval), and the back-end unit bench.
+   * - S4
+     - ``hresetn`` falling in mid-crossing clears the write's address and
+       data while the sample domain is still taking them.
+     - High
+     - The crossing's address, data and direction registers are not reset
+       by ``hresetn``. They hold until the sample domain completes or
+       cancels the request.
+     - Bench run hreset (reset in each cycle of a write crossing).
+   * - A1
+     - A burst that begins with its preamble while the timing loop is still
+       acquiring crosses the threshold one slot early (share 0.83 at slot
+       s, 0.95 at s+1). The loop then locks onto the nearest symbol
+       instant, so references and quantum symbols swap for whole frames
+       (13 of 40 start phases at CORR 0x80).
+     - High
+     - Acquisition only at a local peak of the correlation share, with the
+       look-ahead line grown to 70 slots for the extra slot of decision.
+       Partly fixed: where the slot grid lies within about 0.01 symbol of
+       half a symbol from the references, both windows have the same share
+       and no rule on the share can decide. That remainder is open with S1.
+     - Sync unit bench, bursts starting with the preamble at start phases
+       0.05 to 0.95 symbol and 200 ppm either way (129 of 130 pass, and 6
+       of 195 sync cases fail in all, each at such a phase).
+   * - A2
+     - About 12 flush slots pass the gate while the frame is still locked,
+       and a burst that ends on a frame boundary opens one more frame of
+       flush symbols.
+     - Medium
+     - A fill tag travels with the data, and the gate ends the frame a
+       fixed number of slots before the first filled slot.
+     - Sync unit bench (burst of whole frames, gap in mid-frame), bench
+       run partial.
+   * - A3
+     - The stated minimum restart gap of 1,600 cycles is not the
+       acquisition rule, so a burst after a gap of 1,330 to 1,599 cycles is
+       acquired although the text said it would be missed.
+     - Low
+     - The rule is stated once as the restart tag of the triggering
+       symbol, and 1,600 cycles only as the gap that guarantees
+       acquisition.
+     - Bench run gaps, which compares FRAMES and MISSED with the model.
+   * - A4
+     - The forward and backward passes share one product circuit without
+       a stated arbitration, so a forward latency and the pass length
+       cannot both hold.
+     - Low
+     - Arbitration stated in the phase unit's section.
+     - Back-end unit bench, references at every phase of the pass.
+   * - A5
+     - MISSED counts detections, not frames, so a burst inside the restart
+       window can count twice.
+     - Low
+     - One miss per preamble.
+     - Sync unit bench.
+   * - A6
+     - The interface gave only the mean spacing of stream beats, not the
+       minimum of 6 cycles at +200 ppm.
+     - Low
+     - The minimum spacing is stated in the interface specification.
+     - Bench run ppm_plus, assertion on beat spacing.
