@@ -38,7 +38,7 @@ plan, and the planned size is corrected to the measured one. Nothing was
 padded or cut. The derotator then gave its rotation to the phase unit's
 CORDIC, which saved about 5,100 cells net.
 
-.. table:: Cells per unit at 13 taps (run r01b, 20:05 UTC, commit 241fcd9)
+.. table:: Cells per unit at 13 taps (run r01b, 20:01 UTC, commit 241fcd9)
 
    ========  ======  ======
    Unit      Cells   Flops
