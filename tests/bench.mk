@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------
+# bench.mk    Testbench vectors and simulator runs
+# ----------------------------------------------------------------------
+
+# Included from the top Makefile, or run alone: make -f tests/bench.mk bench
+
+PYTHON      ?= python3
+VERILATOR   ?= verilator
+BENCH_DIR   ?= build/bench
+BENCH_JOBS  ?= 4
+PERIOD_NS   ?= 0.8889
+
+BENCH_RUNS  := workload ppm_plus ppm_minus idle partial gaps lock \
+               sreset hreset regs resets_both edge
+
+RTL_FILES   := rtl/prfe_pkg.sv $(filter-out rtl/prfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_FILES    := tb/prfe_tb.sv $(wildcard tb/*.svh)
+CASE_FILES  := $(foreach run,$(BENCH_RUNS),tests/cases/$(run)/info.hex)
+
+# ======================================================================
+# Kit models
+# ======================================================================
+
+# The kit's RAM models OR each write into the old word. The copies under
+# build/ write plainly, which is what the macros do.
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+KIT_RAMS    := fakeram7_256x34 fakeram7_256x32 fakeram_256x64
+KIT_MODELS  := $(foreach ram,$(KIT_RAMS),$(BENCH_DIR)/kit/$(ram).v) \
+               $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(BENCH_DIR)/kit/%.v: $(KIT_VERILOG)/%.v
+	mkdir -p $(dir $@)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+# ======================================================================
+# Vectors
+# ======================================================================
+
+.PHONY: vectors
+vectors:
+	$(PYTHON) tests/cases/generate.py
+
+# ======================================================================
+# Build and runs
+# ======================================================================
+
+BENCH_BIN := $(BENCH_DIR)/obj/Vprfe_tb
+
+$(BENCH_BIN): $(RTL_FILES) $(TB_FILES) $(KIT_MODELS)
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module prfe_tb -Itb -Mdir $(BENCH_DIR)/obj -o Vprfe_tb \
+	  $(KIT_MODELS) $(RTL_FILES) tb/prfe_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+.PHONY: bench-build
+bench-build: $(BENCH_BIN)
+
+# One log per run; the summary lists each run's last line and its time
+.PHONY: bench
+bench: $(BENCH_BIN) $(CASE_FILES)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  printf '%-12s %-11s %6.1f s\n' $$run "$${result:-no verdict}" $$(awk "BEGIN { print $$end - $$start }"); \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log || status=1; \
+	done; \
+	grep -h '^FIGURE' $(BENCH_DIR)/workload.log || true; \
+	exit $$status
+
+.PHONY: bench-%
+bench-%: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$* +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/$*.log
+
+# ======================================================================
+# Damaged inputs
+# ======================================================================
+
+# Every damaged copy must make its run fail
+NEGATIVE_KINDS := beat extra missing counter latency early readback watchdog sent silent
+
+.PHONY: bench-negative
+bench-negative: $(BENCH_BIN)
+	@status=0; \
+	for kind in $(NEGATIVE_KINDS); do \
+	  rm -rf $(BENCH_DIR)/negative/$$kind; \
+	  mkdir -p $(BENCH_DIR)/negative/$$kind/tests/cases; \
+	  run=$$($(PYTHON) tests/cases/generate.py --corrupt $$kind \
+	         --out $(BENCH_DIR)/negative/$$kind/tests/cases | cut -d' ' -f1); \
+	  (cd $(BENCH_DIR)/negative/$$kind && $(abspath $(BENCH_BIN)) +test=$$run +period_ns=$(PERIOD_NS) \
+	     > bench.log 2>&1); \
+	  if grep -q '^BENCH PASS' $(BENCH_DIR)/negative/$$kind/bench.log; then \
+	    printf '%-10s %-12s passed, which it must not\n' $$kind $$run; status=1; \
+	  else \
+	    printf '%-10s %-12s fails: %s\n' $$kind $$run \
+	      "$$(grep -m1 'ERROR' $(BENCH_DIR)/negative/$$kind/bench.log | cut -d' ' -f4- | cut -c1-70)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ======================================================================
+# Vectors against the models
+# ======================================================================
+
+# The committed vectors must be what the generator and the models give now
+.PHONY: vectors-check
+vectors-check:
+	rm -rf $(BENCH_DIR)/vectors
+	$(PYTHON) tests/cases/generate.py --out $(BENCH_DIR)/vectors > /dev/null
+	diff -r -q tests/cases $(BENCH_DIR)/vectors --exclude=generate.py --exclude=__pycache__

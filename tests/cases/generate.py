@@ -1,0 +1,836 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# generate.py    Transmitter, channel and expected output of each run
+# ----------------------------------------------------------------------
+
+import argparse
+import cmath
+import math
+import os
+import random
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import rrc
+import timing
+import top
+
+# ======================================================================
+# Constants
+# ======================================================================
+
+SAMPLES_PER_SYMBOL = 8
+CYCLES_PER_SLOT    = 4
+BLOCK_REFS         = 256
+PREAMBLE_REFS      = 32
+FLUSH_CYCLES       = 320
+RESTART_CYCLES     = 1024
+RELEASE_DEPTH      = 400
+
+ADC_MAX            = 2047
+ADC_MIN            = -2048
+
+NO_CHECK           = 0xFFFFFFFF
+
+# Words of info.hex, as the bench reads them
+INFO_ADC_WORDS     = 0
+INFO_BEATS         = 1
+INFO_CONFIG_WORDS  = 2
+INFO_SEGMENT_ADC   = 3
+INFO_SEGMENT_BEAT  = 4
+INFO_EVENT_ADC     = 5
+INFO_STEADY_FIRST  = 6
+INFO_STEADY_LAST   = 7
+INFO_SENT          = 8
+INFO_COUNTS        = 10
+INFO_RRC_TAPS      = 24
+INFO_DRAIN_CYCLES  = 25
+INFO_IDLE_CYCLES   = 26
+INFO_WATCHDOG      = 27
+INFO_FLOOR_ALT     = 28
+INFO_EARLY         = 29
+
+COUNTER_NAMES = ("FRAMES", "MISSED", "LOCKLOSS", "PREMISS", "GAPS", "SYMBOLS", "FLAGGED")
+
+# ======================================================================
+# Register settings
+# ======================================================================
+
+# Register order of programming; CTRL comes last so that RUN is set once the
+# rest is in place.
+REGISTER_ADDR = {
+    "NCO_FREQ":  0x014,
+    "FRAME":     0x018,
+    "CORR":      0x01C,
+    "PREAMBLE0": 0x020,
+    "PREAMBLE1": 0x024,
+    "TIMING":    0x028,
+    "GAIN":      0x02C,
+    "FLOOR":     0x030,
+    "CTRL":      0x010,
+}
+
+REGISTER_MASK = {
+    "CTRL":      0x0000_0001,
+    "NCO_FREQ":  0xFFFF_FFFF,
+    "FRAME":     0x0000_0F0F,
+    "CORR":      0x0000_00FF,
+    "PREAMBLE0": 0xFFFF_FFFF,
+    "PREAMBLE1": 0xFFFF_FFFF,
+    "TIMING":    0xFFFF_FFFF,
+    "GAIN":      0xFFFF_FFFF,
+    "FLOOR":     0x0000_FFFF,
+}
+
+COEF_BASE = 0x100
+COEF_MASK = 0x0000_FFFF
+
+
+# Intermediate frequencies of the down-converter. The default, about
+# 520 MHz, is off the quarter rate, so that every entry of the sine table
+# is used. The partial-load run takes the quarter rate itself.
+NCO_FREQ         = 0x3B2A_5C71
+NCO_FREQ_OFFSET  = 0x4521_B3D5
+NCO_FREQ_QUARTER = 0x4000_0000
+
+# Timing loop gains at their reset value, which suits references of about
+# 10,000 at the filter output
+TIMING = 0x0000_0E14
+
+RRC_ROLLOFF = 0.25
+
+
+def rrc_taps():
+    """Filter length, the top level's default, which the bench cannot override"""
+    with open(os.path.join(ROOT, "rtl", "prfe.sv")) as source:
+        found = re.search(r"parameter\s+int\s+RRC_TAPS\s*=\s*(\d+)", source.read())
+    if not found:
+        sys.exit("generate.py: no RRC_TAPS parameter in rtl/prfe.sv")
+    return int(found.group(1))
+
+
+RRC_TAPS = rrc_taps()
+
+
+# Peak tap at 0.9 of full scale
+RRC_PEAK = 29491
+
+
+def coefficients():
+    """Matched-filter taps, 16-bit two's complement"""
+    middle = (RRC_TAPS - 1) / 2.0
+    pulse = [rrc_pulse((k - middle) / 2.0, RRC_ROLLOFF) for k in range(RRC_TAPS)]
+    scale = RRC_PEAK / max(pulse)
+    return [int(math.floor(scale * value + 0.5)) & 0xFFFF for value in pulse]
+
+
+def base_config(frame_blocks=4, miss_limit=2):
+    cfg = {
+        "CTRL":      1,
+        "NCO_FREQ":  NCO_FREQ,
+        "FRAME":     ((miss_limit & 0xF) << 8) | ((frame_blocks - 1) & 0xF),
+        "CORR":      0x80,
+        "PREAMBLE0": PREAMBLE & 0xFFFF_FFFF,
+        "PREAMBLE1": PREAMBLE >> 32,
+        "TIMING":    TIMING,
+        "GAIN":      0x7000_2000,
+        "FLOOR":     0x0400,
+        "COEF":      coefficients(),
+    }
+    return cfg
+
+
+# Fixed preamble, two bits a symbol
+PREAMBLE = random.Random(7).getrandbits(64)
+
+
+def preamble_turns(pattern):
+    return [(pattern >> (2 * j)) & 3 for j in range(PREAMBLE_REFS)]
+
+# ======================================================================
+# Transmitter
+# ======================================================================
+
+class Channel:
+    """Settings of the link, one object per run"""
+
+    def __init__(self, seed, ppm=0.0, reference=900.0, quantum=60.0, noise=1.5,
+                 phase_step=0.002, phase_start=0.1, delay=0.05, rolloff=0.25, span=8):
+        self.random      = random.Random(seed)
+        self.ppm         = ppm
+        self.reference   = reference
+        self.quantum     = quantum
+        self.noise       = noise
+        self.phase_step  = phase_step
+        self.phase_start = phase_start
+        self.delay       = delay
+        self.rolloff     = rolloff
+        self.span        = span
+
+
+def rrc_pulse(t, rolloff):
+    """Root-raised-cosine pulse, t in symbols, unit energy per symbol"""
+    b = rolloff
+    if abs(t) < 1e-9:
+        return 1.0 - b + 4.0 * b / math.pi
+    if b > 0 and abs(abs(t) - 1.0 / (4.0 * b)) < 1e-9:
+        return (b / math.sqrt(2.0)) * ((1 + 2 / math.pi) * math.sin(math.pi / (4 * b))
+                                      + (1 - 2 / math.pi) * math.cos(math.pi / (4 * b)))
+    numerator = math.sin(math.pi * t * (1 - b)) + 4 * b * t * math.cos(math.pi * t * (1 + b))
+    denominator = math.pi * t * (1 - (4 * b * t) ** 2)
+    return numerator / denominator
+
+
+class Burst:
+    """Consecutive slots sent without a break"""
+
+    def __init__(self, training_pairs, frames, blanks=()):
+        # frames: list of (refs, preamble pattern or None for a wrong one)
+        self.training_pairs = training_pairs
+        self.frames     = frames
+        self.blanks     = list(blanks)
+
+    def pairs(self):
+        return self.training_pairs + sum(refs for refs, _ in self.frames)
+
+    def cycles(self):
+        return self.pairs() * 2 * CYCLES_PER_SLOT
+
+
+class Timeline:
+    """Bursts and gaps of one segment, turned into ADC words"""
+
+    def __init__(self, channel):
+        self.channel = channel
+        self.pieces  = []
+        self.sent    = 0
+
+    def burst(self, burst):
+        self.pieces.append(("burst", burst))
+
+    def gap(self, cycles):
+        self.pieces.append(("gap", cycles))
+
+    def symbols(self):
+        """Complex amplitude and sample time of every slot sent"""
+        channel = self.channel
+        period = SAMPLES_PER_SYMBOL / (1.0 + channel.ppm * 1e-6)
+        slots = []
+        valid = []
+        cycle = 0
+        for kind, piece in self.pieces:
+            if kind == "gap":
+                valid.append((cycle, cycle + piece, False))
+                cycle += piece
+                continue
+            start = 2 * cycle + channel.delay * SAMPLES_PER_SYMBOL
+            slot = 0
+
+            def send(amplitude):
+                nonlocal slot
+                slots.append((amplitude, start + slot * period))
+                slot += 1
+
+            def quantum():
+                send(complex(channel.random.gauss(0.0, channel.quantum),
+                             channel.random.gauss(0.0, channel.quantum)))
+
+            for _ in range(piece.training_pairs):
+                send(complex(channel.reference, 0.0))
+                quantum()
+            for refs, pattern in piece.frames:
+                turns = preamble_turns(pattern) if pattern is not None else [0] * PREAMBLE_REFS
+                for j in range(refs):
+                    turn = turns[j] if j < PREAMBLE_REFS else 0
+                    send(channel.reference * (1j ** turn))
+                    quantum()
+            length = int(math.ceil(slot * period / 2.0))
+            length += (-length) % CYCLES_PER_SLOT
+            for first, last in piece.blanks:
+                valid.append((cycle + first, cycle + last, False))
+            valid.append((cycle, cycle + length, True))
+            cycle += length
+        return slots, valid, cycle
+
+    def adc(self, nco_freq):
+        """ADC words of the whole timeline, (valid, d0, d1) per cycle"""
+        channel = self.channel
+        slots, valid, cycles = self.symbols()
+        samples = 2 * cycles
+        period = SAMPLES_PER_SYMBOL / (1.0 + channel.ppm * 1e-6)
+        reach = int(channel.span * period) + 1
+
+        # Baseband
+        baseband = [0j] * samples
+        for amplitude, time in slots:
+            first = max(0, int(time) - reach)
+            last = min(samples, int(time) + reach + 1)
+            for n in range(first, last):
+                baseband[n] += amplitude * rrc_pulse((n - time) / period, channel.rolloff)
+
+        # Carrier, drifting LO phase, noise and quantization
+        frequency = nco_freq / 2.0 ** 32
+        phase = channel.phase_start
+        values = []
+        for n in range(samples):
+            phase += channel.random.gauss(0.0, channel.phase_step)
+            carrier = cmath.exp(2j * math.pi * (frequency * n + phase))
+            x = (baseband[n] * carrier).real + channel.random.gauss(0.0, channel.noise)
+            values.append(max(ADC_MIN, min(ADC_MAX, int(math.floor(x + 0.5)))))
+
+        # Valid mask, blanking over the bursts
+        mask = [False] * cycles
+        for first, last, state in sorted(valid, key=lambda entry: entry[2], reverse=True):
+            for c in range(first, min(last, cycles)):
+                mask[c] = state
+        adc = []
+        for c in range(cycles):
+            if mask[c]:
+                adc.append((1, values[2 * c], values[2 * c + 1]))
+            else:
+                adc.append((0, 0, 0))
+        return adc
+
+# ======================================================================
+# Expected output
+# ======================================================================
+
+def expected(cfg, adc):
+    trace = {}
+    beats = top.top(cfg, adc, trace)
+    counts = top.counters(trace["sync"], beats)
+    return beats, counts, trace
+
+
+def tail(cycles=FLUSH_CYCLES + RESTART_CYCLES + 64):
+    return [(0, 0, 0)] * cycles
+
+# ======================================================================
+# Output files
+# ======================================================================
+
+class Case:
+    def __init__(self, name):
+        self.name     = name
+        self.config   = None
+        self.segments = []
+        self.info     = {}
+        self.notes    = []
+
+    def add_segment(self, adc, beats, counts, sent):
+        self.segments.append((adc, beats, counts, sent))
+
+
+def header(case, what):
+    return f"// generated by tests/cases/generate.py (run {case.name}, {what}); do not edit\n"
+
+
+def adc_words(adc):
+    words = []
+    run = 0
+    for valid, d0, d1 in adc:
+        if not valid:
+            run += 1
+            continue
+        if run:
+            words.append(0x8000_0000 | run)
+            run = 0
+        words.append((1 << 24) | ((d1 & 0xFFF) << 12) | (d0 & 0xFFF))
+    if run:
+        words.append(0x8000_0000 | run)
+    return words
+
+
+def config_entries(cfg):
+    entries = []
+    for name, addr in REGISTER_ADDR.items():
+        if name == "CTRL":
+            continue
+        entries.append((1, addr, cfg[name], cfg[name] & REGISTER_MASK[name]))
+    for k, value in enumerate(cfg["COEF"]):
+        entries.append((1, COEF_BASE + 4 * k, value, value & COEF_MASK))
+    entries.append((1, REGISTER_ADDR["CTRL"], cfg["CTRL"], cfg["CTRL"] & REGISTER_MASK["CTRL"]))
+    return entries
+
+
+def write_case(case, folder):
+    path = os.path.join(folder, case.name)
+    os.makedirs(path, exist_ok=True)
+
+    words = []
+    beats = []
+    segment_adc = None
+    segment_beat = None
+    counts_words = []
+    sent_words = []
+    for index, (adc, segment_beats, counts, sent) in enumerate(case.segments):
+        if index == 1:
+            segment_adc = len(words)
+            segment_beat = len(beats)
+        words += adc_words(adc)
+        beats += segment_beats
+        counts_words += [counts.get(name, NO_CHECK) for name in COUNTER_NAMES]
+        sent_words.append(NO_CHECK if sent is None else sent)
+    if segment_adc is None:
+        segment_adc = len(words)
+        segment_beat = len(beats)
+
+    with open(os.path.join(path, "adc.hex"), "w") as out:
+        out.write(header(case, "ADC words"))
+        for word in words:
+            out.write(f"{word:08x}\n")
+
+    with open(os.path.join(path, "expect.hex"), "w") as out:
+        out.write(header(case, "expected beats: cycle, tlast, tdata"))
+        for beat in beats:
+            out.write(f"{beat['cycle']:08x}{0:07x}{beat['tlast']:01x}{beat['tdata']:016x}\n")
+
+    entries = config_entries(case.config)
+    with open(os.path.join(path, "config.hex"), "w") as out:
+        out.write(header(case, "register writes: check, address, data, read-back"))
+        for check, addr, data, readback in entries:
+            out.write(f"{check:01x}{addr:03x}{data:08x}{readback:08x}\n")
+
+    info = {
+        INFO_ADC_WORDS:    len(words),
+        INFO_BEATS:        len(beats),
+        INFO_CONFIG_WORDS: len(entries),
+        INFO_SEGMENT_ADC:  segment_adc,
+        INFO_SEGMENT_BEAT: segment_beat,
+        INFO_RRC_TAPS:     len(case.config["COEF"]),
+    }
+    for k, value in enumerate(sent_words):
+        info[INFO_SENT + k] = value
+    for k, value in enumerate(counts_words):
+        info[INFO_COUNTS + k] = value
+    info.update(case.info)
+    names = {
+        INFO_ADC_WORDS: "ADC words", INFO_BEATS: "expected beats",
+        INFO_CONFIG_WORDS: "register writes", INFO_SEGMENT_ADC: "first ADC word of segment 1",
+        INFO_SEGMENT_BEAT: "first beat of segment 1", INFO_EVENT_ADC: "ADC word of the run's event",
+        INFO_STEADY_FIRST: "first beat of the steady stretch",
+        INFO_STEADY_LAST: "last beat of the steady stretch",
+        INFO_SENT: "symbols sent in acquired frames, segment 0",
+        INFO_SENT + 1: "symbols sent in acquired frames, segment 1",
+        INFO_RRC_TAPS: "matched-filter taps", INFO_DRAIN_CYCLES: "cycles allowed for the drain",
+        INFO_IDLE_CYCLES: "idle stretch in cycles", INFO_WATCHDOG: "watchdog in cycles",
+        INFO_FLOOR_ALT: "second FLOOR value",
+        INFO_EARLY: "frames the model acquires one slot early",
+    }
+    for k, name in enumerate(COUNTER_NAMES):
+        names[INFO_COUNTS + k] = f"{name}, segment 0"
+        names[INFO_COUNTS + len(COUNTER_NAMES) + k] = f"{name}, segment 1"
+    with open(os.path.join(path, "info.hex"), "w") as out:
+        out.write(header(case, "run settings"))
+        for index in sorted(info):
+            out.write(f"@{index:02x} {info[index] & 0xFFFF_FFFF:08x}  // {names.get(index, '')}\n")
+
+    return len(words), len(beats)
+
+# ======================================================================
+# Runs
+# ======================================================================
+
+# Unmodulated training pairs ahead of each burst's first frame, longer than
+# the timing loop's lock time of 300 symbols
+TRAINING_PAIRS = 160
+
+
+def frames_of(count, blocks, pattern=PREAMBLE):
+    return [(blocks * BLOCK_REFS, pattern)] * count
+
+
+def correlation(segment, start, turns):
+    """Correlation and energy of the preamble window at a slot"""
+    c_i = c_q = energy = 0
+    for k in range(PREAMBLE_REFS):
+        beat = segment[start + 2 * k]
+        v_i, v_q = (beat["i"] + 128) >> 8, (beat["q"] + 128) >> 8
+        turned = complex(v_i, v_q) * (1j ** -turns[k])
+        c_i, c_q = c_i + int(turned.real), c_q + int(turned.imag)
+        energy += v_i * v_i + v_q * v_q
+    return c_i * c_i + c_q * c_q, energy
+
+
+def early_acquisitions(cfg, trace):
+    """Acquisitions whose next slot also passes the threshold with a higher share,
+    so that the frame starts on a quantum symbol"""
+    corr = cfg["CORR"] & 0xFF
+    turns = preamble_turns((cfg["PREAMBLE1"] << 32) | cfg["PREAMBLE0"])
+    place = {}
+    segment = []
+    for beat in trace["timing"]:
+        if beat.get("eos"):
+            segment = []
+        elif "i" in beat:
+            place[beat["cycle"]] = (segment, len(segment))
+            segment.append(beat)
+    early = 0
+    for event in trace["sync"]:
+        if event["kind"] != "ref" or not event["acq"]:
+            continue
+        segment, start = place[event["cycle"]]
+        if start + 2 * PREAMBLE_REFS > len(segment):
+            continue
+        here, here_energy = correlation(segment, start, turns)
+        after, after_energy = correlation(segment, start + 1, turns)
+        if 8 * after > corr * after_energy and after * here_energy > here * after_energy:
+            early += 1
+    return early
+
+
+def traffic_case(name, channel, cfg, timeline, steady=None, drain=True):
+    case = Case(name)
+    case.config = cfg
+    adc = timeline.adc(cfg["NCO_FREQ"]) + (tail() if drain else [])
+    beats, counts, trace = expected(cfg, adc)
+    case.add_segment(adc, beats, counts, timeline.sent)
+    case.info[INFO_EARLY] = early_acquisitions(cfg, trace)
+    if case.info[INFO_EARLY]:
+        case.notes.append(f"{case.info[INFO_EARLY]} frames acquired one slot early")
+    if steady is not None:
+        case.info[INFO_STEADY_FIRST] = steady[0]
+        case.info[INFO_STEADY_LAST] = max(steady[0], len(beats) - 1 - steady[1])
+    return case, trace
+
+
+def sent_in(frames):
+    return sum(refs for refs, pattern in frames if pattern is not None)
+
+
+def run_workload():
+    channel = Channel(seed=1)
+    cfg = base_config(frame_blocks=4)
+    frames = frames_of(3, 4)
+    timeline = Timeline(channel)
+    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.sent = sent_in(frames)
+    case, _ = traffic_case("workload", channel, cfg, timeline, steady=(BLOCK_REFS, 2 * RELEASE_DEPTH))
+    return case
+
+
+def run_ppm(name, ppm):
+    channel = Channel(seed=2 if ppm > 0 else 3, ppm=ppm, delay=0.3)
+    cfg = base_config(frame_blocks=2, miss_limit=1)
+    cfg["NCO_FREQ"] = NCO_FREQ_OFFSET
+    first = frames_of(2, 2)
+    second = frames_of(1, 2)
+    timeline = Timeline(channel)
+    timeline.burst(Burst(TRAINING_PAIRS, first))
+    # An odd number of half symbols, so the next burst starts off the old timing
+    timeline.gap(FLUSH_CYCLES + RESTART_CYCLES + 402)
+    timeline.burst(Burst(TRAINING_PAIRS, second))
+    timeline.sent = sent_in(first) + sent_in(second)
+    case, trace = traffic_case(name, channel, cfg, timeline)
+
+    # Symbols one filter sample apart come from a sample with two interpolants
+    loop = []
+    timing.timing(cfg, trace["rrc"], loop)
+    samples = [entry["sample"] for entry in loop]
+    close = sum(1 for a, b in zip(samples, samples[1:]) if b - a == 1)
+    apart = sum(1 for a, b in zip(samples, samples[1:]) if b - a == 3)
+    case.notes.append(f"{close} symbols 1 sample and {apart} 3 samples after the previous")
+    return case
+
+
+def run_idle():
+    channel = Channel(seed=4)
+    cfg = base_config(frame_blocks=1)
+    frames = frames_of(1, 1)
+    timeline = Timeline(channel)
+    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.sent = sent_in(frames)
+    case, _ = traffic_case("idle", channel, cfg, timeline)
+    case.info[INFO_IDLE_CYCLES] = 20000
+    return case
+
+
+def run_partial():
+    channel = Channel(seed=5)
+    cfg = base_config(frame_blocks=1)
+    cfg["NCO_FREQ"] = NCO_FREQ_QUARTER
+    timeline = Timeline(channel)
+    burst = Burst(TRAINING_PAIRS, frames_of(1, 1))
+    for _ in range(3):
+        timeline.burst(burst)
+        timeline.gap(3 * burst.cycles())
+    timeline.sent = 3 * BLOCK_REFS
+    case, _ = traffic_case("partial", channel, cfg, timeline, drain=False)
+    return case
+
+
+# Training pairs and references of each burst, and the gap after it. Frames
+# are two blocks long, so 256 + k ends the second block after k references.
+# A burst with short training after a gap below the restart time is a
+# missed frame.
+SHORT_TRAINING = 16
+
+GAP_BURSTS = [
+    (TRAINING_PAIRS, BLOCK_REFS + 1,   FLUSH_CYCLES),
+    (SHORT_TRAINING, BLOCK_REFS + 2,   2000),
+    (TRAINING_PAIRS, BLOCK_REFS + 10,  FLUSH_CYCLES + 4),
+    (SHORT_TRAINING, BLOCK_REFS + 31,  1600),
+    (TRAINING_PAIRS, BLOCK_REFS + 32,  FLUSH_CYCLES + RESTART_CYCLES),
+    (SHORT_TRAINING, BLOCK_REFS + 33,  700),
+    (SHORT_TRAINING, BLOCK_REFS + 80,  1800),
+    (TRAINING_PAIRS, BLOCK_REFS + 128, FLUSH_CYCLES + 8),
+    (SHORT_TRAINING, 40,               1500),
+    (TRAINING_PAIRS, BLOCK_REFS + 200, 1400),
+    (TRAINING_PAIRS, 100,              2400),
+    (TRAINING_PAIRS, BLOCK_REFS + 254, FLUSH_CYCLES),
+    (SHORT_TRAINING, BLOCK_REFS + 255, 1600),
+    (TRAINING_PAIRS, 2 * BLOCK_REFS,   0),
+]
+
+
+def run_gaps():
+    channel = Channel(seed=6)
+    cfg = base_config(frame_blocks=2)
+    timeline = Timeline(channel)
+
+    # Blanking shorter than the flush inside the first frame
+    blanks = [(1800, 1805), (2200, 2300), (2700, 2700 + FLUSH_CYCLES - 1)]
+    for index, (training, refs, gap) in enumerate(GAP_BURSTS):
+        timeline.burst(Burst(training, [(refs, PREAMBLE)], blanks=blanks if index == 0 else ()))
+        if gap:
+            timeline.gap(gap)
+    timeline.sent = None
+    case, _ = traffic_case("gaps", channel, cfg, timeline)
+    return case
+
+
+def run_lock():
+    channel = Channel(seed=7)
+    cfg = base_config(frame_blocks=1, miss_limit=2)
+    refs = BLOCK_REFS
+    frames = [(refs, PREAMBLE), (refs, PREAMBLE), (refs, None), (refs, None),
+              (refs, PREAMBLE), (refs, PREAMBLE)]
+    timeline = Timeline(channel)
+    timeline.burst(Burst(TRAINING_PAIRS, frames))
+
+    # The fourth frame is the second miss in a row, so it is not opened
+    timeline.sent = 5 * refs
+    case, _ = traffic_case("lock", channel, cfg, timeline)
+    return case
+
+
+def run_edge():
+    # Overdriven references and a filter gain of about 3, so that the filter
+    # and the interpolator saturate with the timing near half a sample
+    channel = Channel(seed=8, reference=4000.0, noise=0.5)
+    cfg = base_config(frame_blocks=1, miss_limit=1)
+    cfg["COEF"] = [max(-32768, min(32767, round(1.8 * rrc.signed16(word)))) & 0xFFFF
+                   for word in cfg["COEF"]]
+    cfg["TIMING"] = 0x0000_1218
+    frames = frames_of(2, 1)
+    timeline = Timeline(channel)
+    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.sent = sent_in(frames)
+    case, trace = traffic_case("edge", channel, cfg, timeline)
+    full = (-32768, 32767)
+    saturated = sum(1 for beat in trace["timing"] if "i" in beat and (beat["i"] in full or beat["q"] in full))
+    case.notes.append(f"{saturated} saturated interpolants")
+    return case
+
+
+def two_segment_case(name, first, second, event):
+    """A first segment cut by the run's event, then one from reset"""
+    case = Case(name)
+    case.config = first[1]
+    for timeline, cfg, check in (first, second):
+        adc = timeline.adc(cfg["NCO_FREQ"]) + tail()
+        if check:
+            beats, counts, _ = expected(cfg, adc)
+        else:
+            beats, counts = [], {}
+        case.add_segment(adc, beats, counts, timeline.sent)
+    case.info[INFO_EVENT_ADC] = event
+    return case
+
+
+def run_sreset():
+    cfg = base_config(frame_blocks=1)
+    first = Timeline(Channel(seed=9))
+    first.burst(Burst(TRAINING_PAIRS, frames_of(3, 1)))
+    first.sent = None
+    second = Timeline(Channel(seed=10))
+    second.burst(Burst(TRAINING_PAIRS, frames_of(1, 1)))
+    second.sent = BLOCK_REFS
+    return two_segment_case("sreset", (first, cfg, True), (second, cfg, True), event=5000)
+
+
+def run_resets_both():
+    cfg = base_config(frame_blocks=1)
+    first = Timeline(Channel(seed=11, ppm=150.0))
+    first.burst(Burst(16, frames_of(1, 1), blanks=[(700, 900)]))
+    first.gap(500)
+    first.burst(Burst(16, frames_of(1, 1)))
+    first.sent = None
+    second = Timeline(Channel(seed=12))
+    second.burst(Burst(TRAINING_PAIRS, frames_of(1, 1)))
+    second.sent = BLOCK_REFS
+    case = two_segment_case("resets_both", (first, cfg, False), (second, cfg, True), event=200)
+    return case
+
+
+def run_hreset():
+    channel = Channel(seed=13)
+    cfg = base_config(frame_blocks=1)
+    frames = frames_of(3, 1)
+    timeline = Timeline(channel)
+    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.sent = sent_in(frames)
+    case, _ = traffic_case("hreset", channel, cfg, timeline)
+    case.info[INFO_EVENT_ADC] = 600
+
+    # The bench writes FLOOR during traffic, so both values must give the same output
+    other = dict(cfg)
+    other["FLOOR"] = cfg["FLOOR"] + 1
+    if top.top(other, case.segments[0][0]) != case.segments[0][1]:
+        case.notes.append("the second FLOOR value changes the output")
+    case.info[INFO_FLOOR_ALT] = other["FLOOR"]
+    return case
+
+
+def run_regs():
+    channel = Channel(seed=14)
+    cfg = base_config(frame_blocks=1)
+    frames = frames_of(1, 1)
+    timeline = Timeline(channel)
+    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.sent = sent_in(frames)
+    case, _ = traffic_case("regs", channel, cfg, timeline)
+    return case
+
+
+RUNS = {
+    "workload":    run_workload,
+    "ppm_plus":    lambda: run_ppm("ppm_plus", 200.0),
+    "ppm_minus":   lambda: run_ppm("ppm_minus", -200.0),
+    "idle":        run_idle,
+    "partial":     run_partial,
+    "gaps":        run_gaps,
+    "lock":        run_lock,
+    "sreset":      run_sreset,
+    "hreset":      run_hreset,
+    "regs":        run_regs,
+    "resets_both": run_resets_both,
+    "edge":        run_edge,
+}
+
+# ======================================================================
+# Corrupted copies
+# ======================================================================
+
+# Each kind damages one run's files in a copy, and the bench must then fail
+CORRUPTIONS = {
+    "beat":      ("workload", "expect.hex", "flip bit 0 of beat 100"),
+    "extra":     ("workload", "info.hex", "expect five beats fewer"),
+    "missing":   ("idle", "expect.hex", "add three beats that never come"),
+    "counter":   ("gaps", "info.hex", "one symbol more in SYMBOLS"),
+    "latency":   ("workload", "expect.hex", "beat 1000 depends on a sample 4,000 cycles earlier"),
+    "early":     ("workload", "expect.hex", "beat 300 depends on a sample 6,000 cycles later"),
+    "readback":  ("regs", "config.hex", "FLOOR reads back another value"),
+    "watchdog":  ("lock", "info.hex", "watchdog of 2,000 cycles"),
+    "sent":      ("ppm_plus", "info.hex", "one symbol more sent"),
+    "silent":    ("idle", "info.hex", "only the first 10 beats expected"),
+}
+
+
+def read_lines(folder, run, name):
+    with open(os.path.join(folder, run, name)) as source:
+        return source.read().splitlines()
+
+
+def info_set(lines, index, change):
+    for k, line in enumerate(lines):
+        if line.startswith(f"@{index:02x} "):
+            value = change(int(line.split()[1], 16)) & 0xFFFF_FFFF
+            lines[k] = f"@{index:02x} {value:08x}" + line[12:]
+    return lines
+
+
+def beat_set(lines, index, change):
+    k = index + 1
+    word = int(lines[k], 16)
+    lines[k] = f"{change(word):032x}"
+    return lines
+
+
+def corrupt(kind, folder, out):
+    run, name, _ = CORRUPTIONS[kind]
+    target = os.path.join(out, run)
+    os.makedirs(target, exist_ok=True)
+    for file in ("adc.hex", "expect.hex", "config.hex", "info.hex"):
+        lines = read_lines(folder, run, file)
+        if file == name:
+            if kind == "beat":
+                lines = beat_set(lines, 100, lambda word: word ^ 1)
+            elif kind == "extra":
+                lines = info_set(lines, INFO_BEATS, lambda value: value - 5)
+            elif kind == "missing":
+                lines += [lines[-1]] * 3
+            elif kind == "counter":
+                lines = info_set(lines, INFO_COUNTS + 5, lambda value: value + 1)
+            elif kind == "latency":
+                lines = beat_set(lines, 1000, lambda word: word - (4000 << 96))
+            elif kind == "early":
+                lines = beat_set(lines, 300, lambda word: word + (6000 << 96))
+            elif kind == "readback":
+                for k, line in enumerate(lines):
+                    if line[1:4] == f"{REGISTER_ADDR['FLOOR']:03x}":
+                        lines[k] = line[:12] + f"{int(line[12:], 16) ^ 1:08x}"
+            elif kind == "watchdog":
+                lines = info_set(lines, INFO_WATCHDOG, lambda value: 2000)
+            elif kind == "sent":
+                lines = info_set(lines, INFO_SENT, lambda value: value + 1)
+            elif kind == "silent":
+                lines = info_set(lines, INFO_BEATS, lambda value: 10)
+        if kind == "missing" and file == "info.hex":
+            lines = info_set(lines, INFO_BEATS, lambda value: value + 3)
+        with open(os.path.join(target, file), "w") as sink:
+            sink.write("\n".join(lines) + "\n")
+    return run
+
+# ======================================================================
+# Main
+# ======================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected output")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--corrupt", choices=sorted(CORRUPTIONS),
+                        help="write a damaged copy of one run's files to --out instead")
+    args = parser.parse_args()
+
+    if args.corrupt:
+        folder = os.path.dirname(os.path.abspath(__file__))
+        run = corrupt(args.corrupt, folder, args.out)
+        print(f"{run} {args.corrupt}: {CORRUPTIONS[args.corrupt][2]}")
+        return
+
+    for name in args.runs or RUNS:
+        case = RUNS[name]()
+        segment_cycles = sum(len(adc) for adc, _, _, _ in case.segments)
+        case.info.setdefault(INFO_DRAIN_CYCLES, 12000)
+        case.info.setdefault(INFO_IDLE_CYCLES, 0)
+        case.info.setdefault(INFO_EVENT_ADC, 0)
+        case.info.setdefault(INFO_STEADY_FIRST, 0)
+        case.info.setdefault(INFO_STEADY_LAST, 0)
+        case.info.setdefault(INFO_FLOOR_ALT, case.config["FLOOR"])
+        case.info.setdefault(INFO_EARLY, 0)
+        case.info[INFO_WATCHDOG] = segment_cycles + case.info[INFO_IDLE_CYCLES] + 60000
+        words, beats = write_case(case, args.out)
+        for adc, segment_beats, counts, sent in case.segments:
+            if sent is not None and sent != len(segment_beats):
+                case.notes.append(f"model gives {len(segment_beats)} symbols, {sent} were sent")
+        notes = "; ".join(case.notes)
+        print(f"{name:12s} {segment_cycles:7d} cycles {words:6d} words {beats:6d} beats  {notes}")
+
+
+if __name__ == "__main__":
+    main()
