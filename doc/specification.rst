@@ -66,6 +66,12 @@ Phases are 16-bit unsigned fractions of a turn. Every narrowing rounds half up
 filter, interpolator and derotator outputs saturate to the 16-bit signed range.
 The RTL is bit-exact against the reference model in ``model/``.
 
+The timing loop starts every burst from the phase it held during the gap
+and needs up to 300 symbols to lock. Until the timing is estimated over the
+stored preamble (review finding S1, open), a burst must therefore begin with
+at least 160 pairs ahead of its first preamble, and the testbench sends
+bursts that way.
+
 The transmitter's symbol clock may differ from the ADC's by up to 200 ppm
 either way. The interpolator can then owe two interpolants in one input
 sample, so two pairs can arrive 6 cycles apart, and every unit after timing
