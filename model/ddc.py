@@ -10,11 +10,11 @@ import re
 # Constants
 # ======================================================================
 
-PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'prfe_pkg.sv')
+RTL = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl')
 
 
-def package_constant(name):
-    with open(PACKAGE) as handle:
+def rtl_constant(file_name, name):
+    with open(os.path.join(RTL, file_name)) as handle:
         for line in handle:
             match = re.match(rf'\s*localparam\s+int\s+{name}\s*=\s*(\d+)\s*;', line)
             if match:
@@ -22,8 +22,9 @@ def package_constant(name):
     raise KeyError(name)
 
 
-FLUSH_CYCLES   = package_constant('FLUSH_CYCLES')
-RESTART_CYCLES = package_constant('RESTART_CYCLES')
+FLUSH_CYCLES   = rtl_constant('prfe_pkg.sv', 'FLUSH_CYCLES')
+RESTART_CYCLES = rtl_constant('prfe_pkg.sv', 'RESTART_CYCLES')
+CLEAR_CYCLES   = rtl_constant('prfe_ddc.sv', 'CLEAR_CYCLES')
 
 PHASE_BITS     = 10
 TABLE_SIZE     = 1 << (PHASE_BITS - 2)
@@ -96,7 +97,7 @@ def ddc(cfg, adc):
     taken = 0
     held = True
     flush_count = 0
-    eos_cycle = None
+    clear_cycle = None
 
     for cycle, (valid, data0, data1) in enumerate(adc):
 
@@ -112,10 +113,13 @@ def ddc(cfg, adc):
             fill = 1
             flush_count += 1
             last = flush_count >= FLUSH_CYCLES and taken % 2 == 1
+            if flush_count == CLEAR_CYCLES:
+                clear_cycle = cycle
         else:
             continue
 
-        if eos_cycle is None or cycle - eos_cycle >= RESTART_CYCLES:
+        # Restart tag, cleared from the CLEAR_CYCLES-th zero of a gap
+        if clear_cycle is None or cycle - clear_cycle >= RESTART_CYCLES:
             rok = 1
         else:
             rok = 0
@@ -150,6 +154,5 @@ def ddc(cfg, adc):
         if last:
             stream.append({'eos': True, 'cycle': cycle})
             held = True
-            eos_cycle = cycle
 
     return stream

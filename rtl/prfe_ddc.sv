@@ -22,10 +22,15 @@ module prfe_ddc
   output logic        busy
 );
 
+  // A gap of CLEAR_CYCLES zero cycles is shorter than any fill run that
+  // can end a frame, so rok is cleared before the frame synchronizer cuts.
+  localparam int CLEAR_CYCLES  = 192;
+
   localparam int FLUSH_WIDTH   = $clog2(FLUSH_CYCLES + 2);
   localparam int RESTART_WIDTH = $clog2(RESTART_CYCLES + 1);
 
   localparam logic [FLUSH_WIDTH-1:0]   FLUSH_LAST   = FLUSH_WIDTH'(FLUSH_CYCLES - 1);
+  localparam logic [FLUSH_WIDTH-1:0]   CLEAR_LAST   = FLUSH_WIDTH'(CLEAR_CYCLES - 1);
   localparam logic [RESTART_WIDTH-1:0] RESTART_DONE = RESTART_WIDTH'(RESTART_CYCLES);
 
   // ====================================================================
@@ -56,11 +61,13 @@ module prfe_ddc
   logic                   second;
   logic [FLUSH_WIDTH-1:0] flush_count;
   logic                   flush_last;
+  logic                   restart_clear;
   logic                   take;
 
-  assign sample_valid = capture_valid & cfg_run & ~capture_reset;
-  assign take         = sample_valid | ~held;
-  assign flush_last   = ~sample_valid & ~held & second & (flush_count >= FLUSH_LAST);
+  assign sample_valid  = capture_valid & cfg_run & ~capture_reset;
+  assign take          = sample_valid | ~held;
+  assign flush_last    = ~sample_valid & ~held & second & (flush_count >= FLUSH_LAST);
+  assign restart_clear = ~sample_valid & ~held & (flush_count == CLEAR_LAST);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,7 +93,7 @@ module prfe_ddc
   // ====================================================================
 
   // Kept on sclk because it must count through the hold, when clk stops.
-  // flush_last is only true in a cycle that ends with a clk edge.
+  // restart_clear is only true in a flush cycle, which ends with a clk edge.
   logic [RESTART_WIDTH-1:0] restart_count;
   logic                     restart_done;
 
@@ -95,7 +102,7 @@ module prfe_ddc
   always_ff @(posedge sclk) begin
     if (rst) begin
       restart_count <= RESTART_DONE;
-    end else if (flush_last) begin
+    end else if (restart_clear) begin
       restart_count <= RESTART_WIDTH'(1);
     end else if (!restart_done) begin
       restart_count <= restart_count + 1'b1;
@@ -276,7 +283,7 @@ module prfe_ddc
     last_3   <= last_2;
     last_4   <= last_3;
     last_5   <= last_4;
-    rok_1    <= restart_done;
+    rok_1    <= restart_done & ~restart_clear;
     rok_2    <= rok_1;
     rok_3    <= rok_2;
     rok_4    <= rok_3;

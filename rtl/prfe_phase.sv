@@ -597,6 +597,29 @@ module prfe_phase (
     ref_valid |-> (reference_gap >= 3'd5)
   );
 
+  // Quantum symbols and frame_end keep their order against references only
+  // with a cycle between them, and two between them and the next reference
+  logic symbol_or_end;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      symbol_or_end <= 1'b0;
+    else
+      symbol_or_end <= qsym_valid | frame_end;
+  end
+
+  a_event_order : assert property (
+    @(posedge clk) disable iff (rst)
+    !(ref_valid & (qsym_valid | frame_end | symbol_or_end)) & !(qsym_valid & frame_end)
+  );
+
+  // Rotating passes are at least 6 cycles apart, so a reference waits one
+  // cycle at most and is accounted no later than its quantum symbol's delay
+  a_reference_wait : assert property (
+    @(posedge clk) disable iff (rst)
+    (reference_pending & rotate_valid) |=> reference_start
+  );
+
   // Acquisition needs a free forward RAM, and so does every block start
   a_acquire_free : assert property (
     @(posedge clk) disable iff (rst)

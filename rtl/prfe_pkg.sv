@@ -11,7 +11,7 @@ package prfe_pkg;
 
   // Front end
   localparam int FLUSH_CYCLES   = 320;
-  localparam int RESTART_CYCLES = 1280;
+  localparam int RESTART_CYCLES = 1409;
 
   // Back end
   localparam int RELEASE_DEPTH  = 400;

@@ -178,18 +178,38 @@ started and ended.
 Restart tag
 -----------
 
-``out_rok`` is 1 from reset. After an eos it is 0 until RESTART_CYCLES
-sample-clock cycles have passed, counting every cycle, the hold included. The rule for a beat is as follows. Let c be the ADC cycle of the
-beat's newest sample and e the ADC cycle of the last flush input of the
-latest eos before it. The beat has rok = 1 if there has been no eos since
-reset or if c - e is at least RESTART_CYCLES, and rok = 0 otherwise. The beat
-that carries the eos has the rok of the segment that it ends.
+``out_rok`` is 1 from reset. A gap clears it in its CLEAR_CYCLES-th zero
+cycle (192), and it is set again RESTART_CYCLES sample-clock cycles later,
+counting every cycle, the hold included. A gap shorter than CLEAR_CYCLES
+leaves the tag as it is. The rule for a beat is as follows. Let c be the ADC
+cycle of the beat's newest sample and z the ADC cycle of the latest
+CLEAR_CYCLES-th zero cycle at or before c. The beat has rok = 0 if such a z
+exists and c - z is less than RESTART_CYCLES, and rok = 1 otherwise. The
+clearing zero cycle is therefore itself tagged 0.
+
+The tag must be 0 on every symbol after a frame that a gap has ended. The
+frame synchronizer ends a frame on a run of K + 64 symbols with fill, and K
+is at least 4 for 13 to 25 taps. The timing NCO steps by at least 0.75 of
+an input sample, so symbols lie at least 1.5 input samples apart, and a run
+of 68 symbols (K = 4) spans at least 100.5 samples. It is produced by at least 101
+consecutive filled inputs. The first filled input can come from the first
+zero cycle and the others follow one every two cycles, so a gap that ends a
+frame has at least 201 zero cycles. At the nominal rate it needs about
+4 (K + 64), and the front-end models gave exactly one filled symbol per 4
+zero cycles at 13 and 25 taps, four start offsets and -200, 0 and +200 ppm,
+so at 13 taps the shortest gap that gives a run of 68 was 272 cycles. With
+CLEAR_CYCLES at 192 the tag is always cleared before the cut, whatever the
+state of the timing loop. A gap of 192 cycles up to the cut length clears
+the tag without ending the frame, and a frame that is not open can then be
+acquired only after the restart time. RESTART_CYCLES is derived in the
+block schedule section.
 
 The restart counter runs on ``sclk`` because it must count while ``clk`` is
-stopped. It is loaded with 1 at the ``clk`` edge that takes the last flush
-input, which always has a ``clk`` edge because ``busy`` is high while the unit
-flushes. Each taken cycle samples the counter, and the tag travels with the
-data.
+stopped. It is loaded with 1 at the ``clk`` edge that takes the clearing
+zero cycle, which always has a ``clk`` edge because ``busy`` is high while the
+unit flushes. Each taken cycle samples the counter, and the tag travels with
+the data. The eos does not touch the tag, because every gap that ends a
+segment has cleared it earlier.
 
 Fill tag
 --------
@@ -240,9 +260,9 @@ sample-clock cycle, and returns the stream of beats (with ``i``, ``q``,
 ``cycle`` of a beat or eos is the index of the ADC entry that holds its newest
 sample, so the RTL gives it 7 cycles after that entry. The model computes the
 decimator as the direct sum above and the table from its formula, not from
-the RTL's structure. It keeps RUN and NCO_FREQ constant over a run, and it
-reads FLUSH_CYCLES and RESTART_CYCLES from the package ``prfe_pkg``, as the
-RTL does.
+the RTL's structure. It keeps RUN and NCO_FREQ constant over a run. It
+reads FLUSH_CYCLES and RESTART_CYCLES from the package ``prfe_pkg`` and
+CLEAR_CYCLES from ``prfe_ddc``, as the RTL does.
 
 Verification
 ------------
@@ -268,6 +288,9 @@ full_scale      Samples of -2048 and 2047 only
 constant        Constant -2048 and 2047 at NCO_FREQ = 0
 run_off         Valid high with RUN = 0, so no beat and no clock edge
 single          A segment of one cycle, then one of two cycles
+clear           Gaps of CLEAR_CYCLES - 1, CLEAR_CYCLES, CLEAR_CYCLES + 1,
+                276 and FLUSH_CYCLES - 1 cycles without an eos, then
+                RESTART_CYCLES valid cycles
 =============== =============================================================
 
 The results of the last run are below. ``make -C tests/unit/ddc negative``
@@ -275,19 +298,29 @@ changes one expected beat, and in a second run clears the first expected
 fill bit, and both were seen to fail. The RTL before the fill tag fails
 the testbench, because it has no ``out_fill`` port. Two altered copies of the RTL
 were also seen to fail, one with ``out_valid`` left out of ``busy`` (gating
-check) and one that takes a capture made during reset (reset case). The
-first reset case was also run in a four-state simulator, from unknown
-register values, and gave the same output.
+check) and one that takes a capture made during reset (reset case).
+
+The RTL with the earlier restart rule, which cleared the tag at the eos, was
+run against the present model and fails 24 of the 27 cases. In the clear
+case its first mismatch is the first real beat after the gap of
+CLEAR_CYCLES cycles, tagged 1 where 0 is expected. A copy that clears the
+tag one zero cycle late fails 7 of the 9 cases of one seed, the clear case
+included. The reset and clear cases of seed 0 were run in the four-state
+simulator from unknown register values. Their beats and eos are identical
+to the two-state run, and only the testbench's count of clock edges is one
+higher.
 
 ============================= ==========================================
 Run                           Result
 ============================= ==========================================
 Sine table against formula    256 entries, 0 errors
-24 cases (8 cases, 3 seeds)   All pass, 21,378 beats (10,268 with fill)
-                              and 57 eos compared
+27 cases (9 cases, 3 seeds)   All pass, 26,018 beats (12,504 with fill,
+                              14,296 with rok = 0) and 60 eos compared
 Corrupted expected beat       Fails, as intended
 Cleared expected fill bit     Fails, as intended
-Reset case, four-state        Same output as the two-state run
+Earlier restart rule          Fails 24 of 27 cases, as intended
+Tag cleared one cycle late    Fails 7 of 9 cases, as intended
+Reset and clear, four-state   Same beats and eos as the two-state run
 ============================= ==========================================
 
 Not covered by the unit testbench are changes of RUN or NCO_FREQ during a

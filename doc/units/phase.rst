@@ -139,22 +139,29 @@ previous one, and blocks within a frame, carry the state on. The forward word
 address in its block.
 
 A reference is held in an input register and enters the CORDIC in the next
-cycle, or one cycle later when a rotating pass takes that cycle. The stages
-from the CORDIC's entry to the RAM write are: half-plane turn, 16 iterations,
-rounding with the first magnitude stage, the second magnitude stage,
-innovation, two compression stages, and the state update with the write
-register. A reference is therefore written 24 or 25 cycles after it arrives.
-The state loop closes in 4 cycles. The queue of reference fields has 4
-entries and the update reads the measurement registers three cycles after
-they are loaded, so references must arrive at least 6 cycles apart (an RTL
-assertion).
+cycle. A rotating pass of the derotator takes the CORDIC first, because its
+result must return after a fixed 19 cycles, and a reference that meets one
+waits in its register for one cycle. Rotating passes come at least 6 cycles
+apart, so a reference never waits twice (RTL assertion
+``a_reference_wait``). The stages from the CORDIC's entry to the RAM write
+are: half-plane turn, 16 iterations, rounding with the first magnitude
+stage, the second magnitude stage, innovation, two compression stages, and
+the state update with the write register. A reference is therefore
+accounted 23 cycles after it arrives, or 24 when it waited, and written one
+cycle later. The state loop closes in 4 cycles. The queue of reference
+fields has 4 entries and the update reads the measurement registers three
+cycles after they are loaded, so references must arrive at least 6 cycles
+apart (an RTL assertion).
 
-Both passes share one product circuit. The innovation stage also forms
-``3 * e`` and holds the gain. The gain is taken two bits at a time, each
-selecting 0, ``e``, ``2e`` or ``3e`` as one of eight rows. Two stages of
-carry-save adders reduce the rows to four and then to two, and the update
-adds these, the rounding constant and the old state (placed above bit 16) in
-one adder.
+Each pass has its own product circuit (``prfe_phase_gain``), so the forward
+and backward passes never wait for each other, and neither the forward
+delay above nor the backward pass length below depends on the other pass.
+The first stage of a product circuit also forms ``3 * e`` and holds the
+gain. The gain is taken two bits at a time, each selecting 0, ``e``, ``2e``
+or ``3e`` as one of eight rows. Two stages of carry-save adders reduce the
+rows to four and then to two, and the update adds these, the rounding
+constant and the base (the old state, or ``x_f[k]`` in the backward pass,
+placed above bit 16) in one adder.
 
 Blocks
 ------
@@ -181,16 +188,48 @@ Reference without it          1 if a symbol came     0                       0
 
 The block then has ``count = length - 1 + block_tail_symbol`` quantum symbols.
 A reference is accounted in the cycle of its state update, 23 or 24 cycles
-after it arrives. Quantum symbols and ``frame_end`` are accounted exactly 24
-cycles after they arrive. Events reach the unit at least one cycle apart, and
-a quantum symbol at least two cycles before the next reference, so this keeps
-their order. The unit expects the gate's order: at
-most one event a cycle, one quantum symbol after each reference at most, and
-``ref_first`` only at a block start. RTL assertions check each of these. A descriptor entry is written when its block starts and
-stays valid until ``block_done``. The preamble and first flags of the
-symbols follow from the descriptor alone: reference ``k`` of a block with
-``block_first`` is a preamble reference when ``k < 32``. An RTL assertion
-checks this against ``ref_preamble``.
+after it arrives. Quantum symbols and ``frame_end`` are delayed by exactly 24
+cycles, the longest delay of a reference, and accounted then. The order of
+arrival is kept if a quantum symbol or ``frame_end`` comes at least one cycle
+after the event before it, and a reference at least two cycles after the
+quantum symbol or ``frame_end`` before it. A descriptor entry is written when
+its block starts and stays valid until ``block_done``. The preamble and first
+flags of the symbols follow from the descriptor alone: reference ``k`` of a
+block with ``block_first`` is a preamble reference when ``k < 32``. An RTL
+assertion checks this against ``ref_preamble``.
+
+The back end relies on the properties of the gate's output that are listed
+in the table below, each with the reason why the frame synchronizer
+provides it. RTL assertions check each of them.
+
+.. list-table:: Properties of the gate's output
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Property
+     - Provided by
+   * - References at least 6 cycles apart
+     - The timing NCO steps by at least 0.75 sample, so two symbol intervals
+       span at least 3 filter outputs, which come at least 2 cycles apart.
+       The gate's pipeline has a fixed delay.
+   * - A quantum symbol at least 2 cycles before the next reference, and a
+       reference at least 2 cycles after ``frame_end``
+     - Gate steps for slots come at least 2 cycles apart, and ``frame_end``
+       comes from a step that outputs no symbol.
+   * - ``frame_end`` at least 1 cycle after the last symbol of its frame
+     - An eos step comes at least one cycle after the step of the symbol
+       that carried the eos.
+   * - At most one quantum symbol after each reference, and ``ref_first``
+       only at a block start
+     - The gate alternates references and quantum symbols, a frame holds
+       ``256 * FRAME_BLOCKS`` references, and every other frame end gives
+       ``frame_end``. FRAME must not be written while the unit is locked.
+   * - No quantum symbol from ``frame_end`` up to the store's flush pulse
+     - After a loss of lock the next quantum symbol comes at least 4 cycles
+       after ``frame_end``. After a gap it comes no sooner than the restart
+       tag allows.
+   * - A free forward RAM at every acquisition
+     - The restart tag, as derived in the block schedule section.
 
 Backward pass
 -------------

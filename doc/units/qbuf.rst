@@ -44,6 +44,15 @@ an even ``symbol_count`` writes nothing. One cycle after the pending write has
 reached its RAM (at once when there is none), ``symbol_flush`` is pulsed. Every
 slot below ``symbol_count`` is then readable.
 
+The pulse comes 2 to 4 cycles after ``frame_end``, the latest when a word is
+still pending and its write meets a read. No quantum symbol may arrive from
+``frame_end`` up to the pulse, because the derotator takes the flushed count
+from ``symbol_count`` at the pulse (RTL assertion ``a_no_symbol_in_flush``).
+The frame synchronizer gives the next quantum symbol 4 cycles after
+``frame_end`` at the earliest, after a loss of lock with an acquisition on
+the next slot. The count is then even and the last word reaches its RAM by
+the cycle of ``frame_end``, so the pulse comes 2 cycles after it.
+
 Reads and conflicts
 -------------------
 

@@ -114,6 +114,12 @@ that no symbol needs, which are cleared with their block.
 Restart after a frame end
 -------------------------
 
+A new frame is acquired only on a detection whose triggering symbol carries
+``rok`` = 1. The down-converter clears the tag in the CLEAR_CYCLES-th zero
+cycle of a gap (192), which comes before any gap can end a frame, and sets
+it again RESTART_CYCLES cycles later. RESTART_CYCLES is chosen so that a
+forward RAM is always free when such a detection reaches the back end.
+
 A forward RAM is free again at the latest when the backward pass of the last
 full block ends. The worst case is a block that ends with a single reference
 right after a full block. The full block ends at most 24 cycles after its
@@ -125,26 +131,42 @@ one cycle to ``frame_end``), which gives at most 1,048 cycles from
 the previous frame end was one restart earlier, as shown above. The
 testbench measured at most 1,025 cycles over 8 seeds of its cases.
 
-The sync unit acquires only on a symbol tagged ``rok``, and the tag returns
-RESTART_CYCLES after the down-converter emits ``eos``. A detection therefore
-comes at least RESTART_CYCLES less the front-end latency (about 60 cycles)
-after ``frame_end``. The values that
-follow from this are listed in the table below.
+The ``frame_end`` of a gap is decided on a symbol or eos whose newest ADC
+input comes at most FLUSH_CYCLES + 1 - CLEAR_CYCLES (129) cycles after the
+clearing zero cycle, because the eos is given in the last flush cycle at the
+latest. A triggering symbol with ``rok`` = 1 has its newest input at least
+RESTART_CYCLES after the clearing cycle. Both pass the same front end and
+gate, whose delays differ by less than 60 cycles. The values that follow
+are listed in the table below.
 
-=======================================  ==============  ==========================================
-Quantity                                 Value           Derivation
-=======================================  ==============  ==========================================
-Frame end to ``fwd_free``, worst         1,048 cycles    Above
-Margin                                   172 cycles      16% of the worst case
-RESTART_CYCLES                           1,280           1,048 + 172 + 60
-Minimum restart gap (``adc_valid`` low)  1,600 cycles    FLUSH_CYCLES + RESTART_CYCLES, 1.42 us
-=======================================  ==============  ==========================================
+=========================================  ==============  ==========================================
+Quantity                                   Value           Derivation
+=========================================  ==============  ==========================================
+Frame end to ``fwd_free``, worst           1,048 cycles    Above
+Margin                                     172 cycles      16% of the worst case
+Clearing cycle to the latest frame end     129 cycles      FLUSH_CYCLES + 1 - CLEAR_CYCLES
+RESTART_CYCLES                             1,409           1,048 + 172 + 129 + 60
+Frame end to the earliest detection        1,220 cycles    RESTART_CYCLES - 129 - 60
+Minimum restart gap (``adc_valid`` low)    1,600 cycles    CLEAR_CYCLES - 1 + RESTART_CYCLES, 1.42 us
+=========================================  ==============  ==========================================
 
-A burst whose preamble starts sooner is not acquired and is counted as
-missed. The testbench's restart case detects frames RESTART_CYCLES - 60
-cycles after each frame end and checks ``fwd_free`` there. With detections
-1,000 cycles after the frame end it reports 3 detections without a free
-forward RAM, and with 700 cycles the RTL assertion ``a_acquire_free`` fails.
+After a gap of at least the minimum restart gap, every symbol of the next
+burst carries ``rok`` = 1, so the tag allows its first preamble. Shorter gaps
+do not always lose the burst. The triggering symbol of the first preamble
+arrives about 63 slots after the burst starts, so the tag already allows the
+first preamble after a gap of about 1,330 cycles, and a later preamble once
+the restart time has passed. A detection whose triggering symbol carries
+``rok`` = 0 is counted as missed.
+
+The testbench's restart case places detections 1,220 cycles after each
+frame end and checks ``fwd_free`` there. With detections 1,000 cycles after
+the frame end it reports 5 detections without a free forward RAM, and with
+700 cycles the RTL assertion ``a_acquire_free`` fails.
+
+A loss of lock ends a frame right after a full block and leaves the tag
+set. The other forward RAM is free then, because its backward pass ended
+about 1,000 cycles earlier, so a frame acquired on the next slot finds it
+(case odd_frames, ``fwd_free`` one cycle after ``frame_end``).
 
 Latency
 -------
@@ -166,3 +188,56 @@ ADC sample to output symbol                     about 3,550      about 3,820
 The worst back-end figure comes from a frame end that reaches the back end
 300 cycles after its last symbol, since the flush starts only then. The
 limit of the specification is 6,400 cycles.
+
+Verification
+------------
+
+The back-end testbench (``make -C tests/unit/backend``) drives the phase
+estimator, the symbol store and the derotator from event lists in the gate's
+format, under models of their unit clock gates, and compares every output
+beat with the model. It also keeps the RAM word shadows described above,
+checks the beat spacing, the events and ``busy``, and records the time from
+each ``frame_end`` to ``fwd_free``. The cases are listed below.
+
+================  ==============================================================
+Case              Content
+================  ==============================================================
+steady            Continuous frames, then a partial frame ended by a gap
+gap_after_10      A block ended after 10 references, then a new frame
+gap_after_80      The same after 80 references
+block_ends        Frames of 1 to 600 references, with and without the last symbol
+odd_frames        Three-block frames, then a loss of lock after a full frame
+weak              References below the floor
+restart           Short blocks ended by gaps, detections 1,220 cycles later
+reset             Resets in traffic, in a flush and right after one
+pass_phases       Pairs 6 to 9 cycles apart against running backward passes,
+                  ``frame_end`` one cycle after the last reference or symbol
+gain_*            Gains of all ones, zero and 0x0100_8000
+================  ==============================================================
+
+In pass_phases the forward updates meet every phase of the backward step,
+and references are held back by rotating passes. The case fails when either
+is not seen. The results of the last run are below.
+
+====================================  ===========================================
+Run                                   Result
+====================================  ===========================================
+12 cases, seeds 1 to 8                All pass
+Worst back-end latency                3,501 cycles
+Worst frame end to ``fwd_free``       1,025 cycles
+pass_phases, seed 1                   Updates at phases 133/108/110/101 of the
+                                      backward step, 123 references held back
+pass_phases paced every 8 cycles      Fails, one phase only, as intended
+Quantum symbol and ``frame_end``      pass_phases fails on ``a_one_event``, as
+delayed 22 cycles                     intended, and the other cases pass
+Reference held back two cycles        Fails on ``a_reference_wait``, as intended
+Quantum symbol one cycle before a     Fails on ``a_event_order``, as intended
+reference
+====================================  ===========================================
+
+The last four rows are runs on altered copies of the RTL or the events,
+outside the repository. ``make -C tests/unit/backend negative`` changes one
+expected beat and fails, as intended. The pass_phases case of the quick set
+was also run in the four-state simulator from unknown register values, with
+the same beats as the two-state run and no error. No netlist of the back end
+was simulated.

@@ -7,7 +7,6 @@ import argparse
 import math
 import os
 import random
-import re
 import subprocess
 import sys
 
@@ -15,16 +14,18 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
 
 import backend as model  # noqa: E402
+import ddc  # noqa: E402
 
 BLOCK = model.BLOCK_REFS
 LINE_DELAY = 250
 DETECTION_GAP = 1400
 FRONT_END_LATENCY = 60
 
-
-def restart_cycles():
-    with open(os.path.join(HERE, '..', '..', '..', 'rtl', 'prfe_pkg.sv')) as f:
-        return int(re.search(r'RESTART_CYCLES\s*=\s*(\d+)', f.read()).group(1))
+# Earliest detection after a frame end that the restart tag allows. The
+# frame end can come up to FLUSH_CYCLES + 1 - CLEAR_CYCLES cycles after the
+# tag was cleared.
+RESTART_GAP = (ddc.RESTART_CYCLES - (ddc.FLUSH_CYCLES + 1 - ddc.CLEAR_CYCLES)
+               - FRONT_END_LATENCY)
 
 
 # ======================================================================
@@ -73,6 +74,27 @@ class Stream:
                 self.symbol(3 if short else 4)
             self.cycle += 6 if short else 8
 
+    def paced_run(self, pairs, acq, last_symbol, even):
+        """Pairs 6 to 9 cycles apart, so that references meet every phase
+        of a backward pass, then frame_end one cycle after the last symbol."""
+        self.amplitude = self.rng.randint(6000, 30000)
+        for k in range(pairs):
+            spacing = 8 if even else self.rng.choice((6, 7, 8, 9))
+            self.reference(int(acq and k == 0), int(k == 0), int(k < model.PREAMBLE_REFS))
+            if k < pairs - 1:
+                self.symbol(self.rng.randint(2, spacing - 2))
+                self.cycle += spacing
+            elif last_symbol:
+                self.symbol(2)
+                self.cycle += 3
+            else:
+                self.cycle += 1
+        self.events.append({'kind': 'frame_end', 'cycle': self.cycle})
+        self.frame = (self.frame + 1) & 0xFFF
+        self.cycle += DETECTION_GAP
+        self.events.append({'kind': 'detect', 'cycle': self.cycle})
+        self.cycle += LINE_DELAY
+
     def frame_end(self, delay=1, gap=None):
         """Frame end, then the next detection after gap cycles."""
         self.cycle += delay
@@ -103,7 +125,7 @@ def frames(stream, blocks, count, acq=True):
 # Cases
 # ======================================================================
 
-def make_cases(rng, quick, args_gap):
+def make_cases(rng, quick, args_gap, even):
     cases = []
 
     # Continuous frames, then a partial frame ended by a gap
@@ -181,6 +203,14 @@ def make_cases(rng, quick, args_gap):
     s.frame_end(delay=2)
     cases.append(('reset', 0x70002000, 0, s))
 
+    # References at every phase of running backward passes, with rotating
+    # passes on the CORDIC, and frame_end one cycle after the last symbol
+    s = Stream(rng)
+    s.paced_run(BLOCK + 37, True, False, even)
+    s.paced_run(2 * BLOCK + 5, True, True, even)
+    s.paced_run(3 * BLOCK + 1, True, False, even)
+    cases.append(('pass_phases', 0x70002000, 0, s))
+
     # Extreme gains
     for gain in (0xFFFFFFFF, 0x00000000, 0x01008000):
         s = Stream(rng, short_share=0.2)
@@ -256,12 +286,20 @@ def compare(name, expected, beats, frees, summary):
         'latency_mean': round(sum(latency) / len(latency), 1) if latency else 0,
         'free_max': max((d for _, d in frees), default=0),
         'collisions': summary[6] if summary and len(summary) > 6 else 0,
+        'phases': summary[7:11] if summary and len(summary) > 10 else [0, 0, 0, 0],
     }
+    if name == 'pass_phases':
+        if min(figures['phases']) == 0:
+            problems.append('references met the backward pass at phases %s only'
+                            % [p for p in range(4) if figures['phases'][p]])
+        if figures['collisions'] == 0:
+            problems.append('no reference was held back by a rotating pass')
     status = 'PASS' if not problems else 'FAIL'
     print('%-18s %s  beats %-6d latency max %-5d mean %-7s free after frame end max %-5d'
-          ' held references %d'
+          ' held references %-3d pass phases %s'
           % (name, status, figures['beats'], figures['latency_max'], figures['latency_mean'],
-             figures['free_max'], figures['collisions']))
+             figures['free_max'], figures['collisions'],
+             '/'.join(str(p) for p in figures['phases'])))
     for problem in problems:
         print('    ' + problem)
     return not problems, figures
@@ -273,8 +311,10 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--quick', action='store_true')
-    parser.add_argument('--gap', type=int, default=restart_cycles() - FRONT_END_LATENCY,
+    parser.add_argument('--gap', type=int, default=RESTART_GAP,
                         help='frame end to detection in the restart case')
+    parser.add_argument('--even', action='store_true',
+                        help='pace the pass_phases case every 8 cycles, so its phase check must fail')
     parser.add_argument('--corrupt', action='store_true',
                         help='change one expected beat, so the compare must fail')
     args = parser.parse_args()
@@ -284,7 +324,7 @@ def main():
     passed = 0
     failed = 0
     worst = {'latency_max': 0, 'free_max': 0}
-    for name, gain, floor, stream in make_cases(rng, args.quick, args.gap):
+    for name, gain, floor, stream in make_cases(rng, args.quick, args.gap, args.even):
         cfg = {'GAIN': gain, 'FLOOR': floor}
         after_reset = [n for n, e in enumerate(stream.events) if e['kind'] == 'reset']
         first = after_reset[-1] + 1 if after_reset else 0

@@ -73,6 +73,14 @@ module tb_backend;
       collisions <= collisions + 1;
   end
 
+  // Phase of each forward update within a running backward step
+  int pass_phase [4] = '{0, 0, 0, 0};
+
+  always @(posedge gclk_phase) begin
+    if (u_phase.ref_event & u_phase.backward_running)
+      pass_phase[u_phase.u_backward.time_count[1:0]] <= pass_phase[u_phase.u_backward.time_count[1:0]] + 1;
+  end
+
   // ====================================================================
   // Back end
   // ====================================================================
@@ -468,8 +476,9 @@ module tb_backend;
       errors++;
     end
 
-    $fwrite(output_file, "C %0d %0d %0d %0d %0d %0d %0d\n", cycle, idle_cycles,
-            edges_phase, edges_qbuf, edges_derot, errors, collisions);
+    $fwrite(output_file, "C %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, idle_cycles,
+            edges_phase, edges_qbuf, edges_derot, errors, collisions,
+            pass_phase[0], pass_phase[1], pass_phase[2], pass_phase[3]);
     $fclose(output_file);
     if (errors != 0)
       $display("ERROR %0d errors", errors);

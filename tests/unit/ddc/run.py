@@ -17,6 +17,7 @@ import ddc as model  # noqa: E402
 LATENCY = 7
 FLUSH = model.FLUSH_CYCLES
 RESTART = model.RESTART_CYCLES
+CLEAR = model.CLEAR_CYCLES
 
 
 # ======================================================================
@@ -76,6 +77,13 @@ def make_cases(rng):
 
     cases.append(('single', 1, rng.getrandbits(32),
                   random_samples(rng, 1) + gap(FLUSH + 50) + random_samples(rng, 2) + trailer()))
+
+    # Restart tag cleared by gaps that end no segment, then set again
+    adc = random_samples(rng, 40)
+    for length in (CLEAR - 1, CLEAR, CLEAR + 1, 276, FLUSH - 1):
+        adc += gap(length) + random_samples(rng, rng.choice((30, 31)))
+    adc += random_samples(rng, RESTART) + trailer()
+    cases.append(('clear', 1, rng.getrandbits(32), adc))
 
     return cases
 
@@ -153,6 +161,7 @@ def main():
     total_beats = 0
     total_eos = 0
     total_fill = 0
+    total_cleared = 0
     for seed in range(args.seeds):
         rng = random.Random(seed)
         for name, run, frequency, adc in make_cases(rng):
@@ -196,6 +205,7 @@ def main():
             total_beats += len([item for item in simulated if item[0] == 'B'])
             total_eos += len([item for item in simulated if item[0] == 'E'])
             total_fill += len([item for item in simulated if item[0] == 'B' and item[5]])
+            total_cleared += len([item for item in simulated if item[0] == 'B' and not item[4]])
             status = 'FAIL' if problem else 'pass'
             print(f'{status} {tag:16s} beats {beats:5d}  eos {segments:2d}  '
                   f'cycles {cycles:6d}  clock edges {edges:6d}  held {held:6d}')
@@ -203,8 +213,8 @@ def main():
                 print(f'     {problem}')
                 failures += 1
 
-    print(f'{total_beats} beats ({total_fill} with fill) and {total_eos} eos compared, '
-          f'{failures} failing cases')
+    print(f'{total_beats} beats ({total_fill} with fill, {total_cleared} without rok) '
+          f'and {total_eos} eos compared, {failures} failing cases')
     if total_fill == 0:
         print('FAIL no beat with fill')
         failures += 1
