@@ -18,7 +18,8 @@ severity, the fix taken into the specification and the test or run that
 covers it. Rows R1 to R11 come from the first pass over the plan and rows S1
 to S4 from a second pass. Rows A1 to A6 come from the same kind of review of
 the specification, after it had changed the plan's architecture (segments,
-the restart tag, the block schedule and the register crossing).
+the restart tag, the block schedule and the register crossing), and row A7
+from working the fix of A2 through the restart rule.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -188,8 +189,11 @@ the restart tag, the block schedule and the register crossing).
        a stated arbitration, so a forward latency and the pass length
        cannot both hold.
      - Low
-     - Arbitration stated in the phase unit's section.
-     - Back-end unit bench, references at every phase of the pass.
+     - No arbitration was needed: each pass has its own gain product. The
+       phase unit's section states this and how the derotator's rotations
+       share the CORDIC, with assertions on the event spacing.
+     - Back-end unit bench, case pass_phases (forward updates at all four
+       phases of the backward step).
    * - A5
      - MISSED counts detections, not frames, so a burst inside the restart
        window can count twice.
@@ -202,3 +206,13 @@ the restart tag, the block schedule and the register crossing).
      - Low
      - The minimum spacing is stated in the interface specification.
      - Bench run ppm_plus, assertion on beat spacing.
+   * - A7
+     - With the frame cut at the flush, a gap of 272 to 319 cycles ends a
+       frame without an end of segment, so the restart tag stays set and a
+       preamble right behind it can be acquired with no free forward RAM.
+     - Medium
+     - The restart tag is cleared in the 192nd zero cycle of every gap,
+       before any gap can cut a frame, and RESTART_CYCLES is derived again
+       from that point (1,409).
+     - Downconverter unit bench, case clear (gaps of 191, 192, 193, 276 and
+       319 cycles), and bench run gaps.

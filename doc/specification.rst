@@ -108,8 +108,9 @@ no symbol made of flush zeros is output. When ``adc_valid`` returns, a new
 segment starts and every unit resumes from its held state. A gap shorter than
 FLUSH_CYCLES is filled with zeros and ends no segment.
 
-The rok bit is 1 from reset. The downconverter clears it with the eos that it
-emits and sets it again RESTART_CYCLES cycles later, counted in every cycle of
+The rok bit is 1 from reset. The downconverter clears it in the 192nd zero
+cycle of a gap, before any gap is long enough to cut a frame, and sets it
+again RESTART_CYCLES (1,409) cycles later, counted in every cycle of
 ``sclk``. A frame is acquired only on a detection whose triggering symbol
 carries rok. The block schedule shows that a forward RAM is then always free,
 so acquisition is a function of the data and the gap lengths alone, and the

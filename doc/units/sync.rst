@@ -296,9 +296,10 @@ never starts a search, so a burst that ends on a frame boundary gets no
 extra frame and no preamble miss.
 
 A gap between about ``4 (K + 64)`` and FLUSH_CYCLES cycles ends the frame
-but not the segment, and ``rok`` stays 1. The restart rule of the back end
-then does not cover a new burst that follows it, and the RTL counts such a
-frame as missed when ``fwd_free`` is low, where the model would acquire it.
+but not the segment. The downconverter clears ``rok`` in the 192nd zero
+cycle of every gap, which is before the shortest gap that can cut a frame at
+any filter length, so the restart rule also covers a burst that follows such
+a gap.
 
 End of segment
 --------------
@@ -462,6 +463,7 @@ logs identical to the two-state run and no unknown control output.
 
 ``python3 tests/unit/sync/run.py --fwd-free-low nominal`` holds
 ``fwd_free`` low at the first acquisition and was seen to fail on the
-assertion, as intended. Not simulated are the tap counts 15, 19 and 23, a
-gap between ``4 (K + 64)`` and FLUSH_CYCLES cycles, and the whole front end
-in RTL from the ADC pins.
+assertion, as intended. Not simulated in this unit bench are the tap counts
+15, 19 and 23, and the whole front end in RTL from the ADC pins. Gaps
+between ``4 (K + 64)`` and FLUSH_CYCLES cycles are covered by the
+downconverter's unit bench (its restart tag) and by the testbench.
