@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------
+   ddc.rst    Downconverter
+   ----------------------------------------------------------------------
+
 Down-converter
 ==============
 

@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------
+   derot.rst    Derotator and stream formatter
+   ----------------------------------------------------------------------
+
 Derotator
 =========
 

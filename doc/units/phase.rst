@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------
+   phase.rst    Phase estimator and its RAMs
+   ----------------------------------------------------------------------
+
 Phase estimator
 ===============
 

@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------
+   qbuf.rst    Quantum symbol store
+   ----------------------------------------------------------------------
+
 Quantum symbol store
 ====================
 

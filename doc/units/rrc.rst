@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------
+   rrc.rst    Root-raised-cosine matched filter
+   ----------------------------------------------------------------------
+
 Matched filter
 ==============
 

@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------
+   schedule.rst    Block schedule of the six RAMs
+   ----------------------------------------------------------------------
+
 Back-end RAM schedule
 =====================
 

@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------
+   sync.rst    Frame synchronizer and gate
+   ----------------------------------------------------------------------
+
 Frame synchronizer
 ==================
 
