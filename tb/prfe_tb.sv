@@ -10,14 +10,15 @@ module prfe_tb;
   // Limits and timing
   // ====================================================================
 
-  localparam int  ADC_WORDS      = 65536;
-  localparam int  EXPECT_WORDS   = 16384;
-  localparam int  CONFIG_WORDS   = 64;
-  localparam int  INFO_WORDS     = 64;
-  localparam int  ERRORS_SHOWN   = 20;
+  localparam int  ADC_WORDS        = 131072;
+  localparam int  EXPECT_WORDS     = 16384;
+  localparam int  CONFIG_WORDS     = 64;
+  localparam int  INFO_WORDS       = 64;
+  localparam int  ERRORS_SHOWN     = 20;
 
-  localparam int  LATENCY_LIMIT  = 6400;
-  localparam real INTERVAL_LIMIT = 8.0;
+  localparam int  LATENCY_LIMIT    = 6400;
+  localparam int  BEAT_SPACING_MIN = 6;
+  localparam real INTERVAL_LIMIT   = 8.0;
 
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real HCLK_PHASE_NS  = 1.4142;
@@ -68,6 +69,7 @@ module prfe_tb;
   localparam int INFO_WATCHDOG       = 27;
   localparam int INFO_FLOOR_ALT      = 28;
   localparam int INFO_EARLY          = 29;
+  localparam int INFO_BEAT_SPACING   = 30;
 
   localparam logic [31:0] NO_CHECK = 32'hFFFF_FFFF;
 
@@ -258,7 +260,7 @@ module prfe_tb;
     if (errors > ERRORS_SHOWN) begin
       $display("last: %s", last_error);
     end
-    $display("beats %0d, errors %0d", beats_seen, errors);
+    $display("beats %0d, closest %0d cycles apart, errors %0d", beats_seen, closest_beats, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

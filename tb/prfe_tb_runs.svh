@@ -122,6 +122,7 @@ task automatic run_segment(input int adc_first, input int adc_last,
                            input int beat_first, input int beat_last,
                            input int sent_word, input string what);
   monitor_expect(beat_first, beat_last);
+  $display("%s: ADC words from cycle %0d", what, cycle);
   drive_words(adc_first, adc_last);
   monitor_drain(info_mem[INFO_DRAIN_CYCLES], QUIET_CYCLES);
   monitor_mode = MONITOR_SILENT;

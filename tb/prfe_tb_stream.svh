@@ -122,6 +122,11 @@ realtime     steady_last_ns     = 0.0;
 int          steady_first  = -1;
 int          steady_last   = -1;
 
+// Rising edge of the last beat, for the spacing rule
+bit          spacing_armed   = 0;
+int unsigned last_beat_cycle = 0;
+int unsigned closest_beats   = 0;
+
 // tdata and tlast hold their last beat between beats, and reset to zero
 bit          hold_check    = 0;
 logic [63:0] held_tdata    = '0;
@@ -130,6 +135,7 @@ logic        held_tlast    = 1'b0;
 always @(negedge sclk) begin
   logic [127:0] expected;
   int           latency;
+  int unsigned  spacing;
   if (hold_check && monitor_mode != MONITOR_IGNORE && m_axis_tvalid === 1'b0
       && (m_axis_tdata !== held_tdata || m_axis_tlast !== held_tlast)) begin
     fail($sformatf("tdata 0x%016h tlast %0d between beats, held 0x%016h tlast %0d",
@@ -138,6 +144,17 @@ always @(negedge sclk) begin
     held_tlast = m_axis_tlast;
   end
   if (m_axis_tvalid === 1'b1 && monitor_mode != MONITOR_IGNORE) begin
+    spacing = (info_mem[INFO_BEAT_SPACING] > BEAT_SPACING_MIN) ? info_mem[INFO_BEAT_SPACING]
+                                                               : BEAT_SPACING_MIN;
+    if (spacing_armed && cycle - last_beat_cycle < spacing) begin
+      fail($sformatf("beat %0d only %0d cycles after the previous, at least %0d required",
+                     beat_index, cycle - last_beat_cycle, spacing));
+    end
+    if (spacing_armed && (closest_beats == 0 || cycle - last_beat_cycle < closest_beats)) begin
+      closest_beats = cycle - last_beat_cycle;
+    end
+    spacing_armed   = 1;
+    last_beat_cycle = cycle;
     held_tdata = m_axis_tdata;
     held_tlast = m_axis_tlast;
     beats_seen = beats_seen + 1;
@@ -181,9 +198,10 @@ endtask
 
 // After a sample-domain reset the outputs read zero
 task automatic monitor_after_reset();
-  held_tdata = '0;
-  held_tlast = 1'b0;
-  hold_check = 1;
+  held_tdata    = '0;
+  held_tlast    = 1'b0;
+  hold_check    = 1;
+  spacing_armed = 0;
 endtask
 
 // Wait for every expected beat, then for a quiet stretch

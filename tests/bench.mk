@@ -80,7 +80,7 @@ bench-%: $(BENCH_BIN)
 # ======================================================================
 
 # Every damaged copy must make its run fail
-NEGATIVE_KINDS := beat extra missing counter latency early readback watchdog sent silent
+NEGATIVE_KINDS := beat extra missing counter latency early readback watchdog sent silent spacing
 
 .PHONY: bench-negative
 bench-negative: $(BENCH_BIN)
@@ -98,6 +98,21 @@ bench-negative: $(BENCH_BIN)
 	    printf '%-10s %-12s fails: %s\n' $$kind $$run \
 	      "$$(grep -m1 'ERROR' $(BENCH_DIR)/negative/$$kind/bench.log | cut -d' ' -f4- | cut -c1-70)"; \
 	  fi; \
+	done; \
+	exit $$status
+
+# ======================================================================
+# Review cases
+# ======================================================================
+
+# Model-level cases of open review findings; a failing case fails the target
+REVIEW_CASES := burst_phase
+
+.PHONY: review
+review:
+	@status=0; \
+	for name in $(REVIEW_CASES); do \
+	  $(PYTHON) tests/review/$$name.py || status=1; \
 	done; \
 	exit $$status
 

@@ -26,9 +26,10 @@ SAMPLES_PER_SYMBOL = 8
 CYCLES_PER_SLOT    = 4
 BLOCK_REFS         = 256
 PREAMBLE_REFS      = 32
-FLUSH_CYCLES       = 320
-RESTART_CYCLES     = 1024
 RELEASE_DEPTH      = 400
+
+# Fewest cycles from one stream beat to the next, at 200 ppm fast
+BEAT_SPACING       = 6
 
 ADC_MAX            = 2047
 ADC_MIN            = -2048
@@ -52,6 +53,7 @@ INFO_IDLE_CYCLES   = 26
 INFO_WATCHDOG      = 27
 INFO_FLOOR_ALT     = 28
 INFO_EARLY         = 29
+INFO_BEAT_SPACING  = 30
 
 COUNTER_NAMES = ("FRAMES", "MISSED", "LOCKLOSS", "PREMISS", "GAPS", "SYMBOLS", "FLAGGED")
 
@@ -113,6 +115,19 @@ def rrc_taps():
 
 
 RRC_TAPS = rrc_taps()
+
+
+def package_constant(name):
+    """A constant of the RTL package, which the bench and the models share"""
+    with open(os.path.join(ROOT, "rtl", "prfe_pkg.sv")) as source:
+        found = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", source.read())
+    if not found:
+        sys.exit(f"generate.py: no {name} in rtl/prfe_pkg.sv")
+    return int(found.group(1))
+
+
+FLUSH_CYCLES   = package_constant("FLUSH_CYCLES")
+RESTART_CYCLES = package_constant("RESTART_CYCLES")
 
 
 # Peak tap at 0.9 of full scale
@@ -203,10 +218,13 @@ class Burst:
 class Timeline:
     """Bursts and gaps of one segment, turned into ADC words"""
 
-    def __init__(self, channel):
-        self.channel = channel
-        self.pieces  = []
-        self.sent    = 0
+    def __init__(self, channel, free_running=False):
+        # A free-running transmitter keeps its symbol clock through a gap,
+        # so a burst starts at whatever symbol phase the gap leaves
+        self.channel      = channel
+        self.free_running = free_running
+        self.pieces       = []
+        self.sent         = 0
 
     def burst(self, burst):
         self.pieces.append(("burst", burst))
@@ -221,12 +239,19 @@ class Timeline:
         slots = []
         valid = []
         cycle = 0
+        origin = None
         for kind, piece in self.pieces:
             if kind == "gap":
                 valid.append((cycle, cycle + piece, False))
                 cycle += piece
                 continue
             start = 2 * cycle + channel.delay * SAMPLES_PER_SYMBOL
+            late = 0.0
+            if origin is None:
+                origin = start
+            elif self.free_running:
+                late = period * math.ceil((start - origin) / period) - (start - origin)
+                start += late
             slot = 0
 
             def send(amplitude):
@@ -247,7 +272,7 @@ class Timeline:
                     turn = turns[j] if j < PREAMBLE_REFS else 0
                     send(channel.reference * (1j ** turn))
                     quantum()
-            length = int(math.ceil(slot * period / 2.0))
+            length = int(math.ceil((slot * period + late) / 2.0))
             length += (-length) % CYCLES_PER_SLOT
             for first, last in piece.blanks:
                 valid.append((cycle + first, cycle + last, False))
@@ -319,6 +344,7 @@ class Case:
         self.segments = []
         self.info     = {}
         self.notes    = []
+        self.readback = True
 
     def add_segment(self, adc, beats, counts, sent):
         self.segments.append((adc, beats, counts, sent))
@@ -344,15 +370,15 @@ def adc_words(adc):
     return words
 
 
-def config_entries(cfg):
+def config_entries(cfg, check=1):
     entries = []
     for name, addr in REGISTER_ADDR.items():
         if name == "CTRL":
             continue
-        entries.append((1, addr, cfg[name], cfg[name] & REGISTER_MASK[name]))
+        entries.append((check, addr, cfg[name], cfg[name] & REGISTER_MASK[name]))
     for k, value in enumerate(cfg["COEF"]):
-        entries.append((1, COEF_BASE + 4 * k, value, value & COEF_MASK))
-    entries.append((1, REGISTER_ADDR["CTRL"], cfg["CTRL"], cfg["CTRL"] & REGISTER_MASK["CTRL"]))
+        entries.append((check, COEF_BASE + 4 * k, value, value & COEF_MASK))
+    entries.append((check, REGISTER_ADDR["CTRL"], cfg["CTRL"], cfg["CTRL"] & REGISTER_MASK["CTRL"]))
     return entries
 
 
@@ -388,7 +414,7 @@ def write_case(case, folder):
         for beat in beats:
             out.write(f"{beat['cycle']:08x}{0:07x}{beat['tlast']:01x}{beat['tdata']:016x}\n")
 
-    entries = config_entries(case.config)
+    entries = config_entries(case.config, 1 if case.readback else 0)
     with open(os.path.join(path, "config.hex"), "w") as out:
         out.write(header(case, "register writes: check, address, data, read-back"))
         for check, addr, data, readback in entries:
@@ -419,6 +445,7 @@ def write_case(case, folder):
         INFO_IDLE_CYCLES: "idle stretch in cycles", INFO_WATCHDOG: "watchdog in cycles",
         INFO_FLOOR_ALT: "second FLOOR value",
         INFO_EARLY: "frames the model acquires one slot early",
+        INFO_BEAT_SPACING: "fewest cycles between beats",
     }
     for k, name in enumerate(COUNTER_NAMES):
         names[INFO_COUNTS + k] = f"{name}, segment 0"
@@ -497,6 +524,11 @@ def traffic_case(name, channel, cfg, timeline, steady=None, drain=True):
     return case, trace
 
 
+def odd_half_symbols(cycles):
+    """The nearest gap at or above cycles that is an odd number of half symbols"""
+    return cycles + (CYCLES_PER_SLOT // 2 - cycles) % CYCLES_PER_SLOT
+
+
 def sent_in(frames):
     return sum(refs for refs, pattern in frames if pattern is not None)
 
@@ -512,16 +544,33 @@ def run_workload():
     return case
 
 
+# The slow run takes gains whose two-bit digits take every value. Its
+# channel is quiet and its carrier phase steady, so that every preamble
+# reaches a share of almost exactly 256/256. The threshold is then set to
+# 255/256, and an error of 0.4% in the window energy misses a preamble.
+OTHER_GAIN = 0x6A5B_2D69
+CLOSE_CORR = 0xFF
+
+
 def run_ppm(name, ppm):
-    channel = Channel(seed=2 if ppm > 0 else 3, ppm=ppm, delay=0.3)
+    if ppm > 0:
+        channel = Channel(seed=2, ppm=ppm, delay=0.3)
+    else:
+        channel = Channel(seed=3, ppm=ppm, delay=0.3, quantum=4.0, noise=0.5,
+                          phase_step=0.0, phase_start=0.03)
     cfg = base_config(frame_blocks=2, miss_limit=1)
     cfg["NCO_FREQ"] = NCO_FREQ_OFFSET
-    first = frames_of(2, 2)
+    if ppm < 0:
+        cfg["GAIN"] = OTHER_GAIN
+        cfg["CORR"] = CLOSE_CORR
+    # The fast run's first burst is long enough for a pair of beats 6 cycles apart
+    first = frames_of(3 if ppm > 0 else 2, 2)
     second = frames_of(1, 2)
-    timeline = Timeline(channel)
+    timeline = Timeline(channel, free_running=True)
     timeline.burst(Burst(TRAINING_PAIRS, first))
+
     # An odd number of half symbols, so the next burst starts off the old timing
-    timeline.gap(FLUSH_CYCLES + RESTART_CYCLES + 402)
+    timeline.gap(odd_half_symbols(FLUSH_CYCLES + RESTART_CYCLES + 400))
     timeline.burst(Burst(TRAINING_PAIRS, second))
     timeline.sent = sent_in(first) + sent_in(second)
     case, trace = traffic_case(name, channel, cfg, timeline)
@@ -537,14 +586,18 @@ def run_ppm(name, ppm):
 
 
 def run_idle():
+    # Registers are written without read-back and the training is short, so
+    # that the first preamble is decided about 1,000 cycles after reset,
+    # well inside the restart time.
     channel = Channel(seed=4)
     cfg = base_config(frame_blocks=1)
     frames = frames_of(1, 1)
     timeline = Timeline(channel)
-    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.burst(Burst(SHORT_TRAINING, frames))
     timeline.sent = sent_in(frames)
     case, _ = traffic_case("idle", channel, cfg, timeline)
     case.info[INFO_IDLE_CYCLES] = 20000
+    case.readback = False
     return case
 
 
@@ -565,7 +618,9 @@ def run_partial():
 # Training pairs and references of each burst, and the gap after it. Frames
 # are two blocks long, so 256 + k ends the second block after k references.
 # A burst with short training after a gap below the restart time is a
-# missed frame.
+# missed frame. Bursts with no training after gaps of 1,300 to 1,700 cycles
+# bring the first preamble's decision to the restart time (missed after
+# 1,300 and 1,330, acquired after 1,400).
 SHORT_TRAINING = 16
 
 GAP_BURSTS = [
@@ -582,8 +637,30 @@ GAP_BURSTS = [
     (TRAINING_PAIRS, 100,              2400),
     (TRAINING_PAIRS, BLOCK_REFS + 254, FLUSH_CYCLES),
     (SHORT_TRAINING, BLOCK_REFS + 255, 1600),
+    (0,              BLOCK_REFS + 20,  1300),
+    (0,              BLOCK_REFS + 21,  1330),
+    (0,              BLOCK_REFS + 22,  1400),
+    (0,              BLOCK_REFS + 23,  1600),
+    (0,              BLOCK_REFS + 24,  1700),
     (TRAINING_PAIRS, 2 * BLOCK_REFS,   0),
 ]
+
+# Bursts with a blanking shorter than the flush, so with no end of segment.
+# From 192 cycles the restart tag is cleared, so a preamble soon after the
+# blanking is missed. From about 272 cycles a locked frame is also cut, and
+# its next preamble follows 40 references after the blanking starts.
+BLANK_CYCLES = [191, 192, 193, 276, 319]
+BLANK_START  = 600
+BLANK_GAP    = 1700
+
+
+def blank_burst(cycles):
+    if cycles < 250:
+        return Burst(TRAINING_PAIRS, [(BLOCK_REFS, PREAMBLE)],
+                     blanks=[(BLANK_START, BLANK_START + cycles)])
+    start = (TRAINING_PAIRS + BLOCK_REFS - 40) * 2 * CYCLES_PER_SLOT
+    return Burst(TRAINING_PAIRS, [(BLOCK_REFS, PREAMBLE), (200, PREAMBLE), (BLOCK_REFS, PREAMBLE)],
+                 blanks=[(start, start + cycles)])
 
 
 def run_gaps():
@@ -597,6 +674,9 @@ def run_gaps():
         timeline.burst(Burst(training, [(refs, PREAMBLE)], blanks=blanks if index == 0 else ()))
         if gap:
             timeline.gap(gap)
+    for cycles in BLANK_CYCLES:
+        timeline.gap(BLANK_GAP)
+        timeline.burst(blank_burst(cycles))
     timeline.sent = None
     case, _ = traffic_case("gaps", channel, cfg, timeline)
     return case
@@ -737,6 +817,7 @@ CORRUPTIONS = {
     "watchdog":  ("lock", "info.hex", "watchdog of 2,000 cycles"),
     "sent":      ("ppm_plus", "info.hex", "one symbol more sent"),
     "silent":    ("idle", "info.hex", "only the first 10 beats expected"),
+    "spacing":   ("ppm_plus", "info.hex", "beats at least 7 cycles apart"),
 }
 
 
@@ -789,6 +870,8 @@ def corrupt(kind, folder, out):
                 lines = info_set(lines, INFO_SENT, lambda value: value + 1)
             elif kind == "silent":
                 lines = info_set(lines, INFO_BEATS, lambda value: 10)
+            elif kind == "spacing":
+                lines = info_set(lines, INFO_BEAT_SPACING, lambda value: 7)
         if kind == "missing" and file == "info.hex":
             lines = info_set(lines, INFO_BEATS, lambda value: value + 3)
         with open(os.path.join(target, file), "w") as sink:
@@ -823,6 +906,7 @@ def main():
         case.info.setdefault(INFO_STEADY_LAST, 0)
         case.info.setdefault(INFO_FLOOR_ALT, case.config["FLOOR"])
         case.info.setdefault(INFO_EARLY, 0)
+        case.info.setdefault(INFO_BEAT_SPACING, BEAT_SPACING)
         case.info[INFO_WATCHDOG] = segment_cycles + case.info[INFO_IDLE_CYCLES] + 60000
         words, beats = write_case(case, args.out)
         for adc, segment_beats, counts, sent in case.segments:
