@@ -1,0 +1,175 @@
+# ----------------------------------------------------------------------
+# power.tcl    Power of one testbench run at TT
+# ----------------------------------------------------------------------
+
+source flow/prfe/setup.tcl
+source flow/lib/stage.tcl
+
+set run         $::env(POWER_RUN)
+set report_file $::env(POWER_REPORT)
+set nets_file   $::env(POWER_NETS)
+set spef_file   $::env(POWER_SPEF)
+
+# ======================================================================
+# Kit at TT
+# ======================================================================
+
+set corners {tt TT}
+read_kit
+
+# ======================================================================
+# Layout and parasitics
+# ======================================================================
+
+# A SPEF comes with its netlist. Without one, the wires are estimated
+# from the placed DEF, and the figures are estimates.
+set ::clock_tree_built $::env(POWER_CLOCK_TREE)
+if {$spef_file ne ""} {
+  read_verilog $::env(POWER_NETLIST)
+  link_design $design_name
+  read_sdc $sdc_file
+  read_spef $spef_file
+
+  # A SPEF of another netlist leaves most drivers bare. A good one leaves
+  # out the few hundred outputs that drive no wire (unused carries), so
+  # 1% is allowed.
+  report_parasitic_annotation > $report_file.spef
+  set stream [open $report_file.spef]
+  set annotation [read $stream]
+  close $stream
+  file delete $report_file.spef
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+    error "power: no count of unannotated drivers in: $annotation"
+  }
+  set net_count [llength [get_nets *]]
+  if {$bare > 0.01 * $net_count} {
+    error "power: $bare drivers of $net_count nets have no parasitics in $spef_file"
+  }
+  set parasitics "extracted ($spef_file), $bare drivers without"
+  set layout $::env(POWER_NETLIST)
+} else {
+  read_def $::env(POWER_DEF)
+  read_sdc $sdc_file
+  set_parasitics
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+  set layout $::env(POWER_DEF)
+}
+
+# ======================================================================
+# Switching activity
+# ======================================================================
+
+# The activity file holds one line a net: name, toggles a second, share
+# of time high. read_saif would look for cell pins, which the simulator
+# does not list, so each pin of a net is given the net's figures here.
+set activity [dict create]
+set stream [open $nets_file]
+while {[gets $stream line] >= 0} {
+  lassign $line name density duty
+  dict set activity $name [list $density $duty]
+}
+close $stream
+
+# -density is read in the timer's time unit
+set seconds_per_unit [sta::time_ui_sta 1.0]
+set supplies {VDD VSS}
+set found [dict create]
+set missing {}
+set pin_count 0
+foreach net [get_nets *] {
+  set name [string map {\\ ""} [get_full_name $net]]
+  if {![dict exists $activity $name]} {
+    if {$name ni $supplies} {
+      lappend missing $name
+    }
+    continue
+  }
+  dict set found $name 1
+  lassign [dict get $activity $name] density duty
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins] > 0} {
+    set_power_activity -pins $pins -density [expr {$density * $seconds_per_unit}] -duty $duty
+    incr pin_count [llength $pins]
+  }
+}
+
+# Every signal net needs a figure, and every figure a net
+if {[llength $missing] > 0} {
+  error "power: [llength $missing] nets have no activity, such as [lrange $missing 0 4]"
+}
+if {[dict size $found] != [dict size $activity]} {
+  set extra {}
+  foreach name [dict keys $activity] {
+    if {![dict exists $found $name]} {
+      lappend extra $name
+    }
+  }
+  error "power: [llength $extra] nets of the activity file are not in the layout, such as [lrange $extra 0 4]"
+}
+puts "power: activity on [dict size $found] nets and $pin_count pins"
+
+# Gated clock pins must take the recorded activity, not the clock's own
+set clock_origins [dict create]
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    dict incr clock_origins [lindex [get_property $pin activity] 2]
+  }
+}
+if {[dict size $clock_origins] == 0 || [dict keys $clock_origins] ne "user"} {
+  error "power: gated clock outputs by origin of activity: $clock_origins"
+}
+
+# ======================================================================
+# Report
+# ======================================================================
+
+set libraries {}
+foreach library [get_libs *] {
+  lappend libraries [get_name $library]
+}
+
+set stream [open $report_file w]
+puts $stream "run          $run"
+puts $stream "libraries    [join [lsort $libraries] {, }]"
+puts $stream "layout       $layout"
+puts $stream "parasitics   $parasitics"
+puts $stream "activity     $nets_file, [dict size $found] nets"
+puts $stream "window_ns    $::env(POWER_WINDOW)"
+puts $stream ""
+close $stream
+
+report_power -digits 4 >> $report_file
+
+# ======================================================================
+# Power by unit
+# ======================================================================
+
+# The netlist is flat, and each instance name begins with its unit's
+# instance name. Clock tree, port, hold and repair buffers are "other".
+set scene [sta::cmd_scene]
+set groups {}
+foreach cell [get_cells *] {
+  if {[string match fakeram* [get_property $cell ref_name]]} {
+    set group SRAMs
+  } elseif {![regexp {^(u_[a-z]+)[./]} [get_name $cell] -> group]} {
+    set group other
+  }
+  if {$group ni $groups} {
+    lappend groups $group
+    set power($group) {0.0 0.0 0.0 0.0}
+  }
+  set power($group) [lmap sum $power($group) value [sta::instance_power $cell $scene] {
+    expr {$sum + $value}
+  }]
+}
+
+set stream [open $report_file a]
+puts $stream ""
+puts $stream [format "%-12s %11s %11s %11s %11s" Unit Internal Switching Leakage Total]
+puts $stream [format "%-12s %11s %11s %11s %11s" "" (W) (W) (W) (W)]
+foreach group [lsort $groups] {
+  puts $stream [format "%-12s %11.4e %11.4e %11.4e %11.4e" $group {*}$power($group)]
+}
+close $stream
+puts "power: report in $report_file"
