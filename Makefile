@@ -22,7 +22,7 @@ export FLOW_THREADS := $(THREADS)
 # step is held to the same CPUs.
 PIN_CPUS ?= taskset -c 0-$(shell expr $(THREADS) - 1)
 
-.PHONY: floorplan place cts check-floorplan picture ci FORCE
+.PHONY: floorplan place cts route eco finish gds views clock-check check-floorplan picture signoff ci FORCE
 
 # ======================================================================
 # Stage inputs
@@ -37,6 +37,12 @@ place_INPUTS     := $(BUILD_DIR)/floorplan.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB
                     flow/prfe/place.tcl flow/prfe/scan.tcl
 cts_INPUTS       := $(BUILD_DIR)/place.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
                     flow/prfe/clock.tcl
+route_INPUTS     := $(BUILD_DIR)/cts.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
+                    flow/prfe/route.tcl
+eco_INPUTS       := $(BUILD_DIR)/route.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
+                    flow/prfe/eco.tcl
+final_INPUTS     := $(BUILD_DIR)/eco.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
+                    flow/prfe/finish.tcl
 
 # A stage's key holds a hash of its inputs' content and of the layout
 # command. It is rewritten only when that changes, so a stage is redone
@@ -49,6 +55,9 @@ $(BUILD_DIR)/%.key: FORCE
 $(BUILD_DIR)/floorplan.key: $(DESIGN_NETLIST)
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.odb
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/eco.odb
 
 # ======================================================================
 # Stages
@@ -63,6 +72,9 @@ endef
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+finish: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key
 	$(call run_stage,floorplan,floorplan)
@@ -73,9 +85,83 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.key
 	$(call run_stage,cts,clock)
 
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key
+	$(call run_stage,route,route)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
+	$(call run_stage,eco,eco)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
+	$(call run_stage,final,finish)
+
+# ======================================================================
+# GDS and hand-off views
+# ======================================================================
+
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram7_256x34 fakeram7_256x32 fakeram_256x64,$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS   := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+gds: $(BUILD_DIR)/final.gds
+
+# The SRAMs have no layout in the kit and stay empty in the GDS
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/final.def --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
+	  --black-box '^fakeram' --top $(DESIGN) --out $@ > $(BUILD_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -n 2 $(BUILD_DIR)/gds.log
+
+VIEW_DIR     := $(BUILD_DIR)/views
+VIEW_CORNERS := ss ff
+
+views: $(BUILD_DIR)/views.done
+
+# The models are written from a copy of the functional constraints
+# without set_driving_cell. The copy must differ by those lines alone.
+$(BUILD_DIR)/views.done: $(BUILD_DIR)/final.odb flow/prfe/views.tcl constraints/prfe_func.sdc constraints/prfe_common.sdc
+	@rm -rf $(VIEW_DIR)
+	@mkdir -p $(VIEW_DIR)/sdc
+	@for file in prfe_func.sdc prfe_common.sdc; do \
+	  grep -v '^ *set_driving_cell' constraints/$$file > $(VIEW_DIR)/sdc/$$file; \
+	done
+	@test "$$(cat constraints/prfe_func.sdc constraints/prfe_common.sdc | grep -c '^ *set_driving_cell')" -ge 1 \
+	  || { echo "views: no set_driving_cell found to take out"; exit 1; }
+	@! grep -q set_driving_cell $(VIEW_DIR)/sdc/*.sdc \
+	  || { echo "views: set_driving_cell is left in the model constraints"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PIN_CPUS) $(PNR_RUN) flow/prfe/views.tcl \
+	    > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@for file in prfe.lef prfe.v prfe.sdc $(foreach corner,$(VIEW_CORNERS),prfe.$(corner).lib prfe.$(corner).spef); do \
+	  test -s $(VIEW_DIR)/$$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	@touch $@
+	@ls $(VIEW_DIR)
+
 # ======================================================================
 # Checks and pictures
 # ======================================================================
+
+# Insertion delay and skew of each clock at each corner and mode, on the
+# final netlist with extracted parasitics, one timer session each
+CLOCK_MODES := func shift
+
+clock-check: $(BUILD_DIR)/views.done
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode VIEW_DIR=$(VIEW_DIR) \
+	    sta -no_init -no_splash -exit flow/clock_check.tcl > $(BUILD_DIR)/clock_check_$${corner}_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -hE '^(clock_check|FAIL)' $(BUILD_DIR)/clock_check_$${corner}_$$mode.log \
+	    || { echo "clock_check: $$corner $$mode gave no verdict"; status=1; }; \
+	done; done; \
+	exit $$status
 
 check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
 	CHECK_STAGE=floorplan $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1 \
@@ -85,7 +171,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
 	@grep -h '^check_floorplan' $(BUILD_DIR)/check_floorplan.log $(BUILD_DIR)/check_place.log
 
 # The layout tool draws no pictures, so OpenROAD's viewer renders the DEF.
-PICTURE_STAGE ?= place
+PICTURE_STAGE ?= final
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(BUILD_DIR)/$(PICTURE_STAGE).png \
 	PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
@@ -100,3 +186,20 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 ci:
 	bash tests/ci.sh
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# The whole flow to GDS and views, then the sign-off command and the
+# project's own checks. Every step runs, and any failure fails the target.
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks reset-x || status=1; \
+	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/place.v scan-shift || status=1; \
+	python3 tests/checks/slvt_share.py $(BUILD_DIR)/final.v --limit 32 || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
+	exit $$status

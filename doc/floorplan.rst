@@ -28,8 +28,8 @@ each unit to its place, and the placement stage writes each unit's centroid
 The layout scripts are in ``flow/``. The block's settings are in
 ``flow/prfe/setup.tcl``, grouped by stage, and each figure below that the flow
 uses is set there once. Every stage is run by ``make`` (``floorplan``,
-``place``, ``cts``) and saves its database as ODB and DEF, and its netlist, in
-``build/prfe/``. A stage is run again only when the content of its inputs
+``place``, ``cts``, ``route``, ``eco``, ``finish``) and saves its database as
+ODB and DEF, and its netlist, in ``build/prfe/``. A stage is run again only when the content of its inputs
 changes.
 
 Core size
@@ -72,8 +72,10 @@ Every SRAM has its pins on its west edge, on M4. The two instances of each
 SRAM type are therefore placed as a pair: the western one mirrored (MY), with
 its pins on its east edge, and the eastern one unmirrored (R0), with its pins
 on its west edge. Both face one channel between them, which holds the
-registers that drive and capture the SRAM pins. Pairs stand back to back, and
-each row is flush with the core edge. The floorplan script finds the SRAMs by their
+registers that drive and capture the SRAM pins. Pairs stand back to back, one
+site (0.054 um) apart, because the M4 obstructions of two SRAMs that touch
+are closer than the M4 spacing rule allows. Each row is flush with the core
+edge. The floorplan script finds the SRAMs by their
 master names and sorts each pair by instance name.
 
 The channel width follows from the tap rule. A row piece shorter than 14 um
@@ -155,11 +157,16 @@ The grid is built by ``flow/prfe/pdn.tcl``.
 The rails reach M9 in via stacks where they cross an M9 strap of their own net.
 Each stack is two cuts wide, because a stack as wide as the strap would block
 most M3, M5 and M7 tracks under it. The SRAM supply pins are M4 stripes across
-the SRAM, and they reach M9 in stacks the full width of the strap. M8 runs
+the SRAM, and they reach M9 in stacks four cuts wide, since the layout rules
+allow no M7 shape wider than 0.64 um across. Stacks the full width of the
+strap broke that rule 74 times in the windows that the rule deck read. M8 runs
 parallel to the rails, so an M8 strap over a rail would cut that rail off from
 M9 along its whole length. Each M8 strap is therefore 0.08 um wide and centred
-in a row, between two rails. A wider strap needs up to 1.0 um of spacing on
-M8, which leaves no room for the stacks beside it.
+in a row, between two rails. The grid takes the strap offset as the strap's
+centre line. A strap 0.04 um below the middle of its row left 0.055 um
+between its V8 cuts and those of the rail stacks, against the V8 spacing of
+0.057 um, and broke the M8 spacing there too. A wider strap needs up to
+1.0 um of spacing on M8, which leaves no room for the stacks beside it.
 
 Via stacks that reach M8 and M9 use a cut pitch of 0.114 um in both
 directions. The default pitch breaks the layout rules on V8, and it breaks the
@@ -189,9 +196,9 @@ it.
    ======================================  ==================================  ==========
    Rail between two stacks                 1.43 uA/um, 6.48 um, 27.9 ohm/um    0.2 mV
    Rail stack, M2 to M9                    9.3 uA, 40 ohm (two cuts)           0.4 mV
-   SRAM stacks, fakeram_256x64             2.6 mA, 54 or more stacks, 3.3 ohm  0.2 mV
+   SRAM stacks, fakeram_256x64             2.6 mA, 54 or more stacks, 12 ohm   0.6 mV
    M9 straps                               Fed over their whole length         none
-   Total                                                                       under 1 mV
+   Total                                                                       about 1 mV
    ======================================  ==================================  ==========
 
 The block's drop is therefore small against its share of the limit, which
@@ -252,10 +259,11 @@ Clock tree
 ``sclk`` enters on the west edge and ``hclk`` on the north edge. Each has one
 tree, built after placement by ``flow/prfe/clock.tcl`` (``make cts``), with
 BUFx4 to BUFx12f buffers, clusters of up to 20 sinks within 40 um, and clock
-wires estimated on M5. The unit clock gates of ``u_clkctl`` and the leaf
-gates that synthesis infers lie inside the tree, which balances the gated
-branches against the free ones. The constraints are read again once the tree
-is built, so that the port budgets count from the mean clock arrival. Setup and
+wires estimated on M5. The unit clock gates of ``u_clkctl`` head the subtree
+of their unit, and the leaf gates that synthesis infers sit below them. The
+tree builder balances the gated branches against the free ones. The trunk
+nets are routed on M5 to M7. The constraints are read again once the tree is
+built, so that the port budgets count from the mean clock arrival. Setup and
 then hold are repaired, both corners loaded.
 
 The insertion delay limit of 350 ps and the skew limit of 80 ps are divided
@@ -273,21 +281,150 @@ as follows.
    Margin                         20 ps
    =============================  ==========
 
-On the netlist of 68,309 cells the first tree has these figures, estimated on
-placement parasitics before routing.
+The table below follows the clock of a register of ``u_timing``
+(``u_timing.sixth_5[9]``) at SS on the final layout of run r15, against the
+budget.
 
-.. table:: First clock tree
+.. table:: Clock path of a leaf register, sclk at SS
 
-   ==========  =======  ==================  =========  ======================  =====================
-   Clock       Sinks    Insertion delay     Skew       Setup slack, SS         Hold slack, SS and FF
-   ==========  =======  ==================  =========  ======================  =====================
-   ``sclk``    13,653   248 to 267 ps       20 ps      15.7 ps                 2.1 ps
-   ``hclk``    96       87 to 91 ps         4 ps       867 ps                  1.1 ps
-   ==========  =======  ==================  =========  ======================  =====================
+   =============================  ==========  ==========
+   Part                           Budget      Run r15
+   =============================  ==========  ==========
+   Trunk to the unit gate         140 ps      92.3 ps
+   Unit clock gate                40 ps       29.9 ps
+   Unit subtree                   110 ps      83.1 ps
+   Leaf clock gate                40 ps       40.6 ps
+   Total                          330 ps      245.9 ps
+   =============================  ==========  ==========
 
-The SRAM clock pins are on the ``sclk`` tree like the flip-flops. Whether
-tapping them early saves the hold buffers on the SRAM inputs has not been
-tried.
+The SRAM clock pins are sinks of the tree like the flip-flops. Hanging them
+on the unit gate's output net instead, ahead of the subtree, was measured in
+run r12. It saved 13 hold buffers on the SRAM inputs, but the SRAM pins and
+their wire slowed the gate's output and with it every flip-flop of
+``u_phase`` and ``u_qbuf``, and the skew at SS rose to 134 ps. The setting
+``sram_clock_tap`` selects between the two.
+
+Insertion delay and skew are measured on the final layout by
+``flow/clock_check.tcl`` (``make clock-check``) at SS and FF in both modes,
+each in a timer session of its own, with the final netlist, the extracted
+parasitics and the mode's constraints. The insertion delay is the latest
+arrival of the rising edge at any register or SRAM clock pin, derates
+included. The skew is the spread of those arrivals over all sinks of the
+clock. The check fails when either is over its limit, when a sink has no
+clock, and when a loaded net has no parasitics. In shift mode the cases on
+``scan_en`` and ``scan_mode`` are lifted for the measurement, because the
+timer passes no clock edge through a gate whose test enable is held at 1.
+The check also walks each tree from its port to the sinks and reads the slew
+at every pin on the way. The constraints set no ``set_max_transition
+-clock_path``, so that slew is reported and not judged.
+
+The table below gives the figures of run r15 on the final layout.
+
+.. table:: Clock figures on the final layout (run r15)
+
+   ======  =====  =====================  ==========  ====================  ==========  ================
+   Corner  Mode   ``sclk`` insertion     ``sclk``    ``hclk`` insertion    ``hclk``    Worst clock slew
+                                         skew                              skew
+   ======  =====  =====================  ==========  ====================  ==========  ================
+   SS      func   234.3 to 260.8 ps      26.5 ps     74.6 to 76.6 ps       2.0 ps      72.6 ps
+   SS      shift  234.3 to 260.8 ps      26.5 ps     74.6 to 76.6 ps       2.0 ps      72.6 ps
+   FF      func   139.1 to 155.1 ps      16.0 ps     42.1 to 44.4 ps       2.3 ps      48.0 ps
+   FF      shift  139.1 to 155.1 ps      16.0 ps     42.1 to 44.4 ps       2.3 ps      48.0 ps
+   ======  =====  =====================  ==========  ====================  ==========  ================
+
+The SRAM clock pins arrive at 242.0 to 251.8 ps at SS, inside the spread of
+the flip-flops. Both modes share one tree, so their figures are equal. The
+worst clock slew at SS is at the clock pin of a leaf gate in ``u_sync``.
+The sign-off command's clocks group passed on the same layout, and read a
+clock latency of 226.5 ps, a skew of 28.0 ps, a port register skew of
+14.0 ps and a largest clock pin slew at TT of 24.6 ps.
+
+Routing
+=======
+
+``flow/prfe/route.tcl`` (``make route``) routes the signals on M2 to M7 and
+the clock trunks on M5 to M7. M8 and M9 carry only the grid. Global routing
+holds back 25 % of the capacity of every layer and must end without
+overflow, or the stage stops before any repair. Design repair and setup and
+hold repair then run on the global routes, within an incremental global
+route, with 5 ps of margin for setup and for hold. The test pins are under
+case analysis in both modes, so the timer reads no slew on the nets behind
+them. Their cases are lifted for the design repair, after which the
+constraints are read again. The stage saves its database after global
+routing (``grt``), runs the detailed router and saves again (``route``). The
+figures of the routed stage come from extracted parasitics.
+
+The ECO stage, ``flow/prfe/eco.tcl`` (``make eco``), takes the routed database,
+extracts it and repeats the design, setup and hold repair within an
+incremental global route. Every net whose pins, or whose cells' masters or
+places, changed loses its wires, and the detailed router routes them again.
+The finishing stage, ``flow/prfe/finish.tcl`` (``make finish``), fills every
+gap in the rows with filler cells of its neighbours' flavour and writes
+``final.odb``, ``final.def`` and ``final.v``. Decap cells are not used,
+because they can break the spacing to wires that are already routed. The
+database is written before extraction, which drops the router's patches.
+
+The flow times the functional mode with both corners loaded, so setup
+slack is that of SS and hold slack the worse of SS and FF. The table below
+gives the figures of each stage of run r15. Slacks up to global route are
+estimates, and from the routed stage on they come from extracted
+parasitics.
+
+.. table:: Stage figures (run r15)
+
+   ==================  =========  =========  =========  ========  =======  ==========
+   Stage               WNS sclk   TNS sclk   Hold WNS   Overflow  Markers  Cell area
+   ==================  =========  =========  =========  ========  =======  ==========
+   place               34.1 ps    0          -1.8 ps                       10,267 um2
+   cts                 16.0 ps    0          0.8 ps                        10,392 um2
+   grt, before repair  -123.9 ps  -5,547 ps  -4.4 ps    0                  10,392 um2
+   grt                 14.9 ps    0          5.4 ps     0                  10,459 um2
+   route               15.9 ps    0          2.9 ps               0        10,459 um2
+   eco                 15.9 ps    0          8.8 ps               0        10,478 um2
+   final               15.9 ps    0          8.8 ps               0        10,478 um2
+   ==================  =========  =========  =========  ========  =======  ==========
+
+On the final DEF the sign-off command found 25.6 ps of setup slack and
+9.1 ps of hold slack over both modes and both corners, and no slew or
+capacitance fault. Global routes read the setup slack about 140 ps worse than
+the tree stage did, mostly in the filter taps of ``u_rrc``, and the repair on
+global routes recovered it. The flow from the synthesized netlist to the
+views took 4 to 6.5 minutes on 8 threads, depending on the load of the machine.
+
+GDS and views
+=============
+
+``flow/gds.py`` (``make gds``) streams ``final.def`` into ``final.gds`` with
+KLayout, the platform's layer map and the kit's cell layouts. The SRAMs have
+no layout in the kit and stay empty cells, which the sign-off checks treat as
+black boxes. The DEF reader puts the block pins on the pin datatype alone
+(251), so each pin shape is also copied to the drawn metal (datatype 0) of
+its layer, where the wires that end on it are traced.
+
+``flow/prfe/views.tcl`` (``make views``) writes the hand-off views to
+``build/prfe/views/``. Each timing model is written in a session that loads
+one corner alone, from a copy of the functional constraints without
+``set_driving_cell``. With both corners loaded the fast model would take the
+slow corner's clock-to-output, and a driving cell would add the slow port
+buffer's delay to every arc.
+
+.. table:: Hand-off views
+
+   ====================  =====================================================
+   File                  Content
+   ====================  =====================================================
+   ``prfe.lef``          Abstract of the block
+   ``prfe.ss.lib``       Timing model at SS, 0.63 V, 100 C, functional mode
+   ``prfe.ff.lib``       Timing model at FF, 0.77 V, 0 C, functional mode
+   ``prfe.v``            Final netlist
+   ``prfe.ss.spef``      Extracted parasitics
+   ``prfe.ff.spef``      Extracted parasitics
+   ``prfe.sdc``          Functional constraints as the timer holds them
+   ====================  =====================================================
+
+The platform has one set of extraction rules, so both SPEF files hold the
+same parasitics, and neither the flow nor the views time the fast corner
+with minimum RC. The sign-off command extracts its own corners.
 
 Checks
 ======

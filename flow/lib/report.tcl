@@ -58,6 +58,9 @@ proc report_stage {stage {extra {}}} {
     if {[$master isBlock]} {
       continue
     }
+    if {[string match FILLER* $master_name]} {
+      continue
+    }
     if {[string match TAPCELL* $master_name]} {
       dict incr counts taps
       continue

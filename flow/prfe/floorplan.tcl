@@ -130,7 +130,9 @@ dict for {side masters} $macro_rows {
     set east [snap_up [expr {$west + $width + $macro_channel}] $site_width $core_llx]
     place_macro -macro_name [[lindex $insts 0] getName] -location [list $west $y] -orientation MY -exact
     place_macro -macro_name [[lindex $insts 1] getName] -location [list $east $y] -orientation R0 -exact
-    set x [expr {$east + $width}]
+    # One site between pairs, because the M4 obstructions of two SRAMs
+    # placed back to back stand closer than the M4 spacing
+    set x [expr {$east + $width + $site_width}]
   }
 }
 

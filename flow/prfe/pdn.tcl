@@ -39,6 +39,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 # ======================================================================
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $upper_cut_pitch
+# The stacks over the SRAMs are held to a few cuts across, because the
+# layout rules allow no M7 shape wider than 0.64 um in x
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns $macro_stack_columns -cut_pitch $upper_cut_pitch
 
 pdngen

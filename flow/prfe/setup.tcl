@@ -119,11 +119,14 @@ set m9_offset            1.62
 
 # M8 runs along the rails, so each M8 strap is kept narrow and put in the
 # middle of a row (0.27 um), clear of both rails and of the stacks that
-# rise from them.
+# rise from them. The grid takes the offset as the strap's centre line,
+# and a strap 0.04 um off the middle breaks the V8 and M8 spacing to the
+# rail stacks.
 set m8_width             0.08
-set m8_offset            [expr {6.5 * 0.27 - $m8_width / 2}]
+set m8_offset            [expr {6.5 * 0.27}]
 
 set m2_m9_columns        2
+set macro_stack_columns  4
 set upper_cut_pitch      0.114
 
 # ======================================================================
@@ -133,6 +136,7 @@ set upper_cut_pitch      0.114
 set scan_port_in         scan_in
 set scan_port_out        scan_out
 set scan_port_en         scan_en
+set test_ports           {scan_en scan_mode}
 set chain_balance        0.05
 set chain_band           10.0
 set sync_stage_pattern   {*sync*stage*}
@@ -162,3 +166,38 @@ set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set clock_cluster_size   20
 set clock_cluster_diameter 40
 set hold_margin          0
+
+# SRAM clock pins on the balanced tree (tree) or on the unit gate's own
+# net ahead of the subtree (early)
+set sram_clock_tap       tree
+set sram_clock_pin       clk
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+# Clock trunks stay on M5 to M7, where the clock estimate was made
+set clock_route_layers   {M5 M7}
+
+# Layers, share of capacity held back from global routing
+set route_adjustment     {
+  M2-M7  0.25
+}
+set route_congestion_rounds 100
+set route_setup_margin   5
+set route_hold_margin    5
+set extraction_rules     $platform_dir/rcx_patterns.rules
+set eco_setup_margin     5
+set eco_hold_margin      5
+
+# ======================================================================
+# Finish
+# ======================================================================
+
+# Plain fillers only, because decap cells laid after routing can break
+# the spacing to the wires beside them. Each threshold flavour has its
+# own implant, so a gap takes the filler of its neighbours' flavour.
+set filler_cells         {}
+foreach tag $threshold_tags {
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -1,0 +1,34 @@
+..
+   ----------------------------------------------------------------------
+   runs.rst    Table of the runs of the PRFE block
+   ----------------------------------------------------------------------
+
+============
+PRFE runs
+============
+
+Every run that decided something is listed below, with a record of its own
+where one exists. Times are UTC on 2026-12-25. Slacks are in ps at the stage
+reached, on extracted parasitics from the routed stage on, and hold is the
+worse of SS and FF. Overflow is the global route's, and markers are the
+detailed router's final count, fixed supply wires included. Cell area leaves
+out SRAMs, taps and fillers.
+
+.. table:: Runs
+
+   =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
+   Run    Time   Stage         WNS      TNS    Hold WNS  Overflow  Markers  Cell area   Commit or note
+   =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
+   r01a   19:15  synthesis     n/a      n/a    n/a       n/a       n/a      n/a         17 taps, 70,355 cells, cells per unit only
+   r01b   20:01  synthesis     n/a      n/a    n/a       n/a       n/a      n/a         241fcd9, 13 taps, 58,740 cells
+   r11    19:42  route         15.3     0      2.2       0         2,144    11,530 um2  64,918 cells; grid V8 and M8 spacing, SRAM pair gap
+   r11b   19:52  final, GDS    31.2     0      7.5       0         0        11,556 um2  after the grid fix; SRAM clocks tapped early (r12a)
+   r12b   20:06  final, GDS    35.4     0      7.6       0         0        11,623 um2  SRAM clocks on the tree; sign-off slew fails on SE
+   r13    20:22  final, GDS    35.3     0      7.5       0         0        11,581 um2  test enables repaired; sign-off slack and slew pass
+   r14    20:52  final, GDS    18.1     0      8.9       0         0        10,527 um2  13 taps, 59,150 cells; setup 24.6, hold 9.0; DRC M7.W.2
+   r15    21:11  final, GDS    15.9     0      8.8       0         0        10,478 um2  SRAM stacks four cuts wide; setup 25.6, hold 9.1; DRC clean
+   =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
+
+Runs r11 to r13 used a netlist of the RTL before commit e1de15f, at 17
+filter taps, and run r14 the working tree of 20:37 at 13 taps. Each run in the table has a record of the same number in this
+folder, except r11b, which is described with r11.
