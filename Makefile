@@ -11,6 +11,7 @@ TOOLS_MK  ?= tools/tools.mk
 EQUIV_NETLIST := $(BUILD_DIR)/place.v
 
 include $(TOOLS_MK)
+include tests/power/power.mk
 
 DESIGN_NETLIST ?= $(SYNTH_NETLIST)
 DESIGN_SDC     ?= constraints/$(DESIGN)_func.sdc
@@ -198,6 +199,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory POWER_DIR=$(BUILD_DIR)/power power || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks reset-x || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/place.v scan-shift || status=1; \
 	python3 tests/checks/slvt_share.py $(BUILD_DIR)/final.v --limit 32 || status=1; \

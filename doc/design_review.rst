@@ -165,7 +165,7 @@ from working the fix of A2 through the restart rule.
        and no rule on the share can decide. That remainder is open with S1.
      - Sync unit bench, bursts starting with the preamble at start phases
        0.05 to 0.95 symbol and 200 ppm either way (129 of 130 pass, and 6
-       of 195 sync cases fail in all, each at such a phase).
+       of 235 sync cases fail in all, each at such a phase).
    * - A2
      - About 12 flush slots pass the gate while the frame is still locked,
        and a burst that ends on a frame boundary opens one more frame of

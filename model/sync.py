@@ -145,6 +145,13 @@ def sync(cfg, stream):
             frame = (frame + 1) & 0xFFF
             if found:
                 misses = 0
+            elif fill_run >= cut + 2:
+
+                # Window reaches the flush
+                events.append({'kind': 'frame_end'})
+                events.append({'kind': 'event', 'name': 'gap'})
+                locked = False
+                continue
             else:
                 misses += 1
                 events.append({'kind': 'event', 'name': 'preamble_miss'})

@@ -51,6 +51,11 @@ module prfe_sync
   localparam int CUT     = (4 * RRC_TAPS + 25) / 16;
   localparam int CUT_RUN = CUT + DECIDE + 1;
 
+  // Shortest fill run up to the newest slot with which the last slot of
+  // the window can still be cut. Only the newest slot is known at the step,
+  // so a preamble check takes this as the window reaching the cut.
+  localparam int REACH   = CUT + 2;
+
   // ====================================================================
   // Write pointer and segment count
   // ====================================================================
@@ -112,6 +117,7 @@ module prfe_sync
   logic [STAGES-1:0] step_gate;
   logic [STAGES-1:0] step_rok;
   logic [STAGES-1:0] step_cut;
+  logic [STAGES-1:0] step_reach;
   logic [6:0]        step_read [STAGES];
 
   logic [6:0] read_addr;
@@ -134,17 +140,19 @@ module prfe_sync
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      step_gate[0] <= segment_count >= 7'(DECIDE);
-      step_rok[0]  <= in_rok;
-      step_cut[0]  <= in_fill && (fill_run >= 7'(CUT_RUN - 1));
-      step_read[0] <= read_addr;
+      step_gate[0]  <= segment_count >= 7'(DECIDE);
+      step_rok[0]   <= in_rok;
+      step_cut[0]   <= in_fill && (fill_run >= 7'(CUT_RUN - 1));
+      step_reach[0] <= in_fill && (fill_run >= 7'(REACH - 1));
+      step_read[0]  <= read_addr;
     end
     for (int k = 1; k < STAGES; k++) begin
       if (step_valid[k-1]) begin
-        step_gate[k] <= step_gate[k-1];
-        step_rok[k]  <= step_rok[k-1];
-        step_cut[k]  <= step_cut[k-1];
-        step_read[k] <= step_read[k-1];
+        step_gate[k]  <= step_gate[k-1];
+        step_rok[k]   <= step_rok[k-1];
+        step_cut[k]   <= step_cut[k-1];
+        step_reach[k] <= step_reach[k-1];
+        step_read[k]  <= step_read[k-1];
       end
     end
   end
@@ -484,6 +492,7 @@ module prfe_sync
     .step_peak        (peak),
     .step_rok         (step_rok[STAGES-1]),
     .step_cut         (step_cut[STAGES-1]),
+    .step_reach       (step_reach[STAGES-1]),
     .step_eos         (step_eos[STAGES]),
     .symbol           (gate_symbol),
     .cfg_frame        (cfg_frame),

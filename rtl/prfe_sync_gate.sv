@@ -10,6 +10,7 @@ module prfe_sync_gate (
   input  logic        step_peak,
   input  logic        step_rok,
   input  logic        step_cut,
+  input  logic        step_reach,
   input  logic        step_eos,
   input  logic [31:0] symbol,
   input  logic [31:0] cfg_frame,
@@ -60,6 +61,7 @@ module prfe_sync_gate (
   logic        acquire;
   logic        missed;
   logic        boundary;
+  logic        boundary_end;
   logic        preamble_miss;
   logic        lose;
   logic        gap;
@@ -79,11 +81,12 @@ module prfe_sync_gate (
   assign acquire       = searching && detection && step_rok && fwd_free;
   assign missed        = searching && detection && !(step_rok && fwd_free) && (miss_hold == 6'd0);
   assign boundary      = framed && (position == 13'd0);
-  assign preamble_miss = boundary && !step_found;
+  assign boundary_end  = boundary && !step_found && step_reach;
+  assign preamble_miss = boundary && !step_found && !step_reach;
   assign misses_next   = misses + 4'd1;
   assign lose          = preamble_miss && (misses_next >= miss_limit);
-  assign gap           = (step_eos && locked) || cut_end;
-  assign emit          = acquire || (framed && !lose);
+  assign gap           = (step_eos && locked) || cut_end || boundary_end;
+  assign emit          = acquire || (framed && !lose && !boundary_end);
   assign emit_position = acquire ? 13'd0 : position;
   assign emit_ref      = !emit_position[0];
   assign emit_preamble = emit_ref && (emit_position[12:6] == 7'd0);
@@ -106,7 +109,7 @@ module prfe_sync_gate (
       position    <= 13'd1;
       misses      <= '0;
     end else if (framed) begin
-      if (lose) begin
+      if (lose || boundary_end) begin
         locked   <= 1'b0;
         position <= '0;
       end else if (position == last_position) begin
@@ -116,7 +119,9 @@ module prfe_sync_gate (
       end
       if (boundary) begin
         frame_count <= frame_next;
-        misses      <= step_found ? 4'd0 : misses_next;
+      end
+      if (boundary && !boundary_end) begin
+        misses <= step_found ? 4'd0 : misses_next;
       end
     end else if (gap) begin
       locked      <= 1'b0;

@@ -234,7 +234,9 @@ miss pulses ``ev_preamble_miss`` and increments the count, and the frame
 goes on with its preamble references derotated as usual. When the count
 reaches MISS_LIMIT (``cfg_frame[11:8]``, 0 taken as 1), the frame is not
 opened: ``ev_lock_lost`` and ``frame_end`` are pulsed, ``locked`` is cleared
-and slot ``s`` is discarded. The search starts at the next slot.
+and slot ``s`` is discarded. The search starts at the next slot. A check
+whose window reaches the flush of a burst is not a miss, as described
+under End of a burst.
 
 End of a burst
 --------------
@@ -297,8 +299,24 @@ while a gap of less than about ``4 (K + 64)`` cycles (276 at 17 taps) keeps
 it. A step for a cut slot ends a locked frame with ``frame_end`` and
 ``ev_gap`` as an ``eos`` does, clears ``locked`` and increments the frame
 counter. A cut slot is never output, never opens a continued frame and
-never starts a search, so a burst that ends on a frame boundary gets no
-extra frame and no preamble miss.
+never starts a search.
+
+When the valid ends about one symbol or more after the centre of the last
+symbol, the slot after that symbol is centred close to the end of the
+valid. It is kept when it lies before the limit above, and if the burst
+ends on a frame boundary it is position 0 of a continued frame. Its window
+then holds the flush, and its preamble check would count a miss (at
+MISS_LIMIT 1 also a loss of lock). A check under the threshold is therefore
+not a miss when slot ``s + 62 - K`` and every slot after it up to the
+newest carry fill, a run of ``K + 2`` slots. This is the shortest run with
+which the last slot of the window can still be cut, because the later
+slots are not known at the step. Such a step ends the frame as a cut slot
+does, with ``frame_end`` and ``ev_gap``, and discards slot ``s``. A burst
+that ends on a frame boundary therefore gets no extra frame and no preamble
+miss. A check over the threshold opens the frame as usual, and the cut ends
+it later. Note that a blanking shorter than the flush that gives such a
+run at a failing check also ends the frame by the gap instead of counting a
+miss.
 
 A gap between about ``4 (K + 64)`` and FLUSH_CYCLES cycles ends the frame
 but not the segment. The downconverter clears ``rok`` in the 192nd zero
@@ -360,9 +378,9 @@ Adder trees, I and Q                   896
 Window energy                          325
 Magnitude, compare and peak test       254
 Tap pattern                            105
-Pointers, stage flags and addresses    232
+Pointers, stage flags and addresses    244
 Gate, frame state and outputs          148
-Total                                  4,200
+Total                                  4,212
 =====================================  ============
 
 The combinational logic is dominated by the read multiplexer of 70 entries
@@ -374,7 +392,10 @@ cells, of which 4,107 are flip-flops (equal registers merged), and met the
 888.9 ps period by 1 ps by its own estimate of the layout. The longest path
 is the product of the peak test. The same run on the unit before the peak
 test, the fill cut and the miss hold (68-slot line) gave 17,147 cells and
-3,814 flip-flops. Scan, placement and routing were not tried at unit level.
+3,814 flip-flops. Both runs predate the fill-run flag of the preamble
+check at the end of a burst, which adds 12 flip-flops, and synthesis was
+not repeated for it. Scan, placement and routing were not tried at unit
+level.
 
 Verification
 ------------
@@ -407,7 +428,10 @@ the matched filter (a root-raised-cosine response, roll-off 0.25) and the
 timing unit from reset, and gives the resulting symbols to the unit. Each
 burst begins with its preamble, symbol 0 is centred at the start offset
 after the first ADC sample, and the valid ends at the first cycle at least
-half a symbol after the last centre. The checks are listed below.
+half a symbol after the last centre, or a given tail after it in the
+burst_end case. Every gated frame of every case must have a mean reference
+power at least 4 times its mean quantum power. The other checks are listed
+below.
 
 ===========  ===========  ======================================================
 Case         Runs         Check
@@ -415,8 +439,7 @@ Case         Runs         Check
 acquire      130          Three frames of one block. Start offsets 0.0125 to
                           0.9875 symbol in steps of 0.025 at -200, 0 and
                           +200 ppm (CORR = 0x80), and ten offsets at
-                          CORR = 0xC8. Every gated frame has a mean reference
-                          power at least 4 times its mean quantum power.
+                          CORR = 0xC8. At least one frame acquired.
 frame_end    19           One frame of two blocks, then a gap. Exactly one
                           acquisition, 1,024 slots gated, no preamble miss, no
                           frame index beyond 0, one ``frame_end`` and ``ev_gap``.
@@ -425,10 +448,16 @@ mid_gap      19           One block and 301 slots, then a gap. 813 slots
 miss_hold    20           A short segment, then a burst that starts inside the
                           restart window. Exactly one missed frame and one
                           acquisition.
+burst_end    40           Two frames of one block, MISS_LIMIT = 1, and the
+                          valid ending 0.5 to 1.5 symbols after the last
+                          centre in steps of 0.25. The frame_end checks, and
+                          no loss of lock.
 ===========  ===========  ======================================================
 
 The end cases run at offsets 0.1 to 0.9 symbol and -200, 0 and +200 ppm at
-17 taps, and at offsets 0.3 and 0.7 at 13 and 25 taps. A power ratio of 4
+17 taps, and at offsets 0.3 and 0.7 at 13 and 25 taps. The burst_end cases
+run at offsets 0.1 and 0.7 at -200, 0 and +200 ppm at 17 taps, and at 0 ppm
+at 13 taps. A power ratio of 4
 was chosen after the first run, in which correctly gated frames gave 8 or
 more (the first frame holds the timing acquisition) and swapped frames 0.2
 or less.
@@ -447,6 +476,7 @@ acquire                        129 of 130 pass   70 of 130 pass
 frame_end                      16 of 19 pass     0 of 19 pass
 mid_gap                        17 of 19 pass     0 of 19 pass
 miss_hold                      20 of 20 pass     1 of 20 pass
+burst_end                      40 of 40 pass     not run
 =============================  ================  ================
 
 The six failures of this design are acquisitions on a slot grid within
@@ -461,6 +491,15 @@ slots after the last transmitted symbol, and the restart cases counted two
 misses for one preamble. A
 model run with the miss hold set to zero counted two misses in 9 of the 20
 restart cases, so the peak rule alone does not remove them.
+
+The burst_end cases were also run on this design without the preamble
+check at the end of a burst (a miss counted whatever the fill). Of the 40
+cases 26 passed, and each of the 14 failures, at tails of 1.0 to 1.5
+symbols, counted a preamble miss and a loss of lock at the boundary after
+the last frame instead of a gap. The RTL matched the model there too. On
+that design the frame_end case at -200 ppm and 0.30 symbol gated 1,025 slots
+with a preamble miss, and it now gates 1,024 slots and fails on its power
+ratio of 0.1 alone.
 
 The nominal case and the frame_end case at 17 taps, 0 ppm and offset 0.1
 were also run in a four-state simulator from unknown register values, with

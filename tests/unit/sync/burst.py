@@ -72,15 +72,15 @@ def frame_symbols(rng, turns, frame_slots, count, first_slot=0):
     return symbols
 
 
-def adc_burst(symbols, offset, ppm, seed, lead_cycles=0, gap_cycles=2000):
+def adc_burst(symbols, offset, ppm, seed, lead_cycles=0, gap_cycles=2000, tail=0.5):
     """Symbol k is centred at 2 lead + 8 (offset + k period) samples.
-    The valid ends at the first cycle boundary at least half a period
+    The valid ends at the first cycle boundary at least tail periods
     after the last centre."""
     rng = random.Random(seed + 7)
     period = SAMPLES_PER_SYMBOL / (1.0 + ppm * 1e-6)
     lead = 2 * lead_cycles
     first = lead + SAMPLES_PER_SYMBOL * offset
-    end = first + (len(symbols) - 0.5) * period
+    end = first + (len(symbols) - 1 + tail) * period
     valid_to = 2 * int(math.ceil(end / 2.0))
     samples = []
     for n in range(valid_to):

@@ -164,42 +164,53 @@ def run_case(binary, work, name, fwd_free_low=False):
 # Bursts through the front-end models
 # ======================================================================
 
+# Valid end after the last symbol centre, in symbols, of the burst_end case
+BURST_TAILS = (0.5, 0.75, 1.0, 1.25, 1.5)
+
+
 def chain_cases():
     cases = []
     for ppm in (-200, 0, 200):
         for k in range(40):
             cases.append(('acquire_%d_80_%02d' % (ppm, k), 'acquire', 17,
-                          ppm, 0.0125 + 0.025 * k, 0x80))
+                          ppm, 0.0125 + 0.025 * k, 0x80, 0.5))
     for k in range(10):
-        cases.append(('acquire_0_c8_%02d' % k, 'acquire', 17, 0, 0.05 + 0.1 * k, 0xC8))
+        cases.append(('acquire_0_c8_%02d' % k, 'acquire', 17, 0, 0.05 + 0.1 * k, 0xC8, 0.5))
     for taps, ppms, offsets in ((17, (-200, 0, 200), (0.1, 0.3, 0.5, 0.7, 0.9)),
                                 (13, (0,), (0.3, 0.7)), (25, (0,), (0.3, 0.7))):
         for ppm in ppms:
             for k, offset in enumerate(offsets):
                 for kind in ('frame_end', 'mid_gap'):
                     cases.append(('%s_%d_%d_%d' % (kind, taps, ppm, k), kind, taps,
-                                  ppm, offset, 0x80))
+                                  ppm, offset, 0x80, 0.5))
     for k in range(20):
-        cases.append(('miss_hold_%02d' % k, 'miss_hold', 17, 0, 0.025 + 0.05 * k, 0x80))
+        cases.append(('miss_hold_%02d' % k, 'miss_hold', 17, 0, 0.025 + 0.05 * k, 0x80, 0.5))
+    for taps, ppms in ((17, (-200, 0, 200)), (13, (0,))):
+        for ppm in ppms:
+            for k, offset in enumerate((0.1, 0.7)):
+                for j, tail in enumerate(BURST_TAILS):
+                    cases.append(('burst_end_%d_%d_%d_%d' % (taps, ppm, k, j), 'burst_end',
+                                  taps, ppm, offset, 0x80, tail))
     return cases
 
 
-def chain_stimulus(kind, taps, ppm, offset, corr, seed):
+def chain_stimulus(kind, taps, ppm, offset, corr, seed, tail):
     rng = random.Random(seed)
     turns = [rng.randrange(4) for _ in range(32)]
     preamble = sum(t << (2 * k) for k, t in enumerate(turns))
     blocks = 2 if kind == 'frame_end' else 1
+    limit = 1 if kind == 'burst_end' else 2
     length = {'acquire': 3 * 512, 'frame_end': 1024, 'mid_gap': 512 + 301,
-              'miss_hold': 2 * 512}[kind]
+              'miss_hold': 2 * 512, 'burst_end': 2 * 512}[kind]
     symbols = burst.frame_symbols(rng, turns, 512 * blocks, length)
     adc = []
     if kind == 'miss_hold':
         # A short segment first, so that the burst starts in the restart window
         adc += [(1, rng.randint(-20, 20), rng.randint(-20, 20)) for _ in range(100)]
         adc += [(0, 0, 0)] * 400
-    adc += burst.adc_burst(symbols, offset, ppm, seed, gap_cycles=800)
+    adc += burst.adc_burst(symbols, offset, ppm, seed, gap_cycles=800, tail=tail)
     cfg, stream = burst.front_end(adc, taps=taps)
-    cfg.update({'FRAME': (2 << 8) | (blocks - 1), 'CORR': corr,
+    cfg.update({'FRAME': (limit << 8) | (blocks - 1), 'CORR': corr,
                 'PREAMBLE0': preamble & 0xFFFFFFFF, 'PREAMBLE1': preamble >> 32})
     return cfg, stream, length
 
@@ -243,16 +254,16 @@ def chain_checks(kind, lines, length):
     data = [line for line in lines if line.split()[0] in ('ref', 'q')]
     detail = '%d frames' % len(frames)
 
-    if kind == 'acquire':
-        ratios = [(sum(f['ref']) / max(1, len(f['ref'])))
-                  / (sum(f['q']) / max(1, len(f['q'])) + 1.0) for f in frames]
-        detail += ', power ratios ' + ' '.join('%.1f' % r for r in ratios)
-        if not frames:
-            problems.append('nothing acquired')
-        if any(r < POWER_RATIO for r in ratios):
-            problems.append('a frame with references not above quantum symbols')
+    ratios = [(sum(f['ref']) / max(1, len(f['ref'])))
+              / (sum(f['q']) / max(1, len(f['q'])) + 1.0) for f in frames]
+    detail += ', power ratios ' + ' '.join('%.1f' % r for r in ratios)
+    if any(r < POWER_RATIO for r in ratios):
+        problems.append('a frame with references not above quantum symbols')
 
-    if kind in ('frame_end', 'mid_gap'):
+    if kind == 'acquire' and not frames:
+        problems.append('nothing acquired')
+
+    if kind in ('frame_end', 'mid_gap', 'burst_end'):
         detail += ', %d of %d slots gated' % (len(data), length)
         if events.count('acquired') != 1:
             problems.append('%d acquisitions' % events.count('acquired'))
@@ -264,6 +275,8 @@ def chain_checks(kind, lines, length):
             problems.append('frame index beyond the burst')
         if events.count('gap') != 1 or lines.count('frame_end') != 1:
             problems.append('frame not ended once by the gap')
+        if 'lock_lost' in events:
+            problems.append('lock lost')
 
     if kind == 'miss_hold':
         detail += ', missed=%d acquired=%d' % (events.count('missed'), events.count('acquired'))
@@ -276,9 +289,9 @@ def chain_checks(kind, lines, length):
 
 
 def run_chain(binaries, work, case):
-    name, kind, taps, ppm, offset, corr = case
+    name, kind, taps, ppm, offset, corr, tail = case
     seed = 1000 + sum(map(ord, name))
-    cfg, stream, length = chain_stimulus(kind, taps, ppm, offset, corr, seed)
+    cfg, stream, length = chain_stimulus(kind, taps, ppm, offset, corr, seed, tail)
     events = sync(cfg, stream)
     vectors = stream_vectors(stream)
     got, errors = simulate(binaries[taps], work, name, cfg, vectors)
@@ -290,8 +303,8 @@ def run_chain(binaries, work, case):
     for problem in problems:
         print('%s: %s' % (name, problem))
     passed = passed and not problems
-    print('%s: %s, %d taps, %+d ppm, offset %.2f, %s'
-          % (name, 'PASS' if passed else 'FAIL', taps, ppm, offset, detail))
+    print('%s: %s, %d taps, %+d ppm, offset %.2f, tail %.2f, %s'
+          % (name, 'PASS' if passed else 'FAIL', taps, ppm, offset, tail, detail))
     return passed
 
 
