@@ -124,8 +124,11 @@ from working the fix of A2 through the restart rule.
      - Open. The fix is to store samples ahead of the interpolator and
        estimate the timing over the stored preamble before interpolating
        the burst.
-     - Test case added to the test plan (burst after a gap of an odd
-       number of half symbols at 200 ppm). Listed as open.
+     - Model-level case tests/review/burst_phase.py (``make -f
+       tests/bench.mk review``): bursts with no lead-in after gaps of an
+       odd number of half symbols at +200 ppm. It fails, with references
+       only 5.4 to 6.5 dB above the quantum symbols in the first
+       preambles against the 10 dB it requires. Listed as open.
    * - S2
      - The forward pass has no defined starting phase after a gap, so the
        first symbols of a burst are rotated by an error that decays over

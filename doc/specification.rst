@@ -237,11 +237,11 @@ model. Its runs are listed below.
    Run              Purpose
    ===============  ============================================================
    workload         Sustained full load at the nominal rate, throughput, latency
-   ppm_plus         Transmitter symbol clock 200 ppm fast
-   ppm_minus        Transmitter symbol clock 200 ppm slow
-   idle             Activity of the idle state, stream silent, STATUS.IDLE
+   ppm_plus         Transmitter symbol clock 200 ppm fast, 6-cycle beat spacing
+   ppm_minus        Transmitter symbol clock 200 ppm slow, other gains, high threshold
+   idle             Idle activity, stream silent, STATUS.IDLE, early traffic
    partial          Frames at 25% duty with valid low between them
-   gaps             Blocks ended early by gaps, restart gaps, missed frames
+   gaps             Blocks ended early, restart gaps around the limit, blanks
    lock             Loss of lock by missed preambles, and recovery
    sreset           Sample-domain reset alone in mid-traffic
    hreset           Fabric-domain reset alone, also in mid-crossing
