@@ -115,12 +115,6 @@ from   = ["srst_n"]
 modes  = ["func"]
 reason = "outside pin that feeds only the two-stage reset synchronizers of sclk and hclk"
 
-[[crossing]]
-scheme = "other"
-from   = ["srst_n"]
-modes  = ["shift"]
-reason = "in scan mode the pin drives the sample-domain reset past its synchronizer, and the tester holds it steady during shift"
-
 # Register access handshake
 [[crossing]]
 scheme = "synchroniser"
