@@ -27,7 +27,7 @@ check() {
 
 # Function: lock, design and bench, then mutants
 check function signoff run signoff/prfe.toml --only lock,design,bench --out build/ci/function
-check mutants signoff run signoff/prfe.toml --only mutants --out build/ci/mutants
+check mutants signoff run signoff/prfe.toml --only mutants,coverage --out build/ci/mutants
 
 # Flow through global placement
 check flow make place
