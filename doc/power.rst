@@ -138,11 +138,12 @@ different layouts or parasitics. It prints a table and ``POWER PASS`` or
 Results
 =======
 
-The figures below were made by ``make power`` on a layout of the working RTL
-built through ``make views`` in a build folder of its own: routed, 62,378
-cells, 12,466 scan flip-flops and 69,263 nets, with the SPEF of the views.
-The standard-cell figures rest on extracted parasitics. The SRAM figures rest
-on the SRAM models' typical Liberty files, the only ones the kit has, and are
+The figures below were made by ``make power`` (run r16, 23:16 UTC) on the
+layout of the frozen RTL (commit 6a816bc) that ``make views`` built in
+``build/prfe``: routed, 62,386 cells and 12,478 scan flip-flops, with the SPEF
+of the views (342 drivers without parasitics, under the 1% bar). The
+standard-cell figures rest on extracted parasitics. The SRAM figures rest on
+the SRAM models' typical Liberty files, the only ones the kit has, and are
 estimates. All three runs passed the testbench on the routed netlist.
 
 .. table:: Power at TT, extracted parasitics (SRAM figures are estimates)
@@ -151,18 +152,21 @@ estimates. All three runs passed the testbench on the routed netlist.
    Run         Window (ns)          Standard cells  Of which      SRAMs       Of full load
                                     (mW)            clock (mW)    (mW)
    ==========  ===================  ==============  ============  ==========  ============
-   workload     6,954.6 - 21,285.3  28.409          7.601         18.958      100%
-   idle         5,900.2 - 23,679.4   0.476          0.269          0.773      1.68%
-   partial        851.7 - 36,353.9   8.115          2.682          9.949      28.56%
+   workload     6,954.6 - 21,285.3  27.685          7.010         18.958      100%
+   idle         5,900.2 - 23,679.4   0.453          0.250          0.773      1.64%
+   partial        851.7 - 36,353.9   7.832          2.438          9.949      28.29%
    ==========  ===================  ==============  ============  ==========  ============
 
-Both ratios are met: 1.68% against 14% and 28.56% against 40%. The idle power
-is mostly the clock network up to the unit gates (0.269 mW) and ``u_ddc``
-(0.069 mW), whose ADC capture registers follow the noise at the ADC pins.
-The partial load is close to its duty of 25%, and the back end's drain after
-each frame adds the rest.
+Both ratios are met: 1.64% against 14% and 28.29% against 40%. The idle power
+is mostly the clock network up to the unit gates and ``u_ddc``, whose ADC
+capture registers follow the noise at the ADC pins. The partial load is close
+to its duty of 25%, and the back end's drain after each frame adds the rest.
 
-The clock tree stage of the same layout was also measured with wires
+The tables below come from an earlier layout of the working RTL at about
+21:15 UTC (routed, 62,378 cells), built in a folder of its own, and were not
+made again for run r16.
+
+Its clock tree stage was also measured with wires
 estimated from placement. The table below compares the two.
 
 .. table:: Standard-cell power, estimated and extracted wires
