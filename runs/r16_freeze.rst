@@ -67,3 +67,13 @@ on the same layout.
 
 The static drop and the SRAM power rest on the SRAMs' typical-only views and
 the specification's figures for their power, so they are estimates.
+
+A second whole run on the same layout with ``--record`` (run r16b, 37
+minutes, while CI ran beside it) wrote ``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 439 s
+   SIGNOFF PASS prfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of run r16a in the table above.

@@ -28,7 +28,7 @@ out SRAMs, taps and fillers.
    r14    20:52  final, GDS    18.1     0      8.9       0         0        10,527 um2  13 taps, 59,150 cells; setup 24.6, hold 9.0; DRC M7.W.2
    r15    21:11  final, GDS    15.9     0      8.8       0         0        10,478 um2  SRAM stacks four cuts wide; setup 25.6, hold 9.1; DRC clean
    r02    20:43  place         34.1     0      -1.8      n/a       n/a      10,267 um2  7285ccc, 13 taps, placed timing for the trial netlist
-   r16    22:17  final, GDS    24.7     0      9.5       0         0        10,497 um2  6a816bc, RTL freeze; whole sign-off: 27 passed (r16a)
+   r16    22:17  final, GDS    24.7     0      9.5       0         0        10,497 um2  6a816bc, RTL freeze; sign-off 27 passed (r16a), PASS (r16b)
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Runs r11 to r13 used a netlist of the RTL before commit e1de15f, at 17
