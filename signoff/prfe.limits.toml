@@ -84,3 +84,13 @@ max    = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 6400
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# The outline that 53% starting utilization at 1.25:1 gives the frozen
+# netlist: core 175.2 x 140.1 um inside a die of 179.5 x 144.5 um
+[[goal]]
+figure = "die_area_um2"
+max    = 25930
