@@ -66,11 +66,10 @@ Phases are 16-bit unsigned fractions of a turn. Every narrowing rounds half up
 filter, interpolator and derotator outputs saturate to the 16-bit signed range.
 The RTL is bit-exact against the reference model in ``model/``.
 
-The timing loop starts every burst from the phase it held during the gap
-and needs up to 300 symbols to lock. Until the timing is estimated over the
-stored preamble (review finding S1, open), a burst must therefore begin with
-at least 160 pairs ahead of its first preamble, and the testbench sends
-bursts that way.
+A burst starts on its preamble, at any symbol phase against the timing held
+from the previous burst. The timing unit stores the first samples of every
+segment and estimates the symbol timing over them before it interpolates
+the first, so the preamble is sampled on time and no lead-in is needed.
 
 The transmitter's symbol clock may differ from the ADC's by up to 200 ppm
 either way. The interpolator can then owe two interpolants in one input
@@ -98,10 +97,12 @@ Q. Each stream carries two side bits with its beats.
    ======  ======================================================================
 
 A segment is a stretch of samples without a long gap. When ``adc_valid`` has
-been low for FLUSH_CYCLES (320) cycles, the downconverter has taken zeros in
+been low for FLUSH_CYCLES (384) cycles, the downconverter has taken zeros in
 place of the missing samples, which keeps symbol timing and pushes every
-symbol already received through the look-ahead line to the gate. It then
-emits eos and holds. Each unit passes eos on after all outputs derived from
+symbol already received through the timing unit's start line and the
+look-ahead line to the gate. It then emits eos and holds. The flush is
+320 cycles for the look-ahead line and the gate, and 64 more for the 32
+samples of the start line, which are dropped at the eos. Each unit passes eos on after all outputs derived from
 inputs up to the one that carried it. The fill bit marks the flush, and the
 gate ends the frame a fixed number of slots after the first filled slot, so
 no symbol made of flush zeros is output. When ``adc_valid`` returns, a new
@@ -156,11 +157,12 @@ figures and the worst case after a gap.
    Stage                                      Cycles
    =========================================  ========
    ddc, rrc and timing pipelines              about 60
+   Timing start line, 32 samples              64
    Look-ahead line, 70 slots                  about 266
    Release depth, 400 quantum symbols         3,200
    Derotation and output register             about 20
-   Total in steady state                      about 3,550
-   Worst case, after a gap delays a pass      about 4,300
+   Total in steady state                      about 3,610
+   Worst case, after a gap delays a pass      about 4,360
    =========================================  ========
 
 The testbench measures the mean output interval (limit 8.0 cycles) and the

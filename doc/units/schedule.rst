@@ -136,11 +136,12 @@ one cycle to ``frame_end``), which gives at most 1,048 cycles from
 the previous frame end was one restart earlier, as shown above. The
 testbench measured at most 1,025 cycles over 8 seeds of its cases.
 
-The ``frame_end`` of a gap is decided on a symbol or eos whose newest ADC
-input comes at most FLUSH_CYCLES + 1 - CLEAR_CYCLES (129) cycles after the
-clearing zero cycle, because the eos is given in the last flush cycle at the
-latest. A triggering symbol with ``rok`` = 1 has its newest input at least
-RESTART_CYCLES after the clearing cycle. Both pass the same front end and
+The ``frame_end`` of a gap is decided on the eos at the latest, which is
+given in the last flush cycle, FLUSH_CYCLES + 1 - CLEAR_CYCLES (193) cycles
+after the clearing zero cycle. A triggering symbol with ``rok`` = 1 is
+interpolated from a sample taken at least RESTART_CYCLES after the clearing
+cycle, and the timing unit's start line holds that sample for 64 cycles,
+while an eos passes it at once. Both otherwise pass the same front end and
 gate, whose delays differ by less than 60 cycles. The values that follow
 are listed in the table below.
 
@@ -149,7 +150,7 @@ Quantity                                   Value           Derivation
 =========================================  ==============  ==========================================
 Frame end to ``fwd_free``, worst           1,048 cycles    Above
 Margin                                     172 cycles      16% of the worst case
-Clearing cycle to the latest frame end     129 cycles      FLUSH_CYCLES + 1 - CLEAR_CYCLES
+Clearing cycle to the latest frame end     129 cycles      FLUSH_CYCLES + 1 - CLEAR_CYCLES - 64
 RESTART_CYCLES                             1,409           1,048 + 172 + 129 + 60
 Frame end to the earliest detection        1,220 cycles    RESTART_CYCLES - 129 - 60
 Minimum restart gap (``adc_valid`` low)    1,600 cycles    CLEAR_CYCLES - 1 + RESTART_CYCLES, 1.42 us

@@ -141,9 +141,12 @@ restarts, so it needs no clearing at ``eos``.
 Local peak
 ----------
 
-While the timing loop is still acquiring, the slots can lie between the
-symbol instants, and a preamble then passes the threshold in two
-neighbouring windows. The loop later pulls each slot to the nearest symbol
+The timing unit estimates the timing at the start of every segment, so the
+slots of a burst lie within about 0.05 symbol of the symbol instants from
+its first symbol. Only after a step of the transmitter's timing inside a
+segment is the timing loop still acquiring when a preamble arrives. The
+slots can then lie between the symbol instants, and a preamble passes the
+threshold in two neighbouring windows. The loop later pulls each slot to the nearest symbol
 instant. If the earlier window were taken, its references could converge
 onto quantum symbols and the frame would be gated with the two kinds
 swapped. For example, with the slots 0.58 symbol before the reference
@@ -165,8 +168,8 @@ only acts where both windows pass. The slot of equal shares is taken.
 A slot grid within about 0.01 symbol of half a symbol from the reference
 instants is not resolved. Both windows then hold the same share up to the
 noise, and the timing loop leaves that point in a direction that the
-correlator cannot see. The unit testbench shows this in 1 of 120
-acquisitions of a sweep over the start offset (see Verification).
+correlator cannot see. This can happen only after a timing step inside a
+segment, never at the start of a burst.
 
 The expected preamble of a continued frame is checked with the threshold
 alone. Its slot is fixed by the frame count, the timing loop is locked by
@@ -242,7 +245,8 @@ End of a burst
 --------------
 
 When the ADC valid drops, the front end computes symbols from zeros, and
-about 80 of them follow the last real symbol before the ``eos``. The fill
+about 80 of them follow the last real symbol before the ``eos`` (the flush
+gives 96, and the timing unit's start line drops the last 16). The fill
 tag marks every symbol whose newest input sample is such a flush zero. The
 filters look ahead, so the first symbols with fill are still real, and the
 frame must end a fixed number K of slots after the first slot with fill.

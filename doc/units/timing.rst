@@ -7,13 +7,17 @@ Timing recovery
 ===============
 
 The timing unit (``prfe_timing``) takes the matched filter's output at two
-samples per symbol and delivers one on-time interpolant per symbol. A cubic
+samples per symbol and delivers one on-time interpolant per symbol. Samples
+first pass a start line of 32 samples. At the start of every segment the
+symbol timing is estimated feed-forward from the power of the stored samples,
+and the timing NCO is loaded with the estimate before the first of them is
+interpolated, so a burst is sampled on time from its first symbol. A cubic
 interpolator in Farrow form computes I and Q in parallel at a fractional
-position set by a timing NCO. The NCO asks for two interpolants per symbol,
-the on-time one and the midpoint before it. A Gardner detector compares them,
-and a proportional-integral loop filter steers the NCO's step. The loop is
-built for a transmitter symbol clock within 200 ppm of the ADC's, and its
-gains are set in the TIMING register.
+position set by the NCO. The NCO asks for two interpolants per symbol, the
+on-time one and the midpoint before it. A Gardner detector compares them,
+and a proportional-integral loop filter steers the NCO's step, so the loop
+tracks from the estimate. The loop is built for a transmitter symbol clock
+within 200 ppm of the ADC's, and its gains are set in the TIMING register.
 
 Every value in this section is an integer. The notation below is used
 throughout.
@@ -57,9 +61,71 @@ domain. They are listed below.
    ``busy``        out    1      Data in flight or an output register set
    ==============  =====  =====  ====================================================
 
-Input samples are numbered n = 0, 1, 2 and so on from reset, across all
-segments. An eos beat without a sample does not count. The value of sample n
-is x[n], taken for I and Q alike, and x[n] is 0 for n < 0.
+Start line
+----------
+
+Every input sample enters the start line, a delay of LINE_SAMPLES (32)
+samples. Samples are numbered j = 0, 1, 2 and so on within each segment, and
+an eos beat without a sample does not count. Sample j leaves the line when
+sample j + 32 of the same segment arrives. The line passes the rok and fill
+bits of each sample with it. At the end of a segment the line is emptied, so
+the last 32 samples of every segment are never interpolated. These are flush
+zeros, and the downconverter's flush is 64 cycles longer for them (see the
+section on streams between units). A segment of 32 samples or fewer gives no
+symbol.
+
+The samples that leave the line are numbered n = 0, 1, 2 and so on from
+reset, across all segments. The value of sample n is x[n], taken for I and Q
+alike, and x[n] is 0 for n < 0. The interpolator, the NCO and the loop below
+see only these samples.
+
+Start estimate
+--------------
+
+References and quantum symbols alternate, and a reference carries almost all
+of the power. The power of the matched filter's output therefore has a strong
+component at a quarter of the sample rate, whose phase gives the reference
+instants modulo 4 samples (a square-law timing estimator). The unit takes it
+over samples j = 8 to 23 of each segment, 16 samples or 4 reference periods.
+The first 8 samples are skipped because the filter's response to the first
+symbols of a burst is incomplete, which biased the estimate by 0.016 symbol
+in the sweep below. The arithmetic is given in the table below.
+
+.. table:: Start estimate arithmetic
+
+   ======  ================================================================  =============
+   Step    Value                                                             Signed width
+   ======  ================================================================  =============
+   w_j     rnd(i_j, 7)^2 + rnd(q_j, 7)^2                                     18
+   C       sum of w_j over j mod 4 = 0, less the sum over j mod 4 = 2         21
+   S       sum of w_j over j mod 4 = 3, less the sum over j mod 4 = 1         21
+   theta   angle of (C, S) in units of 2^-16 turn, by the CORDIC below       16 unsigned
+   tau     rnd((-theta) mod 2^16, 2) mod 2^14                                14 unsigned
+   ======  ================================================================  =============
+
+The angle is computed by a vectoring CORDIC. If C < 0, the vector is first
+negated and theta starts at 2^15, and otherwise it starts at 0. Then, for
+k = 0 to 11, if y >= 0 the step is x + (y >> k), y - (x >> k) and theta plus
+a_k, and otherwise x - (y >> k), y + (x >> k) and theta minus a_k, with the
+shifts arithmetic and the table a_k = 8192, 4836, 2555, 1297, 651, 326, 163,
+81, 41, 20, 10 and 5. Theta is taken modulo 2^16. x and y need 23 bits
+signed.
+
+tau is the position of a reference instant after sample j = 0, in units of
+2^-12 of a sample, modulo 4 samples. Symbols lie 2 samples apart, so the NCO
+is loaded with u = tau mod 8192 when sample j = 0 of the segment leaves the
+line, ahead of that sample's step. p becomes u and the kind becomes symbol
+if u < 4096, and otherwise p becomes u - 4096 and the kind becomes midpoint.
+The step W, the integrator, the detector's previous values and any pending
+update are kept.
+
+The estimate was measured on the model's front end at 13 taps, over bursts
+that start with a preamble at start offsets of 0.025 to 0.975 symbol in
+steps of 0.05, at -200, 0 and +200 ppm, with the burst levels of the sync
+unit testbench. The largest error was 0.046 symbol and the RMS error 0.017
+symbol (review test ``tests/review/start_estimate.py``, which also fails when
+the first 8 samples are taken in). The loop then pulls the remaining error
+in as it does any other.
 
 Interpolator
 ------------
@@ -120,7 +186,8 @@ symbol. At the nominal rate W is one sample, so an interpolant falls on every
 sample and every second one is a symbol.
 
 At each sample the NCO first takes the loop update that is due, if any (see
-the loop filter below), then steps as follows.
+the loop filter below), and the start estimate if the sample is the first of
+its segment, then steps as follows.
 
 #. If p >= 4096, no interpolant is produced and p becomes p - 4096.
 #. Otherwise an interpolant is produced with mu = p. With a = p + W, if
@@ -238,69 +305,89 @@ a loop outside the bounds above can oscillate or lose lock.
 
 Lock time is counted in symbols from the first symbol of a segment until the
 on-time interpolants stay within 0.05 samples of the transmitted symbol
-instants. The following runs of the model and the RTL, with the reset shifts
-and A = 8192 unless stated, give the figures below. The start offset is the
-time of the first transmitted symbol after sample 0, in symbols.
+instants. With the start estimate every run of the unit testbench in the
+table below is locked from its first symbol, and the mean and RMS errors are
+those of the second half of the run.
 
 .. table:: Lock time
 
    ==========================  ============  ========  ===========  ==============  =============
    Run                         Start offset  Clock     Lock         Mean error      RMS error
    ==========================  ============  ========  ===========  ==============  =============
-   nominal                     0.30          0 ppm     133 symbols  -0.0085 sample  0.0019 sample
-   plus200                     0.45          +200 ppm  169 symbols  0.0001 sample   0.0128 sample
-   minus200                    0.10          -200 ppm  104 symbols  0.0001 sample   0.0129 sample
-   halfsymbol                  0.50          0 ppm     227 symbols  0.0004 sample   0.0038 sample
-   amplitude16k (A = 16384,    0.25          +100 ppm  128 symbols  -0.0080 sample  0.0110 sample
+   nominal                     0.30          0 ppm     0 symbols    -0.0085 sample  0.0020 sample
+   plus200                     0.45          +200 ppm  0 symbols    0.0001 sample   0.0128 sample
+   minus200                    0.10          -200 ppm  0 symbols    0.0000 sample   0.0129 sample
+   halfsymbol                  0.50          0 ppm     0 symbols    0.0004 sample   0.0040 sample
+   amplitude16k (A = 16384,    0.25          +100 ppm  0 symbols    -0.0079 sample  0.0111 sample
    KP = 22, KI = 16)
    ==========================  ============  ========  ===========  ==============  =============
 
-A model sweep over start offsets from 0.05 to 0.95 symbols, at -200, 0 and
-+200 ppm and three noise seeds, locked within 251 symbols in every case. The
-lock time is therefore taken as 300 symbols (1,200 cycles) at the reset
-shifts. Model runs at each amplitude of the shift table, with its shifts,
-locked within 290 symbols at start offsets of 0.1 to 0.49 symbols and
--200, 0 and +200 ppm. Lock time grows as 1/G_p for smaller gains. The mean error depends on
-mu through the interpolator's error, and at an offset the NCO sweeps all of
-mu, so the RMS error then contains that bias.
+The loop alone acquires only after a step of the timing inside a segment.
+Before the start line was added (RTL of commit 6a816bc), a model sweep over
+start offsets from 0.05 to 0.95 symbols, at -200, 0 and +200 ppm and three
+noise seeds, locked within 251 symbols in every case, so the loop's own
+lock time is taken as 300 symbols (1,200 cycles) at the reset shifts. Lock
+time grows as 1/G_p for smaller gains. The mean error depends on mu through
+the interpolator's error, and at an offset the NCO sweeps all of mu, so the
+RMS error then contains that bias.
 
 Segments and side bits
 ----------------------
 
-An eos beat resets nothing. The unit passes it on after every symbol that
-was produced from samples up to the one that carried it. An eos that arrives
-with a sample leaves with that sample's last interpolant. One that arrives
-later leaves with the second interpolant of the last sample if that is still
-to come, and otherwise in a slot of its own. ``out_eos`` is asserted with
-``out_valid`` low when its slot holds a midpoint or nothing. While no sample
-arrives, the NCO, the loop filter, the window and every pending update hold,
-and the next segment resumes from them.
+An eos beat empties the start line and resets nothing else. The unit
+passes it on after every symbol that was produced from samples that left the
+line before it. An eos that arrives with a sample leaves with the last
+interpolant of the sample that leaves the line at that arrival, if any. One
+that arrives later leaves with the second interpolant of the last sample if
+that is still to come, and otherwise in a slot of its own. ``out_eos`` is
+asserted with ``out_valid`` low when its slot holds a midpoint or nothing.
+While no sample arrives, the NCO, the loop filter, the window and every
+pending update hold. The next segment resumes from them, except that the
+start estimate loads p and the kind.
 
-Each symbol carries the rok and fill bits of the sample that produced it,
-so both are tags of the newest input that the symbol depends on.
+Each symbol carries the rok and fill bits of the sample that left the line
+and produced it, so both are tags of the newest sample in its window.
 
 In the reference model (``model/timing.py``) a symbol beat carries the cycle
-of the sample that produced it, and an eos beat keeps its own cycle.
+of the newest sample in its window, the one that left the start line, and
+the cycle of the sample whose arrival pushed it out, from which the output
+latency of 8 or 9 cycles is counted. An eos beat keeps its own cycle. The
+first cycle is the one from which the block's latency is counted.
 
-A new burst starts at an arbitrary symbol phase against the held NCO. The
-loop then acquires as it does after reset, within the lock time above. The
-integrator keeps its frequency estimate, which stays valid while the
-transmitter's clock is unchanged. The slowest start is about half a symbol
-off, where the detector output is zero but unstable. The first preamble of
-the burst can fall within the acquisition and be missed, in which case the
-frame is acquired on a later preamble. A preamble that is found during the
-acquisition is taken by the frame synchronizer only in the window whose
-share is a local peak, so that its references do not converge onto quantum
-symbols. A slot grid within about 0.01 symbol of half a symbol is the
-exception, described in the frame synchronizer's section.
+The integrator keeps its frequency estimate across segments, which stays
+valid while the transmitter's clock is unchanged. A step of the
+transmitter's timing inside a segment, that is, without a gap of
+FLUSH_CYCLES, is not estimated again. The loop then acquires alone, within
+the lock time above, and a preamble that is found during that acquisition
+is taken by the frame synchronizer only in the window whose share is a
+local peak (see the frame synchronizer's section).
 
 Implementation
 --------------
 
+The start line is a circular buffer of 32 entries of 34 bits (I, Q, rok and
+fill). At each arrival the entry at the write pointer is read out as the
+sample leaving the line and then overwritten with the new sample, and the
+pointer advances modulo 32. Each entry has its own write enable, from which
+synthesis infers a clock gate per entry. A sample counter, saturating at 32
+and cleared by an eos or a reset, tells whether a sample leaves the line and
+whether it is the first of its segment. The pointer is not cleared at an
+eos.
+
+The start estimate takes the rounded samples in the cycle after their
+arrival, forms w_j a cycle later and adds it to C or S a cycle after that,
+so C and S are final 3 cycles after sample 23 arrives. The CORDIC then takes
+one cycle to negate and 12 cycles for its steps, and tau is registered a
+cycle later, 17 cycles after sample 23. Samples arrive at most every 2
+cycles, so sample 32, at whose arrival the NCO is loaded, comes at least 18
+cycles after sample 23. An assertion checks that the estimate is complete
+at the load.
+
 Each interpolant passes a pipeline of eight stages, and I and Q have their
 own datapaths. A multiplication takes two stages, partial products of half
 the fraction and then one carry-propagate sum. The stages below are counted
-in cycles from the arrival of the sample.
+in cycles from the arrival of the sample that pushes the interpolated
+sample out of the start line.
 
 .. table:: Pipeline
 
@@ -329,8 +416,10 @@ cycles after sample n_k. The queue is tagged with the sample number modulo 16 an
 holds six updates, the most that can be pending because symbols lie at least
 1.5 samples apart.
 
-``busy`` is asserted while any interpolant, eos or detector stage is in
-flight and while an output register is set. Updates waiting in the queue do
+``busy`` is asserted while any interpolant, eos, detector or start
+estimate stage is in flight and while an output register is set. Samples
+waiting in the start line do not assert it, because the line is emptied at
+the eos that ends their segment. Updates waiting in the queue do
 not assert it, because they need no clock until the next sample arrives.
 
 Verification
