@@ -15,6 +15,15 @@ CORRECTION_MAX = 1 << 10
 
 SIXTH          = 2796203
 
+# Segment start estimate
+ESTIMATE_FIRST   = 8
+ESTIMATE_SAMPLES = 16
+LINE_SAMPLES     = 32
+POWER_SHIFT      = 7
+CORDIC_STEPS     = 12
+HALF_TURN        = 1 << 15
+ARCTAN           = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
+
 
 # ======================================================================
 # Arithmetic helpers
@@ -58,6 +67,34 @@ def sixth(mu):
 
 
 # ======================================================================
+# Segment start estimate
+# ======================================================================
+
+def power(i, q):
+    a = round_half_up(i, POWER_SHIFT)
+    b = round_half_up(q, POWER_SHIFT)
+    return a * a + b * b
+
+
+def arctan(x, y):
+    """Angle of (x, y) in units of 2^-16 turn, by a vectoring CORDIC"""
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, HALF_TURN
+    for k in range(CORDIC_STEPS):
+        if y >= 0:
+            x, y, z = x + (y >> k), y - (x >> k), z + ARCTAN[k]
+        else:
+            x, y, z = x - (y >> k), y + (x >> k), z - ARCTAN[k]
+    return z & 0xFFFF
+
+
+def start_phase(cosine, sine):
+    """Reference instant in 2^-12 samples, modulo 4 samples"""
+    return round_half_up((-arctan(cosine, sine)) & 0xFFFF, 2) & 0x3FFF
+
+
+# ======================================================================
 # Timing recovery
 # ======================================================================
 
@@ -78,6 +115,44 @@ class TimingLoop:
         self.pending = []
         self.interpolants = 0
         self.trace = []
+        self.line = []
+        self.count = 0
+        self.cosine = 0
+        self.sine = 0
+        self.starts = []
+
+    def segment_end(self):
+        self.line = []
+        self.count = 0
+        self.cosine = 0
+        self.sine = 0
+
+    def take(self, i, q, tags):
+        """Enter one sample into the line, and return the interpolants of the one leaving it"""
+        j = self.count
+        self.count += 1
+        if ESTIMATE_FIRST <= j < ESTIMATE_FIRST + ESTIMATE_SAMPLES:
+            value = power(i, q)
+            if j % 4 == 0:
+                self.cosine += value
+            elif j % 4 == 2:
+                self.cosine -= value
+            elif j % 4 == 3:
+                self.sine += value
+            else:
+                self.sine -= value
+        self.line.append((i, q, tags))
+        if j < LINE_SAMPLES:
+            return None, []
+        if j == LINE_SAMPLES:
+            tau = start_phase(self.cosine, self.sine)
+            phase = tau & 0x1FFF
+            self.position = phase & 0xFFF
+            self.symbol_next = phase < ONE_SAMPLE
+            self.starts.append({'sample': self.sample, 'tau': tau,
+                                'cosine': self.cosine, 'sine': self.sine})
+        i, q, tags = self.line.pop(0)
+        return tags, self.push(i, q)
 
     def detect(self, symbol):
         gardner = ((symbol[0] - self.previous[0]) * self.midpoint[0]
@@ -140,11 +215,16 @@ def timing(cfg, stream, trace=None):
     out = []
     for beat in stream:
         if beat.get('eos'):
+            loop.segment_end()
             out.append({'eos': True, 'cycle': beat['cycle']})
             continue
-        for i, q in loop.push(beat['i'], beat['q']):
-            out.append({'i': i, 'q': q, 'rok': beat['rok'], 'fill': beat.get('fill', 0),
-                        'cycle': beat['cycle']})
+        # A symbol's cycle is that of the newest sample in its window, which
+        # left the line at the arrival of the issuing sample
+        tags, symbols = loop.take(beat['i'], beat['q'],
+                                  (beat['rok'], beat.get('fill', 0), beat['cycle']))
+        for i, q in symbols:
+            out.append({'i': i, 'q': q, 'rok': tags[0], 'fill': tags[1],
+                        'cycle': tags[2], 'issue': beat['cycle']})
     if trace is not None:
         trace.extend(loop.trace)
     return out
