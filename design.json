@@ -31,7 +31,8 @@
     "rtl/prfe_sync_tree.sv",
     "rtl/prfe_timing.sv",
     "rtl/prfe_timing_interp.sv",
-    "rtl/prfe_timing_loop.sv"
+    "rtl/prfe_timing_loop.sv",
+    "rtl/prfe_timing_start.sv"
   ],
   "inc": [],
   "clocks": [

@@ -10,7 +10,7 @@ package prfe_pkg;
   localparam int LINE_SLOTS     = 70;
 
   // Front end
-  localparam int FLUSH_CYCLES   = 320;
+  localparam int FLUSH_CYCLES   = 384;
   localparam int RESTART_CYCLES = 1409;
 
   // Back end

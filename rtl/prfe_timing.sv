@@ -25,6 +25,40 @@ module prfe_timing (
   localparam int LOOP_DELAY = 9;
 
   // ====================================================================
+  // Start line and estimate
+  // ====================================================================
+
+  logic        line_valid;
+  logic        line_first;
+  logic [15:0] line_i;
+  logic [15:0] line_q;
+  logic        line_rok;
+  logic        line_fill;
+  logic [11:0] start_position;
+  logic        start_symbol;
+  logic        start_busy;
+
+  prfe_timing_start u_start (
+    .clk            (clk),
+    .rst            (rst),
+    .in_valid       (in_valid),
+    .in_i           (in_i),
+    .in_q           (in_q),
+    .in_eos         (in_eos),
+    .in_rok         (in_rok),
+    .in_fill        (in_fill),
+    .line_valid     (line_valid),
+    .line_first     (line_first),
+    .line_i         (line_i),
+    .line_q         (line_q),
+    .line_rok       (line_rok),
+    .line_fill      (line_fill),
+    .start_position (start_position),
+    .start_symbol   (start_symbol),
+    .busy           (start_busy)
+  );
+
+  // ====================================================================
   // Sample window
   // ====================================================================
 
@@ -39,13 +73,13 @@ module prfe_timing (
         window_q[k] <= '0;
       end
       sample_count <= '0;
-    end else if (in_valid) begin
+    end else if (line_valid) begin
       for (int k = 0; k < 3; k++) begin
         window_i[k] <= window_i[k + 1];
         window_q[k] <= window_q[k + 1];
       end
-      window_i[3]  <= in_i;
-      window_q[3]  <= in_q;
+      window_i[3]  <= line_i;
+      window_q[3]  <= line_q;
       sample_count <= sample_count + 4'd1;
     end
   end
@@ -54,19 +88,25 @@ module prfe_timing (
   // Timing NCO
   // ====================================================================
 
+  // The first sample of a segment takes its position and kind from the
+  // start estimate instead of the held ones.
   logic [12:0] position;
   logic [12:0] step;
   logic        symbol_next;
+  logic [12:0] position_now;
+  logic        symbol_now;
   logic [13:0] after;
   logic [14:0] twice;
   logic        none;
   logic        single;
 
   always_comb begin
-    after  = 14'(position) + 14'(step);
-    twice  = 15'(position) + (15'(step) << 1);
-    none   = position[12];
-    single = !none && after[13:12] != 2'd0;
+    position_now = line_first ? {1'b0, start_position} : position;
+    symbol_now   = line_first ? start_symbol : symbol_next;
+    after        = 14'(position_now) + 14'(step);
+    twice        = 15'(position_now) + (15'(step) << 1);
+    none         = position_now[12];
+    single       = !none && after[13:12] != 2'd0;
   end
 
   // ====================================================================
@@ -96,23 +136,25 @@ module prfe_timing (
       fill_0         <= 1'b0;
       second_pending <= 1'b0;
       second_eos     <= 1'b0;
-    end else if (in_valid) begin
+    end else if (line_valid) begin
       valid_0        <= !none;
-      symbol_0       <= symbol_next;
-      rok_0          <= in_rok;
-      fill_0         <= in_fill;
+      symbol_0       <= symbol_now;
+      rok_0          <= line_rok;
+      fill_0         <= line_fill;
       second_pending <= !none && !single;
       second_eos     <= in_eos;
       if (none) begin
-        position <= {1'b0, position[11:0]};
-        eos_0    <= in_eos;
+        position    <= {1'b0, position_now[11:0]};
+        symbol_next <= symbol_now;
+        eos_0       <= in_eos;
       end else if (single) begin
         position    <= 13'(after - 14'd4096);
-        symbol_next <= !symbol_next;
+        symbol_next <= !symbol_now;
         eos_0       <= in_eos;
       end else begin
-        position <= 13'(twice - 15'd4096);
-        eos_0    <= 1'b0;
+        position    <= 13'(twice - 15'd4096);
+        symbol_next <= symbol_now;
+        eos_0       <= 1'b0;
       end
     end else if (second_pending) begin
       valid_0        <= 1'b1;
@@ -126,8 +168,8 @@ module prfe_timing (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      mu_0      <= position[11:0];
+    if (line_valid) begin
+      mu_0      <= position_now[11:0];
       tag_0     <= sample_count;
       second_mu <= after[11:0];
     end else if (second_pending) begin
@@ -291,7 +333,7 @@ module prfe_timing (
     .y_i            (y_i),
     .y_q            (y_q),
     .symbol_tag     (tag_s[STAGES]),
-    .sample_valid   (in_valid),
+    .sample_valid   (line_valid),
     .sample_count   (sample_count),
     .cfg_timing     (cfg_timing),
     .step           (step),
@@ -309,6 +351,7 @@ module prfe_timing (
   assign out_rok   = rok_s[STAGES];
   assign out_fill  = fill_s[STAGES];
 
-  assign busy = valid_0 || eos_0 || second_pending || (|valid_s) || (|eos_s) || loop_busy;
+  assign busy = valid_0 || eos_0 || second_pending || (|valid_s) || (|eos_s) || loop_busy
+              || start_busy;
 
 endmodule

@@ -23,7 +23,7 @@ LATENCY      = (8, 9)
 LOCK_SYMBOLS = 300
 LOCK_ERROR   = 0.05
 
-RTL = ['prfe_timing_interp.sv', 'prfe_timing_loop.sv', 'prfe_timing.sv']
+RTL = ['prfe_timing_interp.sv', 'prfe_timing_loop.sv', 'prfe_timing_start.sv', 'prfe_timing.sv']
 
 
 def fill_bit(cycle):
@@ -120,6 +120,26 @@ def eos_case():
     return {'name': 'eos_mix', 'timing': 0x00000000, 'cycles': cycles, 'eos_cover': True}
 
 
+def starts_case():
+    # Segments around the start line's length and the estimate's window,
+    # each at its own timing, some begun right after the previous eos
+    rng = random.Random(53)
+    lengths = [0, 1, 7, 8, 9, 23, 24, 25, 31, 32, 33, 34, 40, 64, 120, 400]
+    cycles = []
+    for index in range(96):
+        count = lengths[index % len(lengths)] if index < 64 else rng.randint(20, 300)
+        offset = rng.random()
+        ppm = rng.choice((-200.0, 0.0, 200.0))
+        samples = stimulus.samples(count, offset=offset, ppm=ppm, seed=300 + index) if count else []
+        cycles.extend(paced(samples, rok=lambda k: rng.randint(0, 1)))
+        delay = rng.choice((0, 0, 1, 2, 3)) if count else 1
+        while count and cycles[-1][0] == 0:
+            cycles.pop()
+        end_segment(cycles, delay)
+        cycles.extend([(0, 0, 0, 0, 0)] * rng.choice((0, 0, 1, 3, 40)))
+    return {'name': 'starts', 'timing': RESET_TIMING, 'cycles': cycles}
+
+
 def cases():
     return [
         signal_case('nominal', 8000, 0.30, 0.0),
@@ -133,6 +153,7 @@ def cases():
         full_scale_case('fullscale_strong', 0x00000000, 31),
         full_scale_case('fullscale_weak', 0x00001F1F, 32),
         eos_case(),
+        starts_case(),
     ]
 
 
@@ -140,8 +161,8 @@ def cases():
 # Simulation
 # ======================================================================
 
-def build(work):
-    sources = [os.path.join(ROOT, 'rtl', name) for name in RTL]
+def build(work, rtl):
+    sources = [os.path.join(rtl, name) for name in RTL]
     sources.append(os.path.join(HERE, 'tb_timing.sv'))
     command = ['verilator', '--binary', '--timing', '--assert', '-j', '4',
                '--timescale', '1ns/1ps', '-Wno-fatal', '--top-module', 'tb_timing',
@@ -215,8 +236,8 @@ def compare(expected, actual):
         for key in ('i', 'q', 'rok', 'fill'):
             if want[key] != got[key]:
                 return 'beat %d: %s differs (model %s, RTL %s)' % (index, key, want, got)
-        if got['cycle'] - want['cycle'] not in LATENCY:
-            return 'beat %d: latency %d cycles' % (index, got['cycle'] - want['cycle'])
+        if got['cycle'] - want['issue'] not in LATENCY:
+            return 'beat %d: latency %d cycles' % (index, got['cycle'] - want['issue'])
     return None
 
 
@@ -236,7 +257,8 @@ def lock_figures(case, trace):
     tail = errors[len(errors) // 2:]
     mean = sum(tail) / len(tail)
     rms = math.sqrt(sum((e - mean) ** 2 for e in tail) / len(tail))
-    expected_symbols = case['count'] / 2.0 * (1.0 + ppm * 1e-6)
+    # The last samples of the segment stay in the start line
+    expected_symbols = (case['count'] - model.LINE_SAMPLES) / 2.0 * (1.0 + ppm * 1e-6)
     return lock, mean, rms, len(trace), expected_symbols
 
 
@@ -244,10 +266,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'unit', 'timing'))
     parser.add_argument('--only', default=None)
+    parser.add_argument('--rtl', default=os.path.join(ROOT, 'rtl'), help='folder of the RTL under test')
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    binary = build(args.work)
+    binary = build(args.work, args.rtl)
 
     passed = 0
     failed = 0
@@ -290,12 +313,12 @@ def main():
 
         if problems:
             failed += 1
-            print('FAIL %-18s %s: %s' % (case['name'], detail, '; '.join(problems)))
+            print('CASE FAIL %-18s %s: %s' % (case['name'], detail, '; '.join(problems)))
         else:
             passed += 1
-            print('PASS %-18s %s' % (case['name'], detail))
+            print('CASE PASS %-18s %s' % (case['name'], detail))
 
-    print('%d passed, %d failed' % (passed, failed))
+    print('CASES %d run, %d failed' % (passed + failed, failed))
     return 1 if failed else 0
 
 

@@ -1,0 +1,260 @@
+// ----------------------------------------------------------------------
+// prfe_timing_start.sv    Start line and segment timing estimate
+// ----------------------------------------------------------------------
+
+module prfe_timing_start (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  input  logic        in_eos,
+  input  logic        in_rok,
+  input  logic        in_fill,
+  output logic        line_valid,
+  output logic        line_first,
+  output logic [15:0] line_i,
+  output logic [15:0] line_q,
+  output logic        line_rok,
+  output logic        line_fill,
+  output logic [11:0] start_position,
+  output logic        start_symbol,
+  output logic        busy
+);
+
+  localparam int LINE_SAMPLES   = 32;
+  localparam int ESTIMATE_FIRST = 8;
+  localparam int ESTIMATE_LAST  = 23;
+  localparam int CORDIC_STEPS   = 12;
+
+  localparam logic [15:0] ARCTAN [CORDIC_STEPS] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
+    16'd163,  16'd81,   16'd41,   16'd20,   16'd10,  16'd5
+  };
+
+  // ====================================================================
+  // Segment position
+  // ====================================================================
+
+  // Counts to 33, so that the first sample out of the line is known
+  logic [5:0] count;
+  logic [4:0] pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count   <= '0;
+      pointer <= '0;
+    end else begin
+      if (in_valid) begin
+        pointer <= pointer + 5'd1;
+      end
+      if (in_eos) begin
+        count <= '0;
+      end else if (in_valid && count != 6'(LINE_SAMPLES + 1)) begin
+        count <= count + 6'd1;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Line
+  // ====================================================================
+
+  logic [33:0] entry [LINE_SAMPLES];
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      entry[pointer] <= {in_fill, in_rok, in_q, in_i};
+    end
+  end
+
+  assign {line_fill, line_rok, line_q, line_i} = entry[pointer];
+
+  assign line_valid = in_valid && count >= 6'(LINE_SAMPLES);
+  assign line_first = in_valid && count == 6'(LINE_SAMPLES);
+
+  // ====================================================================
+  // Sample power
+  // ====================================================================
+
+  logic               take;
+  logic               round_valid;
+  logic               round_last;
+  logic [1:0]         round_class;
+  logic signed [9:0]  round_i;
+  logic signed [9:0]  round_q;
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
+
+  assign take  = in_valid && count >= 6'(ESTIMATE_FIRST) && count <= 6'(ESTIMATE_LAST);
+  assign sum_i = 17'($signed(in_i)) + 17'sd64;
+  assign sum_q = 17'($signed(in_q)) + 17'sd64;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      round_i     <= 10'(sum_i >>> 7);
+      round_q     <= 10'(sum_q >>> 7);
+      round_class <= count[1:0];
+      round_last  <= count == 6'(ESTIMATE_LAST);
+    end
+  end
+
+  logic        power_valid;
+  logic        power_last;
+  logic [1:0]  power_class;
+  logic [17:0] power;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      power_valid <= 1'b0;
+    end else begin
+      power_valid <= round_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_valid) begin
+      power       <= 18'(18'(round_i) * 18'(round_i)) + 18'(18'(round_q) * 18'(round_q));
+      power_class <= round_class;
+      power_last  <= round_last;
+    end
+  end
+
+  // ====================================================================
+  // Quarter-rate sums
+  // ====================================================================
+
+  // A segment's first sample clears the sums. It wins over a term still in
+  // flight from a segment that an eos has just ended.
+  logic               clear;
+  logic signed [20:0] cosine;
+  logic signed [20:0] sine;
+  logic               sums_done;
+
+  assign clear = in_valid && count == 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sums_done <= 1'b0;
+    end else begin
+      sums_done <= power_valid && power_last && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      cosine <= '0;
+      sine   <= '0;
+    end else if (power_valid) begin
+      case (power_class)
+        2'd0:    cosine <= cosine + 21'(power);
+        2'd2:    cosine <= cosine - 21'(power);
+        2'd3:    sine   <= sine + 21'(power);
+        default: sine   <= sine - 21'(power);
+      endcase
+    end
+  end
+
+  // ====================================================================
+  // Vectoring CORDIC
+  // ====================================================================
+
+  logic               running;
+  logic [3:0]         cordic_step;
+  logic signed [22:0] cordic_x;
+  logic signed [22:0] cordic_y;
+  logic [15:0]        cordic_z;
+  logic signed [22:0] shifted_x;
+  logic signed [22:0] shifted_y;
+  logic               finish;
+
+  assign shifted_x = cordic_x >>> cordic_step;
+  assign shifted_y = cordic_y >>> cordic_step;
+  assign finish    = running && cordic_step == 4'(CORDIC_STEPS - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+    end else if (sums_done) begin
+      running <= 1'b1;
+    end else if (finish) begin
+      running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sums_done) begin
+      cordic_step <= '0;
+      if (cosine < 0) begin
+        cordic_x <= -23'(cosine);
+        cordic_y <= -23'(sine);
+        cordic_z <= 16'h8000;
+      end else begin
+        cordic_x <= 23'(cosine);
+        cordic_y <= 23'(sine);
+        cordic_z <= 16'h0000;
+      end
+    end else if (running) begin
+      cordic_step <= cordic_step + 4'd1;
+      if (!cordic_y[22]) begin
+        cordic_x <= cordic_x + shifted_y;
+        cordic_y <= cordic_y - shifted_x;
+        cordic_z <= cordic_z + ARCTAN[cordic_step];
+      end else begin
+        cordic_x <= cordic_x - shifted_y;
+        cordic_y <= cordic_y + shifted_x;
+        cordic_z <= cordic_z - ARCTAN[cordic_step];
+      end
+    end
+  end
+
+  // ====================================================================
+  // Start phase
+  // ====================================================================
+
+  // The last step's angle is taken here directly, so the phase is ready
+  // one cycle after the step counter ends.
+  logic [15:0] angle;
+  logic [16:0] reversed;
+  logic [12:0] phase;
+  logic        ready;
+
+  always_comb begin
+    angle    = (!cordic_y[22]) ? cordic_z + ARCTAN[cordic_step] : cordic_z - ARCTAN[cordic_step];
+    reversed = 17'(16'(-angle)) + 17'd2;
+    phase    = reversed[14:2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else if (clear) begin
+      ready <= 1'b0;
+    end else if (finish) begin
+      ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      start_position <= phase[11:0];
+      start_symbol   <= !phase[12];
+    end
+  end
+
+  assign busy = round_valid || power_valid || sums_done || running;
+
+`ifndef SYNTHESIS
+  // The estimate must be complete when the first sample leaves the line
+  a_start_ready: assert property (@(posedge clk) disable iff (rst) line_first |-> ready);
+`endif
+
+endmodule
