@@ -202,14 +202,13 @@ def rrc_pulse(t, rolloff):
 class Burst:
     """Consecutive slots sent without a break"""
 
-    def __init__(self, training_pairs, frames, blanks=()):
+    def __init__(self, frames, blanks=()):
         # frames: list of (refs, preamble pattern or None for a wrong one)
-        self.training_pairs = training_pairs
-        self.frames     = frames
-        self.blanks     = list(blanks)
+        self.frames = frames
+        self.blanks = list(blanks)
 
     def pairs(self):
-        return self.training_pairs + sum(refs for refs, _ in self.frames)
+        return sum(refs for refs, _ in self.frames)
 
     def cycles(self):
         return self.pairs() * 2 * CYCLES_PER_SLOT
@@ -263,9 +262,6 @@ class Timeline:
                 send(complex(channel.random.gauss(0.0, channel.quantum),
                              channel.random.gauss(0.0, channel.quantum)))
 
-            for _ in range(piece.training_pairs):
-                send(complex(channel.reference, 0.0))
-                quantum()
             for refs, pattern in piece.frames:
                 turns = preamble_turns(pattern) if pattern is not None else [0] * PREAMBLE_REFS
                 for j in range(refs):
@@ -461,11 +457,6 @@ def write_case(case, folder):
 # Runs
 # ======================================================================
 
-# Unmodulated training pairs ahead of each burst's first frame, longer than
-# the timing loop's lock time of 300 symbols
-TRAINING_PAIRS = 160
-
-
 def frames_of(count, blocks, pattern=PREAMBLE):
     return [(blocks * BLOCK_REFS, pattern)] * count
 
@@ -538,7 +529,7 @@ def run_workload():
     cfg = base_config(frame_blocks=4)
     frames = frames_of(3, 4)
     timeline = Timeline(channel)
-    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.burst(Burst(frames))
     timeline.sent = sent_in(frames)
     case, _ = traffic_case("workload", channel, cfg, timeline, steady=(BLOCK_REFS, 2 * RELEASE_DEPTH))
     return case
@@ -567,11 +558,11 @@ def run_ppm(name, ppm):
     first = frames_of(3 if ppm > 0 else 2, 2)
     second = frames_of(1, 2)
     timeline = Timeline(channel, free_running=True)
-    timeline.burst(Burst(TRAINING_PAIRS, first))
+    timeline.burst(Burst(first))
 
     # An odd number of half symbols, so the next burst starts off the old timing
     timeline.gap(odd_half_symbols(FLUSH_CYCLES + RESTART_CYCLES + 400))
-    timeline.burst(Burst(TRAINING_PAIRS, second))
+    timeline.burst(Burst(second))
     timeline.sent = sent_in(first) + sent_in(second)
     case, trace = traffic_case(name, channel, cfg, timeline)
 
@@ -586,14 +577,14 @@ def run_ppm(name, ppm):
 
 
 def run_idle():
-    # Registers are written without read-back and the training is short, so
-    # that the first preamble is decided about 1,000 cycles after reset,
-    # well inside the restart time.
+    # Registers are written without read-back and the burst starts on its
+    # preamble, so that the first preamble is decided well inside the
+    # restart time after reset.
     channel = Channel(seed=4)
     cfg = base_config(frame_blocks=1)
     frames = frames_of(1, 1)
     timeline = Timeline(channel)
-    timeline.burst(Burst(SHORT_TRAINING, frames))
+    timeline.burst(Burst(frames))
     timeline.sent = sent_in(frames)
     case, _ = traffic_case("idle", channel, cfg, timeline)
     case.info[INFO_IDLE_CYCLES] = 20000
@@ -606,43 +597,42 @@ def run_partial():
     cfg = base_config(frame_blocks=1)
     cfg["NCO_FREQ"] = NCO_FREQ_QUARTER
     timeline = Timeline(channel)
-    burst = Burst(TRAINING_PAIRS, frames_of(1, 1))
-    for _ in range(3):
+    # 25% duty, with gaps that put each burst at another symbol phase
+    burst = Burst(frames_of(1, 1))
+    for index in range(3):
         timeline.burst(burst)
-        timeline.gap(3 * burst.cycles())
+        timeline.gap(3 * burst.cycles() + 1 + index)
     timeline.sent = 3 * BLOCK_REFS
     case, _ = traffic_case("partial", channel, cfg, timeline, drain=False)
     return case
 
 
-# Training pairs and references of each burst, and the gap after it. Frames
-# are two blocks long, so 256 + k ends the second block after k references.
-# A burst with short training after a gap below the restart time is a
-# missed frame. Bursts with no training after gaps of 1,300 to 1,700 cycles
-# bring the first preamble's decision to the restart time (missed after
-# 1,300 and 1,330, acquired after 1,400).
-SHORT_TRAINING = 16
-
+# References of each burst, which starts on its preamble, and the gap after
+# it. Frames are two blocks long, so 256 + k ends the second block after k
+# references. The gaps take every residue modulo 8 cycles, so the bursts
+# start at every half-symbol phase against the held timing. A burst after a
+# gap below the minimum restart gap can lose its first preamble, and the
+# gaps of 1,300 to 1,703 cycles bring its decision to the restart time.
 GAP_BURSTS = [
-    (TRAINING_PAIRS, BLOCK_REFS + 1,   FLUSH_CYCLES),
-    (SHORT_TRAINING, BLOCK_REFS + 2,   2000),
-    (TRAINING_PAIRS, BLOCK_REFS + 10,  FLUSH_CYCLES + 4),
-    (SHORT_TRAINING, BLOCK_REFS + 31,  1600),
-    (TRAINING_PAIRS, BLOCK_REFS + 32,  FLUSH_CYCLES + RESTART_CYCLES),
-    (SHORT_TRAINING, BLOCK_REFS + 33,  700),
-    (SHORT_TRAINING, BLOCK_REFS + 80,  1800),
-    (TRAINING_PAIRS, BLOCK_REFS + 128, FLUSH_CYCLES + 8),
-    (SHORT_TRAINING, 40,               1500),
-    (TRAINING_PAIRS, BLOCK_REFS + 200, 1400),
-    (TRAINING_PAIRS, 100,              2400),
-    (TRAINING_PAIRS, BLOCK_REFS + 254, FLUSH_CYCLES),
-    (SHORT_TRAINING, BLOCK_REFS + 255, 1600),
-    (0,              BLOCK_REFS + 20,  1300),
-    (0,              BLOCK_REFS + 21,  1330),
-    (0,              BLOCK_REFS + 22,  1400),
-    (0,              BLOCK_REFS + 23,  1600),
-    (0,              BLOCK_REFS + 24,  1700),
-    (TRAINING_PAIRS, 2 * BLOCK_REFS,   0),
+    (BLOCK_REFS + 1,   FLUSH_CYCLES),
+    (BLOCK_REFS + 2,   2001),
+    (BLOCK_REFS + 10,  FLUSH_CYCLES + 5),
+    (BLOCK_REFS + 31,  1602),
+    (BLOCK_REFS + 32,  FLUSH_CYCLES + RESTART_CYCLES),
+    (BLOCK_REFS + 33,  703),
+    (BLOCK_REFS + 80,  1806),
+    (BLOCK_REFS + 128, FLUSH_CYCLES + 7),
+    (40,               1501),
+    (BLOCK_REFS + 200, 1403),
+    (100,              2405),
+    (BLOCK_REFS + 254, FLUSH_CYCLES + 2),
+    (BLOCK_REFS + 255, 1606),
+    (BLOCK_REFS + 20,  1300),
+    (BLOCK_REFS + 21,  1331),
+    (BLOCK_REFS + 22,  1404),
+    (BLOCK_REFS + 23,  1603),
+    (BLOCK_REFS + 24,  1700),
+    (2 * BLOCK_REFS,   0),
 ]
 
 # Bursts with a blanking shorter than the flush, so with no end of segment.
@@ -656,10 +646,10 @@ BLANK_GAP    = 1700
 
 def blank_burst(cycles):
     if cycles < 250:
-        return Burst(TRAINING_PAIRS, [(BLOCK_REFS, PREAMBLE)],
+        return Burst([(BLOCK_REFS, PREAMBLE)],
                      blanks=[(BLANK_START, BLANK_START + cycles)])
-    start = (TRAINING_PAIRS + BLOCK_REFS - 40) * 2 * CYCLES_PER_SLOT
-    return Burst(TRAINING_PAIRS, [(BLOCK_REFS, PREAMBLE), (200, PREAMBLE), (BLOCK_REFS, PREAMBLE)],
+    start = (BLOCK_REFS - 40) * 2 * CYCLES_PER_SLOT
+    return Burst([(BLOCK_REFS, PREAMBLE), (200, PREAMBLE), (BLOCK_REFS, PREAMBLE)],
                  blanks=[(start, start + cycles)])
 
 
@@ -670,8 +660,8 @@ def run_gaps():
 
     # Blanking shorter than the flush inside the first frame
     blanks = [(1800, 1805), (2200, 2300), (2700, 2700 + FLUSH_CYCLES - 1)]
-    for index, (training, refs, gap) in enumerate(GAP_BURSTS):
-        timeline.burst(Burst(training, [(refs, PREAMBLE)], blanks=blanks if index == 0 else ()))
+    for index, (refs, gap) in enumerate(GAP_BURSTS):
+        timeline.burst(Burst([(refs, PREAMBLE)], blanks=blanks if index == 0 else ()))
         if gap:
             timeline.gap(gap)
     for cycles in BLANK_CYCLES:
@@ -689,7 +679,7 @@ def run_lock():
     frames = [(refs, PREAMBLE), (refs, PREAMBLE), (refs, None), (refs, None),
               (refs, PREAMBLE), (refs, PREAMBLE)]
     timeline = Timeline(channel)
-    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.burst(Burst(frames))
 
     # The fourth frame is the second miss in a row, so it is not opened
     timeline.sent = 5 * refs
@@ -707,7 +697,7 @@ def run_edge():
     cfg["TIMING"] = 0x0000_1218
     frames = frames_of(2, 1)
     timeline = Timeline(channel)
-    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.burst(Burst(frames))
     timeline.sent = sent_in(frames)
     case, trace = traffic_case("edge", channel, cfg, timeline)
     full = (-32768, 32767)
@@ -734,10 +724,10 @@ def two_segment_case(name, first, second, event):
 def run_sreset():
     cfg = base_config(frame_blocks=1)
     first = Timeline(Channel(seed=9))
-    first.burst(Burst(TRAINING_PAIRS, frames_of(3, 1)))
+    first.burst(Burst(frames_of(3, 1)))
     first.sent = None
     second = Timeline(Channel(seed=10))
-    second.burst(Burst(TRAINING_PAIRS, frames_of(1, 1)))
+    second.burst(Burst(frames_of(1, 1)))
     second.sent = BLOCK_REFS
     return two_segment_case("sreset", (first, cfg, True), (second, cfg, True), event=5000)
 
@@ -745,12 +735,12 @@ def run_sreset():
 def run_resets_both():
     cfg = base_config(frame_blocks=1)
     first = Timeline(Channel(seed=11, ppm=150.0))
-    first.burst(Burst(16, frames_of(1, 1), blanks=[(700, 900)]))
+    first.burst(Burst(frames_of(1, 1), blanks=[(700, 900)]))
     first.gap(500)
-    first.burst(Burst(16, frames_of(1, 1)))
+    first.burst(Burst(frames_of(1, 1)))
     first.sent = None
     second = Timeline(Channel(seed=12))
-    second.burst(Burst(TRAINING_PAIRS, frames_of(1, 1)))
+    second.burst(Burst(frames_of(1, 1)))
     second.sent = BLOCK_REFS
     case = two_segment_case("resets_both", (first, cfg, False), (second, cfg, True), event=200)
     return case
@@ -761,7 +751,7 @@ def run_hreset():
     cfg = base_config(frame_blocks=1)
     frames = frames_of(3, 1)
     timeline = Timeline(channel)
-    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.burst(Burst(frames))
     timeline.sent = sent_in(frames)
     case, _ = traffic_case("hreset", channel, cfg, timeline)
     case.info[INFO_EVENT_ADC] = 600
@@ -780,7 +770,7 @@ def run_regs():
     cfg = base_config(frame_blocks=1)
     frames = frames_of(1, 1)
     timeline = Timeline(channel)
-    timeline.burst(Burst(TRAINING_PAIRS, frames))
+    timeline.burst(Burst(frames))
     timeline.sent = sent_in(frames)
     case, _ = traffic_case("regs", channel, cfg, timeline)
     return case

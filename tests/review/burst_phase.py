@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 
 import generate
 from generate import (CYCLES_PER_SLOT, FLUSH_CYCLES, PREAMBLE_REFS, RESTART_CYCLES,
-                      TRAINING_PAIRS, Burst, Channel, Timeline, base_config, expected,
+                      Burst, Channel, Timeline, base_config, expected,
                       frames_of, odd_half_symbols, tail)
 
 # ======================================================================
@@ -35,10 +35,10 @@ GAPS = [odd_half_symbols(FLUSH_CYCLES + RESTART_CYCLES + extra) for extra in (40
 
 def timeline_of(channel):
     timeline = Timeline(channel, free_running=True)
-    timeline.burst(Burst(TRAINING_PAIRS, frames_of(1, 1)))
+    timeline.burst(Burst(frames_of(1, 1)))
     for gap in GAPS:
         timeline.gap(gap)
-        timeline.burst(Burst(0, frames_of(FRAMES, 1)))
+        timeline.burst(Burst(frames_of(FRAMES, 1)))
     return timeline
 
 # ======================================================================
@@ -125,7 +125,8 @@ def main():
     if not frames:
         print("FAIL no frame acquired")
         failures += 1
-    print(f"REVIEW {'FAIL' if failures else 'PASS'} burst_phase, {failures} failures")
+    print(f"CASE {'FAIL' if failures else 'PASS'} burst_phase: {failures} failures")
+    print(f"CASES 1 run, {int(failures != 0)} failed")
     return 1 if failures else 0
 
 
