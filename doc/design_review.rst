@@ -19,7 +19,10 @@ covers it. Rows R1 to R11 come from the first pass over the plan and rows S1
 to S4 from a second pass. Rows A1 to A6 come from the same kind of review of
 the specification, after it had changed the plan's architecture (segments,
 the restart tag, the block schedule and the register crossing), and row A7
-from working the fix of A2 through the restart rule.
+from working the fix of A2 through the restart rule. Rows B1 to B7 come from
+working concrete cases through the specification's sections on the timing
+unit's start line and estimate, the fix of S1, before the model and the RTL
+took them.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -121,14 +124,20 @@ from working the fix of A2 through the restart rule.
        symbol off after a gap whose length is not a multiple of the symbol
        period at 200 ppm.
      - High
-     - Open. The fix is to store samples ahead of the interpolator and
-       estimate the timing over the stored preamble before interpolating
-       the burst.
-     - Model-level case tests/review/burst_phase.py (``make -f
-       tests/bench.mk review``): bursts with no lead-in after gaps of an
-       odd number of half symbols at +200 ppm. It fails, with references
-       only 5.4 to 6.5 dB above the quantum symbols in the first
-       preambles against the 10 dB it requires. Listed as open.
+     - Fixed. A start line of 32 samples ahead of the interpolator, and a
+       square-law estimate of the reference instants over samples 8 to 23
+       of each segment, loaded into the timing NCO when the segment's
+       first sample leaves the line. The flush grows to 384 cycles to
+       cover the line. The lead-in is removed from the specification and
+       the bench.
+     - Model-level case tests/review/burst_phase.py: bursts with no
+       lead-in after gaps of an odd number of half symbols at +200 ppm,
+       every first preamble acquired with references at least 10 dB over
+       the quantum symbols. tests/review/start_estimate.py (estimate
+       within 0.1 symbol over 60 bursts). Timing unit bench, case starts.
+       Bench runs gaps, partial, ppm_plus and ppm_minus with bursts that
+       start on their preambles after gaps of every residue modulo 8
+       cycles.
    * - S2
      - The forward pass has no defined starting phase after a gap, so the
        first symbols of a burst are rotated by an error that decays over
@@ -163,12 +172,15 @@ from working the fix of A2 through the restart rule.
      - High
      - Acquisition only at a local peak of the correlation share, with the
        look-ahead line grown to 70 slots for the extra slot of decision.
-       Partly fixed: where the slot grid lies within about 0.01 symbol of
-       half a symbol from the references, both windows have the same share
-       and no rule on the share can decide. That remainder is open with S1.
+       Where the slot grid lies within about 0.01 symbol of half a symbol
+       from the references, both windows have the same share and no rule
+       on the share can decide. With the fix of S1 the grid lies within
+       about 0.05 symbol of the symbol instants from a burst's first
+       symbol, so that case remains only after a timing step inside a
+       segment.
      - Sync unit bench, bursts starting with the preamble at start phases
-       0.05 to 0.95 symbol and 200 ppm either way (129 of 130 pass, and 6
-       of 235 sync cases fail in all, each at such a phase).
+       0.0125 to 0.9875 symbol and 200 ppm either way, through the front
+       end's models. All 235 sync cases pass.
    * - A2
      - About 12 flush slots pass the gate while the frame is still locked,
        and a burst that ends on a frame boundary opens one more frame of
@@ -219,3 +231,72 @@ from working the fix of A2 through the restart rule.
        from that point (1,409).
      - Downconverter unit bench, case clear (gaps of 191, 192, 193, 276 and
        319 cycles), and bench run gaps.
+   * - B1
+     - The estimate window was fixed to samples 8 to 23 of each segment. When
+       the ADC valid rises 16 samples or more before the burst, the window
+       holds noise, and the first preamble is sampled up to half a symbol
+       off (worked with leads of 0 to 64 samples: worst error 0.09 symbol
+       with no lead, 0.5 symbol from a lead of 16 samples).
+     - High
+     - The estimate starts on power. The first sample without fill whose
+       power reaches 16 START_LEVEL (TIMING[23:16], reset 64) triggers it,
+       the window is 8 to 23 samples after the trigger, a sample with fill
+       in the window cancels it, and the NCO is loaded when the trigger
+       sample leaves the line.
+     - tests/review/start_estimate.py with leads of 0, 16 and 64 samples
+       of noise ahead of each burst (fails with START_LEVEL at 0). Timing
+       unit bench, case starts (leads of 4 to 40 samples and fill
+       stretches, against the model).
+   * - B2
+     - The skip of 8 samples and the accuracy figures held only at 13 taps
+       and for one preamble pattern, and the window took in samples
+       centred before the burst at 17 to 25 taps.
+     - Low
+     - The trigger of B1 places the window on the burst at every tap
+       count. Accuracy is given per tap count over random preambles.
+     - tests/review/start_estimate.py at 13, 17, 21 and 25 taps, each
+       burst with its own random preamble (worst 0.077 symbol).
+   * - B3
+     - w_j was given as 18 bits signed, which cannot hold 131,072 when I
+       and Q are both at full scale.
+     - Low
+     - w_j is 18 bits unsigned, as the RTL has it.
+     - Timing unit bench, case start_corners (full-scale samples in one
+       quarter-rate phase at a time, C and S at about 2^19 of either sign,
+       and C = S = 0), against the model.
+   * - B4
+     - The budget from the last window sample to the load was not written
+       register by register, and read as having no cycle to spare.
+     - Low
+     - The specification gives the pipeline cycle by cycle: tau is ready
+       16 cycles after the last window sample and the load comes 18 cycles
+       after it at the earliest.
+     - RTL assertion a_start_ready at every load, in the timing unit
+       bench and the bench. A copy whose CORDIC never starts fails it.
+   * - B5
+     - It was not stated when C and S are cleared, nor what happens to an
+       estimate still in flight at an eos.
+     - Low
+     - The sums are cleared at the trigger, and an eos drops samples in
+       flight and clears the trigger and a result not yet loaded.
+     - Timing unit bench, cases starts (segments of 0 to 400 samples, some
+       begun in the cycle after the eos) and eos_mix, against the model.
+   * - B6
+     - The lock time table predated the estimate.
+     - Low
+     - Measured again with the estimate. Every run locks from its first
+       symbol, and the loop's own lock time is kept for a timing step
+       inside a segment.
+     - Timing unit bench, lock cases nominal, plus200, minus200,
+       halfsymbol and amplitude16k.
+   * - B7
+     - The verification of the new logic was not planned: no comparison
+       of the estimate with the model over the whole circle of tau, no
+       corner values, no four-state run, no mutants.
+     - Medium
+     - The timing unit bench compares every beat with the model over
+       bursts at start offsets of 0 to 2 symbols, with leads, fill
+       stretches and full-scale input. The four-state reset run and the
+       sign-off mutants cover the new module with the rest of the block.
+     - Timing unit bench, cases starts and start_corners. The block's
+       four-state reset run and the mutant draw of the sign-off command.

@@ -210,7 +210,7 @@ RO/WC counters are cleared by any write, whatever its data.
    0x01C        CORR         RW      0x0000_0080    Preamble detection threshold
    0x020        PREAMBLE0    RW      0x0000_0000    Preamble symbols 0 to 15
    0x024        PREAMBLE1    RW      0x0000_0000    Preamble symbols 16 to 31
-   0x028        TIMING       RW      0x0000_0E14    Timing loop shifts
+   0x028        TIMING       RW      0x0040_0E14    Timing loop shifts, start level
    0x02C        GAIN         RW      0x7000_2000    Kalman gains
    0x030        FLOOR        RW      0x0000_0000    Reference magnitude floor
    0x034        STATUS       RO      see below      Lock and idle state
@@ -245,6 +245,7 @@ the table below. Bits that the table does not name are reserved.
    PREAMBLE1     31:0     SYMBOLS       0         Symbol j (16 to 31) in bits 2j-31:2j-32, in quarter turns
    TIMING        4:0      KP            20        Proportional shift of the timing loop
    TIMING        12:8     KI            14        Integral shift of the timing loop
+   TIMING        23:16    START_LEVEL   64        Power that starts the timing estimate
    GAIN          15:0     FORWARD       0x2000    Forward gain, unsigned fraction, 0x10000 is 1
    GAIN          31:16    BACKWARD      0x7000    Backward gain, unsigned fraction, 0x10000 is 1
    FLOOR         15:0     FLOOR         0         Reference magnitude below which a reference is weak

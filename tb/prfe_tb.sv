@@ -45,7 +45,7 @@ module prfe_tb;
   localparam int  SRESET_DONE         = 9;
 
   // TIMING register, reset value and implemented bits
-  localparam logic [31:0] TIMING_RESET = 32'h0000_0E14;
+  localparam logic [31:0] TIMING_RESET = 32'h0040_0E14;
   localparam logic [31:0] TIMING_MASK  = 32'hFFFF_FFFF;
 
   // ====================================================================

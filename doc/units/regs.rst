@@ -164,7 +164,7 @@ Sample side
 The configuration registers reset on ``srst_s`` to the values of the register
 map. Only the defined fields are stored. Reserved bits of CTRL, FRAME, CORR,
 FLOOR and COEF read as 0 and are 0 in ``cfg_*``. TIMING keeps all 32 bits,
-and its reset value TIMING_RESET (0x0000_0E14) must stay equal to the one in
+and its reset value TIMING_RESET (0x0040_0E14) must stay equal to the one in
 the timing unit's section. A write takes effect at one ``clk_s`` edge for the
 whole register.
 

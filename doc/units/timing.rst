@@ -85,47 +85,78 @@ Start estimate
 References and quantum symbols alternate, and a reference carries almost all
 of the power. The power of the matched filter's output therefore has a strong
 component at a quarter of the sample rate, whose phase gives the reference
-instants modulo 4 samples (a square-law timing estimator). The unit takes it
-over samples j = 8 to 23 of each segment, 16 samples or 4 reference periods.
-The first 8 samples are skipped because the filter's response to the first
-symbols of a burst is incomplete, which biased the estimate by 0.016 symbol
-in the sweep below. The arithmetic is given in the table below.
+instants modulo 4 samples (a square-law timing estimator).
+
+The ADC valid can rise some time before a burst, so the estimate starts on
+the burst's power rather than on the segment. The first sample j = T of a
+segment without fill whose power w_j reaches 16 START_LEVEL triggers it.
+START_LEVEL is the field TIMING[23:16]. The estimate is then taken over the
+samples T + 8 to T + 23, 16 samples or 4 reference periods, counted as
+k = j - T. The first 8 samples after the trigger are skipped because the
+filter's response to the first symbols of a burst is incomplete, which
+biased the estimate by 0.016 symbol when they were taken in. A sample with
+fill among T + 1 to T + 23 cancels the trigger, and the next sample that
+reaches the level triggers again. Each segment loads at most one estimate,
+and a segment in which nothing reaches the level loads none. The
+arithmetic is given in the table below.
 
 .. table:: Start estimate arithmetic
 
-   ======  ================================================================  =============
-   Step    Value                                                             Signed width
-   ======  ================================================================  =============
-   w_j     rnd(i_j, 7)^2 + rnd(q_j, 7)^2                                     18
-   C       sum of w_j over j mod 4 = 0, less the sum over j mod 4 = 2         21
-   S       sum of w_j over j mod 4 = 3, less the sum over j mod 4 = 1         21
+   ======  ================================================================  ===============
+   Step    Value                                                             Width
+   ======  ================================================================  ===============
+   w_j     rnd(i_j, 7)^2 + rnd(q_j, 7)^2                                     18 unsigned
+   C       sum of w_j over k mod 4 = 0, less the sum over k mod 4 = 2         21 signed
+   S       sum of w_j over k mod 4 = 3, less the sum over k mod 4 = 1         21 signed
    theta   angle of (C, S) in units of 2^-16 turn, by the CORDIC below       16 unsigned
    tau     rnd((-theta) mod 2^16, 2) mod 2^14                                14 unsigned
-   ======  ================================================================  =============
+   ======  ================================================================  ===============
 
 The angle is computed by a vectoring CORDIC. If C < 0, the vector is first
 negated and theta starts at 2^15, and otherwise it starts at 0. Then, for
-k = 0 to 11, if y >= 0 the step is x + (y >> k), y - (x >> k) and theta plus
-a_k, and otherwise x - (y >> k), y + (x >> k) and theta minus a_k, with the
-shifts arithmetic and the table a_k = 8192, 4836, 2555, 1297, 651, 326, 163,
+s = 0 to 11, if y >= 0 the step is x + (y >> s), y - (x >> s) and theta plus
+a_s, and otherwise x - (y >> s), y + (x >> s) and theta minus a_s, with the
+shifts arithmetic and the table a_s = 8192, 4836, 2555, 1297, 651, 326, 163,
 81, 41, 20, 10 and 5. Theta is taken modulo 2^16. x and y need 23 bits
-signed.
+signed. C = S = 0 gives an arbitrary but defined tau.
 
-tau is the position of a reference instant after sample j = 0, in units of
+tau is the position of a reference instant after sample T, in units of
 2^-12 of a sample, modulo 4 samples. Symbols lie 2 samples apart, so the NCO
-is loaded with u = tau mod 8192 when sample j = 0 of the segment leaves the
-line, ahead of that sample's step. p becomes u and the kind becomes symbol
-if u < 4096, and otherwise p becomes u - 4096 and the kind becomes midpoint.
-The step W, the integrator, the detector's previous values and any pending
-update are kept.
+is loaded with u = tau mod 8192 when sample T leaves the line, ahead of that
+sample's step. p becomes u and the kind becomes symbol if u < 4096, and
+otherwise p becomes u - 4096 and the kind becomes midpoint. The step W, the
+integrator, the detector's previous values and any pending update are kept.
+The samples ahead of T are interpolated at the timing held before.
 
-The estimate was measured on the model's front end at 13 taps, over bursts
-that start with a preamble at start offsets of 0.025 to 0.975 symbol in
-steps of 0.05, at -200, 0 and +200 ppm, with the burst levels of the sync
-unit testbench. The largest error was 0.046 symbol and the RMS error 0.017
-symbol (review test ``tests/review/start_estimate.py``, which also fails when
-the first 8 samples are taken in). The loop then pulls the remaining error
-in as it does any other.
+START_LEVEL sets the trigger at a quarter of the reference peak power, that
+is half its amplitude, and the reset value 64 suits A = 8192 like the loop
+shifts. The table below gives the level for other amplitudes. The level must
+lie above the noise that comes ahead of a burst. START_LEVEL = 0 triggers on
+the first sample of a segment without fill.
+
+.. table:: Start level by reference amplitude
+
+   =========  ===========
+   A          START_LEVEL
+   =========  ===========
+   2048       4
+   4096       16
+   8192       64
+   16384      255
+   32767      255
+   =========  ===========
+
+The model sweep ``tests/review/start_estimate.py`` measures the estimate
+against the true reference instant on the model's front end at 13, 17, 21
+and 25 taps, with the reset value of TIMING. Each tap count takes 288
+bursts that start with a random preamble at 32 start offsets over two
+symbols, so that tau takes every value, at -200, 0 and +200 ppm, after a
+lead of 0, 16 or 64 samples of noise (sync unit testbench levels). The
+worst error was 0.077 symbol and the RMS error at most 0.026 symbol,
+against the test's limit of 0.1 symbol. With
+START_LEVEL = 0 and a lead of noise the worst error is a whole symbol, and
+the test fails. The loop then pulls the remaining error in as it does any
+other.
 
 Interpolator
 ------------
@@ -253,16 +284,18 @@ unit is idle. The register's fields are given below.
 
 .. table:: TIMING register (0x028)
 
-   =======  ======  =======  ====================================================
-   Bits     Name    Reset    Use
-   =======  ======  =======  ====================================================
-   [4:0]    KP      20       Proportional shift
-   [7:5]            0        Reserved, read as written, no effect
-   [12:8]   KI      14       Integral shift
-   [31:13]          0        Reserved, read as written, no effect
-   =======  ======  =======  ====================================================
+   =======  ===========  =======  ====================================================
+   Bits     Name         Reset    Use
+   =======  ===========  =======  ====================================================
+   [4:0]    KP           20       Proportional shift
+   [7:5]                 0        Reserved, read as written, no effect
+   [12:8]   KI           14       Integral shift
+   [15:13]               0        Reserved, read as written, no effect
+   [23:16]  START_LEVEL  64       Power that starts the estimate, in units of 16
+   [31:24]               0        Reserved, read as written, no effect
+   =======  ===========  =======  ====================================================
 
-The reset value is 0x0000_0E14.
+The reset value is 0x0040_0E14.
 
 Gain range and lock time
 ------------------------
@@ -370,18 +403,34 @@ fill). At each arrival the entry at the write pointer is read out as the
 sample leaving the line and then overwritten with the new sample, and the
 pointer advances modulo 32. Each entry has its own write enable, from which
 synthesis infers a clock gate per entry. A sample counter, saturating at 32
-and cleared by an eos or a reset, tells whether a sample leaves the line and
-whether it is the first of its segment. The pointer is not cleared at an
-eos.
+and cleared by an eos or a reset, tells whether a sample leaves the line. An
+arrival number modulo 64 marks the trigger sample, and the estimate is
+loaded at the arrival whose number is 32 later. The pointer is not cleared
+at an eos.
 
-The start estimate takes the rounded samples in the cycle after their
-arrival, forms w_j a cycle later and adds it to C or S a cycle after that,
-so C and S are final 3 cycles after sample 23 arrives. The CORDIC then takes
-one cycle to negate and 12 cycles for its steps, and tau is registered a
-cycle later, 17 cycles after sample 23. Samples arrive at most every 2
-cycles, so sample 32, at whose arrival the NCO is loaded, comes at least 18
-cycles after sample 23. An assertion checks that the estimate is complete
-at the load.
+The start estimate takes samples only while its segment waits for a
+trigger or for the end of the window. The stages are counted in cycles from
+the arrival of a sample, and the budget from sample T + 23 to the load is
+given in the table below. An eos drops the samples in flight, which belong
+to the segment that it ends, and clears the trigger, the sums and a result
+not yet loaded. The sums are cleared at the trigger.
+
+.. table:: Start estimate pipeline
+
+   =======  ===============================================================
+   Cycle    Work
+   =======  ===============================================================
+   0        Arrival, rounding of I and Q
+   1        w_j
+   2        Trigger test, or C and S and the window count
+   3        Negation of the CORDIC vector (after sample T + 23)
+   4 to 15  CORDIC steps 0 to 11, the last one also forming tau
+   16       tau registered, estimate ready
+   18       Earliest arrival of sample T + 32, the load
+   =======  ===============================================================
+
+The load therefore has two cycles to spare at the fastest arrival rate. An
+assertion checks at every load that the estimate is ready.
 
 Each interpolant passes a pipeline of eight stages, and I and Q have their
 own datapaths. A multiplication takes two stages, partial products of half
@@ -435,8 +484,14 @@ irregular input pacing with long stops, full-scale random input with the
 largest and the smallest gains (saturation and every clamp), and 400 short
 segments that end in each of the nine combinations of zero, one or two
 interpolants in the last sample and eos 0, 1 or 2 and more cycles after it.
-Assertions check that no update reaches the queue after it is due and that
-the queue never overflows. A change of the model's loop delay, and two
+The case starts runs 96 segments of 0 to 400 samples at their own timing,
+some after a lead of weak noise and some with fill inside or after the
+estimate's window, and requires at least 40 loads, 10 after a lead and 3
+cancels (53, 39 and 7). The case start_corners drives full-scale samples in
+one quarter-rate phase at a time and segments of zeros. In these and the
+cases of one burst, the fill input is 0 except where a case sets it, as in a
+burst. Assertions check that no update reaches the queue after it is due,
+that the queue never overflows and that the estimate is ready at each load. A change of the model's loop delay, and two
 changes of the eos path in the RTL, were each seen to fail the testbench.
 With the loop delay cut to 8 samples in both, the assertion on late updates
 failed at +200 ppm.

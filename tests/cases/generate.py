@@ -100,7 +100,7 @@ NCO_FREQ_QUARTER = 0x4000_0000
 
 # Timing loop gains at their reset value, which suits references of about
 # 10,000 at the filter output
-TIMING = 0x0000_0E14
+TIMING = 0x0040_0E14
 
 RRC_ROLLOFF = 0.25
 
