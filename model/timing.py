@@ -15,9 +15,10 @@ CORRECTION_MAX = 1 << 10
 
 SIXTH          = 2796203
 
-# Segment start estimate
+# Segment start estimate, counted from the sample that starts it
 ESTIMATE_FIRST   = 8
 ESTIMATE_SAMPLES = 16
+ESTIMATE_LAST    = ESTIMATE_FIRST + ESTIMATE_SAMPLES - 1
 LINE_SAMPLES     = 32
 POWER_SHIFT      = 7
 CORDIC_STEPS     = 12
@@ -46,6 +47,10 @@ def saturate16(value):
 def gains(cfg):
     timing = cfg['TIMING']
     return timing & 0x1F, (timing >> 8) & 0x1F
+
+
+def start_level(cfg):
+    return ((cfg['TIMING'] >> 16) & 0xFF) << 4
 
 
 # ======================================================================
@@ -102,6 +107,7 @@ class TimingLoop:
 
     def __init__(self, cfg):
         self.shift_p, self.shift_i = gains(cfg)
+        self.level = start_level(cfg)
         self.window_i = [0, 0, 0, 0]
         self.window_q = [0, 0, 0, 0]
         self.sample = 0
@@ -117,39 +123,62 @@ class TimingLoop:
         self.trace = []
         self.line = []
         self.count = 0
+        self.trigger = None
+        self.loaded = False
         self.cosine = 0
         self.sine = 0
         self.starts = []
+        self.cancels = 0
 
     def segment_end(self):
         self.line = []
         self.count = 0
-        self.cosine = 0
-        self.sine = 0
+        self.trigger = None
+        self.loaded = False
+
+    def estimate(self, j, i, q, fill):
+        """Trigger on the first strong sample, then sum the window after it"""
+        if self.loaded:
+            return
+        value = power(i, q)
+        if self.trigger is None:
+            if not fill and value >= self.level:
+                self.trigger = j
+                self.cosine = 0
+                self.sine = 0
+            return
+        k = j - self.trigger
+        if k > ESTIMATE_LAST:
+            return
+        if fill:
+            self.trigger = None
+            self.cancels += 1
+        elif k >= ESTIMATE_FIRST:
+            if k % 4 == 0:
+                self.cosine += value
+            elif k % 4 == 2:
+                self.cosine -= value
+            elif k % 4 == 3:
+                self.sine += value
+            else:
+                self.sine -= value
 
     def take(self, i, q, tags):
         """Enter one sample into the line, and return the interpolants of the one leaving it"""
         j = self.count
         self.count += 1
-        if ESTIMATE_FIRST <= j < ESTIMATE_FIRST + ESTIMATE_SAMPLES:
-            value = power(i, q)
-            if j % 4 == 0:
-                self.cosine += value
-            elif j % 4 == 2:
-                self.cosine -= value
-            elif j % 4 == 3:
-                self.sine += value
-            else:
-                self.sine -= value
+        self.estimate(j, i, q, tags[1])
         self.line.append((i, q, tags))
         if j < LINE_SAMPLES:
+            self.interpolants = 0
             return None, []
-        if j == LINE_SAMPLES:
+        if self.trigger is not None and not self.loaded and j == self.trigger + LINE_SAMPLES:
+            self.loaded = True
             tau = start_phase(self.cosine, self.sine)
             phase = tau & 0x1FFF
             self.position = phase & 0xFFF
             self.symbol_next = phase < ONE_SAMPLE
-            self.starts.append({'sample': self.sample, 'tau': tau,
+            self.starts.append({'sample': self.sample, 'trigger': self.trigger, 'tau': tau,
                                 'cosine': self.cosine, 'sine': self.sine})
         i, q, tags = self.line.pop(0)
         return tags, self.push(i, q)
