@@ -59,7 +59,7 @@ module prfe_regs_sample #(
 
   // KP = 20 and KI = 14, as the timing unit defines them. Keep this value
   // equal to the reset value in the timing unit's section.
-  localparam logic [31:0] TIMING_RESET = 32'h0000_0E14;
+  localparam logic [31:0] TIMING_RESET = 32'h0040_0E14;
 
   localparam logic [3:0]  FRAME_BLOCKS_RESET = 4'h3;
   localparam logic [3:0]  MISS_LIMIT_RESET   = 4'h2;

@@ -47,6 +47,7 @@ module prfe_timing (
     .in_eos         (in_eos),
     .in_rok         (in_rok),
     .in_fill        (in_fill),
+    .cfg_level      (cfg_timing[23:16]),
     .line_valid     (line_valid),
     .line_first     (line_first),
     .line_i         (line_i),

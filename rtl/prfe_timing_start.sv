@@ -11,6 +11,7 @@ module prfe_timing_start (
   input  logic        in_eos,
   input  logic        in_rok,
   input  logic        in_fill,
+  input  logic [7:0]  cfg_level,
   output logic        line_valid,
   output logic        line_first,
   output logic [15:0] line_i,
@@ -36,21 +37,23 @@ module prfe_timing_start (
   // Segment position
   // ====================================================================
 
-  // Counts to 33, so that the first sample out of the line is known
+  // The count stops at LINE_SAMPLES, from which on a sample leaves the
+  // line at every arrival. The arrival number wraps at twice the line, so
+  // that the arrival that pushes out a given sample is known.
   logic [5:0] count;
-  logic [4:0] pointer;
+  logic [5:0] arrival;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count   <= '0;
-      pointer <= '0;
+      arrival <= '0;
     end else begin
       if (in_valid) begin
-        pointer <= pointer + 5'd1;
+        arrival <= arrival + 6'd1;
       end
       if (in_eos) begin
         count <= '0;
-      end else if (in_valid && count != 6'(LINE_SAMPLES + 1)) begin
+      end else if (in_valid && count != 6'(LINE_SAMPLES)) begin
         count <= count + 6'd1;
       end
     end
@@ -64,29 +67,31 @@ module prfe_timing_start (
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      entry[pointer] <= {in_fill, in_rok, in_q, in_i};
+      entry[arrival[4:0]] <= {in_fill, in_rok, in_q, in_i};
     end
   end
 
-  assign {line_fill, line_rok, line_q, line_i} = entry[pointer];
+  assign {line_fill, line_rok, line_q, line_i} = entry[arrival[4:0]];
 
-  assign line_valid = in_valid && count >= 6'(LINE_SAMPLES);
-  assign line_first = in_valid && count == 6'(LINE_SAMPLES);
+  assign line_valid = in_valid && count == 6'(LINE_SAMPLES);
 
   // ====================================================================
   // Sample power
   // ====================================================================
 
+  // Samples are taken while the segment waits for its estimate. An eos
+  // drops those in flight, which belong to the segment that it ends.
+  logic               searching;
   logic               take;
   logic               round_valid;
-  logic               round_last;
-  logic [1:0]         round_class;
+  logic               round_fill;
+  logic [5:0]         round_arrival;
   logic signed [9:0]  round_i;
   logic signed [9:0]  round_q;
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
 
-  assign take  = in_valid && count >= 6'(ESTIMATE_FIRST) && count <= 6'(ESTIMATE_LAST);
+  assign take  = in_valid && searching;
   assign sum_i = 17'($signed(in_i)) + 17'sd64;
   assign sum_q = 17'($signed(in_q)) + 17'sd64;
 
@@ -94,72 +99,111 @@ module prfe_timing_start (
     if (rst) begin
       round_valid <= 1'b0;
     end else begin
-      round_valid <= take;
+      round_valid <= take && !in_eos;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      round_i     <= 10'(sum_i >>> 7);
-      round_q     <= 10'(sum_q >>> 7);
-      round_class <= count[1:0];
-      round_last  <= count == 6'(ESTIMATE_LAST);
+      round_i       <= 10'(sum_i >>> 7);
+      round_q       <= 10'(sum_q >>> 7);
+      round_fill    <= in_fill;
+      round_arrival <= arrival;
     end
   end
 
   logic        power_valid;
-  logic        power_last;
-  logic [1:0]  power_class;
+  logic        power_fill;
+  logic [5:0]  power_arrival;
   logic [17:0] power;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       power_valid <= 1'b0;
     end else begin
-      power_valid <= round_valid;
+      power_valid <= round_valid && !in_eos;
     end
   end
 
   always_ff @(posedge clk) begin
     if (round_valid) begin
-      power       <= 18'(18'(round_i) * 18'(round_i)) + 18'(18'(round_q) * 18'(round_q));
-      power_class <= round_class;
-      power_last  <= round_last;
+      power         <= 18'(18'(round_i) * 18'(round_i)) + 18'(18'(round_q) * 18'(round_q));
+      power_fill    <= round_fill;
+      power_arrival <= round_arrival;
     end
   end
 
   // ====================================================================
-  // Quarter-rate sums
+  // Trigger and quarter-rate sums
   // ====================================================================
 
-  // A segment's first sample clears the sums. It wins over a term still in
-  // flight from a segment that an eos has just ended.
-  logic               clear;
+  // The first above_level sample without fill starts the estimate. A sample
+  // with fill inside the window cancels it, and the next above_level sample
+  // starts it again.
+  logic               taken;
+  logic               triggered;
+  logic               loaded;
+  logic [4:0]         since;
+  logic [4:0]         next_since;
+  logic [5:0]         trigger_arrival;
+  logic               above_level;
+  logic               in_window;
+  logic               sums_done;
   logic signed [20:0] cosine;
   logic signed [20:0] sine;
-  logic               sums_done;
 
-  assign clear = in_valid && count == 6'd0;
+  assign taken      = power_valid && !in_eos;
+  assign above_level = power >= {6'd0, cfg_level, 4'd0};
+  assign next_since = since + 5'd1;
+  assign in_window  = next_since >= 5'(ESTIMATE_FIRST);
+  assign searching  = !loaded && !(triggered && since == 5'(ESTIMATE_LAST));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || in_eos) begin
+      triggered <= 1'b0;
       sums_done <= 1'b0;
     end else begin
-      sums_done <= power_valid && power_last && !clear;
+      sums_done <= 1'b0;
+      if (line_first) begin
+        triggered <= 1'b0;
+      end else if (taken && !triggered && !loaded) begin
+        triggered <= !power_fill && above_level;
+      end else if (taken && triggered && since != 5'(ESTIMATE_LAST)) begin
+        triggered <= !power_fill;
+        sums_done <= !power_fill && next_since == 5'(ESTIMATE_LAST);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      cosine <= '0;
-      sine   <= '0;
-    end else if (power_valid) begin
-      case (power_class)
-        2'd0:    cosine <= cosine + 21'(power);
-        2'd2:    cosine <= cosine - 21'(power);
-        2'd3:    sine   <= sine + 21'(power);
-        default: sine   <= sine - 21'(power);
-      endcase
+    if (taken && !triggered) begin
+      since           <= '0;
+      trigger_arrival <= power_arrival;
+      cosine          <= '0;
+      sine            <= '0;
+    end else if (taken && since != 5'(ESTIMATE_LAST)) begin
+      since <= next_since;
+      if (in_window) begin
+        case (next_since[1:0])
+          2'd0:    cosine <= cosine + 21'(power);
+          2'd2:    cosine <= cosine - 21'(power);
+          2'd3:    sine   <= sine + 21'(power);
+          default: sine   <= sine - 21'(power);
+        endcase
+      end
+    end
+  end
+
+  // The trigger sample leaves the line at the arrival that comes
+  // LINE_SAMPLES after its own
+  assign line_first = in_valid && triggered && since == 5'(ESTIMATE_LAST)
+                      && arrival == trigger_arrival + 6'(LINE_SAMPLES);
+
+  always_ff @(posedge clk) begin
+    if (rst || in_eos) begin
+      loaded <= 1'b0;
+    end else if (line_first) begin
+      loaded <= 1'b1;
     end
   end
 
@@ -234,9 +278,9 @@ module prfe_timing_start (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || in_eos) begin
       ready <= 1'b0;
-    end else if (clear) begin
+    end else if (sums_done) begin
       ready <= 1'b0;
     end else if (finish) begin
       ready <= 1'b1;

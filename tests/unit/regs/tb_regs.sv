@@ -208,7 +208,7 @@ module tb_regs;
     add_reg("CORR",      'h07, 32'h0000_0080, 32'h0000_00FF, 0);
     add_reg("PREAMBLE0", 'h08, 32'h0000_0000, 32'hFFFF_FFFF, 0);
     add_reg("PREAMBLE1", 'h09, 32'h0000_0000, 32'hFFFF_FFFF, 0);
-    add_reg("TIMING",    'h0A, 32'h0000_0E14, 32'hFFFF_FFFF, 0);
+    add_reg("TIMING",    'h0A, 32'h0040_0E14, 32'hFFFF_FFFF, 0);
     add_reg("GAIN",      'h0B, 32'h7000_2000, 32'hFFFF_FFFF, 0);
     add_reg("FLOOR",     'h0C, 32'h0000_0000, 32'h0000_FFFF, 0);
     add_reg("FRAMES",    'h10, 32'h0000_0000, 32'h0000_0000, 1);

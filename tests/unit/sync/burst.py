@@ -26,7 +26,7 @@ REFERENCE          = 660.0
 QUANTUM_SHARE      = 0.05
 NOISE              = 4.0
 NCO_QUARTER        = 1 << 30
-TIMING_RESET       = 0x00000E14
+TIMING_RESET       = 0x00400E14
 COEF_PEAK          = 0.9
 
 

@@ -18,7 +18,7 @@ sys.path.insert(0, HERE)
 import timing as model
 import stimulus
 
-RESET_TIMING = 0x00000E14
+RESET_TIMING = 0x00400E14
 LATENCY      = (8, 9)
 LOCK_SYMBOLS = 300
 LOCK_ERROR   = 0.05
@@ -26,8 +26,14 @@ LOCK_ERROR   = 0.05
 RTL = ['prfe_timing_interp.sv', 'prfe_timing_loop.sv', 'prfe_timing_start.sv', 'prfe_timing.sv']
 
 
-def fill_bit(cycle):
-    # Independent of rok, so that a swap of the two tags is seen
+def fill_bit(case, cycle):
+    # Independent of rok, so that a swap of the two tags is seen. Cases of
+    # one burst have no fill, as a burst has none before its flush, and
+    # the start case sets it on chosen stretches.
+    if 'fill_cycles' in case:
+        return int(cycle in case['fill_cycles'])
+    if case.get('lock'):
+        return 0
     return (cycle * 40503 >> 5) & 1
 
 
@@ -98,7 +104,9 @@ def full_scale_case(name, timing, seed):
             samples.append((rng.randint(-32768, 32767), rng.randint(-32768, 32767)))
     cycles = paced(samples, rok=lambda k: rng.randint(0, 1))
     end_segment(cycles, 0)
-    return {'name': name, 'timing': timing, 'cycles': cycles, 'saturates': True}
+    # No fill, so that the start estimate takes full-scale samples
+    return {'name': name, 'timing': timing, 'cycles': cycles, 'saturates': True,
+            'fill_cycles': set()}
 
 
 def eos_case():
@@ -123,21 +131,53 @@ def eos_case():
 def starts_case():
     # Segments around the start line's length and the estimate's window,
     # each at its own timing, some begun right after the previous eos
+    # A lead of weak noise ahead of some bursts, and a short stretch of
+    # fill inside or after the estimate's window in others
     rng = random.Random(53)
     lengths = [0, 1, 7, 8, 9, 23, 24, 25, 31, 32, 33, 34, 40, 64, 120, 400]
     cycles = []
+    fill_cycles = set()
     for index in range(96):
         count = lengths[index % len(lengths)] if index < 64 else rng.randint(20, 300)
-        offset = rng.random()
+        offset = 2.0 * rng.random()
         ppm = rng.choice((-200.0, 0.0, 200.0))
         samples = stimulus.samples(count, offset=offset, ppm=ppm, seed=300 + index) if count else []
+        if index % 3 == 1:
+            lead = rng.choice((4, 16, 40))
+            samples = [(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(lead)] + samples
+        first = len(cycles)
         cycles.extend(paced(samples, rok=lambda k: rng.randint(0, 1)))
+        if index % 4 == 2 and len(samples) > 40:
+            start = first + 2 * rng.randint(2, 36)
+            fill_cycles.update(range(start, start + 2 * rng.randint(1, 4)))
         delay = rng.choice((0, 0, 1, 2, 3)) if count else 1
         while count and cycles[-1][0] == 0:
             cycles.pop()
         end_segment(cycles, delay)
         cycles.extend([(0, 0, 0, 0, 0)] * rng.choice((0, 0, 1, 3, 40)))
-    return {'name': 'starts', 'timing': RESET_TIMING, 'cycles': cycles}
+    return {'name': 'starts', 'timing': RESET_TIMING, 'cycles': cycles, 'fill_cycles': fill_cycles,
+            'start_cover': True}
+
+
+def corners_case():
+    # Full-scale samples in one quarter-rate phase at a time, so that C and
+    # S reach both signs at their largest, and segments of zeros (C = S = 0)
+    rng = random.Random(61)
+    cycles = []
+    for phase in (0, 1, 2, 3, None, 0, 2):
+        samples = []
+        for k in range(60):
+            if phase is not None and k % 4 == phase:
+                samples.append((rng.choice((-32768, 32767)), rng.choice((-32768, 32767))))
+            elif phase is not None:
+                samples.append((rng.randint(-200, 200), rng.randint(-200, 200)))
+            else:
+                samples.append((0, 0))
+        cycles.extend(paced(samples))
+        end_segment(cycles, 1)
+        cycles.extend([(0, 0, 0, 0, 0)] * 3)
+    return {'name': 'start_corners', 'timing': 0x00000E14, 'cycles': cycles,
+            'fill_cycles': set(), 'start_cover': True, 'loads': 7}
 
 
 def cases():
@@ -154,6 +194,7 @@ def cases():
         full_scale_case('fullscale_weak', 0x00001F1F, 32),
         eos_case(),
         starts_case(),
+        corners_case(),
     ]
 
 
@@ -178,7 +219,7 @@ def simulate(binary, work, case):
         handle.write('%08x\n' % case['timing'])
         for cycle, (valid, i, q, eos, rok) in enumerate(case['cycles']):
             handle.write('%d %d %d %d %d %d\n' % (valid, i & 0xFFFF, q & 0xFFFF, eos, rok,
-                                                 fill_bit(cycle) if valid else 0))
+                                                 fill_bit(case, cycle) if valid else 0))
     result = subprocess.run([binary, '+in=' + vectors, '+out=' + beats],
                             capture_output=True, text=True)
     if result.returncode != 0 or '%Error' in result.stdout + result.stderr:
@@ -202,7 +243,7 @@ def model_run(case):
     stream = []
     for cycle, (valid, i, q, eos, rok) in enumerate(case['cycles']):
         if valid:
-            stream.append({'i': i, 'q': q, 'rok': rok, 'fill': fill_bit(cycle), 'cycle': cycle})
+            stream.append({'i': i, 'q': q, 'rok': rok, 'fill': fill_bit(case, cycle), 'cycle': cycle})
         if eos:
             stream.append({'eos': True, 'cycle': cycle})
     trace = []
@@ -210,18 +251,30 @@ def model_run(case):
     return expected, trace, stream
 
 
-def eos_cover(case, stream):
-    """Pairs (interpolants of the last sample, cycles from it to eos) seen."""
+def model_loop(case, stream):
+    """The model's loop over the stream, with what each arrival interpolated"""
     loop = model.TimingLoop({'TIMING': case['timing']})
+    arrivals = []
+    for beat in stream:
+        if beat.get('eos'):
+            loop.segment_end()
+            arrivals.append(beat)
+            continue
+        loop.take(beat['i'], beat['q'], (beat['rok'], beat['fill'], beat['cycle']))
+        arrivals.append(dict(beat, interpolants=loop.interpolants))
+    return loop, arrivals
+
+
+def eos_cover(case, stream):
+    """Pairs (interpolants at the last arrival, cycles from it to eos) seen."""
     seen = set()
     last = None
-    for beat in stream:
+    for beat in model_loop(case, stream)[1]:
         if beat.get('eos'):
             if last is not None:
                 seen.add((last[0], min(beat['cycle'] - last[1], 2)))
             continue
-        loop.push(beat['i'], beat['q'])
-        last = (loop.interpolants, beat['cycle'])
+        last = (beat['interpolants'], beat['cycle'])
     return seen
 
 
@@ -310,6 +363,16 @@ def main():
             detail += ', eos cover %d of %d' % (len(seen & wanted), len(wanted))
             if wanted - seen:
                 problems.append('eos cases not reached: %s' % sorted(wanted - seen))
+
+        if case.get('start_cover'):
+            loop = model_loop(case, stream)[0]
+            leads = sum(1 for start in loop.starts if start['trigger'] > 0)
+            detail += ', %d loads (%d after a lead), %d cancels' % (len(loop.starts), leads, loop.cancels)
+            if 'loads' in case:
+                if len(loop.starts) != case['loads']:
+                    problems.append('%d loads for %d segments' % (len(loop.starts), case['loads']))
+            elif len(loop.starts) < 40 or leads < 10 or loop.cancels < 3:
+                problems.append('too few loads, leads or cancels')
 
         if problems:
             failed += 1
