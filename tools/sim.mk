@@ -72,7 +72,7 @@ reset-x-broken: $(CHECK_MODELS)
 # Scan shift
 # ======================================================================
 
-SCAN_NETLIST ?= build/prfe/place.v
+SCAN_NETLIST ?= build/prfe/final.v
 SCAN_DIR     := $(CHECK_DIR)/scan
 SCAN_LOG     := $(SCAN_DIR)/scan_shift.log
 

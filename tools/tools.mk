@@ -49,7 +49,7 @@ LIBERTY := $(foreach vt,$(SYNTH_VT), \
 # ======================================================================
 
 SYNTH_THREADS := 4
-SYNTH_DIR     := build/prfe/synth
+SYNTH_DIR     ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/prfe.v
 SYNTH_SDC     := constraints/prfe_func.sdc
 
@@ -88,7 +88,7 @@ include tools/sim.mk
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
 # The checker refuses paths through a link, and build is one
-EQUIV_DIR := $(shell realpath -m build)/prfe/eqcheck
+EQUIV_DIR := $(shell realpath -m $(BUILD_DIR))/eqcheck
 
 comma         := ,
 space         := $(subst x, ,x)
@@ -115,10 +115,8 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 tools/eqcheck/drop_ports.py --top prfe --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/prfe.v
 	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
-	@golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found; then golden_x=dont_care; fi; \
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
-	    -e "s|@GOLDEN_X@|$$golden_x|" \
+	@sed -n -E 's/^(x|z|undriven|full_case|parallel_case) /reference finding: &/p' $(EQUIV_DIR)/in/ref.found
+	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
 	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
 	    tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
 	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
