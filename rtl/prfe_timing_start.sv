@@ -28,9 +28,12 @@ module prfe_timing_start (
   localparam int ESTIMATE_LAST  = 23;
   localparam int CORDIC_STEPS   = 12;
 
-  localparam logic [15:0] ARCTAN [CORDIC_STEPS] = '{
+  // Padded to the step counter's range, which passes 11 once the last
+  // step is taken
+  localparam logic [15:0] ARCTAN [16] = '{
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
-    16'd163,  16'd81,   16'd41,   16'd20,   16'd10,  16'd5
+    16'd163,  16'd81,   16'd41,   16'd20,   16'd10,  16'd5,
+    16'd0,    16'd0,    16'd0,    16'd0
   };
 
   // ====================================================================
