@@ -26,6 +26,24 @@ proc fault {text} {
   puts "FAIL  $text"
 }
 
+# ======================================================================
+# Expected messages
+# ======================================================================
+
+# Every warning or error of the session is copied to a message file and
+# must match one of these patterns, or the check fails.
+#   1212  The kit's full and half adders time SN from their own CON
+#         output, an arc that the timer drops. No adder is on a clock path.
+#   198   Fillers and taps have no timing model and are read as empty boxes.
+set expected_messages {
+  {^Warning 1212: \S+/asap7sc7p5t_SIMPLE_(R|L|SL)VT_(SS|FF)_nldm_211120\.lib\.gz line \d+, timing group from output port\.$}
+  {^Warning 198: \S+ line \d+, module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(R|L|SL) not found\. Creating black box for \S+\.$}
+}
+
+set message_file [file join $build_dir clock_check_${corner}_$mode.messages]
+file delete $message_file
+log_begin $message_file
+
 foreach threshold $threshold_tags {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set pattern $lib_dir/asap7sc7p5t_${group}_${threshold}VT_${tag}_nldm_*.lib*
@@ -61,11 +79,24 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
 set unannotated 0
 foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
-  if {$name eq ""} {
+  if {$name eq "" || [regexp {^Found \d+ partially unannotated drivers\.$} $name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+
+  # An output left open, such as the spare carry of an adder, has no net.
+  # The timer then returns the string NULL, which no query accepts.
+  if {[string first / $name] < 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fault "$corner $mode: unannotated driver $name not found"
+      continue
+    }
+    set net [$pin net]
+  }
+  if {$net ne "" && $net ne "NULL"
+      && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     incr unannotated
     puts "unannotated: $name"
   }
@@ -201,9 +232,9 @@ foreach clock [all_clocks] {
       if {[string first / $name] < 0} {
         set net [get_nets -quiet $name]
       } else {
-        set net [get_nets -quiet -of_objects $pin]
+        set net [$pin net]
       }
-      if {$net ne ""} {
+      if {$net ne "" && $net ne "NULL"} {
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
           lappend pins $load
         }
@@ -222,6 +253,34 @@ puts [format "clock slew %s %s: %d pins, worst %.1f ps at %s, limit %s" \
 # ======================================================================
 # Verdict
 # ======================================================================
+
+log_end
+if {[catch {open $message_file} handle]} {
+  fault "$corner $mode: message file $message_file not read"
+} else {
+  set messages 0
+  set expected 0
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(Warning|Error)} $line]} {
+      continue
+    }
+    incr messages
+    set known 0
+    foreach pattern $expected_messages {
+      if {[regexp $pattern $line]} {
+        set known 1
+        break
+      }
+    }
+    if {$known} {
+      incr expected
+    } else {
+      fault "$corner $mode: unexpected message: $line"
+    }
+  }
+  close $handle
+  puts "clock messages $corner $mode: $messages, $expected expected"
+}
 
 if {$faults > 0} {
   puts "clock_check: $corner $mode FAILED with $faults faults"

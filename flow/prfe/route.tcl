@@ -19,7 +19,7 @@ foreach {layers share} $route_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
 
-global_route -congestion_iterations $route_congestion_rounds \
+global_route -verbose -congestion_iterations $route_congestion_rounds \
   -congestion_report_file $build_dir/grt.congestion.rpt
 
 estimate_parasitics -global_routing

@@ -64,25 +64,27 @@ def output_net(nets, instance, pin):
 
 
 # Scan inputs and scan outputs reached from a net through buffers and
-# inverters, each with the number of inversions on the way mod 2
+# inverters, each with the number of inversions on the way mod 2 and the
+# number of cells passed. After the clock tree and hold repair, a link
+# can hold several buffers in a row.
 def reach(nets, start, outputs):
     found = []
-    queue = [(start, 0)]
+    queue = [(start, 0, 0)]
     seen = set()
     while queue:
-        net, parity = queue.pop()
+        net, parity, cells = queue.pop()
         if net in seen:
             continue
         seen.add(net)
         if net in outputs:
-            found.append(("port", outputs[net], parity))
+            found.append(("port", outputs[net], parity, cells))
         for instance, pin in nets.loads.get(net, []):
             if pin == "SI":
-                found.append(("flop", instance, parity))
+                found.append(("flop", instance, parity, cells))
                 continue
             following = output_net(nets, instance, "Y")
             if following is not None:
-                queue.append((following, parity ^ bool(INVERTER.match(instance.master))))
+                queue.append((following, parity ^ bool(INVERTER.match(instance.master)), cells + 1))
     return found
 
 
@@ -95,6 +97,7 @@ def trace(nets, chain, outputs):
     flops = []
     member = set()
     parity = 0
+    passed = 0
     while True:
         found = reach(nets, net, outputs)
         where = f"after {flops[-1].name}" if flops else f"at scan_in[{chain}]"
@@ -104,14 +107,15 @@ def trace(nets, chain, outputs):
             names = ", ".join(item[1].name if item[0] == "flop" else f"scan_out[{item[1]}]"
                               for item in found[:4])
             raise ChainError(f"chain {chain} forks {where} into {names}")
-        kind, target, inversions = found[0]
+        kind, target, inversions, cells = found[0]
         parity ^= inversions
+        passed += cells
         if kind == "port":
             if target != chain:
                 raise ChainError(f"chain {chain} ends at scan_out[{target}]")
             if not flops:
                 raise ChainError(f"chain {chain} holds no flop")
-            return flops, parity
+            return flops, parity, passed
         if id(target) in member:
             raise ChainError(f"chain {chain} loops back to {target.name}")
         member.add(id(target))
@@ -151,27 +155,28 @@ def main():
         return 1
 
     # Every flop on exactly one chain
-    on_chain = {id(flop) for flops, _ in results for flop in flops}
+    on_chain = {id(flop) for flops, _, _ in results for flop in flops}
     sequential = [instance for instance in top.instances if SEQUENTIAL.match(instance.master)]
     off_chain = [instance.name for instance in sequential if id(instance) not in on_chain]
 
     with open(args.out / "scan_chains.txt", "w") as report:
-        for chain, (flops, parity) in enumerate(results):
+        for chain, (flops, parity, _) in enumerate(results):
             print(f"chain {chain} {len(flops)} {'inverting' if parity else 'non-inverting'}", file=report)
             for flop in flops:
                 print(f"  {flop.name}", file=report)
         for name in off_chain:
             print(f"off chain {name}", file=report)
 
-    for chain, (flops, parity) in enumerate(results):
-        print(f"chain {chain}  {len(flops):6d} flops  {'inverting' if parity else 'non-inverting'}")
+    for chain, (flops, parity, passed) in enumerate(results):
+        print(f"chain {chain}  {len(flops):6d} flops  {passed:5d} buffers and inverters  "
+              f"{'inverting' if parity else 'non-inverting'}")
     if off_chain:
         print(f"scan chains FAIL: {len(off_chain)} of {len(sequential)} flops on no chain, "
               f"first {off_chain[0]}")
         return 1
 
-    lengths = ", ".join(str(len(flops)) for flops, _ in results)
-    inverts = ", ".join(str(parity) for _, parity in results)
+    lengths = ", ".join(str(len(flops)) for flops, _, _ in results)
+    inverts = ", ".join(str(parity) for _, parity, _ in results)
     include.write_text(f"localparam int SCAN_CHAINS = {chains};\n"
                        f"localparam int CHAIN_LENGTH [SCAN_CHAINS] = '{{{lengths}}};\n"
                        f"localparam bit CHAIN_INVERT [SCAN_CHAINS] = '{{{inverts}}};\n")
