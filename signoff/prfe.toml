@@ -142,3 +142,71 @@ reason = "held from the acknowledge until the request falls, and read in hclk on
 
 [power]
 mode = "func"
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+# make views writes the abstract and the models with their header line,
+# and make views-commit copies them here
+[[rebuilt]]
+committed = "views/prfe.lef"
+built     = "build/prfe/views/prfe.lef"
+
+[[rebuilt]]
+committed = "views/prfe.*.lib"
+built     = "build/prfe/views/prfe.*.lib"
+
+# ----------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------
+
+# The layout is not rebuilt for a fault: each one damages a built file
+# or a setting, and make is told to take the stages as they are.
+[[fault]]
+patch   = "tests/faults/floorplan_channel.patch"
+command = "make -o build/prfe/floorplan.odb -o build/prfe/place.odb check-floorplan"
+says    = "FAIL  setting macro_channel"
+needs   = ["build/prfe/floorplan.odb", "build/prfe/place.odb"]
+
+[[fault]]
+name    = "clock_leaf_resistance"
+build   = "python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef"
+command = "make -o build/prfe/views.done clock-check"
+says    = "is over 80 ps"
+needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/views/prfe.ff.spef"]
+
+[[fault]]
+name    = "idle_without_gating"
+build   = "cp build/prfe/power/workload.nets build/prfe/power/idle.nets"
+command = "make POWER_DIR=build/prfe/power POWER_SIMULATE=0 power"
+says    = "POWER FAIL"
+needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/power/workload.nets",
+           "build/prfe/power/idle.nets", "build/prfe/power/partial.nets"]
+
+[[fault]]
+patch   = "tests/faults/reset_tlast.patch"
+command = "make CHECK_DIR=build/prfe/checks reset-x"
+says    = "RESET-X FAIL"
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/checks/scan_chains.py build/prfe/final.v --out build/prfe/fault_trace && python3 tests/scan/cut_link.py build/prfe/final.v --chains build/prfe/fault_trace/scan_chains.txt --chain 3 --out build/prfe/final_cut.v && mv build/prfe/final_cut.v build/prfe/final.v"
+command = "make CHECK_DIR=build/prfe/checks SCAN_NETLIST=build/prfe/final.v scan-shift"
+says    = "scan chains FAIL"
+needs   = ["build/prfe/final.v"]
+
+[[fault]]
+name    = "slvt_everywhere"
+build   = "sed -i -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' build/prfe/final.v"
+command = "python3 tests/checks/slvt_share.py build/prfe/final.v --limit 32"
+says    = "SLVT share FAIL"
+needs   = ["build/prfe/final.v"]
+
+[[fault]]
+name    = "view_pin_moved"
+build   = "python3 tests/views/damage_view.py lef build/prfe/views/prfe.lef build/prfe/views/prfe.lef --pin m_axis_tvalid"
+command = "make check-views"
+says    = "VIEWS FAIL"
+needs   = ["build/prfe/views/prfe.lef", "build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef",
+           "build/prfe/views/prfe.ff.spef"]

@@ -40,9 +40,16 @@ endif
 POWER_CLOCK_TREE := $(if $(POWER_SPEF),1,$(if $(filter floorplan place,$(POWER_STAGE)),0,1))
 POWER_LAYOUT     := $(POWER_NETLIST) $(if $(POWER_SPEF),$(POWER_SPEF),$(POWER_DEF))
 
+# With POWER_SIMULATE=0 the reports are made again from the activity
+# files already in POWER_DIR, and neither the layout nor the netlist
+# runs are remade. A missing activity file then stops the check.
+POWER_SIMULATE ?= 1
+
 # The views and every stage write a netlist beside their other files
+ifneq ($(POWER_SIMULATE),0)
 $(BUILD_DIR)/views/prfe.v $(BUILD_DIR)/views/prfe.ss.spef: $(BUILD_DIR)/views.done ;
 $(BUILD_DIR)/$(POWER_STAGE).v $(BUILD_DIR)/$(POWER_STAGE).def: $(BUILD_DIR)/$(POWER_STAGE).odb ;
+endif
 
 # The key changes with the layout's files or their content, and every
 # run is then redone
@@ -60,6 +67,7 @@ POWER_MODELS   := $(POWER_KIT)/cells.v $(POWER_KIT)/fakeram7_256x34.v \
                   $(POWER_KIT)/fakeram7_256x32.v $(POWER_KIT)/fakeram_256x64.v
 POWER_TB_FILES := tb/prfe_tb.sv $(wildcard tb/*.svh)
 
+ifneq ($(POWER_SIMULATE),0)
 $(POWER_MODELS) &: tests/checks/cell_models.py
 	$(PYTHON) tests/checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --out $(POWER_KIT)
 
@@ -78,6 +86,7 @@ $(POWER_DIR)/%.window: $(POWER_DIR)/%.bench.log tests/power/window.py
 $(POWER_DIR)/%.nets: $(POWER_DIR)/%.saif tests/power/saif_nets.py
 	@$(PYTHON) tests/power/saif_nets.py $< --scope prfe_tb/dut --window $(POWER_DIR)/$*.window \
 	  --short-ps $(POWER_EDGE_PS) --out $@
+endif
 
 # ======================================================================
 # Power
@@ -98,9 +107,16 @@ $(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.nets $(POWER_DIR)/layout.key tests/powe
 
 POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.rpt)
 
-power: $(POWER_REPORTS) tests/power/ratios.py
-	@$(PYTHON) tests/power/ratios.py $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).power.rpt) \
-	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) --out $(POWER_DIR)/summary.txt
+# The ratios are the check. The excerpt lists every run by group and
+# unit, for the run records.
+power: $(POWER_REPORTS) tests/power/ratios.py tests/power/excerpt.py
+	@status=0; \
+	$(PYTHON) tests/power/ratios.py $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).power.rpt) \
+	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) --out $(POWER_DIR)/summary.txt \
+	  || status=1; \
+	$(PYTHON) tests/power/excerpt.py $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).power.rpt) \
+	  --out $(POWER_DIR)/excerpt.txt || status=1; \
+	exit $$status
 
 # ======================================================================
 # Damaged inputs

@@ -147,10 +147,18 @@ report_power -digits 4 >> $report_file
 
 # The netlist is flat, and each instance name begins with its unit's
 # instance name. Clock tree, port, hold and repair buffers are "other".
+# Each cell also goes to the group that report_power puts it in: SRAMs,
+# clock network (every output on a clock net), registers, or logic.
 set scene [sta::cmd_scene]
+set kinds {clock registers logic SRAMs}
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_name $cell] 1
+}
 set groups {}
 foreach cell [get_cells *] {
-  if {[string match fakeram* [get_property $cell ref_name]]} {
+  set reference [get_property $cell ref_name]
+  if {[string match fakeram* $reference]} {
     set group SRAMs
   } elseif {![regexp {^(u_[a-z]+)[./]} [get_name $cell] -> group]} {
     set group other
@@ -158,10 +166,42 @@ foreach cell [get_cells *] {
   if {$group ni $groups} {
     lappend groups $group
     set power($group) {0.0 0.0 0.0 0.0}
+    foreach kind $kinds {
+      set split($group,$kind) 0.0
+    }
   }
-  set power($group) [lmap sum $power($group) value [sta::instance_power $cell $scene] {
+
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if {$group eq "SRAMs"} {
+    set kind SRAMs
+  } elseif {[llength $outputs] > 0 && [llength [lsearch -all -inline -not \
+              [lmap pin $outputs {sta::is_clock $pin}] 1]] == 0} {
+    set kind clock
+  } elseif {[dict exists $registers [get_name $cell]]} {
+    set kind registers
+  } else {
+    set kind logic
+  }
+
+  set values [sta::instance_power $cell $scene]
+  set power($group) [lmap sum $power($group) value $values {
     expr {$sum + $value}
   }]
+  set split($group,$kind) [expr {$split($group,$kind) + [lindex $values 3]}]
+}
+
+# The split must add up to the groups of report_power, which come after
+# the total as sequential, combinational, clock and macro
+set design [sta::design_power $scene]
+foreach kind $kinds index {3 1 2 4} {
+  set expected [lindex $design [expr {4 * $index + 3}]]
+  set sum 0.0
+  foreach group $groups {
+    set sum [expr {$sum + $split($group,$kind)}]
+  }
+  if {abs($sum - $expected) > 1e-3 * abs($expected) + 1e-12} {
+    error [format "power: the %s of the units add up to %.4e W, report_power gives %.4e W" $kind $sum $expected]
+  }
 }
 
 set stream [open $report_file a]
@@ -170,6 +210,17 @@ puts $stream [format "%-12s %11s %11s %11s %11s" Unit Internal Switching Leakage
 puts $stream [format "%-12s %11s %11s %11s %11s" "" (W) (W) (W) (W)]
 foreach group [lsort $groups] {
   puts $stream [format "%-12s %11.4e %11.4e %11.4e %11.4e" $group {*}$power($group)]
+}
+
+puts $stream ""
+puts $stream [format "%-12s %11s %11s %11s %11s %11s" Unit Clock Registers Logic SRAMs Total]
+puts $stream [format "%-12s %11s %11s %11s %11s %11s" "" (W) (W) (W) (W) (W)]
+foreach group [lsort $groups] {
+  set row {}
+  foreach kind $kinds {
+    lappend row $split($group,$kind)
+  }
+  puts $stream [format "%-12s %11.4e %11.4e %11.4e %11.4e %11.4e" $group {*}$row [lindex $power($group) 3]]
 }
 close $stream
 puts "power: report in $report_file"
