@@ -335,16 +335,27 @@ module prfe_derot (
   // Checks
   // ====================================================================
 
+`ifndef SYNTHESIS
+  // Both counts are differences of registers that hold random values until
+  // the first reset, so these two checks wait for its end.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // The store holds 1,024 slots, so a slot is never written before it is read
   a_store_capacity : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !reset_seen)
     stored <= 11'd1024
   );
 
   a_field_queue : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !reset_seen)
     field_count <= 3'd4
   );
+`endif
 
   a_release_spacing : assert property (
     @(posedge clk) disable iff (rst)
