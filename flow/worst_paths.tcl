@@ -27,28 +27,36 @@ read_spef $view_dir/$design_name.ss.spef
 # Paths
 # ======================================================================
 
-# Logic levels count the cells of the data path between the launching
-# register's output and the capturing pin, buffers included.
-set paths [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-             -sort_by_slack -path_group sclk]
-if {[llength $paths] < 5} {
-  puts "FAIL  worst_paths: [llength $paths] sclk paths found"
-  exit 1
+# Logic levels count the cells of the data path after the launching
+# register, up to the capturing pin, buffers included. The report lists
+# one line per cell output, so the lines between the startpoint's output
+# and the endpoint are counted.
+sta::with_output_to_variable report {
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -path_group sclk -digits 1
 }
+set found 0
+set state idle
 puts [format "%-8s  %-6s  %-60s  %s" slack levels startpoint endpoint]
-foreach path $paths {
-  set pins [[$path path] pins]
-  set cells {}
-  foreach pin $pins {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set instance [get_full_name [$pin instance]]
-    if {[lsearch -exact $cells $instance] < 0} {
-      lappend cells $instance
-    }
+foreach line [split $report \n] {
+  if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+    set state start
+  } elseif {[regexp {^Endpoint: (\S+)} $line -> end]} {
+    set levels 0
+  } elseif {$state eq "start" && [string first "$start/CLK" $line] >= 0} {
+    set state clocked
+  } elseif {$state eq "clocked" && [string first "$start/" $line] >= 0} {
+    set state data
+  } elseif {$state eq "data" && [string first "$end/" $line] >= 0} {
+    set state arrived
+  } elseif {$state eq "data" && [regexp {\(\S+_ASAP7_75t_\S+\)} $line]} {
+    incr levels
+  } elseif {$state eq "arrived" && [regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+    puts [format "%-8.1f  %-6d  %-60s  %s" $slack $levels $start $end]
+    incr found
+    set state idle
   }
-  set levels [expr {[llength $cells] - 2}]
-  puts [format "%-8.1f  %-6d  %-60s  %s" [expr {[$path slack] * 1e12}] $levels \
-          [get_full_name [[lindex $pins 0] instance]] [get_full_name [$path pin]]]
+}
+if {$found < 5} {
+  puts "FAIL  worst_paths: $found sclk paths read from the report"
+  exit 1
 }

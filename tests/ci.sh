@@ -29,6 +29,10 @@ check() {
 check function signoff run signoff/prfe.toml --only lock,design,bench --out build/ci/function
 check mutants signoff run signoff/prfe.toml --only mutants,coverage --out build/ci/mutants
 
+# Unit benches and review cases; a failing case needs its row in signoff/pending
+check units make -j4 -f tests/units.mk unit-check UNIT_DIR=build/ci/units
+check pending-broken make -f tests/units.mk pending-check-broken UNIT_DIR=build/ci/units
+
 # Flow through global placement
 check flow make place
 check equivalence make equivalence

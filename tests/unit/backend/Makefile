@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 ROOT   := $(abspath ../../..)
-BUILD  := $(ROOT)/build/unit/backend
+BUILD  ?= $(ROOT)/build/unit/backend
 SIM    := $(BUILD)/obj/Vtb_backend
 MACROS := $(FLOW_HOME)/platforms/asap7/verilog
 
@@ -22,9 +22,11 @@ SOURCES := $(ROOT)/rtl/prfe_pkg.sv \
 RAMS := fakeram7_256x34 fakeram7_256x32 fakeram_256x64
 RAM_MODELS := $(addprefix $(BUILD)/macros/,$(addsuffix .v,$(RAMS)))
 
-.PHONY: all quick cordic negative clean
+.PHONY: all bench quick cordic negative clean
 
-all: $(SIM) cordic
+all: cordic bench
+
+bench: $(SIM)
 	python3 run.py --sim $(SIM) --work $(BUILD)/cases
 
 quick: $(SIM)

@@ -93,7 +93,9 @@ def main():
         print('phase error from magnitude %-6d worst %.2f LSB' % (low, worst_phase[low]))
     print('magnitude error worst %.2f LSB' % worst_magnitude)
     print('rotation error worst %.2f LSB' % worst_rotation)
-    print('%d passed, %d failed' % (passed, failed))
+    print('%d points passed, %d failed' % (passed, failed))
+    print('CASE %s cordic' % ('PASS' if failed == 0 else 'FAIL'))
+    print('CASES 1 run, %d failed' % (failed != 0))
     return 0 if failed == 0 else 1
 
 

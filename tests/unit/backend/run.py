@@ -295,9 +295,9 @@ def compare(name, expected, beats, frees, summary):
         if figures['collisions'] == 0:
             problems.append('no reference was held back by a rotating pass')
     status = 'PASS' if not problems else 'FAIL'
-    print('%-18s %s  beats %-6d latency max %-5d mean %-7s free after frame end max %-5d'
+    print('CASE %s %-18s beats %-6d latency max %-5d mean %-7s free after frame end max %-5d'
           ' held references %-3d pass phases %s'
-          % (name, status, figures['beats'], figures['latency_max'], figures['latency_mean'],
+          % (status, name, figures['beats'], figures['latency_max'], figures['latency_mean'],
              figures['free_max'], figures['collisions'],
              '/'.join(str(p) for p in figures['phases'])))
     for problem in problems:
@@ -346,7 +346,7 @@ def main():
 
     print('FIGURE backend_latency_cycles %d' % worst['latency_max'])
     print('FIGURE fwd_free_after_frame_end_cycles %d' % worst['free_max'])
-    print('%d passed, %d failed' % (passed, failed))
+    print('CASES %d run, %d failed' % (passed + failed, failed))
     return 0 if failed == 0 else 1
 
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit/ddc
+BUILD ?= $(ROOT)/build/unit/ddc
 SIM   := $(BUILD)/obj/Vtb_ddc
 
 SOURCES := $(ROOT)/rtl/prfe_pkg.sv \
@@ -13,9 +13,11 @@ SOURCES := $(ROOT)/rtl/prfe_pkg.sv \
            $(ROOT)/rtl/prfe_ddc.sv \
            tb_ddc.sv
 
-.PHONY: all table negative clean
+.PHONY: all bench table negative clean
 
-all: $(SIM) table
+all: table bench
+
+bench: $(SIM)
 	python3 run.py --sim $(SIM) --work $(BUILD)
 
 table:

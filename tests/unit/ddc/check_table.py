@@ -33,6 +33,8 @@ def main():
         errors += 1
 
     print(f'sine table: {len(entries)} entries, {errors} errors')
+    print(f'CASE {"FAIL" if errors else "PASS"} sine_table')
+    print(f'CASES 1 run, {int(errors != 0)} failed')
     return 1 if errors else 0
 
 

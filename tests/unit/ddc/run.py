@@ -157,6 +157,7 @@ def main():
                         help='clear the fill bit of the first expected fill beat')
     args = parser.parse_args()
 
+    cases = 0
     failures = 0
     total_beats = 0
     total_eos = 0
@@ -166,6 +167,7 @@ def main():
         rng = random.Random(seed)
         for name, run, frequency, adc in make_cases(rng):
             tag = f'{name}_{seed}'
+            cases += 1
             input_path = os.path.join(args.work, f'{tag}.in')
             output_path = os.path.join(args.work, f'{tag}.out')
             with open(input_path, 'w') as handle:
@@ -192,7 +194,7 @@ def main():
                  f'+run={run}', f'+freq={frequency:08x}'],
                 capture_output=True, text=True)
             if result.returncode != 0:
-                print(f'FAIL {tag}: simulator exit {result.returncode}')
+                print(f'CASE FAIL {tag}: simulator exit {result.returncode}')
                 print(result.stdout[-2000:], result.stderr[-2000:])
                 failures += 1
                 continue
@@ -206,8 +208,8 @@ def main():
             total_eos += len([item for item in simulated if item[0] == 'E'])
             total_fill += len([item for item in simulated if item[0] == 'B' and item[5]])
             total_cleared += len([item for item in simulated if item[0] == 'B' and not item[4]])
-            status = 'FAIL' if problem else 'pass'
-            print(f'{status} {tag:16s} beats {beats:5d}  eos {segments:2d}  '
+            status = 'FAIL' if problem else 'PASS'
+            print(f'CASE {status} {tag:16s} beats {beats:5d}  eos {segments:2d}  '
                   f'cycles {cycles:6d}  clock edges {edges:6d}  held {held:6d}')
             if problem:
                 print(f'     {problem}')
@@ -215,9 +217,13 @@ def main():
 
     print(f'{total_beats} beats ({total_fill} with fill, {total_cleared} without rok) '
           f'and {total_eos} eos compared, {failures} failing cases')
+    cases += 1
     if total_fill == 0:
-        print('FAIL no beat with fill')
+        print('CASE FAIL fill_cover: no beat with fill')
         failures += 1
+    else:
+        print('CASE PASS fill_cover')
+    print(f'CASES {cases} run, {failures} failed')
     return 1 if failures else 0
 
 

@@ -29,13 +29,23 @@ $(BUILD)/tb_regs: tb_regs.sv $(RTL)
 	  --top-module tb_regs --Mdir $(BUILD)/obj -o $(BUILD)/tb_regs \
 	  $(RTL) $(CELLS) tb_regs.sv
 
+# One case a seed, passed by a clean exit with BENCH PASS and no BENCH FAIL
 run: $(BUILD)/tb_regs
-	@for seed in $(SEEDS); do \
+	@failed=0; \
+	for seed in $(SEEDS); do \
 	  $(BUILD)/tb_regs +verilator+seed+$$seed +verilator+rand+reset+2 +seed=$$seed \
 	    > $(BUILD)/run_$$seed.log 2>&1; \
+	  status=$$?; \
 	  grep -E '^(tb_regs|FIGURE|BENCH|[0-9]+ checks)' $(BUILD)/run_$$seed.log | head -n 12; \
-	  grep -q '^BENCH PASS' $(BUILD)/run_$$seed.log || exit 1; \
-	done
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BUILD)/run_$$seed.log \
+	     && ! grep -q '^BENCH FAIL' $(BUILD)/run_$$seed.log; then \
+	    echo "CASE PASS seed_$$seed"; \
+	  else \
+	    echo "CASE FAIL seed_$$seed"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "CASES $(words $(SEEDS)) run, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # The bench must fail when counter events no longer open the gate, and
 # when an access waiting on the crossing ignores srst_n.

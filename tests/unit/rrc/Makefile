@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit/rrc
+BUILD ?= $(ROOT)/build/unit/rrc
 TAPS  := 13 17 25
 
 SOURCES := $(ROOT)/rtl/prfe_rrc_tap.sv \
@@ -19,12 +19,12 @@ FRONT_SOURCES := $(ROOT)/rtl/prfe_pkg.sv \
                  $(ROOT)/rtl/prfe_rrc.sv \
                  tb_front.sv
 
-.PHONY: all front negative clean
+.PHONY: all $(addprefix taps,$(TAPS)) front negative clean
 
-all: $(foreach n,$(TAPS),$(BUILD)/taps$(n)/Vtb_rrc)
-	for n in $(TAPS); do \
-	  python3 run.py --sim $(BUILD)/taps$$n/Vtb_rrc --taps $$n --work $(BUILD) || exit 1; \
-	done
+all: $(addprefix taps,$(TAPS))
+
+$(addprefix taps,$(TAPS)): taps%: $(BUILD)/taps%/Vtb_rrc
+	python3 run.py --sim $< --taps $* --work $(BUILD)
 
 front: $(BUILD)/front/Vtb_front
 	python3 front.py --sim $< --taps 17 --work $(BUILD)

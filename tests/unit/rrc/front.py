@@ -39,6 +39,7 @@ def main():
     parser.add_argument('--seeds', type=int, default=2)
     args = parser.parse_args()
 
+    cases = 0
     failures = 0
     total_beats = 0
     for seed in range(args.seeds):
@@ -48,6 +49,7 @@ def main():
             if not run or None in adc:
                 continue
             tag = f'front_{name}_{args.taps}_{seed}'
+            cases += 1
             input_path = os.path.join(args.work, f'{tag}.in')
             coef_path = os.path.join(args.work, f'{tag}.coef')
             output_path = os.path.join(args.work, f'{tag}.out')
@@ -72,7 +74,7 @@ def main():
                  f'+coef={coef_path}', f'+freq={frequency:08x}'],
                 capture_output=True, text=True)
             if result.returncode != 0:
-                print(f'FAIL {tag}: simulator exit {result.returncode}')
+                print(f'CASE FAIL {tag}: simulator exit {result.returncode}')
                 print(result.stdout[-2000:], result.stderr[-2000:])
                 failures += 1
                 continue
@@ -81,13 +83,14 @@ def main():
             problem = rrc_bench.compare(expected, simulated)
             beats = sum(1 for item in simulated if item[0] == 'B')
             total_beats += beats
-            status = 'FAIL' if problem else 'pass'
-            print(f'{status} {tag:28s} beats {beats:5d}  held {summary[2]:6d}')
+            status = 'FAIL' if problem else 'PASS'
+            print(f'CASE {status} {tag:28s} beats {beats:5d}  held {summary[2]:6d}')
             if problem:
                 print(f'     {problem}')
                 failures += 1
 
-    print(f'{total_beats} beats compared, {failures} failing cases')
+    print(f'{total_beats} beats compared')
+    print(f'CASES {cases} run, {failures} failed')
     return 1 if failures else 0
 
 

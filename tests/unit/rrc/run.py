@@ -207,6 +207,7 @@ def main():
                         help='change one expected fill bit')
     args = parser.parse_args()
 
+    cases = 0
     failures = 0
     total_beats = 0
     total_eos = 0
@@ -214,6 +215,7 @@ def main():
         rng = random.Random(1000 * args.taps + seed)
         for name, coefficients, lines in make_cases(rng, args.taps):
             tag = f'{name}_{args.taps}_{seed}'
+            cases += 1
             input_path = os.path.join(args.work, f'{tag}.in')
             coef_path = os.path.join(args.work, f'{tag}.coef')
             output_path = os.path.join(args.work, f'{tag}.out')
@@ -240,7 +242,7 @@ def main():
                 [args.sim, f'+input={input_path}', f'+output={output_path}', f'+coef={coef_path}'],
                 capture_output=True, text=True)
             if result.returncode != 0:
-                print(f'FAIL {tag}: simulator exit {result.returncode}')
+                print(f'CASE FAIL {tag}: simulator exit {result.returncode}')
                 print(result.stdout[-2000:], result.stderr[-2000:])
                 failures += 1
                 continue
@@ -253,14 +255,15 @@ def main():
             cycles, edges, held = summary
             total_beats += len([item for item in simulated if item[0] == 'B'])
             total_eos += len([item for item in simulated if item[0] == 'E'])
-            status = 'FAIL' if problem else 'pass'
-            print(f'{status} {tag:20s} beats {len(beats):4d}  saturated {clipped:4d}  eos {segments:2d}  '
+            status = 'FAIL' if problem else 'PASS'
+            print(f'CASE {status} {tag:20s} beats {len(beats):4d}  saturated {clipped:4d}  eos {segments:2d}  '
                   f'cycles {cycles:5d}  clock edges {edges:5d}  held {held:5d}')
             if problem:
                 print(f'     {problem}')
                 failures += 1
 
-    print(f'{total_beats} beats and {total_eos} eos compared, {failures} failing cases')
+    print(f'{total_beats} beats and {total_eos} eos compared')
+    print(f'CASES {cases} run, {failures} failed')
     return 1 if failures else 0
 
 

@@ -142,7 +142,7 @@ def run_case(binary, work, name, fwd_free_low=False):
 
     got, errors = simulate(binary, work, name, cfg, vectors, low)
     if got is None:
-        print('%s: FAIL, %s' % (name, '; '.join(errors)))
+        print('CASE FAIL %s: %s' % (name, '; '.join(errors)))
         return False
     passed = compare(name, expected_lines(events), got, errors)
 
@@ -154,8 +154,8 @@ def run_case(binary, work, name, fwd_free_low=False):
     if name == 'nominal' and missing:
         print('%s: scenario lacks %s' % (name, ', '.join(missing)))
         passed = False
-    print('%s: %s, %d cycles, %d refs, %d quantum, %s'
-          % (name, 'PASS' if passed else 'FAIL', len(vectors), refs, quanta,
+    print('CASE %s %s: %d cycles, %d refs, %d quantum, %s'
+          % ('PASS' if passed else 'FAIL', name, len(vectors), refs, quanta,
              ' '.join('%s=%d' % kv for kv in counts.items())))
     return passed
 
@@ -296,15 +296,15 @@ def run_chain(binaries, work, case):
     vectors = stream_vectors(stream)
     got, errors = simulate(binaries[taps], work, name, cfg, vectors)
     if got is None:
-        print('%s: FAIL, %s' % (name, '; '.join(errors)))
+        print('CASE FAIL %s: %s' % (name, '; '.join(errors)))
         return False
     passed = compare(name, expected_lines(events), got, errors)
     problems, detail = chain_checks(kind, got, length)
     for problem in problems:
         print('%s: %s' % (name, problem))
     passed = passed and not problems
-    print('%s: %s, %d taps, %+d ppm, offset %.2f, tail %.2f, %s'
-          % (name, 'PASS' if passed else 'FAIL', taps, ppm, offset, tail, detail))
+    print('CASE %s %s: %d taps, %+d ppm, offset %.2f, tail %.2f, %s'
+          % ('PASS' if passed else 'FAIL', name, taps, ppm, offset, tail, detail))
     return passed
 
 
@@ -317,7 +317,7 @@ def main():
     binaries = {t: build(ARGS.work, ARGS.rtl, t) for t in taps}
     results = [run_case(binaries[17], ARGS.work, n, ARGS.fwd_free_low) for n in names]
     results += [run_chain(binaries, ARGS.work, c) for c in chains]
-    print('%d of %d cases pass' % (sum(results), len(results)))
+    print('CASES %d run, %d failed' % (len(results), len(results) - sum(results)))
     sys.exit(0 if all(results) else 1)
 
 
