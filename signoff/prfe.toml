@@ -210,3 +210,30 @@ command = "make check-views"
 says    = "VIEWS FAIL"
 needs   = ["build/prfe/views/prfe.lef", "build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef",
            "build/prfe/views/prfe.ff.spef"]
+
+# A failing unit case that no pending row covers, and a pending row whose
+# cases pass, must each fail the comparison with signoff/pending
+[[fault]]
+patch   = "tests/faults/pending_sine_entry.patch"
+command = "make -f tests/units.mk unit-check UNIT_PARTS=sine_table REVIEW_PARTS="
+says    = "fails and no pending row covers it"
+
+[[fault]]
+name    = "pending_row_kept"
+build   = "printf 'sine_table_kept  listed although it passes\\n' >> signoff/pending && printf 'sine_table_kept  sine_table/sine_table\\n' >> tests/checks/pending_cases.txt"
+command = "make -f tests/units.mk unit-check UNIT_PARTS=sine_table REVIEW_PARTS="
+says    = "passes or did not run"
+
+# ----------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------
+
+# The bench's thirteenth run, beyond the twelve that design.json holds: a
+# preamble echoed in the quantum slots, whose window energy lies between
+# 2^16 and 2^17, so that the upper bits of the energy decide the peak rule
+[[extra_bench]]
+top       = "prfe_tb"
+files     = ["tb/prfe_tb.sv"]
+inc       = ["tb"]
+plusargs  = ["+test=preamble_echo"]
+timescale = "1ns/1ps"

@@ -250,6 +250,7 @@ module prfe_tb;
       "regs":        run_regs();
       "resets_both": run_resets_both();
       "edge":        run_traffic(0);
+      "preamble_echo": run_traffic(0);
       default:       fail($sformatf("unknown run %s", test));
     endcase
 

@@ -143,7 +143,7 @@ endtask
 // Traffic runs
 // ======================================================================
 
-// workload, ppm_plus, ppm_minus, partial, gaps, lock and edge
+// workload, ppm_plus, ppm_minus, partial, gaps, lock, edge and preamble_echo
 task automatic run_traffic(input bit measure);
   real     interval;
   realtime start;

@@ -11,7 +11,7 @@ BENCH_JOBS  ?= 4
 PERIOD_NS   ?= 0.8889
 
 BENCH_RUNS  := workload ppm_plus ppm_minus idle partial gaps lock \
-               sreset hreset regs resets_both edge
+               sreset hreset regs resets_both edge preamble_echo
 
 RTL_FILES   := rtl/prfe_pkg.sv $(filter-out rtl/prfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES    := tb/prfe_tb.sv $(wildcard tb/*.svh)

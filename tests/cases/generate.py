@@ -776,6 +776,39 @@ def run_regs():
     return case
 
 
+# The first preamble is sent again in the quantum slots, weaker and with one
+# symbol turned half round, so the window one slot late also passes the
+# threshold. The share rule must then pick the references while the echo's
+# window energy (about 86,000) lies between 2^16 and 2^17, so that its upper
+# bits decide.
+ECHO_AMPLITUDE = 1320.0
+ECHO_TURNED    = 5
+
+
+class EchoTimeline(Timeline):
+    """A timeline whose first preamble is repeated in the quantum slots"""
+
+    def symbols(self):
+        slots, valid, cycles = super().symbols()
+        for k, turn in enumerate(preamble_turns(PREAMBLE)):
+            if k == ECHO_TURNED:
+                turn = (turn + 2) % 4
+            _, time = slots[2 * k + 1]
+            slots[2 * k + 1] = (ECHO_AMPLITUDE * (1j ** turn), time)
+        return slots, valid, cycles
+
+
+def run_preamble_echo():
+    channel = Channel(seed=15, reference=1520.0)
+    cfg = base_config(frame_blocks=1)
+    frames = frames_of(2, 1)
+    timeline = EchoTimeline(channel)
+    timeline.burst(Burst(frames))
+    timeline.sent = sent_in(frames)
+    case, _ = traffic_case("preamble_echo", channel, cfg, timeline)
+    return case
+
+
 RUNS = {
     "workload":    run_workload,
     "ppm_plus":    lambda: run_ppm("ppm_plus", 200.0),
@@ -789,6 +822,7 @@ RUNS = {
     "regs":        run_regs,
     "resets_both": run_resets_both,
     "edge":        run_edge,
+    "preamble_echo": run_preamble_echo,
 }
 
 # ======================================================================
