@@ -42,24 +42,29 @@ starting utilization of 53 %, and the height is rounded to whole rows (0.270
 um) and the width to whole sites (0.054 um). The floorplan script computes
 these figures by query on each run, so the core follows the netlist.
 
-The table below gives the figures for the netlist of 68,309 cells and 13,743
-flip-flops.
+The table below gives the figures of run r19, whose synthesized netlist of
+63,053 cells and 13,767 flip-flops comes from the RTL of commit e47cfb4.
 
 .. table:: Core size
 
    =====================================  ===============
    Quantity                               Value
    =====================================  ===============
-   Standard cells, with scan twins        11,471.5 um2
+   Standard cells, with scan twins        10,901.7 um2
    SRAM outlines (LEF)                     2,856.8 um2
-   Target core area at 53 %               27,035 um2
-   Rows                                   545
-   Core                                   183.924 x 147.150 um
+   Target core area at 53 %               25,959 um2
+   Rows                                   534
+   Core                                   180.252 x 144.180 um
    Aspect ratio                           1.250
    Utilization at the start               52.94 %
    Core margin, each side                 2.16 um
-   Die                                    188.244 x 151.470 um
+   Die                                    184.572 x 148.500 um, 27,409 um2
    =====================================  ===============
+
+The die is larger than the goal of 25,930 um2, which the netlist of the RTL
+before the timing unit's start line gave at the same utilization. The start
+line and its estimate add 3,533 synthesized cells and 667 um2 (run r18), and
+the goal is listed as open.
 
 The core margin of 2.16 um is eight rows. It is also 45 pitches of M4
 (0.048 um), so an SRAM placed on the south edge of the core has its M4 pins on
@@ -85,14 +90,14 @@ rounded up to 340 sites (18.36 um). It holds about 770 um2 of rows for each
 pair, against at most about 100 um2 for the 148 to 276 registers on the SRAM
 pins of a pair and 65 um2 for five hold buffers on each SRAM input.
 
-The SRAM rows are listed below for the current core.
+The SRAM rows are listed below for the core of run r19.
 
 .. table:: SRAM rows
 
    ===========  ==================================  ===============  ============================
    Row          Masters, west to east               Width            Place
    ===========  ==================================  ===============  ============================
-   South        fakeram7_256x34, fakeram7_256x32    71.30 um         East end 27 um from the core's east edge
+   South        fakeram7_256x34, fakeram7_256x32    71.43 um         East end 26.8 um from the core's east edge
    North-east   fakeram_256x64                      51.80 um         Flush with the north and east edges
    ===========  ==================================  ===============  ============================
 
@@ -225,9 +230,9 @@ its scan output would then follow an asynchronous input.
 .. table:: Scan chains
 
    ========  ========  =================  ==========================
-   Chain     Clock     Ports              Flip-flops (68,309 cells)
+   Chain     Clock     Ports              Flip-flops (run r19)
    ========  ========  =================  ==========================
-   0 to 6    ``sclk``  ``scan_in[0:6]``   1,949 to 1,950 each
+   0 to 6    ``sclk``  ``scan_in[0:6]``   1,953 each
    7         ``hclk``  ``scan_in[7]``     96
    ========  ========  =================  ==========================
 
@@ -250,8 +255,14 @@ worst paths of each clock are written to ``place.paths.rpt`` and the stage's
 figures to ``place.figures``.
 
 The placed ``sclk`` slack must not be worse than -44 ps, 5 % of the period.
-On the netlist of 68,309 cells placement gives +31.1 ps on ``sclk`` and
-+879 ps on ``hclk``, at 53.8 % utilization with 3.7 % of the cells in SLVT.
+In run r19 placement gives +29.5 ps on ``sclk`` and +858 ps on ``hclk``, at
+53.6 % utilization with 4.8 % of the cells in SLVT.
+
+The port buffer of every output that has no port register, the AHB outputs
+and the scan outputs, is moved beside its pin before repair. The timing
+model of the block leaves out the net from the last cell to the pin, and on
+the layout of the frozen RTL that net made the models' clock-to-output up to
+41.5 ps optimistic at ``scan_out[7]`` and 8.1 ps at ``ahb_hrdata[9]``.
 
 Clock tree
 ==========
@@ -281,20 +292,21 @@ as follows.
    Margin                         20 ps
    =============================  ==========
 
-The table below follows the clock of a register of ``u_timing``
-(``u_timing.sixth_5[9]``) at SS on the final layout of run r15, against the
-budget.
+The table below follows the late clock arrival of a register of
+``u_timing`` (``u_timing.sixth_4[9]``) at SS on the final layout of run r19,
+against the budget, as the timer's path report on the final netlist with
+its SPEF gives it.
 
 .. table:: Clock path of a leaf register, sclk at SS
 
    =============================  ==========  ==========
-   Part                           Budget      Run r15
+   Part                           Budget      Run r19
    =============================  ==========  ==========
-   Trunk to the unit gate         140 ps      92.3 ps
-   Unit clock gate                40 ps       29.9 ps
-   Unit subtree                   110 ps      83.1 ps
-   Leaf clock gate                40 ps       40.6 ps
-   Total                          330 ps      245.9 ps
+   Trunk to the unit gate         140 ps      105.3 ps
+   Unit clock gate                40 ps       30.7 ps
+   Unit subtree                   110 ps      72.1 ps
+   Leaf clock gate                40 ps       35.6 ps
+   Total                          330 ps      244.2 ps
    =============================  ==========  ==========
 
 The SRAM clock pins are sinks of the tree like the flip-flops. Hanging them
@@ -318,26 +330,27 @@ The check also walks each tree from its port to the sinks and reads the slew
 at every pin on the way. The constraints set no ``set_max_transition
 -clock_path``, so that slew is reported and not judged.
 
-The table below gives the figures of run r15 on the final layout.
+The table below gives the figures of run r19 on the final layout.
 
-.. table:: Clock figures on the final layout (run r15)
+.. table:: Clock figures on the final layout (run r19)
 
    ======  =====  =====================  ==========  ====================  ==========  ================
    Corner  Mode   ``sclk`` insertion     ``sclk``    ``hclk`` insertion    ``hclk``    Worst clock slew
                                          skew                              skew
    ======  =====  =====================  ==========  ====================  ==========  ================
-   SS      func   234.3 to 260.8 ps      26.5 ps     74.6 to 76.6 ps       2.0 ps      72.6 ps
-   SS      shift  234.3 to 260.8 ps      26.5 ps     74.6 to 76.6 ps       2.0 ps      72.6 ps
-   FF      func   139.1 to 155.1 ps      16.0 ps     42.1 to 44.4 ps       2.3 ps      48.0 ps
-   FF      shift  139.1 to 155.1 ps      16.0 ps     42.1 to 44.4 ps       2.3 ps      48.0 ps
+   SS      func   230.9 to 261.7 ps      30.8 ps     81.0 to 85.2 ps       4.2 ps      51.9 ps
+   SS      shift  230.9 to 261.7 ps      30.8 ps     81.0 to 85.2 ps       4.2 ps      51.9 ps
+   FF      func   141.8 to 158.9 ps      17.1 ps     47.0 to 49.4 ps       2.3 ps      42.4 ps
+   FF      shift  141.8 to 158.9 ps      17.1 ps     47.0 to 49.4 ps       2.3 ps      42.4 ps
    ======  =====  =====================  ==========  ====================  ==========  ================
 
-The SRAM clock pins arrive at 242.0 to 251.8 ps at SS, inside the spread of
-the flip-flops. Both modes share one tree, so their figures are equal. The
-worst clock slew at SS is at the clock pin of a leaf gate in ``u_sync``.
-The sign-off command's clocks group passed on the same layout, and read a
-clock latency of 226.5 ps, a skew of 28.0 ps, a port register skew of
-14.0 ps and a largest clock pin slew at TT of 24.6 ps.
+The SRAM clock pins arrive at 230.9 to 254.0 ps at SS, against 234.8 to
+261.7 ps for the flip-flops. Both modes share one tree, so their figures
+are equal. The worst clock slew at SS is at the clock pin of a leaf gate in
+``u_ddc``. The check prints every warning of its timer session and fails on
+one that it does not list with its reason: the kit's adders' output-to-output
+arc that the timer drops, and the fillers and taps that have no timing
+model.
 
 Routing
 =======

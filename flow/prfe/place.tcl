@@ -98,39 +98,51 @@ puts "place: $moved cells moved beside their ports"
 
 # The port buffer of every other output stands beside its pin. The timing
 # model leaves out the net from the last cell to the pin, which is then a
-# few microns long instead of the way across the block.
+# few microns long instead of the way across the block. Repair can move a
+# port buffer again, so the move is repeated after each repair.
 set registered {}
 foreach pattern $port_register_ports {
   foreach port [get_ports $pattern] {
     lappend registered [get_full_name $port]
   }
 }
-set buffered 0
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  if {[lsearch -exact $registered $name] >= 0} {
-    continue
-  }
-  set bterm [$block findBTerm $name]
-  set drivers {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
+
+proc place_output_buffers {block core registered {status PLACED}} {
+  set buffered 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $registered $name] >= 0} {
+      continue
     }
+    set bterm [$block findBTerm $name]
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    set driver [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "place: output $name is not driven by one port buffer"
+    }
+    if {$status eq "FIRM"} {
+      $driver setPlacementStatus FIRM
+      continue
+    }
+    set master [$driver getMaster]
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr buffered
   }
-  set driver [lindex $drivers 0]
-  if {[llength $drivers] != 1 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    error "place: output $name is not driven by one port buffer"
+  if {$status ne "FIRM"} {
+    puts "place: $buffered output buffers moved beside their pins"
   }
-  set master [$driver getMaster]
-  set pin [$bterm getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  incr buffered
 }
-puts "place: $buffered output buffers moved beside their pins"
+
+place_output_buffers $block $core $registered
 
 # ======================================================================
 # Repair and legalization
@@ -138,11 +150,16 @@ puts "place: $buffered output buffers moved beside their pins"
 
 estimate_parasitics -placement
 repair_design
+place_output_buffers $block $core $registered
 detailed_placement
 
 repair_timing -setup -setup_margin $setup_margin
+place_output_buffers $block $core $registered
 detailed_placement
 check_placement -verbose
+
+# Later repairs and legalizations leave the port buffers where they are
+place_output_buffers $block $core $registered FIRM
 
 # ======================================================================
 # Checks
