@@ -129,25 +129,29 @@ and wrong, and ends with ``SCAN-SHIFT PASS`` or ``SCAN-SHIFT FAIL``. A wrong
 or unknown output bit fails the run, and ``make scan-shift`` fails as the
 reset run does.
 
-``make scan-shift`` reads the netlist in ``SCAN_NETLIST`` (by default
-``build/prfe/place.v``, the netlist written after the chains are stitched).
+``make scan-shift`` reads the netlist in ``SCAN_NETLIST``, by default
+``build/prfe/final.v``, the final netlist after the clock tree, hold repair
+and the ECO stage. The trace follows the clock-tree, hold and port buffers
+and the inverters that these stages put on the chains, and reports their
+number for each chain. ``make signoff`` runs it on the final netlist.
 
 The run does not cover capture, the shift at speed, chain balance or the
-split of the chains by clock. It has no cell delays, so it is meant for the
-placed netlist. After the clock tree is built, a flop deep in the tree can
-see its edge after its neighbour's output has changed, and a correct chain
-can then fail.
+split of the chains by clock. It has no cell delays, so a race between a
+flop late in the clock tree and its neighbour's output is not ruled out,
+only not seen.
 
 ``make scan-shift-broken`` ties the scan input of the middle flop of chain
 ``SCAN_CUT_CHAIN`` (3 by default) low in a copy of the netlist. The trace of
 that copy must fail on the cut, and a shift of the copy with the intact chain
-lengths must fail on that chain alone. On a placed netlist of 8 chains
-(1,879 to 1,880 flops and 96 flops) the trace reported the line below, and
-the shift found 965 wrong bits of 1,898 on chain 3 and none on the others.
+lengths must fail on that chain alone. On the final netlist of the frozen
+RTL (run r16, 8 chains of 1,768 to 1,769 flops and 96 flops, 1,088 buffers
+on the chains) the trace reported the line below, and the shift found 879
+wrong bits on chain 3 and none on the others. A hold buffer on chain 0 tied
+low by hand was also found.
 
 .. code-block:: text
 
-   scan chains FAIL: chain 3 is cut after u_sync.u_energy.threshold[23]$_DFFE_PP_: no scan input or scan output follows
+   scan chains FAIL: chain 3 is cut after u_sync.line[15][5]$_DFFE_PP_
 
 Kit models
 ==========
@@ -158,6 +162,100 @@ the RVT cells, so the copy repeats every cell model under its LVT and SLVT
 names, which have the same function. The SRAM models OR each write into the
 old word, and the copies write plainly, as the macros do. The script fails
 when a model file is missing or the write line is not found exactly once.
+
+Clock insertion and skew
+========================
+
+``flow/clock_check.tcl`` (``make clock-check``) is described in the PRFE
+floorplan document, section Clock tree. Every warning and error of its
+timer sessions is copied to a message file, and any line that matches none
+of two listed patterns fails the check: the kit's adders' output-to-output
+arc, which the timer drops, and the fillers and taps, which have no timing
+model. The 37 warnings that earlier runs printed, ``object NULL not
+found``, came from the open carry outputs of full adders, whose net the
+timer returns as the string NULL. A copy of the views with one filler
+renamed to an unknown cell failed the check on the unexpected warning.
+
+Views
+=====
+
+``make check-views`` compares each Liberty model with flat timing of the
+final netlist and its SPEF at the same corner, one timer session a corner,
+and the LEF's pins with the planned edges and layers. For each port group
+(``adc_``, ``m_axis_``, ``ahb_``, ``scan_``, the resets) it compares input
+setup and hold and the late and early clock-to-output, rise and fall, and
+prints the worst port. The model and the flat timing come from the same
+netlist and SPEF, so they may differ by 2 ps or 1%, the model's
+interpolation and rounding. On the safe side, where the model is
+pessimistic, up to 2% of the port's clock period is accepted, because a
+pessimistic model hides no failure at the level above. The check also fails
+on a model port that flat timing does not reach, a flat port that the model
+lacks, a LEF pin off its edge or layer, supply pins off M9, and a view that
+is missing or cannot be read.
+
+``make check-views-broken`` moves ``m_axis_tvalid`` to the west edge in a
+copy of the LEF and shifts one setup arc of ``adc_valid`` by 50 ps in a
+copy of the SS model, and requires each to fail. Both failed on the views
+of the frozen RTL.
+
+Unit benches and pending rows
+=============================
+
+``make -f tests/units.mk unit-check`` runs every unit bench under
+``tests/unit/`` and every test under ``tests/review/``. Each prints a line
+``CASE PASS`` or ``CASE FAIL`` for every case and ends with a count.
+``tests/checks/pending_cases.py`` then holds the results to
+``signoff/pending``, whose own rows name their cases in
+``tests/checks/pending_cases.txt``. It fails on a failing case that no row
+covers, on a listed case that passes, on a part that prints no count or a
+count that its lines do not give, on an exit code that contradicts the
+cases, on a list entry whose row is gone, and on a folder of
+``tests/unit/`` that no part runs. CI runs it. ``make -f tests/units.mk
+pending-check-broken`` builds eight bad inputs and requires each to be
+judged as the rules say.
+
+With the timing unit's start line every case passes, so ``signoff/pending``
+holds no row of the project's own.
+
+Faults
+======
+
+Each own check that ``make signoff`` or CI runs has a ``[[fault]]`` in
+``signoff/prfe.toml``, which the sign-off command plants in a copy of the
+project and its build. The table below lists them.
+
+.. table:: Faults of the own checks
+
+   =========================  ==========================================  ========================================
+   Fault                      Damage                                      Check that must fail
+   =========================  ==========================================  ========================================
+   floorplan_channel          SRAM channel set to 12.42 um                ``make check-floorplan``
+   clock_leaf_resistance      One leaf net's SS resistance ten times      ``make clock-check``
+   idle_without_gating        Idle activity replaced by full load         ``make power``
+   reset_tlast                Reset of ``m_axis_tlast`` removed           ``make reset-x``
+   scan_chain_cut             One link of chain 3 cut in the netlist      ``make scan-shift``
+   slvt_everywhere            Every cell swapped to SLVT                  SLVT share
+   view_pin_moved             ``m_axis_tvalid`` moved to the west edge    ``make check-views``
+   pending_sine_entry         One sine table entry one too high           Pending comparison
+   pending_row_kept           A pending row whose case passes             Pending comparison
+   =========================  ==========================================  ========================================
+
+Mutants
+=======
+
+The sign-off command draws its mutants from the RTL and judges them by the
+bench runs. Before the start line was added, the survivors were a unit
+clock gate enable (``busy_qbuf``), bit 16 of the sync window energy, the
+sync line's write without its valid, and two conditions of the derotator
+(``near_end``, ``first_ram``). The run ``preamble_echo`` kills the window
+energy mutant. The line-write and ``first_ram`` mutants were each shown
+equivalent by a k-induction run on a copy of their unit, under an
+assumption about the neighbouring unit that the bench checks in all its
+runs but that is not proved, so they count as survivors. ``busy_qbuf``
+changes only a state that no bench run reaches, and ``near_end`` only a
+block of one reference without a released symbol, which no run was built to
+reach. Both stay survivors. The counts of the sign-off run on the final
+RTL are given in the README.
 
 Runs
 ====

@@ -14,9 +14,9 @@ Design
 
 The block is one flat level, ``prfe``, with its core 1.25 times as wide as it
 is high. Units are placed along the data flow from west to east: ``u_ddc``
-beside the ADC pins on the west edge, ``u_rrc`` west of centre, ``u_timing``
-and ``u_sync`` in the centre and ``u_derot`` beside the stream pins on the
-east edge. ``u_regs`` lies under the AHB pins on the north edge. The four phase
+beside the ADC pins on the west edge, ``u_rrc`` and ``u_timing`` in the
+western half, ``u_sync`` in the centre and ``u_derot`` beside the stream pins
+on the east edge. ``u_regs`` lies under the AHB pins on the north edge. The four phase
 SRAMs of ``u_phase`` form a row along the south edge, and the two symbol SRAMs
 of ``u_qbuf`` a row in the north-east corner. The scan pins are on the south
 edge, west of the SRAM row.
@@ -24,6 +24,35 @@ edge, west of the SRAM row.
 Units are not fenced. The pins, the SRAM rows and timing-driven placement pull
 each unit to its place, and the placement stage writes each unit's centroid
 (``place.units.rpt``) so that the order can be compared with the data flow.
+The table below gives the centroids of run r20. The data flow runs from
+``u_ddc`` in the north-west through ``u_rrc`` along the north, turns south to
+``u_timing`` in the south-west, and goes east through ``u_sync`` in the
+centre to ``u_phase`` and ``u_derot`` in the south-east. ``u_regs`` lies
+under the AHB pins in the north, beside the filter taps whose coefficients
+it holds.
+
+.. table:: Unit centroids after placement (run r20)
+
+   ==========  =======  ========  ========
+   Unit        Cells    x (um)    y (um)
+   ==========  =======  ========  ========
+   u_ddc       5,799    22.2      115.1
+   u_rrc       12,371   72.8      120.5
+   u_timing    14,528   36.7      44.7
+   u_sync      14,870   105.0     71.7
+   u_phase     10,024   149.5     46.8
+   u_qbuf      663      155.9     123.9
+   u_derot     1,763    152.5     54.3
+   u_regs      2,730    81.2      107.4
+   u_clkctl    27       71.2      97.0
+   ==========  =======  ========  ========
+
+The routed layout of run r20 is shown below, with the SRAMs light green. A
+picture of the placed cells in the colour of each unit is in the README.
+
+.. image:: images/prfe_routed.png
+   :width: 480px
+   :alt: Routed layout of run r20
 
 The layout scripts are in ``flow/``. The block's settings are in
 ``flow/prfe/setup.tcl``, grouped by stage, and each figure below that the flow
@@ -379,30 +408,29 @@ database is written before extraction, which drops the router's patches.
 
 The flow times the functional mode with both corners loaded, so setup
 slack is that of SS and hold slack the worse of SS and FF. The table below
-gives the figures of each stage of run r15. Slacks up to global route are
+gives the figures of each stage of run r20. Slacks up to global route are
 estimates, and from the routed stage on they come from extracted
 parasitics.
 
-.. table:: Stage figures (run r15)
+.. table:: Stage figures (run r20)
 
    ==================  =========  =========  =========  ========  =======  ==========
    Stage               WNS sclk   TNS sclk   Hold WNS   Overflow  Markers  Cell area
    ==================  =========  =========  =========  ========  =======  ==========
-   place               34.1 ps    0          -1.8 ps                       10,267 um2
-   cts                 16.0 ps    0          0.8 ps                        10,392 um2
-   grt, before repair  -123.9 ps  -5,547 ps  -4.4 ps    0                  10,392 um2
-   grt                 14.9 ps    0          5.4 ps     0                  10,459 um2
-   route               15.9 ps    0          2.9 ps               0        10,459 um2
-   eco                 15.9 ps    0          8.8 ps               0        10,478 um2
-   final               15.9 ps    0          8.8 ps               0        10,478 um2
+   place               29.5 ps    0          -4.4 ps                       11,077 um2
+   cts                 16.6 ps    0          2.7 ps                        11,208 um2
+   grt, before repair  10.8 ps    0          -1.0 ps    0                  11,208 um2
+   grt                 19.0 ps    0          7.1 ps     0                  11,267 um2
+   route               28.1 ps    0          6.3 ps               0        11,267 um2
+   eco                 28.1 ps    0          8.4 ps               0        11,284 um2
+   final               28.1 ps    0          8.7 ps               0        11,284 um2
    ==================  =========  =========  =========  ========  =======  ==========
 
-On the final DEF the sign-off command found 25.6 ps of setup slack and
-9.1 ps of hold slack over both modes and both corners, and no slew or
-capacitance fault. Global routes read the setup slack about 140 ps worse than
-the tree stage did, mostly in the filter taps of ``u_rrc``, and the repair on
-global routes recovered it. The flow from the synthesized netlist to the
-views took 4 to 6.5 minutes on 8 threads, depending on the load of the machine.
+Global routing used 16.4% of the tracks, 22.5% on M4, and ended without
+overflow after three extra rounds. The sign-off figures of the same layout,
+rebuilt by ``make signoff`` as run r21, are given in the README. The flow
+from the synthesized netlist to the views took about 10 minutes on 8
+threads, with other runs sharing the machine.
 
 GDS and views
 =============
@@ -432,8 +460,16 @@ buffer's delay to every arc.
    ``prfe.v``            Final netlist
    ``prfe.ss.spef``      Extracted parasitics
    ``prfe.ff.spef``      Extracted parasitics
-   ``prfe.sdc``          Functional constraints as the timer holds them
+   ``prfe.func.sdc``     Functional constraints as the timer holds them
+   ``prfe.shift.sdc``    Shift-mode constraints as the timer holds them
    ====================  =====================================================
+
+``make views-commit`` copies the LEF and the two Liberty models to
+``views/``, where they are committed. Each opens with a line that says that
+it is generated by ``make views``, and the sign-off command compares the
+committed files with those just built. ``make check-views`` holds the
+models' port timing to flat timing of the same netlist and SPEF, and the
+LEF's pins to the plan (PRFE project checks, section Views).
 
 The platform has one set of extraction rules, so both SPEF files hold the
 same parasitics, and neither the flow nor the views time the fast corner

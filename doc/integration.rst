@@ -12,18 +12,46 @@ PRFE integration notes
 Block
 =====
 
-PRFE is delivered as one hard macro named ``prfe``, with its GDS, a LEF
-abstract, Liberty timing views at the slow (SS, 0.63 V, 100 C) and fast (FF,
-0.77 V, 0 C) corners, the routed netlist, its SPEF and the constraints of both
-modes. ``make views`` builds them from a clean checkout. The ports, registers
-and their timing are given in the PRFE interface specification, and the
-floorplan and power grid in the PRFE floorplan document.
+PRFE is delivered as one hard macro named ``prfe``, 184.572 x 148.500 um,
+with its GDS, a LEF abstract, Liberty timing models at the slow (SS, 0.63 V,
+100 C) and fast (FF, 0.77 V, 0 C) corners, the routed netlist, its SPEF and
+the constraints of both modes. The ports, registers and their timing are
+given in the PRFE interface specification, and the floorplan, power grid
+and clock tree in the PRFE floorplan document. Unless a table says
+otherwise, the figures below come from the layout of run r21, which
+``make signoff`` built from a clean checkout, and which equals that of run
+r20.
+
+Pins
+====
+
+Every signal pin sits on the edge of its interface, on M4 (west and east)
+or M5 (north and south), 0.48 um apart and at least 4 um from the corners.
+The table below gives the edges.
+
+.. table:: Pins by edge
+
+   =====  ======  =====  ===============================================
+   Edge   Layer   Pins   Ports
+   =====  ======  =====  ===============================================
+   West   M4      27     ``sclk``, ``srst_n``, ``adc_*``
+   East   M4      66     ``m_axis_*``
+   North  M5      95     ``hclk``, ``hresetn``, ``ahb_*``
+   South  M5      18     ``scan_*``
+   =====  ======  =====  ===============================================
+
+The supply pins are the block's M9 straps, 28 of ``VDD`` and 28 of ``VSS``,
+1.6 um wide and running north to south over the whole block. The abstract
+obstructs M1 to M9 over the block's area outside the pins, so the level
+above routes no signal across the block and connects its grid to the M9
+straps from above.
 
 Clocks and modes
 ================
 
 The block has two clocks, asynchronous to each other, and two modes. The
-constraints for each mode are in ``constraints/``.
+constraints of each mode are in ``constraints/`` and, as the timer holds
+them, in the views (``prfe.func.sdc``, ``prfe.shift.sdc``).
 
 .. table:: Clocks
 
@@ -34,21 +62,35 @@ constraints for each mode are in ``constraints/``.
    ``hclk``   North   2.5 ns           10 ns            75 ps / 8 ps
    =========  ======  ===============  ===============  ===========================
 
-The sample clock's insertion delay inside the block is limited to 350 ps and
-its skew to 80 ps. Port budgets count from the mean clock arrival at the
-block's registers, so the integrator balances the block's clock pin to that
-arrival, which the Liberty views carry.
+The clock trees are inside the block. The level above balances its clock
+pins to the insertion delays below, measured from the pin to every register
+and SRAM clock pin of the final layout (``make clock-check``, run r20). The
+Liberty models carry the same latency in their port arcs.
 
-In mode ``func``, ``scan_en`` and ``scan_mode`` must be held low. In mode
-``shift`` both are high, every clock gate passes the clock, and the eight
-chains shift at 100 MHz.
+.. table:: Clock insertion delay and skew (run r20)
+
+   ======  ========  ===================  ==========  ===================  ==========
+   Corner  Mode      ``sclk`` insertion   ``sclk``    ``hclk`` insertion   ``hclk``
+                                          skew                             skew
+   ======  ========  ===================  ==========  ===================  ==========
+   SS      both      230.9 to 261.7 ps    30.8 ps     81.0 to 85.2 ps      4.2 ps
+   FF      both      141.8 to 158.9 ps    17.1 ps     47.0 to 49.4 ps      2.3 ps
+   ======  ========  ===================  ==========  ===================  ==========
+
+The limits are 350 ps of insertion delay and 80 ps of skew on ``sclk``. In
+mode ``func``, ``scan_en`` and ``scan_mode`` must be held low. In mode
+``shift`` both are high, every clock gate passes the clock, and the chains
+shift at 100 MHz.
 
 Port budgets
 ============
 
-The outside delays below are part of the specification. Each ADC input goes
-straight into a capture register beside its pin, and each stream and AHB
-output comes straight from a register.
+The outside delays below are part of the specification. Each is counted
+from the rising edge of the port's clock at the block's registers, that is,
+from the mean clock arrival inside the block, which the Liberty models
+carry. Each ADC input goes straight into a capture register beside its pin,
+each stream output comes straight from a register beside its pin, and the
+AHB and scan outputs leave through a port buffer beside their pins.
 
 .. table:: Port budgets, mode func
 
@@ -59,10 +101,17 @@ output comes straight from a register.
    ``m_axis_*``     East                     445 ps
    ``ahb_*``        North      1.1 ns        1.25 ns
    ``hresetn``      North      1.1 ns
+   ``scan_*``       South      355 ps        445 ps
    ===============  =========  ============  =============
 
 Every input is constrained as driven by a BUFx4 cell and every output as
-loaded with 4 fF, the input of such a buffer and about 18 um of M4 wire.
+loaded with 4 fF, the input of such a buffer and about 18 um of M4 wire. In
+mode ``shift`` the tester has 2 ns at each chain end, and the functional
+budgets stay as they are. The Liberty models are written from the
+functional constraints without the driving cell, so that the level above
+adds its own drivers. ``make check-views`` holds each model's port arcs to
+flat timing of the netlist and SPEF at the same corner, within 2 ps or 1%,
+or up to 2% of the clock period on the safe side.
 
 Resets
 ======
@@ -72,22 +121,70 @@ must be held low for at least 20 ns with both clocks running. While it is
 low the stream is silent and every AHB access to a sample-domain register
 ends with an ERROR response. ``hresetn`` is the AHB reset. It must be
 released synchronously to ``hclk`` and held low for at least one ``hclk``
-cycle. While it is low the data path keeps running on its configuration. At
-power-up both resets must be applied.
+cycle. While it is low the data path keeps running on its configuration,
+and a register access in flight completes. At power-up both resets must be
+applied. The four-state reset run checks these minimum lengths.
 
-Stream
-======
+Scan
+====
 
-``m_axis_*`` has no ``tready``. The sink must accept a beat in every cycle
-in which ``m_axis_tvalid`` is high. Beats average one every 8 cycles at the
-nominal symbol rate and are never closer than 6 cycles.
+The block is fully scanned in eight chains, each from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 hold 1,953 ``sclk`` flip-flops each and
+invert, and chain 7 holds the 96 ``hclk`` flip-flops and does not invert,
+so no chain crosses a clock domain and none needs a lockup latch. No chain
+ends on a synchronizer's first stage. ``scan_en`` selects shift and
+``scan_mode`` opens every unit clock gate. ``scan_en`` reaches its 13,767
+flip-flops through a buffer tree of 419 buffers inside the block. The scan shift simulation of the final netlist passed on
+all eight chains (run r20).
 
 Power
 =====
 
-The supplies are VDD and VSS. The block's power pins are its M9 straps, and
-the grid uses M8 and M9 only, so the top level connects to it from above.
-The static drop limit of 3% of the supply applies to the block alone. In a
-hierarchy it is shared out between the levels, because their drops add, so
-the top level must budget its own drop against what the block leaves.
-Signals use M1 to M7.
+The supplies are ``VDD`` and ``VSS``. The standard-cell rails on M1 and M2
+reach the M9 straps through via stacks, with an M8 mesh between the
+straps, and every SRAM is crossed by at least one strap of each net. The
+static drop limit of 3% of the supply per rail applies to the chip. The
+block's own drop, with the M9 straps fed over their whole length and the
+SRAMs taken at the power that the specification gives them, is listed in
+the README with its run. The rest of the 3% is left to the supply network
+above the block, whose drop adds to the block's.
+
+Keep-outs and halos
+===================
+
+Inside the block, every SRAM has a keep-out of 2 um on each side, free of
+rows and cells, and the core stands 2.16 um inside the die on every side,
+which the pins use. The block needs no halo of its own, because its edge
+holds no cells. A placement halo of 2 um around the block at the level
+above keeps that level's cells off the block's pins.
+
+Estimates
+=========
+
+The kit gives the SRAMs only typical views, with one Liberty file that the
+slow and fast corners both read. The SRAM read and setup arcs in the timing
+figures, the SRAM power in the power reports and the SRAM currents in the
+static drop therefore rest on typical data and are estimates. The SRAMs
+have no layout in the GDS, which holds them as empty cells.
+
+Rebuilding the views
+====================
+
+Every view is built by make from a clean checkout. The table below lists
+the targets.
+
+.. table:: Views
+
+   ==========================================  ==================================  ==============================
+   View                                        Target                              File
+   ==========================================  ==================================  ==============================
+   GDS                                         ``make gds``                        ``build/prfe/final.gds``
+   LEF abstract                                ``make views``                      ``build/prfe/views/prfe.lef``
+   Liberty, SS and FF (one session each)       ``make views``                      ``build/prfe/views/prfe.*.lib``
+   Netlist, SPEF of each corner                ``make views``                      ``build/prfe/views/``
+   Constraints of each mode                    ``make views``                      ``build/prfe/views/*.sdc``
+   Committed copies of the LEF and Liberty     ``make views-commit``               ``views/``
+   ==========================================  ==================================  ==============================
+
+The committed LEF and Liberty files open with a line that says they are
+generated, and the sign-off command compares them with those just built.

@@ -138,67 +138,109 @@ different layouts or parasitics. It prints a table and ``POWER PASS`` or
 Results
 =======
 
-The figures below were made by ``make power`` (run r16, 23:16 UTC) on the
-layout of the frozen RTL (commit 6a816bc) that ``make views`` built in
-``build/prfe``: routed, 62,386 cells and 12,478 scan flip-flops, with the SPEF
-of the views (342 drivers without parasitics, under the 1% bar). The
-standard-cell figures rest on extracted parasitics. The SRAM figures rest on
-the SRAM models' typical Liberty files, the only ones the kit has, and are
-estimates. All three runs passed the testbench on the routed netlist.
+The figures below were made by ``make power`` within ``make signoff`` from a
+clean checkout of commit 35211fc (run r21), on the routed layout of the RTL
+with the timing unit's start line: 66,260 cells and 13,767 scan flip-flops,
+with the SPEF of the views (361 drivers without parasitics, under the 1%
+bar). The standard-cell figures rest on extracted parasitics. The SRAM
+figures rest on the SRAM models' typical Liberty files, the only ones the
+kit has, and are estimates. All three runs passed the testbench on the
+routed netlist. The excerpt is committed as ``runs/r21_power.txt``.
 
-.. table:: Power at TT, extracted parasitics (SRAM figures are estimates)
+.. table:: Power at TT by group, extracted parasitics (SRAM figures are estimates)
 
-   ==========  ===================  ==============  ============  ==========  ============
-   Run         Window (ns)          Standard cells  Of which      SRAMs       Of full load
-                                    (mW)            clock (mW)    (mW)
-   ==========  ===================  ==============  ============  ==========  ============
-   workload     6,954.6 - 21,285.3  27.685          7.010         18.958      100%
-   idle         5,900.2 - 23,679.4   0.453          0.250          0.773      1.64%
-   partial        851.7 - 36,353.9   7.832          2.438          9.949      28.29%
-   ==========  ===================  ==============  ============  ==========  ============
+   ==========  ===================  =======  =========  =======  ==============  =======  ============
+   Run         Window (ns)          Clock    Registers  Logic    Standard cells  SRAMs    Of full load
+                                    (mW)     (mW)       (mW)     (mW)            (mW)
+   ==========  ===================  =======  =========  =======  ==============  =======  ============
+   workload     5,873.6 - 20,204.3  7.465    9.435      11.968   28.869          18.958   100%
+   idle         5,842.7 - 23,622.5  0.252    0.092      0.126    0.469           0.773    1.63%
+   partial        851.7 - 22,704.2  3.007    2.812      3.006    8.825           12.843   30.57%
+   ==========  ===================  =======  =========  =======  ==============  =======  ============
 
-Both ratios are met: 1.64% against 14% and 28.29% against 40%. The idle power
-is mostly the clock network up to the unit gates and ``u_ddc``, whose ADC
-capture registers follow the noise at the ADC pins. The partial load is close
-to its duty of 25%, and the back end's drain after each frame adds the rest.
+Both ratios are met: 1.63% against 14% and 30.57% against 40%. The partial
+load is a little above its duty of 25%, because the back end drains its
+last 400 symbols after each frame. Its bursts now start on their preamble,
+so each burst is one frame of 256 pairs, and the drain weighs more than with
+the lead-in of 160 pairs that the bursts of run r16 carried (28.29% then).
 
-The tables below come from an earlier layout of the working RTL at about
-21:15 UTC (routed, 62,378 cells), built in a folder of its own, and were not
-made again for run r16.
+The table below splits the standard-cell power by unit. Clock is the power
+of the unit's clock gates and of the tree buffers below them. ``other``
+holds the trunk of the clock tree ahead of the unit gates, and the port and
+repair buffers, which belong to no unit.
 
-Its clock tree stage was also measured with wires
-estimated from placement. The table below compares the two.
+.. table:: Standard-cell power by unit, run r21, mW
 
-.. table:: Standard-cell power, estimated and extracted wires
+   ==========  ========  ======  ======  ======  ========  ======
+   Unit        workload  clock   idle    clock   partial   clock
+   ==========  ========  ======  ======  ======  ========  ======
+   u_rrc       8.281     0.740   0.021   0.001   2.259     0.244
+   u_timing    4.713     0.705   0.020   0.001   1.334     0.226
+   u_ddc       4.348     0.365   0.070   0.002   1.128     0.123
+   u_sync      3.008     0.616   0.014   0.002   0.865     0.191
+   u_phase     2.398     0.458   0.010   0.002   0.706     0.182
+   u_derot     0.289     0.085   0.002   0.001   0.104     0.038
+   u_clkctl    0.129     0.123   0.018   0.012   0.070     0.064
+   u_qbuf      0.104     0.026   0.000   0.000   0.043     0.013
+   u_regs      0.034     0.012   0.017   0.003   0.021     0.006
+   other       5.565     4.336   0.297   0.228   2.295     1.922
+   ==========  ========  ======  ======  ======  ========  ======
 
-   ==========  ====================  ==========  ====================  ==========
-   Run         Estimated, clock      Of full     Extracted, routed     Of full
-               tree stage (mW)       load        (mW)                  load
-   ==========  ====================  ==========  ====================  ==========
-   workload    28.831                100%        28.409                100%
-   idle         0.498                1.73%        0.476                1.68%
-   partial      8.253                28.62%       8.115                28.56%
-   ==========  ====================  ==========  ====================  ==========
+The timing unit spends 4.713 mW at full load against 4.416 mW on the layout
+of the frozen RTL (run r16), 0.3 mW for its start line and estimate, which
+are clocked only at the start of a segment and while a sample enters the
+line.
 
-The table below splits the standard-cell power of the routed layout by unit
-for the workload and partial runs.
+Clock network at idle
+---------------------
 
-.. table:: Standard-cell power by unit, extracted parasitics, mW
+The statement of work names the clock network as the risk for the idle
+limit, since leaf gating leaves it toggling. At idle it spends 0.252 mW of
+the 0.469 mW of the standard cells in run r21, almost all of it in the
+trunk ahead of the unit gates (0.228 mW in ``other``). An analysis of the
+idle report of run r16, on the layout of the frozen RTL, put 0.221 mW of
+its 0.250 mW of clock power in the 36 trunk buffers, which toggle at the
+full clock rate, 0.018 mW in the 1,555 leaf gates, 0.009 mW in the eight
+unit gates and 0.001 mW in the 189 buffers below the gates. The rest of the
+idle power is mostly leakage (0.093 mW in run r21) and the ADC capture
+registers of ``u_ddc``, which follow the noise at the ADC pins. Gating the
+trunk itself could save at most about 0.2 mW, against a ratio already at
+1.63%, and would spend insertion delay and skew, so it was not done.
 
-   ==========  ========  =======  =============
-   Unit        workload  partial  Partial share
-   ==========  ========  =======  =============
-   u_rrc       8.439     2.375    28%
-   u_ddc       4.344     1.086    25%
-   u_timing    4.371     1.209    28%
-   u_sync      3.128     0.855    27%
-   u_phase     2.396     0.468    20%
-   u_derot     0.286     0.063    22%
-   u_clkctl    0.128     0.057    45%
-   u_qbuf      0.102     0.031    30%
-   u_regs      0.034     0.020    59%
-   other       5.182     1.951    38%
-   ==========  ========  =======  =============
+Operand isolation
+-----------------
+
+The operands of the four mixer multipliers and of the filter taps' multipliers
+are held in registers with enables, from which synthesis infers leaf clock
+gates, so the multipliers see no new operands while no sample is taken.
+What this saves was measured on the frozen RTL (commit 6a816bc) against a
+copy with those enables removed (the downconverter's stage 1 and 2
+registers and both multiplier stages, the filter's operand, quadrature and
+partial-product registers). Both were synthesized with the project's
+script, simulated in the three runs and analysed at TT with pin
+capacitance only, so the figures are relative estimates, not layout
+figures.
+
+.. table:: Operand isolation, synthesized netlists at TT, mW (estimates)
+
+   ==========  ===============  ==================  ==========
+   Run         With isolation   Without isolation   Difference
+   ==========  ===============  ==================  ==========
+   workload    19.240           17.821              +1.419
+   partial     ratio 27.60%     ratio 28.39%        +0.25 mW
+   idle        equal            equal               none
+   ==========  ===============  ==================  ==========
+
+The isolation saves nothing here. The multipliers' logic spends the same
+power either way (2.114 mW in ``u_ddc``), because at full load a new
+sample arrives in every taken cycle, and at idle the unit gates already
+stop the clocks. The 127 extra leaf gates and the gated registers cost 1.4
+mW at full load and 0.25 mW at partial load. The partial-load ratio is 0.8
+point lower with the isolation only because its full load is higher, which
+is no saving. Synthesis estimated the worst slack 9 ps better with the
+isolation than without, within its noise. Removing the enables would save
+about 1.4 mW at full load. That is an RTL change with its own verification,
+and it is not in this release.
 
 Damaged inputs
 ==============
@@ -243,9 +285,7 @@ runs. The share of ``u_ddc`` at partial load (25%) is close to that of the
 other front-end units (27% to 28%). At 28% it would add 0.13 mW, half a
 point of the ratio.
 
-Only TT is measured, and only the functional mode. The routed layout above
-was built from the working RTL in a folder of its own. The check has not been
-run on the layout that ``make signoff`` builds.
+Only TT is measured, and only the functional mode.
 
 Running
 =======

@@ -29,9 +29,17 @@ out SRAMs, taps and fillers.
    r15    21:11  final, GDS    15.9     0      8.8       0         0        10,478 um2  SRAM stacks four cuts wide; setup 25.6, hold 9.1; DRC clean
    r02    20:43  place         34.1     0      -1.8      n/a       n/a      10,267 um2  7285ccc, 13 taps, placed timing for the trial netlist
    r16    22:17  final, GDS    24.7     0      9.5       0         0        10,497 um2  6a816bc, RTL freeze; sign-off 27 passed (r16a), PASS (r16b)
+   r17    00:40  final, GDS    20.5     0      7.6       0         0        11,271 um2  ac7c5cd, start line; 62,487 cells; die 27,303 um2
+   r18    00:52  final, GDS    21.5     0      6.9       1 edge    0        11,311 um2  e47cfb4, padded table; 63,053 cells; whole sign-off r18a
+   r19    01:13  final, GDS    29.5     0      7.2       n/a       0        11,336 um2  AHB and scan port buffers at their pins; one moved back
+   r20    01:21  final, GDS    28.1     0      9.0       0         0        11,284 um2  port buffers held FIRM; view check passes; views/ from it
+   r21    01:32  signoff       28.1     0      9.0       0         0        11,284 um2  35211fc, make signoff from a clean checkout
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
-Runs r11 to r13 used a netlist of the RTL before commit e1de15f, at 17
-filter taps, and run r14 the working tree of 20:37 at 13 taps. Each run in the table has a record of the same number in this
+Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
+netlist of the RTL before commit e1de15f, at 17 filter taps, and run r14
+the working tree of 20:37 at 13 taps. Run r19 is described with r20, and
+run r18's overflow is one gcell edge one track over the adjusted capacity,
+with free tracks, after the extra rounds. Each run in the table has a record of the same number in this
 folder, except r11b, which is described with r11. Run r02 is the placement
 stage alone, and r16 is the frozen RTL through every stage.
