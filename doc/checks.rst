@@ -260,29 +260,22 @@ RTL are given in the README.
 Runs
 ====
 
-The table below lists the runs made with these checks and their results. The
-scanned netlist that the layout flow writes had not been produced, so the
-scan shift ran on netlists of a trial placement.
+The table below lists the last runs of these checks and their results. The
+own checks of run r21 ran within ``make signoff`` from a clean checkout.
 
 .. table:: Runs
 
    ==========================================  =================================  ==================================================
    Check                                       Input                              Result
    ==========================================  =================================  ==================================================
-   ``make reset-x``, seeds 1 to 8              RTL                                Pass
-   ``make reset-x``, seeds 1 to 3              Synthesized netlist                Pass
-   ``make reset-x``, seeds 1 and 2             Trial placed netlist, with scan    Pass
-   ``make reset-x-broken``                     RTL copy                           Fails on ``m_axis_tlast``, as it must
-   SLVT share                                  Synthesized netlist                0.00% of 70,349 cells, pass
-   SLVT share                                  Trial placed netlist               6.37% of 73,901 cells, pass
-   ``make scan-shift``                         Trial placed netlist               Fail, every bit of all 8 chains wrong
-   ``make scan-shift``                         The same, leaf gates mended        Pass, 8 chains
-   ``make scan-shift-broken``                  The same, one link cut             Fails on chain 3, as it must
+   ``make reset-x``                            RTL, run r21                       RESET-X PASS
+   SLVT share                                  Final netlist, run r21             5.63% of 66,260 cells, pass
+   ``make scan-shift``                         Final netlist, run r21             Pass, 8 chains, 3,922 shifts
+   ``make scan-shift-broken``                  Final netlist of run r16, cut      Fails on chain 3, as it must
+   ``make clock-check``                        Views of run r21                   Pass, SS and FF, both modes
+   ``make check-views``                        Views of run r21                   Pass, 41 items
+   ``make check-views-broken``                 Views of the frozen RTL, damaged   Both damaged views fail, as they must
+   ``make -f tests/units.mk unit-check``       Commit 35211fc, CI                 Every case passes, no pending row of its own
+   ``pending-check-broken``                    Eight bad inputs, CI               Each judged as required
+   Faults of the sign-off command              Run r21                            9 of 9 turn their check from pass to fail
    ==========================================  =================================  ==================================================
-
-The trial placed netlist fails the scan shift because 1,323 of its 1,331
-clock gates, those that synthesis added on register banks, have their test
-enable tied low. In shift mode they hold their clocks, so the flops behind
-them do not shift and every chain outputs unknown bits. A copy in which those
-test enables were joined to ``scan_en`` passes. The scan shift and the reset
-run on the routed netlist have not been run.

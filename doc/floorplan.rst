@@ -359,24 +359,25 @@ The check also walks each tree from its port to the sinks and reads the slew
 at every pin on the way. The constraints set no ``set_max_transition
 -clock_path``, so that slew is reported and not judged.
 
-The table below gives the figures of run r19 on the final layout.
+The table below gives the figures of run r21, which ``make signoff`` built
+from a clean checkout, on the final layout.
 
-.. table:: Clock figures on the final layout (run r19)
+.. table:: Clock figures on the final layout (run r21)
 
    ======  =====  =====================  ==========  ====================  ==========  ================
    Corner  Mode   ``sclk`` insertion     ``sclk``    ``hclk`` insertion    ``hclk``    Worst clock slew
                                          skew                              skew
    ======  =====  =====================  ==========  ====================  ==========  ================
-   SS      func   230.9 to 261.7 ps      30.8 ps     81.0 to 85.2 ps       4.2 ps      51.9 ps
-   SS      shift  230.9 to 261.7 ps      30.8 ps     81.0 to 85.2 ps       4.2 ps      51.9 ps
-   FF      func   141.8 to 158.9 ps      17.1 ps     47.0 to 49.4 ps       2.3 ps      42.4 ps
-   FF      shift  141.8 to 158.9 ps      17.1 ps     47.0 to 49.4 ps       2.3 ps      42.4 ps
+   SS      func   232.0 to 264.4 ps      32.4 ps     81.8 to 85.7 ps       3.9 ps      51.8 ps
+   SS      shift  232.0 to 264.4 ps      32.4 ps     81.8 to 85.7 ps       3.9 ps      51.8 ps
+   FF      func   143.0 to 159.5 ps      16.5 ps     47.3 to 49.7 ps       2.4 ps      42.0 ps
+   FF      shift  143.0 to 159.5 ps      16.5 ps     47.3 to 49.7 ps       2.4 ps      42.0 ps
    ======  =====  =====================  ==========  ====================  ==========  ================
 
-The SRAM clock pins arrive at 230.9 to 254.0 ps at SS, against 234.8 to
-261.7 ps for the flip-flops. Both modes share one tree, so their figures
+The SRAM clock pins arrive at 232.0 to 254.7 ps at SS, against 235.7 to
+264.4 ps for the flip-flops. Both modes share one tree, so their figures
 are equal. The worst clock slew at SS is at the clock pin of a leaf gate in
-``u_ddc``. The check prints every warning of its timer session and fails on
+``u_regs``. The check prints every warning of its timer session and fails on
 one that it does not list with its reason: the kit's adders' output-to-output
 arc that the timer drops, and the fillers and taps that have no timing
 model.

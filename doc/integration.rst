@@ -64,17 +64,17 @@ them, in the views (``prfe.func.sdc``, ``prfe.shift.sdc``).
 
 The clock trees are inside the block. The level above balances its clock
 pins to the insertion delays below, measured from the pin to every register
-and SRAM clock pin of the final layout (``make clock-check``, run r20). The
+and SRAM clock pin of the final layout (``make clock-check``, run r21). The
 Liberty models carry the same latency in their port arcs.
 
-.. table:: Clock insertion delay and skew (run r20)
+.. table:: Clock insertion delay and skew (run r21)
 
    ======  ========  ===================  ==========  ===================  ==========
    Corner  Mode      ``sclk`` insertion   ``sclk``    ``hclk`` insertion   ``hclk``
                                           skew                             skew
    ======  ========  ===================  ==========  ===================  ==========
-   SS      both      230.9 to 261.7 ps    30.8 ps     81.0 to 85.2 ps      4.2 ps
-   FF      both      141.8 to 158.9 ps    17.1 ps     47.0 to 49.4 ps      2.3 ps
+   SS      both      232.0 to 264.4 ps    32.4 ps     81.8 to 85.7 ps      3.9 ps
+   FF      both      143.0 to 159.5 ps    16.5 ps     47.3 to 49.7 ps      2.4 ps
    ======  ========  ===================  ==========  ===================  ==========
 
 The limits are 350 ps of insertion delay and 80 ps of skew on ``sclk``. In

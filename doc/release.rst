@@ -66,8 +66,9 @@ The items below are open.
                                      53% at 1.25:1 then gives the larger outline. Listed in
                                      ``signoff/pending``, so the sign-off command's verdict is
                                      SIGNOFF OPEN and the release bars are not met.
-   Mutant survivors                  Four mutants of the last draw survive (README). Two are
-                                     equivalent under an assumption that is not proved.
+   Mutant survivors                  Three mutants of the last draw survive, within the bars
+                                     (README). One is equivalent under an assumption that is not
+                                     proved.
    ================================  ===============================================================
 
 Known limitations

@@ -1,22 +1,22 @@
 name,figure,value
-prfe,bench_idle_end_ns,23679.4
-prfe,bench_idle_start_ns,5900.2
-prfe,bench_latency_cycles,3515
-prfe,bench_load_end_ns,21285.3
-prfe,bench_load_start_ns,6954.6
-prfe,bench_partial_end_ns,36353.9
+prfe,bench_idle_end_ns,23622.5
+prfe,bench_idle_start_ns,5842.7
+prfe,bench_latency_cycles,3579
+prfe,bench_load_end_ns,20204.3
+prfe,bench_load_start_ns,5873.6
+prfe,bench_partial_end_ns,22704.2
 prfe,bench_partial_start_ns,851.7
 prfe,bench_symbol_interval_cycles,8
-prfe,cell_area_um2,10496.6
-prfe,core_area_um2,24547.4
-prfe,die_area_um2,25928.2
+prfe,cell_area_um2,11284.3
+prfe,core_area_um2,25988.7
+prfe,die_area_um2,27408.9
 prfe,excepted_endpoints,316
 prfe,exceptions,10
-prfe,hold_slack_ns,0.008712
+prfe,hold_slack_ns,0.008197
 prfe,max_delays_ns,13.3889
 prfe,period_ns,0.8889
-prfe,power_mw,49.4495
-prfe,setup_slack_ns,0.033281
-prfe,synth_cells,59392
-prfe,timed_endpoints,53750
-prfe,wire_length_um,316883
+prfe,power_mw,50.1719
+prfe,setup_slack_ns,0.034998
+prfe,synth_cells,63047
+prfe,timed_endpoints,59276
+prfe,wire_length_um,338441
