@@ -65,7 +65,9 @@ The items below are open.
                                      cells and 667 um2, and the required starting utilization of
                                      53% at 1.25:1 then gives the larger outline. Listed in
                                      ``signoff/pending``, so the sign-off command's verdict is
-                                     SIGNOFF OPEN and the release bars are not met.
+                                     SIGNOFF OPEN (run r21). The release run on the same build
+                                     (run r21b, ``--release``) passed 30 checks and failed the
+                                     goals check on this item alone (SIGNOFF FAIL).
    Mutant survivors                  Three mutants of the last draw survive, within the bars
                                      (README). One is equivalent under an assumption that is not
                                      proved.

@@ -79,5 +79,22 @@ conditions of the derotator, ``release_symbol`` of ``first_ram`` and
 RTL's run, was caught by the run ``preamble_echo``.
 
 The faults check planted the nine faults of the own checks, and each turned
-its check from pass to fail. The ``--release`` run that followed on the same
-build is run r21b.
+its check from pass to fail.
+
+Release run
+===========
+
+``signoff run signoff/prfe.toml --release`` then ran on the same build (run
+r21b, 02:45 to 03:31 UTC). It counts no extra bench, so the run
+``preamble_echo`` did not count for the mutants, which still passed. The
+record check compared the run with ``runs/signoff.csv`` and passed all 23
+figures. A release admits no open item, so the die area goal failed it.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1709 s
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 27409 (at most 25930)
+   PASS  faults       9 of 9 items passed, 585 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL prfe (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels

@@ -33,7 +33,8 @@ out SRAMs, taps and fillers.
    r18    00:52  final, GDS    21.5     0      6.9       1 edge    0        11,311 um2  e47cfb4, padded table; 63,053 cells; whole sign-off r18a
    r19    01:13  final, GDS    29.5     0      7.2       n/a       0        11,336 um2  AHB and scan port buffers at their pins; one moved back
    r20    01:21  final, GDS    28.1     0      9.0       0         0        11,284 um2  port buffers held FIRM; view check passes; views/ from it
-   r21    01:32  signoff       28.1     0      9.0       0         0        11,284 um2  35211fc, make signoff from a clean checkout
+   r21    01:32  signoff       28.1     0      9.0       0         0        11,284 um2  35211fc, make signoff from a clean checkout; SIGNOFF OPEN
+   r21b   02:45  release       28.1     0      9.0       0         0        11,284 um2  --release on r21's build; fails on the die area goal alone
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
