@@ -89,8 +89,9 @@ max    = 6400
 # Outline
 # ----------------------------------------------------------------------
 
-# The outline that 53% starting utilization at 1.25:1 gives the frozen
-# netlist: core 175.2 x 140.1 um inside a die of 179.5 x 144.5 um
+# The outline that 53% starting utilization at 1.25:1 gives the netlist
+# with the timing unit's start line: core 180.252 x 144.180 um inside a
+# die of 184.572 x 148.500 um
 [[goal]]
 figure = "die_area_um2"
-max    = 25930
+max    = 27410
