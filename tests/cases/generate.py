@@ -169,6 +169,23 @@ def preamble_turns(pattern):
 # Transmitter
 # ======================================================================
 
+# The first preamble is sent again in the quantum slots, weaker and with one
+# symbol turned half round, so the window one slot late also passes the
+# threshold. The share rule must then pick the references while the echo's
+# window energy (about 86,000) lies between 2^16 and 2^17, so that its upper
+# bits decide.
+ECHO_REFERENCE = 1520.0
+ECHO_AMPLITUDE = 1320.0
+ECHO_TURNED    = 5
+
+
+def echo_turns(burst):
+    """Turns of the echoed preamble, one symbol turned half round"""
+    turns = preamble_turns(burst.frames[0][1])
+    turns[ECHO_TURNED] = (turns[ECHO_TURNED] + 2) % 4
+    return turns
+
+
 class Channel:
     """Settings of the link, one object per run"""
 
@@ -202,10 +219,20 @@ def rrc_pulse(t, rolloff):
 class Burst:
     """Consecutive slots sent without a break"""
 
-    def __init__(self, frames, blanks=()):
+    def __init__(self, frames, blanks=(), reference=None, echo=None, last_quantum=True,
+                 quantum_seed=None):
         # frames: list of (refs, preamble pattern or None for a wrong one)
-        self.frames = frames
-        self.blanks = list(blanks)
+        # reference: amplitude of the references, the channel's when None
+        # echo: amplitude of a copy of the first preamble in the quantum slots
+        # last_quantum: False ends the burst on its last reference
+        # quantum_seed: own generator for the quantum symbols, so that a burst
+        # added at the end leaves the noise of the bursts before it unchanged
+        self.frames       = frames
+        self.blanks       = list(blanks)
+        self.reference    = reference
+        self.echo         = echo
+        self.last_quantum = last_quantum
+        self.quantum_seed = quantum_seed
 
     def pairs(self):
         return sum(refs for refs, _ in self.frames)
@@ -258,16 +285,27 @@ class Timeline:
                 slots.append((amplitude, start + slot * period))
                 slot += 1
 
-            def quantum():
-                send(complex(channel.random.gauss(0.0, channel.quantum),
-                             channel.random.gauss(0.0, channel.quantum)))
+            draw = channel.random if piece.quantum_seed is None else random.Random(piece.quantum_seed)
 
-            for refs, pattern in piece.frames:
+            # An echoed slot still draws its quantum value, so the echo leaves
+            # the random sequence unchanged
+            def quantum(echo_turn=None):
+                value = complex(draw.gauss(0.0, channel.quantum), draw.gauss(0.0, channel.quantum))
+                if echo_turn is not None:
+                    value = piece.echo * (1j ** echo_turn)
+                send(value)
+
+            reference = channel.reference if piece.reference is None else piece.reference
+            echo = echo_turns(piece) if piece.echo is not None else []
+            final = len(piece.frames) - 1
+            for index, (refs, pattern) in enumerate(piece.frames):
                 turns = preamble_turns(pattern) if pattern is not None else [0] * PREAMBLE_REFS
                 for j in range(refs):
                     turn = turns[j] if j < PREAMBLE_REFS else 0
-                    send(channel.reference * (1j ** turn))
-                    quantum()
+                    send(reference * (1j ** turn))
+                    if index == final and j == refs - 1 and not piece.last_quantum:
+                        break
+                    quantum(echo[j] if index == 0 and j < len(echo) else None)
             length = int(math.ceil((slot * period + late) / 2.0))
             length += (-length) % CYCLES_PER_SLOT
             for first, last in piece.blanks:
@@ -653,6 +691,20 @@ def blank_burst(cycles):
                  blanks=[(start, start + cycles)])
 
 
+# Frames are two blocks long, so each of these bursts ends on a reference
+# that opens a block. Its quantum slot is not sent and the gap cuts it, so
+# the block holds one reference and no quantum symbol. The second burst
+# ends a continued frame this way.
+SHORT_TAIL_BURSTS = [
+    [(BLOCK_REFS + 1, PREAMBLE)],
+    [(2 * BLOCK_REFS, PREAMBLE), (BLOCK_REFS + 1, PREAMBLE)],
+]
+
+
+# References ahead of the preamble in the burst whose valid alternates
+FILL_LEAD_REFS = 40
+
+
 def run_gaps():
     channel = Channel(seed=6)
     cfg = base_config(frame_blocks=2)
@@ -667,6 +719,21 @@ def run_gaps():
     for cycles in BLANK_CYCLES:
         timeline.gap(BLANK_GAP)
         timeline.burst(blank_burst(cycles))
+    for index, frames in enumerate(SHORT_TAIL_BURSTS):
+        timeline.gap(FLUSH_CYCLES + RESTART_CYCLES)
+        timeline.burst(Burst(frames, last_quantum=False, quantum_seed=60 + index))
+
+    # The valid drops in every second cycle from the end of the lead, so
+    # every slot carries fill while no gap reaches the 192 zero cycles that
+    # clear rok. The preamble is then acquired on the last slot before the
+    # cut, and the frame ends with one reference and no quantum symbol after
+    # the back end has drained.
+    timeline.gap(FLUSH_CYCLES + RESTART_CYCLES + 4000)
+    frames = [(FILL_LEAD_REFS, None), (BLOCK_REFS, PREAMBLE)]
+    cycles = sum(refs for refs, _ in frames) * 2 * CYCLES_PER_SLOT
+    first = 2 * CYCLES_PER_SLOT * FILL_LEAD_REFS + 3
+    timeline.burst(Burst(frames, blanks=[(c, c + 1) for c in range(first, cycles, 2)],
+                         quantum_seed=62))
     timeline.sent = None
     case, _ = traffic_case("gaps", channel, cfg, timeline)
     return case
@@ -771,39 +838,22 @@ def run_regs():
     frames = frames_of(1, 1)
     timeline = Timeline(channel)
     timeline.burst(Burst(frames))
-    timeline.sent = sent_in(frames)
+
+    # Stronger burst with its first preamble echoed, after a full restart
+    echoed = frames_of(2, 1)
+    timeline.gap(FLUSH_CYCLES + RESTART_CYCLES)
+    timeline.burst(Burst(echoed, reference=ECHO_REFERENCE, echo=ECHO_AMPLITUDE, quantum_seed=140))
+    timeline.sent = sent_in(frames) + sent_in(echoed)
     case, _ = traffic_case("regs", channel, cfg, timeline)
     return case
 
 
-# The first preamble is sent again in the quantum slots, weaker and with one
-# symbol turned half round, so the window one slot late also passes the
-# threshold. The share rule must then pick the references while the echo's
-# window energy (about 86,000) lies between 2^16 and 2^17, so that its upper
-# bits decide.
-ECHO_AMPLITUDE = 1320.0
-ECHO_TURNED    = 5
-
-
-class EchoTimeline(Timeline):
-    """A timeline whose first preamble is repeated in the quantum slots"""
-
-    def symbols(self):
-        slots, valid, cycles = super().symbols()
-        for k, turn in enumerate(preamble_turns(PREAMBLE)):
-            if k == ECHO_TURNED:
-                turn = (turn + 2) % 4
-            _, time = slots[2 * k + 1]
-            slots[2 * k + 1] = (ECHO_AMPLITUDE * (1j ** turn), time)
-        return slots, valid, cycles
-
-
 def run_preamble_echo():
-    channel = Channel(seed=15, reference=1520.0)
+    channel = Channel(seed=15, reference=ECHO_REFERENCE)
     cfg = base_config(frame_blocks=1)
     frames = frames_of(2, 1)
-    timeline = EchoTimeline(channel)
-    timeline.burst(Burst(frames))
+    timeline = Timeline(channel)
+    timeline.burst(Burst(frames, echo=ECHO_AMPLITUDE))
     timeline.sent = sent_in(frames)
     case, _ = traffic_case("preamble_echo", channel, cfg, timeline)
     return case
