@@ -704,6 +704,10 @@ SHORT_TAIL_BURSTS = [
 # References ahead of the preamble in the burst whose valid alternates
 FILL_LEAD_REFS = 40
 
+# A frame cut early in its second block, then preambles 50 and 300
+# references after the start of the blanking
+CUT_FRAMES = [(BLOCK_REFS + 50, PREAMBLE), (250, PREAMBLE), (2 * BLOCK_REFS, PREAMBLE)]
+
 
 def run_gaps():
     channel = Channel(seed=6)
@@ -734,6 +738,14 @@ def run_gaps():
     first = 2 * CYCLES_PER_SLOT * FILL_LEAD_REFS + 3
     timeline.burst(Burst(frames, blanks=[(c, c + 1) for c in range(first, cycles, 2)],
                          quantum_seed=62))
+
+    # A blanking of two 160-cycle runs around one valid cycle cuts the frame
+    # five references into its second block, and no run is long enough to
+    # clear rok. One preamble follows soon after the cut and one well after.
+    timeline.gap(FLUSH_CYCLES + RESTART_CYCLES + 4000)
+    start = 2 * CYCLES_PER_SLOT * (BLOCK_REFS + 5)
+    timeline.burst(Burst(CUT_FRAMES, blanks=[(start, start + 160), (start + 161, start + 321)],
+                         quantum_seed=63))
     timeline.sent = None
     case, _ = traffic_case("gaps", channel, cfg, timeline)
     return case
