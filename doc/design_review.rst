@@ -22,7 +22,8 @@ the restart tag, the block schedule and the register crossing), and row A7
 from working the fix of A2 through the restart rule. Rows B1 to B7 come from
 working concrete cases through the specification's sections on the timing
 unit's start line and estimate, the fix of S1, before the model and the RTL
-took them.
+took them. Row B8 comes from a probe of the frozen RTL with random bursts,
+blankings and thresholds.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -300,3 +301,19 @@ took them.
        sign-off mutants cover the new module with the rest of the block.
      - Timing unit bench, cases starts and start_corners. The block's
        four-state reset run and the mutant draw of the sign-off command.
+   * - B8
+     - A blanking of two 160-cycle zero runs around one valid cycle, five
+       references into a frame's second block: every slot carries fill, so
+       the frame is cut, but no zero run reaches the 192nd cycle that
+       clears ``rok``. A preamble 50 references later is detected while
+       both forward RAMs are busy, the RTL counts a missed frame where the
+       model acquires, and ``a_free_on_acquire`` fires. The restart rule
+       assumed that only a gap can cut a frame.
+     - High
+     - A frame ended by a cut loads a cut hold of CUT_RESTART_SLOTS (305)
+       gate steps, during which a detection is a missed frame. This is the
+       gap's frame end to earliest detection of 1,220 cycles. An eos
+       clears the hold, and the model decides it from the slots alone.
+     - Bench run gaps (the cut frame, a missed preamble inside the hold
+       and an acquired one after it). Found by a probe with random bursts,
+       blankings and thresholds, 5 of 200 failing before the fix.

@@ -113,9 +113,12 @@ The rok bit is 1 from reset. The downconverter clears it in the 192nd zero
 cycle of a gap, before any gap is long enough to cut a frame, and sets it
 again RESTART_CYCLES (1,409) cycles later, counted in every cycle of
 ``sclk``. A frame is acquired only on a detection whose triggering symbol
-carries rok. The block schedule shows that a forward RAM is then always free,
-so acquisition is a function of the data and the gap lengths alone, and the
-reference model decides it from rok.
+carries rok. A blanking whose zero runs are all shorter than 192 cycles can
+still cut a frame through the fill rule without clearing rok, so the gate
+also refuses an acquisition for CUT_RESTART_SLOTS (305) slots after such a
+cut. The block schedule shows that a forward RAM is then always free, so
+acquisition is a function of the data and the gap lengths alone, and the
+reference model decides it from rok and the slots since the last cut.
 
 .. include:: units/ddc.rst
 

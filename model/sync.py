@@ -2,11 +2,14 @@
 # sync.py    Frame synchronizer and gate, reference model
 # ----------------------------------------------------------------------
 
+from ddc import rtl_constant
+
 BLOCK_PAIRS    = 256
 PREAMBLE_REFS  = 32
 TRIGGER_OFFSET = 2 * PREAMBLE_REFS - 2
 DECISION_DELAY = TRIGGER_OFFSET + 1
 MISS_HOLD      = 63
+CUT_HOLD       = rtl_constant('prfe_pkg.sv', 'CUT_RESTART_SLOTS')
 ENERGY_BITS    = 8
 DEFAULT_TAPS   = 17
 
@@ -79,6 +82,7 @@ def sync(cfg, stream):
     windows = {}
     fill_run = 0
     miss_hold = 0
+    cut_hold = 0
 
     for beat in stream:
 
@@ -93,6 +97,7 @@ def sync(cfg, stream):
             windows = {}
             fill_run = 0
             miss_hold = 0
+            cut_hold = 0
             continue
 
         segment.append(beat)
@@ -115,6 +120,9 @@ def sync(cfg, stream):
         miss_blocked = miss_hold > 0
         if miss_blocked:
             miss_hold -= 1
+        cut_blocked = cut_hold > 0
+        if cut_blocked:
+            cut_hold -= 1
 
         # Flush reached the slot
         if fill_run >= cut + DECISION_DELAY + 1:
@@ -123,13 +131,14 @@ def sync(cfg, stream):
                 events.append({'kind': 'event', 'name': 'gap'})
                 frame = (frame + 1) & 0xFFF
                 locked = False
+                cut_hold = CUT_HOLD
             continue
 
         # Search
         if not locked:
             if not (found and peak):
                 continue
-            if not segment[newest]['rok']:
+            if not segment[newest]['rok'] or cut_blocked:
                 if not miss_blocked:
                     events.append({'kind': 'event', 'name': 'missed'})
                     miss_hold = MISS_HOLD

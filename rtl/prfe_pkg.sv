@@ -13,6 +13,9 @@ package prfe_pkg;
   localparam int FLUSH_CYCLES   = 384;
   localparam int RESTART_CYCLES = 1409;
 
+  // Gate steps without acquisition after a frame cut inside a segment
+  localparam int CUT_RESTART_SLOTS = 305;
+
   // Back end
   localparam int RELEASE_DEPTH  = 400;
 

@@ -34,6 +34,8 @@ module prfe_sync_gate (
   output logic        busy
 );
 
+  import prfe_pkg::*;
+
   // ====================================================================
   // Frame settings
   // ====================================================================
@@ -53,6 +55,8 @@ module prfe_sync_gate (
   logic [11:0] frame_count;
 
   logic [5:0]  miss_hold;
+  logic [8:0]  cut_hold;
+  logic        restart_ok;
 
   logic        searching;
   logic        framed;
@@ -78,8 +82,9 @@ module prfe_sync_gate (
   assign framed        = step_gate && locked && !step_cut;
   assign cut_end       = step_gate && locked && step_cut;
   assign detection     = step_found && step_peak;
-  assign acquire       = searching && detection && step_rok && fwd_free;
-  assign missed        = searching && detection && !(step_rok && fwd_free) && (miss_hold == 6'd0);
+  assign restart_ok    = step_rok && (cut_hold == 9'd0);
+  assign acquire       = searching && detection && restart_ok && fwd_free;
+  assign missed        = searching && detection && !(restart_ok && fwd_free) && (miss_hold == 6'd0);
   assign boundary      = framed && (position == 13'd0);
   assign boundary_end  = boundary && !step_found && step_reach;
   assign preamble_miss = boundary && !step_found && !step_reach;
@@ -143,6 +148,26 @@ module prfe_sync_gate (
         miss_hold <= 6'd63;
       end else if (miss_hold != 6'd0) begin
         miss_hold <= miss_hold - 6'd1;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Cut hold
+  // ====================================================================
+
+  // A cut inside a segment can leave rok set, because the blanking's zero
+  // runs may all be shorter than the clearing count. The hold keeps the
+  // restart time of a gap before the next acquisition, and an eos clears
+  // it, since rok covers the restart from there.
+  always_ff @(posedge clk) begin
+    if (rst || step_eos) begin
+      cut_hold <= '0;
+    end else if (step_gate) begin
+      if (cut_end) begin
+        cut_hold <= 9'(CUT_RESTART_SLOTS);
+      end else if (cut_hold != 9'd0) begin
+        cut_hold <= cut_hold - 9'd1;
       end
     end
   end
@@ -287,7 +312,7 @@ module prfe_sync_gate (
   // The back end keeps a forward RAM free whenever rok allows a restart
   a_free_on_acquire: assert property (
     @(posedge clk) disable iff (rst)
-    (searching && detection && step_rok) |-> fwd_free
+    (searching && detection && restart_ok) |-> fwd_free
   );
 
   a_steps_apart: assert property (

@@ -174,6 +174,20 @@ set. The other forward RAM is free then, because its backward pass ended
 about 1,000 cycles earlier, so a frame acquired on the next slot finds it
 (case odd_frames, ``fwd_free`` one cycle after ``frame_end``).
 
+A frame can also be cut by the fill rule inside a segment, during a
+blanking whose zero runs are all shorter than CLEAR_CYCLES, and the tag
+then stays set. Cut five references into a block that follows a full
+block, such a frame holds both forward RAMs until the full block's backward
+pass ends, up to 1,048 cycles after the frame end as above. The gate
+therefore holds off acquisition for CUT_RESTART_SLOTS steps after a cut
+(sync unit, section End of a burst). The frame end and the detection pass
+the same gate, so the hold is the frame end to earliest detection of the
+table, 1,220 cycles, at 4 cycles a slot: 305 slots. Slots come at least
+3.9992 cycles apart on average at 200 ppm, which takes less than a cycle
+of the 172-cycle margin over the 305 slots. The bench run gaps cuts a frame
+this way with preambles 50 and 300 references after the blanking starts,
+and the first is missed while the second is acquired.
+
 Latency
 -------
 

@@ -201,19 +201,19 @@ slot order, and one step for each ``eos``. A step for slot ``s`` uses the
 threshold test and the peak test of ``s``, the ``rok`` tag of slot ``s + 63``
 (the triggering symbol), the fill run described below and the symbol in
 slot ``s``. The state is ``locked``, the position ``p`` of slot ``s`` in its
-frame, a count of consecutive missed preambles, a miss hold and a 12-bit
-frame counter, all cleared by reset. The frame counter holds the index of
+frame, a count of consecutive missed preambles, a miss hold, a cut hold and
+a 12-bit frame counter, all cleared by reset. The frame counter holds the index of
 the open or next frame and increments by one, wrapping, after each frame
 ends.
 
 While not locked, a detection acquires a frame if the triggering symbol
-carries ``rok`` = 1 and ``fwd_free`` = 1. Slot ``s`` is then reference 0 of
+carries ``rok`` = 1, the cut hold is zero and ``fwd_free`` = 1. Slot ``s`` is then reference 0 of
 the frame, ``ev_acquired`` is pulsed, ``locked`` is set, the miss count is
 cleared and ``p`` becomes 1. Any other detection is a missed frame, and the
 search goes on at the next slot. Slots are discarded while not locked.
-An assertion in the RTL requires ``fwd_free`` = 1 whenever ``rok`` allows an
-acquisition, because the back end guarantees it. The model decides from
-``rok`` alone.
+An assertion in the RTL requires ``fwd_free`` = 1 whenever ``rok`` and the
+cut hold allow an acquisition, because the back end guarantees it. The
+model decides from ``rok`` and the cut hold alone.
 
 A missed frame pulses ``ev_missed`` unless the miss hold is set. A pulse
 sets the hold for the steps of the next 63 slots, and an ``eos`` clears it.
@@ -304,6 +304,18 @@ it. A step for a cut slot ends a locked frame with ``frame_end`` and
 ``ev_gap`` as an ``eos`` does, clears ``locked`` and increments the frame
 counter. A cut slot is never output, never opens a continued frame and
 never starts a search.
+
+A cut needs a run of fill slots, not a run of zero cycles. A blanking whose
+zero runs are broken up by single valid cycles (two runs of 160 cycles
+around one valid cycle, for example) fills every slot and cuts the frame,
+while no run reaches the 192nd zero cycle that clears ``rok``. The step
+that ends a frame by a cut therefore loads a cut hold of CUT_RESTART_SLOTS
+(305) steps, which counts down by one at every later step. A detection
+while it is nonzero is a missed frame. The hold gives the back end the
+same time from the frame end to the earliest detection as the restart
+after a gap, 1,220 cycles at 4 cycles a slot (Back-end RAM schedule,
+section Restart after a frame end). An ``eos`` clears it, because a gap
+that ends a segment clears ``rok`` after the cut.
 
 When the valid ends about one symbol or more after the centre of the last
 symbol, the slot after that symbol is centred close to the end of the
