@@ -126,8 +126,9 @@ def package_constant(name):
     return int(found.group(1))
 
 
-FLUSH_CYCLES   = package_constant("FLUSH_CYCLES")
-RESTART_CYCLES = package_constant("RESTART_CYCLES")
+FLUSH_CYCLES      = package_constant("FLUSH_CYCLES")
+RESTART_CYCLES    = package_constant("RESTART_CYCLES")
+CUT_RESTART_SLOTS = package_constant("CUT_RESTART_SLOTS")
 
 
 # Peak tap at 0.9 of full scale
@@ -746,6 +747,27 @@ def run_gaps():
     start = 2 * CYCLES_PER_SLOT * (BLOCK_REFS + 5)
     timeline.burst(Burst(CUT_FRAMES, blanks=[(start, start + 160), (start + 161, start + 321)],
                          quantum_seed=63))
+
+    # A frame that ends on a block of one reference leaves about 400 symbols
+    # for the derotator, which drains them at one every 8 cycles. Within that
+    # time a frame of one reference is cut as above, and once the cut hold
+    # has run out, a frame of one quantum symbol is cut the same way. The
+    # one-reference block waits for a smoothed RAM until the derotator has
+    # reached it, so it becomes ready while the later frame's flush is open.
+    timeline.gap(FLUSH_CYCLES + RESTART_CYCLES + 4000)
+    timeline.burst(Burst(SHORT_TAIL_BURSTS[1], last_quantum=False, quantum_seed=64))
+
+    # rok returns 192 + RESTART_CYCLES cycles after the valid drops, about
+    # 200 cycles before the first preamble is decided
+    timeline.gap(192 + RESTART_CYCLES + 200 - 2 * CYCLES_PER_SLOT * (FILL_LEAD_REFS + PREAMBLE_REFS))
+    second = FILL_LEAD_REFS + CUT_RESTART_SLOTS // 2 + 20
+    frames = [(FILL_LEAD_REFS, None), (second - FILL_LEAD_REFS, PREAMBLE), (80, PREAMBLE)]
+    cycles = sum(refs for refs, _ in frames) * 2 * CYCLES_PER_SLOT
+    first = 2 * CYCLES_PER_SLOT * FILL_LEAD_REFS + 3
+    stop = 2 * CYCLES_PER_SLOT * (FILL_LEAD_REFS + 80)
+    again = 2 * CYCLES_PER_SLOT * (second + 1) + 3
+    blanks = [(c, c + 1) for c in range(first, stop, 2)] + [(c, c + 1) for c in range(again, cycles, 2)]
+    timeline.burst(Burst(frames, blanks=blanks, quantum_seed=65))
     timeline.sent = None
     case, _ = traffic_case("gaps", channel, cfg, timeline)
     return case
