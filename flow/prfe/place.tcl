@@ -69,6 +69,7 @@ proc port_path {bterm} {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
+set port_cells {}
 foreach pattern $port_register_ports {
   foreach port [get_ports $pattern] {
     set bterm [$block findBTerm [get_full_name $port]]
@@ -90,6 +91,7 @@ foreach pattern $port_register_ports {
       if {$west} {
         set x [expr {$x + $width}]
       }
+      lappend port_cells $inst
       incr moved
     }
   }
@@ -152,6 +154,12 @@ estimate_parasitics -placement
 repair_design
 place_output_buffers $block $core $registered
 detailed_placement
+
+# Setup repair once moved a stream output register 9 um inward, past the
+# reach allowed. Once legal, the port registers and their buffers stay put.
+foreach inst $port_cells {
+  $inst setPlacementStatus FIRM
+}
 
 repair_timing -setup -setup_margin $setup_margin
 place_output_buffers $block $core $registered
