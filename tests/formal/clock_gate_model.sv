@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------
+// clock_gate_model.sv    Behaviour of the integrated clock gate cell
+// ----------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# formal.mk    Mutant equivalence proofs and their planted faults
+# ----------------------------------------------------------------------
+
+# Run from the repository root: make -f tests/formal/formal.mk formal
+
+PYTHON     ?= python3
+SBY        ?= sby
+FORMAL_DIR ?= build/formal
+FORMAL_ABS := $(abspath $(FORMAL_DIR))
+
+# ======================================================================
+# Runs
+# ======================================================================
+
+# A run is CONFIG.TASK. Proofs must end PASS. Planted faults and witness
+# runs must end FAIL, because their failure is the evidence.
+PROOF_RUNS   := derot_first_ram.prove front_spacing.ddc_prove front_spacing.rrc_prove \
+                timing_spacing.prove sync_line_write.prove
+FAULT_RUNS   := derot_first_ram.bad front_spacing.ddc_bad front_spacing.rrc_bad \
+                timing_spacing.bad sync_line_write.bad
+WITNESS_RUNS := derot_first_ram.reach derot_first_ram.fast timing_spacing.adjacent
+
+# Edited RTL copies, by run
+EDIT_derot_first_ram.prove  := derot_first_ram
+EDIT_derot_first_ram.reach  := derot_first_ram
+EDIT_derot_first_ram.fast   := derot_first_ram
+EDIT_derot_first_ram.bad    := derot_first_ram_bad
+EDIT_front_spacing.ddc_bad  := ddc_spacing_bad
+EDIT_front_spacing.rrc_bad  := rrc_spacing_bad
+EDIT_timing_spacing.bad     := timing_spacing_bad
+EDIT_sync_line_write.prove  := sync_line_write
+EDIT_sync_line_write.bad    := sync_line_write_bad
+
+result = $(addprefix $(FORMAL_ABS)/,$(addsuffix .result,$(1)))
+
+# ======================================================================
+# One run
+# ======================================================================
+
+# RESULT holds the status word and the seconds taken
+$(FORMAL_ABS)/%.result: FORCE
+	@mkdir -p $(FORMAL_ABS)
+	@rm -rf $(FORMAL_ABS)/$* $(FORMAL_ABS)/copy_$*
+	@if [ -n "$(EDIT_$*)" ]; then \
+	  $(PYTHON) tests/formal/mutate.py $(EDIT_$*) --out $(FORMAL_ABS)/copy_$* > /dev/null || exit 1; \
+	fi
+	@start=$$(date +%s); \
+	FORMAL_COPY=$(FORMAL_ABS)/copy_$* $(SBY) -f -d $(FORMAL_ABS)/$* \
+	  tests/formal/$(basename $*).sby $(subst .,,$(suffix $*)) > $(FORMAL_ABS)/$*.log 2>&1; \
+	end=$$(date +%s); \
+	status=$$(cut -d' ' -f1 $(FORMAL_ABS)/$*/status 2>/dev/null || echo ERROR); \
+	echo "$$status $$((end - start))" > $@; \
+	echo "$$status $* $$((end - start)) s"
+
+FORCE:
+
+# ======================================================================
+# Targets
+# ======================================================================
+
+.PHONY: formal formal-bad formal-witness FORCE
+
+formal: $(call result,$(PROOF_RUNS))
+	@for run in $(PROOF_RUNS); do \
+	  grep -q '^PASS ' $(FORMAL_ABS)/$$run.result || { echo "formal: $$run did not pass"; exit 1; }; \
+	done
+	@echo "formal: every proof passed"
+
+formal-bad: $(call result,$(FAULT_RUNS))
+	@for run in $(FAULT_RUNS); do \
+	  grep -q '^FAIL ' $(FORMAL_ABS)/$$run.result || { echo "formal-bad: $$run did not fail"; exit 1; }; \
+	done
+	@echo "formal-bad: every planted fault failed its proof"
+
+formal-witness: $(call result,$(WITNESS_RUNS))
+	@for run in $(WITNESS_RUNS); do \
+	  grep -q '^FAIL ' $(FORMAL_ABS)/$$run.result || { echo "formal-witness: $$run found no trace"; exit 1; }; \
+	done
+	@echo "formal-witness: every witness trace was found"

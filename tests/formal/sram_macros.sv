@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// sram_macros.sv    Port shells of the SRAM macros, read data free
+// ----------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+endmodule
+
+module fakeram7_256x34 (
+  output logic [33:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [33:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+endmodule
