@@ -297,6 +297,8 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks reset-x || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/final.v scan-shift || status=1; \
 	python3 tests/checks/slvt_share.py $(BUILD_DIR)/final.v --limit 32 || status=1; \
+	$(MAKE) --no-print-directory -f tests/formal/formal.mk FORMAL_DIR=$(BUILD_DIR)/formal \
+	  formal formal-bad formal-witness || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status
