@@ -243,39 +243,108 @@ project and its build. The table below lists them.
 Mutants
 =======
 
-The sign-off command draws its mutants from the RTL and judges them by the
-bench runs. Before the start line was added, the survivors were a unit
-clock gate enable (``busy_qbuf``), bit 16 of the sync window energy, the
-sync line's write without its valid, and two conditions of the derotator
-(``near_end``, ``first_ram``). The run ``preamble_echo`` kills the window
-energy mutant. The line-write and ``first_ram`` mutants were each shown
-equivalent by a k-induction run on a copy of their unit, under an
-assumption about the neighbouring unit that the bench checks in all its
-runs but that is not proved, so they count as survivors. ``busy_qbuf``
-changes only a state that no bench run reaches, and ``near_end`` only a
-block of one reference without a released symbol, which no run was built to
-reach. Both stay survivors. The counts of the sign-off run on the final
-RTL are given in the README.
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic, and judges them by the twelve counted bench runs. A release counts
+no extra bench. The table below lists every mutant that survived the bench
+in the final draw or an earlier one, and how each was settled.
+
+.. table:: Surviving mutants and how they were settled
+
+   =========================================  ========================================  ======================================
+   Mutant                                     Settled by                                Result
+   =========================================  ========================================  ======================================
+   Sync window energy bit 16 stuck at 0       Bench run regs, whose second burst        Killed in a counted run
+                                              echoes its first preamble in the
+                                              quantum slots
+   Derotator ``near_end`` inverted            Bench run gaps, a frame of one            Killed in a counted run
+                                              reference whose block becomes ready
+                                              after it is the derotator's entry,
+                                              under a later frame's flush
+   Derotator ``first_ram`` load condition     Formal proof on the phase unit and the    Equivalent, proved with every input
+   inverted                                   derotator together                        free; the sign-off command still
+                                                                                        counts it as a survivor
+   Sync line write with ``in_valid`` stuck    Formal proofs along the down-converter,   Equivalent, proved but for two links
+   at 1 (earlier draws only)                  filter, timing unit and sync unit         that rest on reading the RTL
+   qbuf clock gate enable ``busy_qbuf``       Written argument, monitors in the bench   Survivor, not proved
+   inverted                                   runs and in 200 random stimuli
+   =========================================  ========================================  ======================================
+
+The two proofs are described in the folder of the formal proofs (Formal
+mutant proofs). The ``first_ram`` proof composes the phase unit, the
+derotator and the clock control, cuts only data (CORDIC, gain units, SRAM
+read data), leaves the references, events, configuration and store signals
+free, and assumes only a reset in the first cycle. It shows that the
+mutant's register equals ``first_ram`` at every read. Inputs that start
+blocks with both forward RAMs busy do not break it, because a backward pass
+waits for a free smoothed RAM and can therefore never come round to the
+derotator's entry. The line-write proof rests on a chain of proved spacing
+properties (down-converter and filter outputs never in two cycles running,
+timing outputs in at most 6 of any 11 cycles). An earlier scratch proof
+assumed that timing outputs never come in two cycles running, which is
+false at a segment start. Two links of the chain are argued from the RTL
+and not checked: the clock gating between the front units, and the
+placement of the proof's shadow counts in the sync pipeline. Each proof has
+a planted fault that makes it fail (``make -f tests/formal/formal.mk
+formal-bad``) and a witness that its claim is not vacuous.
+
+The ``busy_qbuf`` mutant changes the qbuf unit's clock only in a cycle in
+which ``busy_qbuf`` is 1, ``busy_sync`` and ``busy_derot`` are 0, and reset
+and the scan inputs are low. With qbuf idle and both neighbours idle its
+inputs are quiet, so the opposite change (a clock while qbuf is idle) moves
+no register. The argument that this state is never reached runs as
+follows.
+
+1. A pending write, an SRAM enable or a pending read of qbuf comes with
+   derot busy: a word is written only after a quantum symbol has arrived
+   and before that symbol is released, so ``symbol_count`` differs from
+   derot's slot, and every read comes from derot's own release stages.
+2. ``flush_wait`` or ``symbol_flush`` alone follows a ``frame_end`` by one
+   or two cycles. If the frame that ended holds a quantum symbol, that
+   symbol is still stored, because its release needs more than 400 stored
+   symbols or the flush that has not yet begun.
+3. The frame therefore holds only its reference 0, and the step after its
+   acquisition ended it, by a cut or by the eos.
+4. Within a segment the sync unit is busy in every cycle, since each beat
+   keeps it busy for 12 cycles and beats come at most 7 cycles apart (the
+   timing step is bounded to 0.75 to 1.25 input samples). Sync can be idle
+   one or two cycles after the ``frame_end`` only if that step came from one
+   of the segment's last beats, so the acquisition's triggering symbol is
+   among the last three beats of the segment.
+5. Those beats come from the flush, at least 300 zero cycles after the
+   valid dropped and past the 192nd zero cycle, so they carry ``rok`` = 0
+   and no acquisition can take place.
+
+Steps 1, 2 and 5 follow from the RTL of qbuf, derot and the down-converter.
+Step 4 rests on the bound of the beat spacing, which no proof covers. A
+frame of one reference without a quantum symbol does occur (bench run gaps),
+and a monitor found ``frame_end`` with an empty store and derot idle there,
+but sync busy in both following cycles. Over the thirteen bench runs and 200
+random stimuli, run on the RTL before the cut hold was added, the state was
+never reached, and the mutant left every run's output unchanged. The bench
+runs of the final RTL leave it alive as well.
 
 Runs
 ====
 
 The table below lists the last runs of these checks and their results. The
-own checks of run r21 ran within ``make signoff`` from a clean checkout.
+own checks of run r24 ran within ``make signoff`` from a clean checkout.
 
 .. table:: Runs
 
    ==========================================  =================================  ==================================================
    Check                                       Input                              Result
    ==========================================  =================================  ==================================================
-   ``make reset-x``                            RTL, run r21                       RESET-X PASS
-   SLVT share                                  Final netlist, run r21             5.63% of 66,260 cells, pass
-   ``make scan-shift``                         Final netlist, run r21             Pass, 8 chains, 3,922 shifts
+   ``make reset-x``                            RTL, run r24                       RESET-X PASS
+   SLVT share                                  Final netlist, run r24             4.58% of 67,109 cells, pass
+   ``make scan-shift``                         Final netlist, run r24             Pass, 8 chains, 3,926 shifts
    ``make scan-shift-broken``                  Final netlist of run r16, cut      Fails on chain 3, as it must
-   ``make clock-check``                        Views of run r21                   Pass, SS and FF, both modes
-   ``make check-views``                        Views of run r21                   Pass, 41 items
+   ``make clock-check``                        Views of run r24                   Pass, SS and FF, both modes
+   ``make check-views``                        Views of run r24                   Pass, 41 items
    ``make check-views-broken``                 Views of the frozen RTL, damaged   Both damaged views fail, as they must
-   ``make -f tests/units.mk unit-check``       Commit 35211fc, CI                 Every case passes, no pending row of its own
+   Formal proofs, ``formal``                   RTL, run r24                       5 proofs pass
+   Formal proofs, ``formal-bad``               Planted faults, run r24            Each of 5 fails its proof, as it must
+   Formal proofs, ``formal-witness``           RTL, run r24                       3 witness traces found
+   ``make -f tests/units.mk unit-check``       Commit 7cdad3e                     Every case passes, no pending row of its own
    ``pending-check-broken``                    Eight bad inputs, CI               Each judged as required
-   Faults of the sign-off command              Run r21                            9 of 9 turn their check from pass to fail
+   Faults of the sign-off command              Run r24                            9 of 9 turn their check from pass to fail
    ==========================================  =================================  ==================================================

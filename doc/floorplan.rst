@@ -24,35 +24,35 @@ edge, west of the SRAM row.
 Units are not fenced. The pins, the SRAM rows and timing-driven placement pull
 each unit to its place, and the placement stage writes each unit's centroid
 (``place.units.rpt``) so that the order can be compared with the data flow.
-The table below gives the centroids of run r20. The data flow runs from
+The table below gives the centroids of run r24. The data flow runs from
 ``u_ddc`` in the north-west through ``u_rrc`` along the north, turns south to
 ``u_timing`` in the south-west, and goes east through ``u_sync`` in the
 centre to ``u_phase`` and ``u_derot`` in the south-east. ``u_regs`` lies
 under the AHB pins in the north, beside the filter taps whose coefficients
 it holds.
 
-.. table:: Unit centroids after placement (run r20)
+.. table:: Unit centroids after placement (run r24)
 
    ==========  =======  ========  ========
    Unit        Cells    x (um)    y (um)
    ==========  =======  ========  ========
-   u_ddc       5,799    22.2      115.1
-   u_rrc       12,371   72.8      120.5
-   u_timing    14,528   36.7      44.7
-   u_sync      14,870   105.0     71.7
-   u_phase     10,024   149.5     46.8
-   u_qbuf      663      155.9     123.9
-   u_derot     1,763    152.5     54.3
-   u_regs      2,730    81.2      107.4
-   u_clkctl    27       71.2      97.0
+   u_ddc       5,850    19.1      112.1
+   u_rrc       12,457   66.4      119.7
+   u_timing    14,626   38.0      39.8
+   u_sync      14,863   104.5     77.1
+   u_phase     10,029   153.0     48.7
+   u_qbuf      669      155.6     123.3
+   u_derot     1,772    152.9     55.3
+   u_regs      2,806    76.7      110.2
+   u_clkctl    28       73.6      96.9
    ==========  =======  ========  ========
 
-The routed layout of run r20 is shown below, with the SRAMs light green. A
+The routed layout of run r24 is shown below, with the SRAMs light green. A
 picture of the placed cells in the colour of each unit is in the README.
 
 .. image:: images/prfe_routed.png
    :width: 480px
-   :alt: Routed layout of run r20
+   :alt: Routed layout of run r24
 
 The layout scripts are in ``flow/``. The block's settings are in
 ``flow/prfe/setup.tcl``, grouped by stage, and each figure below that the flow
@@ -71,29 +71,29 @@ starting utilization of 53 %, and the height is rounded to whole rows (0.270
 um) and the width to whole sites (0.054 um). The floorplan script computes
 these figures by query on each run, so the core follows the netlist.
 
-The table below gives the figures of run r19, whose synthesized netlist of
-63,053 cells and 13,767 flip-flops comes from the RTL of commit e47cfb4.
+The table below gives the figures of run r24, whose synthesized netlist of
+63,527 cells and 13,776 flip-flops comes from the RTL with the cut hold.
 
 .. table:: Core size
 
    =====================================  ===============
    Quantity                               Value
    =====================================  ===============
-   Standard cells, with scan twins        10,901.7 um2
+   Standard cells, with scan twins        10,931.7 um2
    SRAM outlines (LEF)                     2,856.8 um2
-   Target core area at 53 %               25,959 um2
+   Target core area at 53 %               26,016 um2
    Rows                                   534
    Core                                   180.252 x 144.180 um
    Aspect ratio                           1.250
-   Utilization at the start               52.94 %
+   Utilization at the start               53.06 %
    Core margin, each side                 2.16 um
    Die                                    184.572 x 148.500 um, 27,409 um2
    =====================================  ===============
 
-The die is larger than the goal of 25,930 um2, which the netlist of the RTL
-before the timing unit's start line gave at the same utilization. The start
-line and its estimate add 3,533 synthesized cells and 667 um2 (run r18), and
-the goal is listed as open.
+The die meets the goal of 27,410 um2. The goal follows the netlist with the
+timing unit's start line, whose estimate added 3,533 synthesized cells and
+667 um2 (run r18). The cut hold's cells leave the row count, and so the
+outline, unchanged.
 
 The core margin of 2.16 um is eight rows. It is also 45 pitches of M4
 (0.048 um), so an SRAM placed on the south edge of the core has its M4 pins on
@@ -119,7 +119,7 @@ rounded up to 340 sites (18.36 um). It holds about 770 um2 of rows for each
 pair, against at most about 100 um2 for the 148 to 276 registers on the SRAM
 pins of a pair and 65 um2 for five hold buffers on each SRAM input.
 
-The SRAM rows are listed below for the core of run r19.
+The SRAM rows are listed below for the core of runs r19 to r24, which is the same.
 
 .. table:: SRAM rows
 
@@ -259,9 +259,9 @@ its scan output would then follow an asynchronous input.
 .. table:: Scan chains
 
    ========  ========  =================  ==========================
-   Chain     Clock     Ports              Flip-flops (run r19)
+   Chain     Clock     Ports              Flip-flops (run r24)
    ========  ========  =================  ==========================
-   0 to 6    ``sclk``  ``scan_in[0:6]``   1,953 each
+   0 to 6    ``sclk``  ``scan_in[0:6]``   1,954 or 1,955 each
    7         ``hclk``  ``scan_in[7]``     96
    ========  ========  =================  ==========================
 
@@ -284,8 +284,11 @@ worst paths of each clock are written to ``place.paths.rpt`` and the stage's
 figures to ``place.figures``.
 
 The placed ``sclk`` slack must not be worse than -44 ps, 5 % of the period.
-In run r19 placement gives +29.5 ps on ``sclk`` and +858 ps on ``hclk``, at
-53.6 % utilization with 4.8 % of the cells in SLVT.
+In run r24 placement gives +31.8 ps on ``sclk`` and +813.8 ps on ``hclk``,
+at 53.8 % utilization with 4.4 % of the cells in SLVT. The port registers
+and the cells between them and their pins are held FIRM once the first
+legalization has placed them, because setup repair once moved a stream
+output register 9 um inward (run r22).
 
 The port buffer of every output that has no port register, the AHB outputs
 and the scan outputs, is moved beside its pin before repair. The timing
@@ -359,28 +362,27 @@ The check also walks each tree from its port to the sinks and reads the slew
 at every pin on the way. The constraints set no ``set_max_transition
 -clock_path``, so that slew is reported and not judged.
 
-The table below gives the figures of run r21, which ``make signoff`` built
+The table below gives the figures of run r24, which ``make signoff`` built
 from a clean checkout, on the final layout.
 
-.. table:: Clock figures on the final layout (run r21)
+.. table:: Clock figures on the final layout (run r24)
 
    ======  =====  =====================  ==========  ====================  ==========  ================
    Corner  Mode   ``sclk`` insertion     ``sclk``    ``hclk`` insertion    ``hclk``    Worst clock slew
                                          skew                              skew
    ======  =====  =====================  ==========  ====================  ==========  ================
-   SS      func   232.0 to 264.4 ps      32.4 ps     81.8 to 85.7 ps       3.9 ps      51.8 ps
-   SS      shift  232.0 to 264.4 ps      32.4 ps     81.8 to 85.7 ps       3.9 ps      51.8 ps
-   FF      func   143.0 to 159.5 ps      16.5 ps     47.3 to 49.7 ps       2.4 ps      42.0 ps
-   FF      shift  143.0 to 159.5 ps      16.5 ps     47.3 to 49.7 ps       2.4 ps      42.0 ps
+   SS      func   243.7 to 270.0 ps      26.3 ps     76.5 to 80.2 ps       3.7 ps      70.6 ps
+   SS      shift  243.7 to 270.0 ps      26.3 ps     76.5 to 80.2 ps       3.7 ps      70.6 ps
+   FF      func   151.0 to 165.7 ps      14.7 ps     43.8 to 46.8 ps       3.0 ps      46.6 ps
+   FF      shift  151.0 to 165.7 ps      14.7 ps     43.8 to 46.8 ps       3.0 ps      46.6 ps
    ======  =====  =====================  ==========  ====================  ==========  ================
 
-The SRAM clock pins arrive at 232.0 to 254.7 ps at SS, against 235.7 to
-264.4 ps for the flip-flops. Both modes share one tree, so their figures
-are equal. The worst clock slew at SS is at the clock pin of a leaf gate in
-``u_regs``. The check prints every warning of its timer session and fails on
-one that it does not list with its reason: the kit's adders' output-to-output
-arc that the timer drops, and the fillers and taps that have no timing
-model.
+The SRAM clock pins arrive at 256.2 to 263.6 ps at SS, inside the range of
+the flip-flops. Both modes share one tree, so their figures are equal. The
+worst clock slew is at the clock pin of a leaf gate in ``u_sync``. The check
+prints every warning of its timer session and fails on one that it does not
+list with its reason: the kit's adders' output-to-output arc that the timer
+drops, and the fillers and taps that have no timing model.
 
 Routing
 =======
@@ -409,29 +411,30 @@ database is written before extraction, which drops the router's patches.
 
 The flow times the functional mode with both corners loaded, so setup
 slack is that of SS and hold slack the worse of SS and FF. The table below
-gives the figures of each stage of run r20. Slacks up to global route are
+gives the figures of each stage of run r24. Slacks up to global route are
 estimates, and from the routed stage on they come from extracted
 parasitics.
 
-.. table:: Stage figures (run r20)
+.. table:: Stage figures (run r24)
 
    ==================  =========  =========  =========  ========  =======  ==========
    Stage               WNS sclk   TNS sclk   Hold WNS   Overflow  Markers  Cell area
    ==================  =========  =========  =========  ========  =======  ==========
-   place               29.5 ps    0          -4.4 ps                       11,077 um2
-   cts                 16.6 ps    0          2.7 ps                        11,208 um2
-   grt, before repair  10.8 ps    0          -1.0 ps    0                  11,208 um2
-   grt                 19.0 ps    0          7.1 ps     0                  11,267 um2
-   route               28.1 ps    0          6.3 ps               0        11,267 um2
-   eco                 28.1 ps    0          8.4 ps               0        11,284 um2
-   final               28.1 ps    0          8.7 ps               0        11,284 um2
+   place               31.8 ps    0          -2.2 ps                       11,114 um2
+   cts                 15.3 ps    0          3.2 ps                        11,252 um2
+   grt, before repair  8.6 ps     0          -7.0 ps    1 edge             11,252 um2
+   grt                 16.4 ps    0          6.5 ps                        11,316 um2
+   route               22.7 ps    0          6.0 ps               0        11,316 um2
+   eco                 22.7 ps    0          9.3 ps               0        11,338 um2
+   final               22.7 ps    0          9.3 ps               0        11,338 um2
    ==================  =========  =========  =========  ========  =======  ==========
 
-Global routing used 16.4% of the tracks, 22.5% on M4, and ended without
-overflow after three extra rounds. The sign-off figures of the same layout,
-rebuilt by ``make signoff`` as run r21, are given in the README. The flow
-from the synthesized netlist to the views took about 10 minutes on 8
-threads, with other runs sharing the machine.
+Global routing used 16.2% of the tracks, 21.7% on M4. After six extra
+rounds one gcell edge on M6 was one track over the adjusted capacity, with
+free tracks left. The incremental routes of the repairs report no
+overflow of their own, and the detailed router ended with no marker. The
+sign-off figures of this layout are given in the README. The flow from the
+synthesized netlist to the views took about 10 minutes on 8 threads.
 
 GDS and views
 =============

@@ -18,9 +18,8 @@ with its GDS, a LEF abstract, Liberty timing models at the slow (SS, 0.63 V,
 the constraints of both modes. The ports, registers and their timing are
 given in the PRFE interface specification, and the floorplan, power grid
 and clock tree in the PRFE floorplan document. Unless a table says
-otherwise, the figures below come from the layout of run r21, which
-``make signoff`` built from a clean checkout, and which equals that of run
-r20.
+otherwise, the figures below come from the layout of run r24, which
+``make signoff`` built from a clean checkout.
 
 Pins
 ====
@@ -64,17 +63,17 @@ them, in the views (``prfe.func.sdc``, ``prfe.shift.sdc``).
 
 The clock trees are inside the block. The level above balances its clock
 pins to the insertion delays below, measured from the pin to every register
-and SRAM clock pin of the final layout (``make clock-check``, run r21). The
+and SRAM clock pin of the final layout (``make clock-check``, run r24). The
 Liberty models carry the same latency in their port arcs.
 
-.. table:: Clock insertion delay and skew (run r21)
+.. table:: Clock insertion delay and skew (run r24)
 
    ======  ========  ===================  ==========  ===================  ==========
    Corner  Mode      ``sclk`` insertion   ``sclk``    ``hclk`` insertion   ``hclk``
                                           skew                             skew
    ======  ========  ===================  ==========  ===================  ==========
-   SS      both      232.0 to 264.4 ps    32.4 ps     81.8 to 85.7 ps      3.9 ps
-   FF      both      143.0 to 159.5 ps    16.5 ps     47.3 to 49.7 ps      2.4 ps
+   SS      both      243.7 to 270.0 ps    26.3 ps     76.5 to 80.2 ps      3.7 ps
+   FF      both      151.0 to 165.7 ps    14.7 ps     43.8 to 46.8 ps      3.0 ps
    ======  ========  ===================  ==========  ===================  ==========
 
 The limits are 350 ps of insertion delay and 80 ps of skew on ``sclk``. In
@@ -129,13 +128,14 @@ Scan
 ====
 
 The block is fully scanned in eight chains, each from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 6 hold 1,953 ``sclk`` flip-flops each and
-invert, and chain 7 holds the 96 ``hclk`` flip-flops and does not invert,
+``scan_out[k]``. Chains 0 to 6 hold 1,954 or 1,955 ``sclk`` flip-flops each
+and invert, and chain 7 holds the 96 ``hclk`` flip-flops and does not invert,
 so no chain crosses a clock domain and none needs a lockup latch. No chain
 ends on a synchronizer's first stage. ``scan_en`` selects shift and
-``scan_mode`` opens every unit clock gate. ``scan_en`` reaches its 13,767
-flip-flops through a buffer tree of 419 buffers inside the block. The scan shift simulation of the final netlist passed on
-all eight chains (run r20).
+``scan_mode`` opens every unit clock gate. ``scan_en`` reaches its 13,776
+flip-flops through a buffer tree of 412 buffers inside the block after
+placement. The scan shift simulation of the final netlist passed on all
+eight chains (run r24).
 
 Power
 =====

@@ -139,13 +139,13 @@ Results
 =======
 
 The figures below were made by ``make power`` within ``make signoff`` from a
-clean checkout of commit 35211fc (run r21), on the routed layout of the RTL
-with the timing unit's start line: 66,260 cells and 13,767 scan flip-flops,
-with the SPEF of the views (361 drivers without parasitics, under the 1%
-bar). The standard-cell figures rest on extracted parasitics. The SRAM
-figures rest on the SRAM models' typical Liberty files, the only ones the
-kit has, and are estimates. All three runs passed the testbench on the
-routed netlist. The excerpt is committed as ``runs/r21_power.txt``.
+clean checkout of commit e302da9 (run r24), on the routed layout of the RTL
+with the cut hold: 67,109 cells and 13,776 scan flip-flops, with the SPEF of
+the views (397 drivers without parasitics, under the 1% bar). The
+standard-cell figures rest on extracted parasitics. The SRAM figures rest
+on the SRAM models' typical Liberty files, the only ones the kit has, and
+are estimates. All three runs passed the testbench on the routed netlist.
+The excerpt is committed as ``runs/r24_power.txt``.
 
 .. table:: Power at TT by group, extracted parasitics (SRAM figures are estimates)
 
@@ -153,15 +153,15 @@ routed netlist. The excerpt is committed as ``runs/r21_power.txt``.
    Run         Window (ns)          Clock    Registers  Logic    Standard cells  SRAMs    Of full load
                                     (mW)     (mW)       (mW)     (mW)            (mW)
    ==========  ===================  =======  =========  =======  ==============  =======  ============
-   workload     5,873.6 - 20,204.3  7.465    9.435      11.968   28.869          18.958   100%
-   idle         5,842.7 - 23,622.5  0.252    0.092      0.126    0.469           0.773    1.63%
-   partial        851.7 - 22,704.2  3.007    2.812      3.006    8.825           12.843   30.57%
+   workload     5,873.6 - 20,204.3  7.631    9.413      11.720   28.764          18.958   100%
+   idle         5,842.7 - 23,622.5  0.252    0.093      0.113    0.458           0.773    1.59%
+   partial        851.7 - 22,704.2  3.038    2.808      2.926    8.771           12.843   30.49%
    ==========  ===================  =======  =========  =======  ==============  =======  ============
 
-Both ratios are met: 1.63% against 14% and 30.57% against 40%. The partial
+Both ratios are met: 1.59% against 14% and 30.49% against 40%. The partial
 load is a little above its duty of 25%, because the back end drains its
-last 400 symbols after each frame. Its bursts now start on their preamble,
-so each burst is one frame of 256 pairs, and the drain weighs more than with
+last 400 symbols after each frame. Its bursts start on their preamble, so
+each burst is one frame of 256 pairs, and the drain weighs more than with
 the lead-in of 160 pairs that the bursts of run r16 carried (28.29% then).
 
 The table below splits the standard-cell power by unit. Clock is the power
@@ -169,43 +169,43 @@ of the unit's clock gates and of the tree buffers below them. ``other``
 holds the trunk of the clock tree ahead of the unit gates, and the port and
 repair buffers, which belong to no unit.
 
-.. table:: Standard-cell power by unit, run r21, mW
+.. table:: Standard-cell power by unit, run r24, mW
 
    ==========  ========  ======  ======  ======  ========  ======
    Unit        workload  clock   idle    clock   partial   clock
    ==========  ========  ======  ======  ======  ========  ======
-   u_rrc       8.281     0.740   0.021   0.001   2.259     0.244
-   u_timing    4.713     0.705   0.020   0.001   1.334     0.226
-   u_ddc       4.348     0.365   0.070   0.002   1.128     0.123
-   u_sync      3.008     0.616   0.014   0.002   0.865     0.191
-   u_phase     2.398     0.458   0.010   0.002   0.706     0.182
-   u_derot     0.289     0.085   0.002   0.001   0.104     0.038
-   u_clkctl    0.129     0.123   0.018   0.012   0.070     0.064
-   u_qbuf      0.104     0.026   0.000   0.000   0.043     0.013
-   u_regs      0.034     0.012   0.017   0.003   0.021     0.006
-   other       5.565     4.336   0.297   0.228   2.295     1.922
+   u_rrc       7.990     0.745   0.016   0.001   2.179     0.246
+   u_timing    4.740     0.741   0.017   0.002   1.341     0.238
+   u_ddc       4.348     0.382   0.073   0.002   1.133     0.128
+   u_sync      3.081     0.694   0.017   0.005   0.891     0.217
+   u_phase     2.447     0.510   0.011   0.003   0.737     0.214
+   u_derot     0.291     0.086   0.001   0.000   0.106     0.039
+   u_clkctl    0.131     0.125   0.018   0.012   0.070     0.064
+   u_qbuf      0.101     0.026   0.000   0.000   0.042     0.013
+   u_regs      0.035     0.014   0.017   0.005   0.022     0.007
+   other       5.600     4.308   0.286   0.222   2.250     1.872
    ==========  ========  ======  ======  ======  ========  ======
 
-The timing unit spends 4.713 mW at full load against 4.416 mW on the layout
-of the frozen RTL (run r16), 0.3 mW for its start line and estimate, which
-are clocked only at the start of a segment and while a sample enters the
-line.
+The timing unit spends 4.740 mW at full load against 4.416 mW on the layout
+of the frozen RTL (run r16), about 0.3 mW for its start line and estimate,
+which are clocked only at the start of a segment and while a sample enters
+the line.
 
 Clock network at idle
 ---------------------
 
 The statement of work names the clock network as the risk for the idle
 limit, since leaf gating leaves it toggling. At idle it spends 0.252 mW of
-the 0.469 mW of the standard cells in run r21, almost all of it in the
-trunk ahead of the unit gates (0.228 mW in ``other``). An analysis of the
+the 0.458 mW of the standard cells in run r24, almost all of it in the
+trunk ahead of the unit gates (0.222 mW in ``other``). An analysis of the
 idle report of run r16, on the layout of the frozen RTL, put 0.221 mW of
 its 0.250 mW of clock power in the 36 trunk buffers, which toggle at the
 full clock rate, 0.018 mW in the 1,555 leaf gates, 0.009 mW in the eight
 unit gates and 0.001 mW in the 189 buffers below the gates. The rest of the
-idle power is mostly leakage (0.093 mW in run r21) and the ADC capture
+idle power is mostly leakage (0.089 mW in run r24) and the ADC capture
 registers of ``u_ddc``, which follow the noise at the ADC pins. Gating the
 trunk itself could save at most about 0.2 mW, against a ratio already at
-1.63%, and would spend insertion delay and skew, so it was not done.
+1.59%, and would spend insertion delay and skew, so it was not done.
 
 Operand isolation
 -----------------

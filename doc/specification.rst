@@ -246,11 +246,12 @@ model. Its runs are listed below.
    ppm_minus        Transmitter symbol clock 200 ppm slow, other gains, high threshold
    idle             Idle activity, stream silent, STATUS.IDLE, early traffic
    partial          Frames at 25% duty with valid low between them
-   gaps             Blocks ended early, restart gaps around the limit, blanks
+   gaps             Blocks ended early, restart gaps around the limit, blanks,
+                    blocks of one reference, frame cuts that leave rok set
    lock             Loss of lock by missed preambles, and recovery
    sreset           Sample-domain reset alone in mid-traffic
    hreset           Fabric-domain reset alone, also in mid-crossing
-   regs             Register map, error responses, counters
+   regs             Register map, error responses, counters, an echoed preamble
    resets_both      Both resets together at their minimum length
    edge             Saturation at full scale, first symbols of a frame
    ===============  ============================================================
