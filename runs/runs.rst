@@ -35,12 +35,19 @@ out SRAMs, taps and fillers.
    r20    01:21  final, GDS    28.1     0      9.0       0         0        11,284 um2  port buffers held FIRM; view check passes; views/ from it
    r21    01:32  signoff       28.1     0      9.0       0         0        11,284 um2  35211fc, make signoff from a clean checkout; SIGNOFF OPEN
    r21b   02:45  release       28.1     0      9.0       0         0        11,284 um2  --release on r21's build; fails on the die area goal alone
+   r22    04:37  place         n/a      n/a    n/a       n/a       n/a      n/a         7cdad3e, cut hold; port register 16.7 um from its pin
+   r23    04:50  signoff       22.7     0      9.3       1 edge    0        11,338 um2  6646fa1, port cells FIRM; fails only on stale committed views
+   r24    06:18  signoff       22.7     0      9.3       1 edge    0        11,338 um2  e302da9, make signoff from a clean checkout; SIGNOFF PASS
+   r24b   07:42  release       22.7     0      9.3       1 edge    0        11,338 um2  --release on r24's build; SIGNOFF PASS, 31 checks passed
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
 netlist of the RTL before commit e1de15f, at 17 filter taps, and run r14
 the working tree of 20:37 at 13 taps. Run r19 is described with r20, and
-run r18's overflow is one gcell edge one track over the adjusted capacity,
-with free tracks, after the extra rounds. Each run in the table has a record of the same number in this
-folder, except r11b, which is described with r11. Run r02 is the placement
-stage alone, and r16 is the frozen RTL through every stage.
+the overflow of runs r18 and r23 to r24b is one gcell edge one track over
+the adjusted capacity, with free tracks, after the extra rounds. Each run
+in the table has a record of the same number in this folder, except r11b,
+which is described with r11, runs r22 and r23, which share the record
+``r22_cut_hold.rst``, and r24b, which is described with r24. Run r02 is the
+placement stage alone, and r16 is the frozen RTL through every stage.
+Runs r23 to r24b show the figures of the flow's final stage.
