@@ -130,13 +130,14 @@ module prfe_ddc
     end
   end
 
+  // Stages 1 to 4 carry no load enable. Each stage is read only in the
+  // cycle after a load under take, take_1, take_2 or take_3, and an
+  // enable would only add leaf clock gates that are open at full load.
   always_ff @(posedge clk) begin
-    if (take) begin
-      index0_1  <= phase_acc[31:22];
-      index1_1  <= phase_odd[31:22];
-      sample0_1 <= sample_valid ? capture_data0 : 12'd0;
-      sample1_1 <= sample_valid ? capture_data1 : 12'd0;
-    end
+    index0_1  <= phase_acc[31:22];
+    index1_1  <= phase_odd[31:22];
+    sample0_1 <= sample_valid ? capture_data0 : 12'd0;
+    sample1_1 <= sample_valid ? capture_data1 : 12'd0;
   end
 
   // ====================================================================
@@ -173,14 +174,12 @@ module prfe_ddc
   logic take_4;
 
   always_ff @(posedge clk) begin
-    if (take_1) begin
-      cosine0_2     <= cosine0;
-      cosine1_2     <= cosine1;
-      minus_sine0_2 <= minus_sine0;
-      minus_sine1_2 <= minus_sine1;
-      sample0_2     <= sample0_1;
-      sample1_2     <= sample1_1;
-    end
+    cosine0_2     <= cosine0;
+    cosine1_2     <= cosine1;
+    minus_sine0_2 <= minus_sine0;
+    minus_sine1_2 <= minus_sine1;
+    sample0_2     <= sample0_1;
+    sample1_2     <= sample1_1;
   end
 
   // ====================================================================
@@ -194,8 +193,6 @@ module prfe_ddc
 
   prfe_ddc_multiplier u_mixer_i0 (
     .clk          (clk),
-    .load_partial (take_2),
-    .load_product (take_3),
     .sample       (sample0_2),
     .factor       (cosine0_2),
     .product      (mixed_i0)
@@ -203,8 +200,6 @@ module prfe_ddc
 
   prfe_ddc_multiplier u_mixer_i1 (
     .clk          (clk),
-    .load_partial (take_2),
-    .load_product (take_3),
     .sample       (sample1_2),
     .factor       (cosine1_2),
     .product      (mixed_i1)
@@ -212,8 +207,6 @@ module prfe_ddc
 
   prfe_ddc_multiplier u_mixer_q0 (
     .clk          (clk),
-    .load_partial (take_2),
-    .load_product (take_3),
     .sample       (sample0_2),
     .factor       (minus_sine0_2),
     .product      (mixed_q0)
@@ -221,8 +214,6 @@ module prfe_ddc
 
   prfe_ddc_multiplier u_mixer_q1 (
     .clk          (clk),
-    .load_partial (take_2),
-    .load_product (take_3),
     .sample       (sample1_2),
     .factor       (minus_sine1_2),
     .product      (mixed_q1)

@@ -65,13 +65,12 @@ module prfe_rrc #(
   logic signed [15:0] operand;
   logic signed [15:0] quadrature;
 
+  // No load enable. The operand is read only by the taps' partial
+  // products in stages 0 and 1, and quadrature only by the operand in
+  // stage 0, each the cycle after its load under in_valid or stage[0].
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      operand    <= in_i;
-      quadrature <= in_q;
-    end else if (stage[0]) begin
-      operand    <= quadrature;
-    end
+    operand    <= stage[0] ? quadrature : in_i;
+    quadrature <= in_q;
   end
 
   // ====================================================================
@@ -91,7 +90,6 @@ module prfe_rrc #(
     ) u_tap (
       .clk          (clk),
       .rst          (rst),
-      .load_partial (stage[0] | stage[1]),
       .load_i       (stage[1]),
       .load_q       (stage[2]),
       .operand      (operand),

@@ -7,7 +7,6 @@ module prfe_rrc_tap #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    load_partial,
   input  logic                    load_i,
   input  logic                    load_q,
   input  logic signed [15:0]      operand,
@@ -30,11 +29,12 @@ module prfe_rrc_tap #(
   // Multiplier stage 1, partial products on the coefficient's halves
   // ====================================================================
 
+  // No load enable. The partial products are read only by the sum of
+  // the next cycle, under load_i or load_q, which follow the stages that
+  // hold a valid operand.
   always_ff @(posedge clk) begin
-    if (load_partial) begin
-      partial_low  <= operand * $signed({1'b0, coefficient[7:0]});
-      partial_high <= operand * $signed(coefficient[15:8]);
-    end
+    partial_low  <= operand * $signed({1'b0, coefficient[7:0]});
+    partial_high <= operand * $signed(coefficient[15:8]);
   end
 
   // ====================================================================
