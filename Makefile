@@ -33,7 +33,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SETUP    := flow/prfe/setup.tcl
 
 floorplan_INPUTS := $(DESIGN_NETLIST) $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
-                    flow/prfe/floorplan.tcl flow/prfe/pdn.tcl flow/prfe/scan.tcl
+                    flow/prfe/floorplan.tcl flow/prfe/pins.tcl flow/prfe/pdn.tcl flow/prfe/scan.tcl
 place_INPUTS     := $(BUILD_DIR)/floorplan.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
                     flow/prfe/place.tcl flow/prfe/scan.tcl
 cts_INPUTS       := $(BUILD_DIR)/place.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \

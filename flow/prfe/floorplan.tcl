@@ -45,11 +45,8 @@ foreach library [[ord::get_db] getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set row_count [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-set site_count [expr {round($aspect_ratio * $core_height / $site_width)}]
-set core_width [expr {$site_count * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 
 set core_llx $core_margin
 set core_lly $core_margin
@@ -90,7 +87,6 @@ proc macros_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
 
-set pin_exclusions {}
 dict for {side masters} $macro_rows {
   set pairs {}
   set row_width 0.0
@@ -112,13 +108,10 @@ dict for {side masters} $macro_rows {
     south {
       set x [expr {$core_urx - $south_row_east_gap - $row_width}]
       set y $core_lly
-      lappend pin_exclusions "bottom:[expr {$x - $macro_halo}]-[expr {$x + $row_width + $macro_halo}]"
     }
     north_east {
       set x [expr {$core_urx - $row_width - 2 * [llength $masters] * $site_width}]
       set y [snap_down [expr {$core_ury - $row_height_macro}] $track_pitch]
-      lappend pin_exclusions "top:[expr {$x - $macro_halo}]-$die_urx"
-      lappend pin_exclusions "right:[expr {$y - $macro_halo}]-$die_ury"
     }
     default {
       error "floorplan: unknown macro row side $side"
@@ -151,28 +144,8 @@ foreach inst [$block getInsts] {
 # Pins
 # ======================================================================
 
-foreach {edge start end ports} $pin_groups {
-  if {$edge in {left right}} {
-    set length $die_ury
-  } else {
-    set length $die_urx
-  }
-  set names {}
-  foreach pattern $ports {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  set_io_pin_constraint -pin_names $names \
-    -region "$edge:[expr {$start * $length}]-[expr {$end * $length}]"
-}
-
-set exclusions {}
-foreach span $pin_exclusions {
-  lappend exclusions -exclude $span
-}
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
-  -min_distance $pin_min_distance -corner_avoidance $pin_corner_avoidance {*}$exclusions
+# Every signal pin keeps the shape and place of release 1.0
+source flow/prfe/pins.tcl
 
 # ======================================================================
 # Taps and grid

@@ -72,12 +72,16 @@ set utilization          0.53
 set aspect_ratio         1.25
 set core_margin          2.16
 
+# Release 1.0's core, which 53% at 1.25:1 gave its netlist. Later
+# releases keep it, so that the abstract and the macros stay in place.
+set core_rows            534
+set core_sites           3338
+
 # Signals may use M1 to M7, and the router starts at M2, above the rails
 set signal_layers        {M1 M7}
 set route_layers         {M2 M7}
 set power_layers         {M8 M9}
 set pin_layer_hor        M4
-set pin_layer_ver        M5
 
 # Macro rows: side of the core, then the masters from west to east.
 # Each master's two instances form one pair, MY to the west and R0 to
@@ -90,16 +94,6 @@ set macro_halo           2.0
 set macro_channel        18.36
 set south_row_east_gap   27.0
 
-# Pin groups: edge, start and end as fractions of that edge, ports
-set pin_groups {
-  left   0.20 0.80 {sclk srst_n adc_valid adc_data0[*] adc_data1[*]}
-  right  0.08 0.60 {m_axis_tvalid m_axis_tlast m_axis_tdata[*]}
-  top    0.06 0.60 {hclk hresetn ahb_*}
-  bottom 0.04 0.40 {scan_en scan_mode scan_in[*] scan_out[*]}
-}
-
-set pin_min_distance     0.48
-set pin_corner_avoidance 4.0
 
 # ======================================================================
 # Taps
