@@ -23,7 +23,7 @@ export FLOW_THREADS := $(THREADS)
 # step is held to the same CPUs.
 PIN_CPUS ?= taskset -c 0-$(shell expr $(THREADS) - 1)
 
-.PHONY: floorplan place cts route eco finish gds views views-commit views-flat check-views check-views-broken clock-check worst-paths check-floorplan picture signoff ci FORCE
+.PHONY: floorplan place cts route eco finish gds views views-commit views-flat check-views check-views-broken check-lef-release clock-check worst-paths check-floorplan picture signoff ci FORCE
 
 # ======================================================================
 # Stage inputs
@@ -193,6 +193,15 @@ views-flat:
 check-views: views-flat
 	@$(call VIEW_CHECK,$(VIEW_DIR)/prfe.lef,$(VIEW_CORNERS),$(VIEW_DIR))
 
+# Release 1.1 must drop into the place of release 1.0, so the built LEF
+# keeps the outline and every pin of the LEF committed at release 1.0:
+# names, directions, uses and shapes. Obstructions may differ. The check
+# reads the LEF that is there and rebuilds none.
+LEF_RELEASE := e302da9
+
+check-lef-release:
+	@python3 tests/views/compare_lef.py --lef $(VIEW_DIR)/prfe.lef --release $(LEF_RELEASE) --label "release 1.0"
+
 # A LEF with one pin on the wrong edge and a slow model with one setup
 # arc 50 ps off must each fail the check
 VIEW_BROKEN := $(BUILD_DIR)/views_broken
@@ -223,7 +232,7 @@ clock-check: $(BUILD_DIR)/views.done
 	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode VIEW_DIR=$(VIEW_DIR) \
 	    sta -no_init -no_splash -exit flow/clock_check.tcl > $(BUILD_DIR)/clock_check_$${corner}_$$mode.log 2>&1 \
 	    || status=1; \
-	  grep -hE '^(clock_check|clock messages|FAIL)' $(BUILD_DIR)/clock_check_$${corner}_$$mode.log \
+	  grep -hE '^(clock_check|clock messages|clock mean|FAIL)' $(BUILD_DIR)/clock_check_$${corner}_$$mode.log \
 	    || { echo "clock_check: $$corner $$mode gave no verdict"; status=1; }; \
 	done; done; \
 	exit $$status
@@ -293,6 +302,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-lef-release || status=1; \
 	$(MAKE) --no-print-directory POWER_DIR=$(BUILD_DIR)/power power || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks reset-x || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/final.v scan-shift || status=1; \

@@ -11,6 +11,25 @@ source flow/prfe/setup.tcl
 set insertion_limit 350.0
 set skew_limit      80.0
 
+# The level above balances its clock pins to release 1.0's insertion
+# delay (PRFE integration notes, section Clocks), so the mean clock arrival
+# at the flip-flops of each clock may move by no more than the window,
+# either side, from release 1.0's at the same corner and mode. SRAM clock
+# pins are left out of the mean; their range has a line of its own.
+# Means of release 1.0 (run r24, commit e302da9), measured by this
+# script on release 1.0's views, in ps.
+set mean_window 8.0
+set release_means {
+  ss {
+    func  {sclk 258.0  hclk 78.7}
+    shift {sclk 258.0  hclk 78.7}
+  }
+  ff {
+    func  {sclk 157.9  hclk 45.5}
+    shift {sclk 157.9  hclk 45.5}
+  }
+}
+
 # ======================================================================
 # Design
 # ======================================================================
@@ -111,7 +130,8 @@ if {$unannotated > 0} {
 
 # Latency is the late arrival of the rising edge at each register and
 # SRAM clock pin, with the derates. Skew is the spread of those arrivals
-# over all sinks of the clock, whether or not a path joins them.
+# over all sinks of the clock, whether or not a path joins them. The
+# mean is taken over the flip-flops alone (the block has no latches).
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sinks [all_registers -clock_pins -clock $clock]
@@ -124,6 +144,8 @@ foreach clock [all_clocks] {
   set earliest 1e30
   set ranges [dict create registers {1e30 -1e30} sram {1e30 -1e30}]
   set unclocked 0
+  set flops 0
+  set flop_sum 0.0
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e20} {
@@ -143,6 +165,9 @@ foreach clock [all_clocks] {
     set kind registers
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
       set kind sram
+    } else {
+      incr flops
+      set flop_sum [expr {$flop_sum + $arrival}]
     }
     lassign [dict get $ranges $kind] low high
     dict set ranges $kind [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
@@ -161,6 +186,25 @@ foreach clock [all_clocks] {
     lassign $range low high
     if {$low < 1e20} {
       puts [format "      %-9s %6.1f to %6.1f ps" $kind $low $high]
+    }
+  }
+  if {$flops == 0} {
+    fault "$name $corner $mode: no flip-flop for the mean clock arrival"
+  } else {
+    set mean [expr {$flop_sum / $flops}]
+    if {![dict exists $release_means $corner $mode $name]} {
+      puts [format "clock mean %-5s %s %-5s %6d flip-flops  %6.1f ps, release 1.0 not set" \
+        $name $corner $mode $flops $mean]
+      fault "$name $corner $mode: no mean clock arrival of release 1.0 is set"
+    } else {
+      set reference [dict get $release_means $corner $mode $name]
+      set change [expr {$mean - $reference}]
+      puts [format "clock mean %-5s %s %-5s %6d flip-flops  %6.1f ps, release 1.0 %6.1f ps, change %+5.1f ps, window %.0f ps" \
+        $name $corner $mode $flops $mean $reference $change $mean_window]
+      if {abs($change) > $mean_window} {
+        fault [format "%s %s %s: mean clock arrival %.1f ps at the flip-flops is %+.1f ps off release 1.0's %.1f ps, over %.0f ps" \
+          $name $corner $mode $mean $change $reference $mean_window]
+      }
     }
   }
   if {$latest > $insertion_limit} {

@@ -176,11 +176,31 @@ command = "make -o build/prfe/views.done clock-check"
 says    = "is over 80 ps"
 needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/views/prfe.ff.spef"]
 
+# A slow clock root at SS delays every sclk register alike, which leaves
+# the skew as it is and moves the mean clock arrival from release 1.0's
+[[fault]]
+name    = "clock_root_resistance"
+build   = "python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef --net clknet_0_sclk --factor 3"
+command = "make -o build/prfe/views.done clock-check"
+says    = "off release 1.0's"
+needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/views/prfe.ff.spef"]
+
 [[fault]]
 name    = "idle_without_gating"
 build   = "cp build/prfe/power/workload.nets build/prfe/power/idle.nets"
 command = "make POWER_DIR=build/prfe/power POWER_SIMULATE=0 power"
 says    = "POWER FAIL"
+needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/power/workload.nets",
+           "build/prfe/power/idle.nets", "build/prfe/power/partial.nets"]
+
+# Every net of the full-load run switching half as often again raises the
+# standard-cell power at full load over the limit. The power_full line is
+# the only one in mW, and it prints FAIL only over the limit.
+[[fault]]
+name    = "full_load_busier"
+build   = "python3 tests/faults/busy_nets.py build/prfe/power/workload.nets --factor 1.5"
+command = "make POWER_DIR=build/prfe/power POWER_SIMULATE=0 power"
+says    = "mW  FAIL"
 needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/power/workload.nets",
            "build/prfe/power/idle.nets", "build/prfe/power/partial.nets"]
 
@@ -210,6 +230,15 @@ command = "make check-views"
 says    = "VIEWS FAIL"
 needs   = ["build/prfe/views/prfe.lef", "build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef",
            "build/prfe/views/prfe.ff.spef"]
+
+# The abstract must keep release 1.0's pins, so a moved pin fails the
+# comparison with the LEF committed at release 1.0
+[[fault]]
+name    = "lef_pin_moved_from_release"
+build   = "python3 tests/views/damage_view.py lef build/prfe/views/prfe.lef build/prfe/views/prfe.lef --pin m_axis_tvalid"
+command = "make check-lef-release"
+says    = "LEF-RELEASE FAIL"
+needs   = ["build/prfe/views/prfe.lef"]
 
 # A failing unit case that no pending row covers, and a pending row whose
 # cases pass, must each fail the comparison with signoff/pending

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# power.mk    Idle and partial-load power against full load
+# power.mk    Full-load power, and idle and partial load against it
 # ----------------------------------------------------------------------
 
 PYTHON          ?= python3
@@ -18,6 +18,10 @@ POWER_EDGE_PS   := 445
 # standard-cell power at full load
 POWER_IDLE_LIMIT    := 14
 POWER_PARTIAL_LIMIT := 40
+
+# Limit on the standard-cell power at full load, in mW: the target of
+# release 1.1 (release 1.0 had 28.764 mW)
+POWER_FULL_LIMIT_MW := 27.3
 
 .PHONY: power power-broken power-force
 
@@ -112,7 +116,8 @@ POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.rpt)
 power: $(POWER_REPORTS) tests/power/ratios.py tests/power/excerpt.py
 	@status=0; \
 	$(PYTHON) tests/power/ratios.py $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).power.rpt) \
-	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) --out $(POWER_DIR)/summary.txt \
+	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) \
+	  --full-limit-mw $(POWER_FULL_LIMIT_MW) --out $(POWER_DIR)/summary.txt \
 	  || status=1; \
 	$(PYTHON) tests/power/excerpt.py $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).power.rpt) \
 	  --out $(POWER_DIR)/excerpt.txt || status=1; \
@@ -132,13 +137,15 @@ power-broken: $(POWER_REPORTS)
 	@sed 's/^run .*/run          idle/' $(POWER_DIR)/workload.power.rpt > $(POWER_BROKEN)/idle.power.rpt
 	@! $(PYTHON) tests/power/ratios.py --workload $(POWER_DIR)/workload.power.rpt \
 	    --idle $(POWER_BROKEN)/idle.power.rpt --partial $(POWER_DIR)/partial.power.rpt \
-	    --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) > $(POWER_BROKEN)/ratios.log
+	    --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) \
+	    --full-limit-mw $(POWER_FULL_LIMIT_MW) > $(POWER_BROKEN)/ratios.log
 	@grep '^power_ratio_idle .*FAIL' $(POWER_BROKEN)/ratios.log
 	@echo "power-broken: a report without its SRAM row"
 	@grep -v '^Macro ' $(POWER_DIR)/idle.power.rpt > $(POWER_BROKEN)/idle.power.rpt
 	@! $(PYTHON) tests/power/ratios.py --workload $(POWER_DIR)/workload.power.rpt \
 	    --idle $(POWER_BROKEN)/idle.power.rpt --partial $(POWER_DIR)/partial.power.rpt \
-	    --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) > $(POWER_BROKEN)/ratios.log
+	    --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) \
+	    --full-limit-mw $(POWER_FULL_LIMIT_MW) > $(POWER_BROKEN)/ratios.log
 	@grep 'no Macro row' $(POWER_BROKEN)/ratios.log
 	@echo "power-broken: the idle record checked against the full-load window"
 	@! $(PYTHON) tests/power/saif_nets.py $(POWER_DIR)/idle.saif --scope prfe_tb/dut \

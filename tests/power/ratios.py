@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# ratios.py    Idle and partial-load power against full load
+# ratios.py    Full-load power, and idle and partial load against it
 # ----------------------------------------------------------------------
 
 import argparse
@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--partial", required=True, type=pathlib.Path)
     parser.add_argument("--idle-limit", required=True, type=float, help="percent of full load")
     parser.add_argument("--partial-limit", required=True, type=float, help="percent of full load")
+    parser.add_argument("--full-limit-mw", required=True, type=float, help="standard cells at full load, mW")
     parser.add_argument("--out", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -102,7 +103,10 @@ def main():
             f"{100.0 * report['cells'] / full:7.2f}%")
     lines.append("")
 
-    failed = False
+    full_mw = full * 1e3
+    failed = full_mw > args.full_limit_mw
+    lines.append(f"power_full          {full_mw:7.3f} mW  limit {args.full_limit_mw:g} mW  "
+                 f"{'FAIL' if failed else 'pass'}")
     for run, limit in (("idle", args.idle_limit), ("partial", args.partial_limit)):
         share = 100.0 * reports[run]["cells"] / full
         verdict = "pass" if share <= limit else "FAIL"
