@@ -39,6 +39,8 @@ def read_report(path, run):
         if SPLIT_TITLE.match(line):
             in_split = True
             continue
+        if in_split and not line:
+            in_split = False
         if in_split and (match := SPLIT_ROW.match(line)):
             values = [float(value) for value in match.group(2, 3, 4, 5, 6)]
             units[match.group(1)] = dict(zip(KINDS + ("total",), values))

@@ -224,3 +224,57 @@ foreach group [lsort $groups] {
 }
 close $stream
 puts "power: report in $report_file"
+
+# ======================================================================
+# Power by cell kind
+# ======================================================================
+
+# Buffers and inverters are split by what they drive: clock nets, the
+# inverted output of a register, or other data nets. The names of the
+# placement's hold and repair buffers are not kept apart from others.
+set kind_power [dict create]
+foreach cell [get_cells *] {
+  set reference [get_property $cell ref_name]
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  set on_clock [expr {[llength $outputs] > 0 && [llength [lsearch -all -inline -not \
+                  [lmap pin $outputs {sta::is_clock $pin}] 1]] == 0}]
+  if {[string match fakeram* $reference]} {
+    set kind "SRAM"
+  } elseif {[string match ICG* $reference]} {
+    set kind "clock gate"
+  } elseif {[dict exists $registers [get_name $cell]]} {
+    set kind "register"
+  } elseif {[regexp {^(BUF|HB|INV)} $reference -> family]} {
+    set driver_kind data
+    if {$on_clock} {
+      set driver_kind clock
+    } elseif {$family eq "INV"} {
+      set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+      set source [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {[llength $source] == 1 && [dict exists $registers [get_name [get_cells -of_objects $source]]]} {
+        set driver_kind register
+      }
+    }
+    set kind [string map {BUF buffer HB buffer INV inverter} $family]
+    set kind "$kind on $driver_kind"
+  } else {
+    set kind "other logic"
+  }
+  set values [sta::instance_power $cell $scene]
+  if {![dict exists $kind_power $kind]} {
+    dict set kind_power $kind {0 0.0 0.0 0.0 0.0}
+  }
+  dict set kind_power $kind [lmap sum [dict get $kind_power $kind] value [list 1 {*}$values] {
+    expr {$sum + $value}
+  }]
+}
+
+set stream [open $report_file a]
+puts $stream ""
+puts $stream [format "%-20s %7s %11s %11s %11s %11s" Kind Cells Internal Switching Leakage Total]
+puts $stream [format "%-20s %7s %11s %11s %11s %11s" "" "" (W) (W) (W) (W)]
+foreach kind [lsort [dict keys $kind_power]] {
+  lassign [dict get $kind_power $kind] count internal switching leakage total
+  puts $stream [format "%-20s %7d %11.4e %11.4e %11.4e %11.4e" $kind $count $internal $switching $leakage $total]
+}
+close $stream
