@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# sim.mk    Four-state reset and scan shift runs
+# sim.mk    Reset, scan shift and activity runs
 # ----------------------------------------------------------------------
 
 SIM         ?= poppy
@@ -11,7 +11,7 @@ SIM_SEED    ?= 1
 # Every run is four-state from an unknown start, without cell delays
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
 
-.PHONY: reset-x reset-x-broken scan-shift scan-shift-broken
+.PHONY: reset-x reset-x-broken scan-shift scan-shift-broken activity
 
 # ======================================================================
 # Kit models
@@ -113,3 +113,36 @@ scan-shift-broken: scan-shift
 	    echo "scan-shift-broken: the shift did not fail on chain $(SCAN_CUT_CHAIN)"; exit 1; \
 	  fi
 	@echo "scan-shift-broken: the cut copy fails in the trace and in the shift"
+
+# ======================================================================
+# Activity for synthesis
+# ======================================================================
+
+# The workload run on the RTL, dumped for synthesis to weigh switching.
+# Its assertions are dropped, because in four states some fire on the
+# unknown start before the first reset. The bench's own checks stay.
+ACTIVITY_LOG  := $(ACTIVITY_DIR)/workload.log
+ACTIVITY_KIT  := $(ACTIVITY_DIR)/kit
+ACTIVITY_MODELS := $(ACTIVITY_KIT)/cells.v $(ACTIVITY_KIT)/fakeram7_256x34.v \
+                   $(ACTIVITY_KIT)/fakeram7_256x32.v $(ACTIVITY_KIT)/fakeram_256x64.v
+
+activity: $(ACTIVITY_VCD)
+
+$(ACTIVITY_MODELS) &: tests/checks/cell_models.py
+	$(PYTHON) tests/checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --out $(ACTIVITY_KIT)
+
+$(ACTIVITY_VCD): design.json $(RTL_FILES) tb/prfe_tb.sv $(wildcard tb/*.svh) \
+                 $(wildcard tests/cases/workload/*.hex) $(ACTIVITY_MODELS)
+	@echo "activity: workload run on the RTL, log $(ACTIVITY_LOG)"
+	@mkdir -p $(ACTIVITY_DIR)
+	@rm -f $@ $@.part
+	@$(SIM) sim --threads 1 --build-threads $(SIM_THREADS) --no-assert \
+	  $(foreach model,$(ACTIVITY_MODELS),-v $(model)) -Itb $(RTL_FILES) tb/prfe_tb.sv \
+	  --top prfe_tb +test=workload -vcd $@.part > $(ACTIVITY_LOG) 2>&1; \
+	  status=$$?; \
+	  if test $$status -ne 0 || ! grep -q '^BENCH PASS' $(ACTIVITY_LOG); then \
+	    grep -m 8 'ERROR' $(ACTIVITY_LOG); tail -n 4 $(ACTIVITY_LOG); \
+	    echo "activity: the workload run failed"; exit 1; \
+	  fi
+	@mv $@.part $@
+	@ls -l $@

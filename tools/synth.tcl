@@ -73,8 +73,15 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis
 # ======================================================================
 
+# Switching is priced from the workload run at the ports (1% of power
+# is worth 1% of area). The price groups registers of like enables
+# behind shared gates higher in the clock tree, where release 1.0's one
+# gate for each bank of eight left the tree above 1,600 gates toggling
+# in every cycle at full load.
+read_activity -scope prfe_tb $::env(SYNTH_ACTIVITY)
+
 # The stages and hints guide the equivalence check
-synthesize -effort high -stages $out/hints
+synthesize -effort high -power 1 -stages $out/hints
 write_hints $out/hints
 
 # ======================================================================

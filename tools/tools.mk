@@ -48,6 +48,9 @@ LIBERTY := $(foreach vt,$(SYNTH_VT), \
 # Synthesis
 # ======================================================================
 
+ACTIVITY_DIR ?= $(BUILD_DIR)/activity
+ACTIVITY_VCD := $(ACTIVITY_DIR)/workload.vcd
+
 SYNTH_THREADS := 4
 SYNTH_DIR     ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/prfe.v
@@ -56,7 +59,9 @@ SYNTH_SDC     := constraints/prfe_func.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constraints/prfe_common.sdc
+# Synthesis weighs switching power by the workload run's activity, which
+# the simulation rules below make
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constraints/prfe_common.sdc $(ACTIVITY_VCD)
 	@echo "synthesis: $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)
 	@mkdir -p $(SYNTH_DIR)
@@ -65,6 +70,7 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constrai
 	SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_LIBERTY="$(strip $(LIBERTY))" \
 	SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_ACTIVITY=$(ACTIVITY_VCD) \
 	SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
 	RTL_FILES="$(RTL_FILES)" \
 	RRC_TAPS=$(RRC_TAPS) \
