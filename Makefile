@@ -202,6 +202,14 @@ LEF_RELEASE := e302da9
 check-lef-release:
 	@python3 tests/views/compare_lef.py --lef $(VIEW_DIR)/prfe.lef --release $(LEF_RELEASE) --label "release 1.0"
 
+# The floorplan places every signal pin from release 1.0's abstract
+.PHONY: pin-table
+pin-table:
+	@mkdir -p $(BUILD_DIR)
+	git show $(LEF_RELEASE):views/prfe.lef > $(BUILD_DIR)/release_1_0.lef
+	python3 flow/pin_table.py $(BUILD_DIR)/release_1_0.lef --release "1.0 (commit $(LEF_RELEASE))" \
+	  --out flow/prfe/pins.tcl
+
 # A LEF with one pin on the wrong edge and a slow model with one setup
 # arc 50 ps off must each fail the check
 VIEW_BROKEN := $(BUILD_DIR)/views_broken
@@ -303,7 +311,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-release || status=1; \
-	$(MAKE) --no-print-directory POWER_DIR=$(BUILD_DIR)/power power || status=1; \
+	$(MAKE) --no-print-directory -j 3 POWER_DIR=$(BUILD_DIR)/power power || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks reset-x || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/final.v scan-shift || status=1; \
 	python3 tests/checks/slvt_share.py $(BUILD_DIR)/final.v --limit 32 || status=1; \

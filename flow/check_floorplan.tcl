@@ -12,6 +12,8 @@ source flow/prfe/scan.tcl
 
 set target_utilization    0.53
 set utilization_tolerance 0.005
+set target_core_rows      534
+set target_core_sites     3338
 set target_aspect         1.25
 set aspect_tolerance      0.01
 set least_keep_out        2.0
@@ -68,7 +70,7 @@ proc um {value} {
 # ======================================================================
 
 foreach {name target} [list utilization $target_utilization aspect_ratio $target_aspect \
-    signal_layers $target_signal_layers power_layers $target_power_layers scan_chains $target_chains] {
+    core_rows $target_core_rows core_sites $target_core_sites signal_layers $target_signal_layers power_layers $target_power_layers scan_chains $target_chains] {
   if {[list {*}[set $name]] ne [list {*}$target]} {
     fault "setting $name is [set $name], the target is $target"
   } else {
@@ -98,11 +100,18 @@ if {$macro_channel < $least_channel} {
 # Outline and utilization
 # ======================================================================
 
+# The core is release 1.0's, which 53% at 1.25:1 gave its netlist
+set site [[lindex [$block getRows] 0] getSite]
+set row_count [expr {[$core dy] / [$site getHeight]}]
+set site_count [expr {[$core dx] / [$site getWidth]}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - $target_aspect) > $aspect_tolerance} {
-  fault [format "core is %s x %s um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+set outline [format "core is %s x %s um, %d rows of %d sites, aspect %.3f" \
+  [um [$core dx]] [um [$core dy]] $row_count $site_count $aspect]
+if {abs($aspect - $target_aspect) > $aspect_tolerance
+    || $row_count != $target_core_rows || $site_count != $target_core_sites} {
+  fault $outline
 } else {
-  pass [format "core is %s x %s um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+  pass $outline
 }
 
 set cell_area 0.0
@@ -117,11 +126,13 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
+# A netlist smaller than release 1.0's keeps the core and starts below
+# 53%. One that starts over the target needs a new outline.
 if {$stage eq "floorplan"} {
-  if {abs($used - $target_utilization) > $utilization_tolerance} {
-    fault [format "utilization at the start is %.2f %%" [expr {100 * $used}]]
+  if {$used > $target_utilization + $utilization_tolerance} {
+    fault [format "utilization at the start is %.2f %%, over the target" [expr {100 * $used}]]
   } else {
-    pass [format "utilization at the start is %.2f %%" [expr {100 * $used}]]
+    pass [format "utilization at the start is %.2f %%, the core of release 1.0" [expr {100 * $used}]]
   }
 } else {
   puts [format "note  utilization after %s is %.2f %%" $stage [expr {100 * $used}]]
