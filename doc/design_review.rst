@@ -23,7 +23,10 @@ from working the fix of A2 through the restart rule. Rows B1 to B7 come from
 working concrete cases through the specification's sections on the timing
 unit's start line and estimate, the fix of S1, before the model and the RTL
 took them. Row B8 comes from a probe of the frozen RTL with random bursts,
-blankings and thresholds.
+blankings and thresholds. Rows P1 to P5 come from a review of the plan of
+release 1.1 (power recovery), against release 1.0's power report, the
+downconverter, filter and clock control RTL, the clock tree script and the
+formal proofs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -317,3 +320,61 @@ blankings and thresholds.
      - Bench run gaps (the cut frame, a missed preamble inside the hold
        and an acquired one after it). Found by a probe with random bursts,
        blankings and thresholds, 5 of 200 failing before the fix.
+   * - P1
+     - The power target had no measured figure. The isolation's 1.4 mW came
+       from synthesized netlists without a tree, and most of the tree's
+       4.1 mW is sink pin and wire charge that fewer buffers do not remove.
+     - High
+     - The split is measured first on layouts at the clock tree stage, and
+       the target is 27.3 mW (5% below release 1.0). The split showed the
+       isolation worth 0.19 mW and a trial tree 0.29 mW, so the next lever
+       was taken: synthesis priced for switching power from the workload
+       run's activity, which shares clock gates higher in the tree.
+     - Run r25 (table of cases A to E at the clock tree stage), and the
+       power check on the routed layout with its 27.3 mW limit (runs r26
+       and r27).
+   * - P2
+     - Output equality of the released and changed front end is not
+       inductive: with the CIC partial sum or the NCO accumulator different
+       and ``held`` set, the outputs stay equal until the next burst. The
+       existing spacing harness black-boxes the multipliers and ties the
+       clocks.
+     - High
+     - A miter of two complete copies of the downconverter and filter, each
+       with its own clock control and gate model, at 13 taps, both clocks
+       toggling, scan and reset free, with invariants on every shared
+       register and on each ungated register where it is read. A planted
+       fault (the NCO accumulator without its enable) must fail it.
+     - The formal proof of the front end against release 1.0, its planted
+       fault and its witness, run by ``make signoff`` (PRFE project
+       checks, section Formal proofs).
+   * - P3
+     - A new tree judged only against 350 ps and 80 ps can fail the port
+       register spread of 44.4 ps, the clock-pin slew of 60 ps at TT, or
+       hold at FF.
+     - High
+     - A tree is kept only with port registers within the sign-off
+       command's spread at SS and FF, TT slew within its limit and FF hold
+       met. The released tree settings were kept.
+     - The sign-off command's checks clocks and slack on the routed
+       layout (runs r26 and r27).
+   * - P4
+     - A tree with fewer levels, or without the leaf gates in front of
+       about 1,000 sinks, moves the mean clock arrival that integration
+       balances to by tens of picoseconds.
+     - High
+     - The mean ``sclk`` and ``hclk`` arrival at the flip-flops stays within
+       8 ps of release 1.0's at SS and FF. A shorter tree is padded at its
+       root. The layout of release 1.1 came within the window without a
+       pad.
+     - The clock check, which fails outside the window (PRFE project
+       checks, section Clock insertion and skew).
+   * - P5
+     - The core was sized from the synthesized area, 534.32 rows, and
+       would lose a row once area falls by 42.3 um2, which moves the pins,
+       the SRAM rows and the abstract.
+     - Medium
+     - The core is fixed at 534 rows of 3,338 sites, and every signal pin
+       is placed from release 1.0's abstract.
+     - The floorplan check, and the comparison of the built abstract with
+       release 1.0's (PRFE project checks, section Views).

@@ -158,6 +158,15 @@ Stage  Registers
 A beat is valid in cycle c + 7 when the newest sample that it depends on was
 on the pins in cycle c. At full load a beat is valid in every second cycle.
 
+The registers of stages 1 to 4 load in every cycle of ``clk``. Each is read
+only by the next stage, in the cycle after a load that the take bit of its
+stage marks valid, and the decimator loads only on the fourth take bit, so a
+value loaded in a cycle without a take never reaches a sum. The NCO
+accumulator, the decimator sums and the output registers keep their enables.
+Release 1.0 also held stages 1 to 4 on their take bits, which isolated the
+multipliers but saved nothing, since the bits are true in nearly every cycle
+at full load and the unit gate stops the clock in idle.
+
 Gaps and segments
 -----------------
 

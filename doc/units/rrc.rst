@@ -117,11 +117,16 @@ in flight, or when ``out_valid`` or ``out_eos`` is 1. The clock controller
 also opens the unit's gate while the down-converter is busy, so the edge that
 takes ``in_valid`` is always there.
 
-The operand register, the partial product registers and the two banks of
-partial sums load only on their enables, and the I and Q banks load on
-alternate cycles. Leaf clock gates for them are left to synthesis, which
-infers them from the enables. No ``prfe_icg`` is instantiated in the unit,
-because its test enable needs ``scan_en``, which the unit does not have.
+The two banks of partial sums load only on their enables, I and Q on
+alternate cycles. The operand, quadrature and partial product registers
+load in every cycle. The operand and quadrature registers are read only by
+the partial products in the cycle after an input or stage 0, and the partial
+products only by the sums in the cycle after stage 0 or stage 1, so a value
+loaded in another cycle never reaches a sum. Release 1.0 held them on those
+bits as operand isolation, which saved nothing at full load. Leaf clock
+gates for the sums are left to synthesis, which infers them from the
+enables. No ``prfe_icg`` is instantiated in the unit, because its test
+enable needs ``scan_en``, which the unit does not have.
 
 Coefficients
 ------------
