@@ -180,9 +180,9 @@ registers' enables, and prices switching power by the workload run's
 activity when it groups them. Registers whose enables are true in the same
 cycles share one gate, which stands higher in the unit's subtree than a gate
 for each bank would, so the tree below it stops with it. Release 1.0 put one
-gate on each bank of eight or more bits (1,623 gates in the netlist without
-the operand isolation), and release 1.1 has 281 (PRFE power at low load,
-section Clock gates). Every RTL gate is an instance of the wrapper
+gate on each bank of eight or more bits (1,615 inferred gates in the netlist
+without the operand isolation), and release 1.1 has 281 (PRFE power at low
+load, section Clock gates). Every RTL gate is an instance of the wrapper
 ``prfe_icg``, and the test enable of every gate is ``scan_en``.
 
 A unit's gate is enabled while the unit or its upstream neighbour is busy, and

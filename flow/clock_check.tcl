@@ -12,7 +12,7 @@ set insertion_limit 350.0
 set skew_limit      80.0
 
 # The level above balances its clock pins to release 1.0's insertion
-# delay (PRFE integration notes, section Clocks), so the mean clock arrival
+# delay (PRFE integration notes, section Clocks and modes), so the mean clock arrival
 # at the flip-flops of each clock may move by no more than the window,
 # either side, from release 1.0's at the same corner and mode. SRAM clock
 # pins are left out of the mean; their range has a line of its own.

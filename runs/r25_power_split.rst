@@ -94,7 +94,8 @@ idle. The clock network was the largest share: 1,623 leaf gates, one for
 each bank of eight or more bits, each with its own enable, with the whole
 tree above them toggling in every cycle. Synthesis priced for switching
 power from the workload run's activity shares gates between registers of
-like enables and places 281 gates higher in the tree (case E). At full
+like enables and places 281 gates higher in the tree, where one gate for
+each bank gave 1,615 (case E, both counts without the eight unit gates). At full
 load the clock network falls by 2.96 mW and the total by 3.10 mW, with
 registers and logic unchanged. That synthesis was taken for release 1.1.
 

@@ -169,9 +169,12 @@ command = "make -o build/prfe/floorplan.odb -o build/prfe/place.odb check-floorp
 says    = "FAIL  setting macro_channel"
 needs   = ["build/prfe/floorplan.odb", "build/prfe/place.odb"]
 
+# The leaf net clocks eleven ungated registers, the ADC capture among
+# them. Its wire is short, so only a large factor takes its registers
+# past the skew limit.
 [[fault]]
 name    = "clock_leaf_resistance"
-build   = "python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef"
+build   = "python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef --net clknet_leaf_9_sclk --factor 200"
 command = "make -o build/prfe/views.done clock-check"
 says    = "is over 80 ps"
 needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/views/prfe.ff.spef"]
