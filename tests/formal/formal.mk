@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# formal.mk    Mutant equivalence proofs and their planted faults
+# formal.mk    Equivalence proofs, their planted faults and witnesses
 # ----------------------------------------------------------------------
 
 # Run from the repository root: make -f tests/formal/formal.mk formal
@@ -16,10 +16,11 @@ FORMAL_ABS := $(abspath $(FORMAL_DIR))
 # A run is CONFIG.TASK. Proofs must end PASS. Planted faults and witness
 # runs must end FAIL, because their failure is the evidence.
 PROOF_RUNS   := derot_first_ram.prove front_spacing.ddc_prove front_spacing.rrc_prove \
-                timing_spacing.prove sync_line_write.prove
+                timing_spacing.prove sync_line_write.prove front_miter.prove
 FAULT_RUNS   := derot_first_ram.bad front_spacing.ddc_bad front_spacing.rrc_bad \
-                timing_spacing.bad sync_line_write.bad
-WITNESS_RUNS := derot_first_ram.reach derot_first_ram.fast timing_spacing.adjacent
+                timing_spacing.bad sync_line_write.bad front_miter.bad
+WITNESS_RUNS := derot_first_ram.reach derot_first_ram.fast timing_spacing.adjacent \
+                front_miter.toggle
 
 # Edited RTL copies, by run
 EDIT_derot_first_ram.prove  := derot_first_ram
@@ -31,6 +32,21 @@ EDIT_front_spacing.rrc_bad  := rrc_spacing_bad
 EDIT_timing_spacing.bad     := timing_spacing_bad
 EDIT_sync_line_write.prove  := sync_line_write
 EDIT_sync_line_write.bad    := sync_line_write_bad
+EDIT_front_miter.bad        := front_miter_bad
+
+# Released RTL copies, by run: the commit whose RTL files RELEASE_FILES
+# the run reads with git show. Each module and package name prfe_X in
+# them becomes prfe_X$(RELEASE_SUFFIX), so that both copies elaborate
+# together. A commit or file that git cannot read stops the run.
+GIT            ?= git
+RELEASE_FILES  := prfe_pkg prfe_cdc_sync prfe_icg prfe_clkctl \
+                  prfe_ddc_sincos prfe_ddc_multiplier prfe_ddc_cic prfe_ddc \
+                  prfe_rrc_tap prfe_rrc
+RELEASE_SUFFIX := _r10
+
+RELEASE_front_miter.prove  := e302da9
+RELEASE_front_miter.bad    := e302da9
+RELEASE_front_miter.toggle := e302da9
 
 result = $(addprefix $(FORMAL_ABS)/,$(addsuffix .result,$(1)))
 
@@ -41,9 +57,21 @@ result = $(addprefix $(FORMAL_ABS)/,$(addsuffix .result,$(1)))
 # RESULT holds the status word and the seconds taken
 $(FORMAL_ABS)/%.result: FORCE
 	@mkdir -p $(FORMAL_ABS)
-	@rm -rf $(FORMAL_ABS)/$* $(FORMAL_ABS)/copy_$*
+	@rm -rf $(FORMAL_ABS)/$* $(FORMAL_ABS)/copy_$* $@
 	@if [ -n "$(EDIT_$*)" ]; then \
 	  $(PYTHON) tests/formal/mutate.py $(EDIT_$*) --out $(FORMAL_ABS)/copy_$* > /dev/null || exit 1; \
+	fi
+	@if [ -n "$(RELEASE_$*)" ]; then \
+	  mkdir -p $(FORMAL_ABS)/copy_$* || exit 1; \
+	  for name in $(RELEASE_FILES); do \
+	    copy=$(FORMAL_ABS)/copy_$*/$${name}$(RELEASE_SUFFIX).sv; \
+	    $(GIT) show $(RELEASE_$*):rtl/$${name}.sv > $$copy.orig || { \
+	      echo "formal: $*: cannot read rtl/$${name}.sv at commit $(RELEASE_$*)" >&2; exit 1; }; \
+	    sed 's/\bprfe_\([A-Za-z0-9_]*\)\b/prfe_\1$(RELEASE_SUFFIX)/g' $$copy.orig > $$copy || exit 1; \
+	    grep -Eq "^(module|package) $${name}$(RELEASE_SUFFIX)\b" $$copy || { \
+	      echo "formal: $*: no module $${name}$(RELEASE_SUFFIX) in $$copy" >&2; exit 1; }; \
+	    rm -f $$copy.orig; \
+	  done; \
 	fi
 	@start=$$(date +%s); \
 	FORMAL_COPY=$(FORMAL_ABS)/copy_$* $(SBY) -f -d $(FORMAL_ABS)/$* \

@@ -107,6 +107,18 @@ EDITS = {
         ),
     ],
 
+    # Planted fault: the NCO accumulator advances in every clock cycle,
+    # not only on a take, in the changed copy of the front miter
+    "front_miter_bad": [
+        (
+            "prfe_ddc.sv",
+            "    end else if (take) begin\n"
+            "      phase_acc <= phase_acc + cfg_nco_freq[30:0];",
+            "    end else begin\n"
+            "      phase_acc <= phase_acc + cfg_nco_freq[30:0];",
+        ),
+    ],
+
     # Planted fault: the second interpolant of a sample keeps the symbol flag
     "timing_spacing_bad": [
         (
