@@ -269,3 +269,12 @@ files     = ["tb/prfe_tb.sv"]
 inc       = ["tb"]
 plusargs  = ["+test=preamble_echo"]
 timescale = "1ns/1ps"
+
+# Runs beyond the main bench's list go to a bench of their own, which drives
+# and checks any traffic case folder: an eos that falls on a sample with two
+# interpolants, which the gate must see to clear its cut hold
+[[extra_bench]]
+top       = "prfe_case_tb"
+files     = ["tests/bench/prfe_case_tb.sv"]
+plusargs  = ["+case=eos_twice"]
+timescale = "1ns/1ps"

@@ -102,6 +102,53 @@ bench-negative: $(BENCH_BIN)
 	exit $$status
 
 # ======================================================================
+# Case bench
+# ======================================================================
+
+# Traffic runs beyond the main testbench's list, each a case folder that
+# tests/bench/prfe_case_tb.sv drives and checks
+CASE_RUNS  := eos_twice
+CASE_BENCH := tests/bench/prfe_case_tb.sv
+CASE_BIN   := $(BENCH_DIR)/case_obj/Vprfe_case_tb
+
+$(CASE_BIN): $(RTL_FILES) $(CASE_BENCH) $(KIT_MODELS)
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module prfe_case_tb -Mdir $(BENCH_DIR)/case_obj -o Vprfe_case_tb \
+	  $(KIT_MODELS) $(RTL_FILES) $(CASE_BENCH) > $(BENCH_DIR)/case_build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/case_build.log; exit 1)
+
+.PHONY: bench-cases
+bench-cases: $(CASE_BIN)
+	@status=0; \
+	for run in $(CASE_RUNS); do \
+	  $(CASE_BIN) +case=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/case_$$run.log 2>&1; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/case_$$run.log | tail -1); \
+	  printf '%-12s %s\n' $$run "$${result:-no verdict}"; \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/case_$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# The damaged copies of the traffic runs must fail on the case bench too
+.PHONY: bench-cases-negative
+bench-cases-negative: $(CASE_BIN)
+	@status=0; \
+	for kind in $(NEGATIVE_KINDS); do \
+	  rm -rf $(BENCH_DIR)/case_negative/$$kind; \
+	  mkdir -p $(BENCH_DIR)/case_negative/$$kind/tests/cases; \
+	  run=$$($(PYTHON) tests/cases/generate.py --corrupt $$kind \
+	         --out $(BENCH_DIR)/case_negative/$$kind/tests/cases | cut -d' ' -f1); \
+	  (cd $(BENCH_DIR)/case_negative/$$kind && $(abspath $(CASE_BIN)) +case=$$run +period_ns=$(PERIOD_NS) \
+	     > bench.log 2>&1); \
+	  if grep -q '^BENCH PASS' $(BENCH_DIR)/case_negative/$$kind/bench.log; then \
+	    printf '%-10s %-12s passed, which it must not\n' $$kind $$run; status=1; \
+	  else \
+	    printf '%-10s %-12s fails: %s\n' $$kind $$run \
+	      "$$(grep -m1 'ERROR' $(BENCH_DIR)/case_negative/$$kind/bench.log | cut -d' ' -f4- | cut -c1-70)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ======================================================================
 # Review cases
 # ======================================================================
 

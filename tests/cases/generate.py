@@ -893,6 +893,47 @@ def run_preamble_echo():
     return case
 
 
+# A frame sent 200 ppm fast whose last stretch follows a blanking of two
+# cycles with the symbol clock restarted 0.62 symbol late. The timing loop's
+# integral is still high from pulling in when the flush freezes it, so every
+# tenth sample or so gives two interpolants. The valid drops EOS_TWICE_DROP
+# cycles into the stretch, which puts the eos on such a sample, and the eos
+# must then follow the second interpolant. The flush cuts the frame and the
+# eos clears the cut hold, so the next burst's frame is acquired only if the
+# eos reaches the gate.
+EOS_TWICE_DROP = 140
+
+
+def eos_interpolants(cfg, stream):
+    """Interpolants of the last sample before each eos"""
+    loop = timing.TimingLoop(cfg)
+    counts = []
+    for beat in stream:
+        if beat.get("eos"):
+            counts.append(loop.interpolants)
+            loop.segment_end()
+        else:
+            loop.take(beat["i"], beat["q"], (beat["rok"], beat.get("fill", 0), beat["cycle"]))
+    return counts
+
+
+def run_eos_twice():
+    channel = Channel(seed=16, ppm=200.0, delay=0.3)
+    cfg = base_config(frame_blocks=2, miss_limit=1)
+    timeline = Timeline(channel)
+    timeline.burst(Burst([(300, PREAMBLE)]))
+    timeline.gap(2)
+    timeline.burst(Burst([(100, None)], blanks=[(EOS_TWICE_DROP, 800)]))
+    timeline.gap(odd_half_symbols(FLUSH_CYCLES + RESTART_CYCLES + 400))
+    timeline.burst(Burst(frames_of(1, 2), quantum_seed=160))
+    timeline.sent = None
+    case, trace = traffic_case("eos_twice", channel, cfg, timeline)
+    counts = eos_interpolants(cfg, trace["rrc"])
+    if counts[0] != 2:
+        sys.exit(f"generate.py: eos_twice: the first eos comes with {counts[0]} interpolants, not 2")
+    return case
+
+
 RUNS = {
     "workload":    run_workload,
     "ppm_plus":    lambda: run_ppm("ppm_plus", 200.0),
@@ -907,6 +948,7 @@ RUNS = {
     "resets_both": run_resets_both,
     "edge":        run_edge,
     "preamble_echo": run_preamble_echo,
+    "eos_twice":     run_eos_twice,
 }
 
 # ======================================================================
