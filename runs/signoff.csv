@@ -7,16 +7,16 @@ prfe,bench_load_start_ns,5873.6
 prfe,bench_partial_end_ns,22704.2
 prfe,bench_partial_start_ns,851.7
 prfe,bench_symbol_interval_cycles,8
-prfe,cell_area_um2,11337.6
+prfe,cell_area_um2,11219.4
 prfe,core_area_um2,25988.7
 prfe,die_area_um2,27408.9
 prfe,excepted_endpoints,316
 prfe,exceptions,10
-prfe,hold_slack_ns,0.007124
+prfe,hold_slack_ns,0.007999
 prfe,max_delays_ns,13.3889
 prfe,period_ns,0.8889
-prfe,power_mw,50.0876
-prfe,setup_slack_ns,0.028595
-prfe,synth_cells,63527
-prfe,timed_endpoints,59316
-prfe,wire_length_um,333010
+prfe,power_mw,47.3152
+prfe,setup_slack_ns,0.033893
+prfe,synth_cells,62551
+prfe,timed_endpoints,56394
+prfe,wire_length_um,322180
