@@ -163,6 +163,25 @@ names, which have the same function. The SRAM models OR each write into the
 old word, and the copies write plainly, as the macros do. The script fails
 when a model file is missing or the write line is not found exactly once.
 
+Floorplan
+=========
+
+``make check-floorplan`` is described in the PRFE floorplan document,
+section Checks. For release 1.1 it holds the core to release 1.0's 534 rows
+of 3,338 sites, both in the settings ``core_rows`` and ``core_sites`` and in
+the rows and sites of the database. The starting utilization may now be at
+most 53.5 %, where release 1.0 needed 53 % within 0.5 points, because a
+netlist smaller than release 1.0's keeps the core and starts lower (52.02 %
+in run r27). A floorplan built at 533 rows failed the check on both the
+setting and the outline:
+
+.. code-block:: text
+
+   FAIL  setting core_rows is 533, the target is 534
+   FAIL  core is 180.252 x 143.910 um, 533 rows of 3338 sites, aspect 1.253
+
+The fault ``floorplan_channel`` is unchanged.
+
 Clock insertion and skew
 ========================
 
@@ -175,6 +194,33 @@ model. The 37 warnings that earlier runs printed, ``object NULL not
 found``, came from the open carry outputs of full adders, whose net the
 timer returns as the string NULL. A copy of the views with one filler
 renamed to an unknown cell failed the check on the unexpected warning.
+
+Mean clock arrival
+------------------
+
+The level above balances its clock pins to release 1.0's insertion delay
+(PRFE integration notes, section Clocks and modes), so the clock check
+also takes the mean late arrival of the rising edge at the flip-flops of
+each clock, SRAM clock pins left out, and compares it with release 1.0's
+at the same corner and mode. Release 1.0's means were measured by the same
+script on the views of run r24 and are set in it: ``sclk`` 258.0 ps and
+``hclk`` 78.7 ps at SS, 157.9 ps and 45.5 ps at FF, equal in both modes.
+The check prints a line ``clock mean`` for each clock, corner and mode,
+with the number of flip-flops, the mean, release 1.0's mean and the change.
+It fails when the change is more than 8 ps either way, when a clock has no
+flip-flop, and when no mean of release 1.0 is set for the corner and mode.
+On the views of run r27 the means moved by -3.3 ps (``sclk``) and +5.2 ps
+(``hclk``) at SS, and by -5.7 ps and +3.1 ps at FF.
+
+The fault ``clock_root_resistance`` triples the resistance of the root net
+of ``sclk`` (``clknet_0_sclk``) in the SS parasitics. Every ``sclk``
+register is then delayed alike, so the skew and insertion delay stay within
+their limits and only the mean moves out of its window. On release 1.0's views it failed the check with the
+line below.
+
+.. code-block:: text
+
+   FAIL  sclk ss func: mean clock arrival 291.5 ps at the flip-flops is +33.5 ps off release 1.0's 258.0 ps, over 8 ps
 
 Views
 =====
@@ -197,6 +243,51 @@ is missing or cannot be read.
 copy of the LEF and shifts one setup arc of ``adc_valid`` by 50 ps in a
 copy of the SS model, and requires each to fail. Both failed on the views
 of the frozen RTL.
+
+Release abstract
+----------------
+
+``make check-lef-release`` holds the built abstract
+(``build/prfe/views/prfe.lef``) to the one committed at release 1.0, which
+``tests/views/compare_lef.py`` reads from commit e302da9 with git. It
+compares the outline (class, foreign cell, origin, size, symmetry and
+site), the pin names, and for every pin its direction, use and every shape
+with its layer. Numbers are compared by value. Obstructions are not
+compared, since they follow the cells and wires inside the block. The check prints one
+line for the outline, one for the pin count and one for each port group
+and supply net, and ends with ``LEF-RELEASE PASS`` or ``LEF-RELEASE FAIL``.
+It fails on any difference, on a LEF that it cannot read, and when git
+cannot give release 1.0's file. It reads the LEF that is there and builds
+none. On the views of run r27 it passed on all 12 lines, 206 signal pins
+and the 28 straps of each supply.
+
+The fault ``lef_pin_moved_from_release`` mirrors ``m_axis_tvalid`` to the
+west edge in the built LEF. On the LEF of run r27 the check then failed
+with the line below.
+
+.. code-block:: text
+
+   lef-release m_axis_    66 pins, direction, use and 66 shapes on M4: m_axis_tvalid has M4 RECT 0 87.552 0.084 87.576 where release 1.0 has M4 RECT 184.488 87.552 184.572 87.576  FAIL
+
+Full-load power
+===============
+
+``make power`` (PRFE power at low load, sections Limits and Results) also
+fails when the standard-cell power of the workload run at TT is over
+27.3 mW, ``POWER_FULL_LIMIT_MW`` in ``tests/power/power.mk``. The summary
+prints a line ``power_full`` with the figure in mW, the limit and ``pass``
+or ``FAIL``, and ``POWER FAIL`` follows a failure. Run r27 passed with
+25.594 mW. Release 1.0's reports of run r24 fail it with the line below.
+
+.. code-block:: text
+
+   power_full           28.764 mW  limit 27.3 mW  FAIL
+
+The fault ``full_load_busier`` multiplies the toggle rate of every net of
+the workload run by 1.5 (``tests/faults/busy_nets.py``), and the power is
+analysed again without a new simulation. The ``power_full`` line is the
+only one in mW and prints ``FAIL`` only over the limit, so the fault is
+judged on that line alone.
 
 Unit benches and pending rows
 =============================
@@ -226,19 +317,23 @@ project and its build. The table below lists them.
 
 .. table:: Faults of the own checks
 
-   =========================  ==========================================  ========================================
-   Fault                      Damage                                      Check that must fail
-   =========================  ==========================================  ========================================
-   floorplan_channel          SRAM channel set to 12.42 um                ``make check-floorplan``
-   clock_leaf_resistance      One leaf net's SS resistance ten times      ``make clock-check``
-   idle_without_gating        Idle activity replaced by full load         ``make power``
-   reset_tlast                Reset of ``m_axis_tlast`` removed           ``make reset-x``
-   scan_chain_cut             One link of chain 3 cut in the netlist      ``make scan-shift``
-   slvt_everywhere            Every cell swapped to SLVT                  SLVT share
-   view_pin_moved             ``m_axis_tvalid`` moved to the west edge    ``make check-views``
-   pending_sine_entry         One sine table entry one too high           Pending comparison
-   pending_row_kept           A pending row whose case passes             Pending comparison
-   =========================  ==========================================  ========================================
+   ============================  ==========================================  ==============================
+   Fault                         Damage                                      Check that must fail
+   ============================  ==========================================  ==============================
+   floorplan_channel             SRAM channel set to 12.42 um                ``make check-floorplan``
+   clock_leaf_resistance         One leaf net's SS resistance 200 times      ``make clock-check``
+   clock_root_resistance         ``sclk`` root net's SS resistance three     ``make clock-check``
+                                 times
+   idle_without_gating           Idle activity replaced by full load         ``make power``
+   full_load_busier              Full-load toggle rates 1.5 times            ``make power``
+   reset_tlast                   Reset of ``m_axis_tlast`` removed           ``make reset-x``
+   scan_chain_cut                One link of chain 3 cut in the netlist      ``make scan-shift``
+   slvt_everywhere               Every cell swapped to SLVT                  SLVT share
+   view_pin_moved                ``m_axis_tvalid`` moved to the west edge    ``make check-views``
+   lef_pin_moved_from_release    ``m_axis_tvalid`` moved to the west edge    ``make check-lef-release``
+   pending_sine_entry            One sine table entry one too high           Pending comparison
+   pending_row_kept              A pending row whose case passes             Pending comparison
+   ============================  ==========================================  ==============================
 
 Mutants
 =======
@@ -267,6 +362,10 @@ in the final draw or an earlier one, and how each was settled.
    at 1 (earlier draws only)                  filter, timing unit and sync unit         that rest on reading the RTL
    qbuf clock gate enable ``busy_qbuf``       Written argument, monitors in the bench   Survivor, not proved
    inverted                                   runs and in 200 random stimuli
+   Timing ``second_eos`` stuck at 0           Case eos_twice on the case bench, an      Killed in an extra run; the sign-off
+                                              eos on a sample with two interpolants     command counts it as caught
+   CORDIC busy without the terms of stages    Written argument, monitors in the bench   Survivor, not proved
+   0 to 11 and of the results                 runs and in eos_twice
    =========================================  ========================================  ======================================
 
 The two proofs are described in the folder of the formal proofs (Formal
@@ -323,28 +422,171 @@ random stimuli, run on the RTL before the cut hold was added, the state was
 never reached, and the mutant left every run's output unchanged. The bench
 runs of the final RTL leave it alive as well.
 
+The ``second_eos`` mutant loses an eos that comes with a sample giving two
+interpolants, because such an eos travels with the second one. No counted
+run has one. The end of a burst always pulls the timing loop's integral
+down, so the step that the flush freezes is 4,096 or more and gives no
+second interpolant. The case eos_twice therefore restarts the transmitter's
+symbol clock 0.62 symbol late after a blanking of two cycles, 100 references
+before the end of a frame's burst, which leaves the integral high when the
+flush freezes it. The valid drops 140 cycles into that stretch, where the
+model gives two interpolants for the eos sample, and the generator stops if
+it does not. The flush cuts the frame and only the eos clears the cut hold,
+so the next burst's frame is acquired only if the eos reaches the gate. On a
+copy of the RTL with the mutant, and on the sign-off command's mutated
+design with mutant 110 selected, the case misses the 512 beats of that
+frame and reads FRAMES 1, MISSED 1, GAPS 1 and SYMBOLS 318, where 2, 0, 2
+and 830 are expected. The thirteen runs of the main testbench pass on that
+copy. The timing unit bench's case eos_mix, which puts an eos after every
+count of interpolants, fails on it as well (597 beats from the model, 593
+from the RTL), but the sign-off command does not run unit benches.
+
+The main testbench takes only the run names that it lists, so eos_twice
+runs on the case bench ``tests/bench/prfe_case_tb.sv``, a second extra
+bench of the sign-off configuration. It takes any traffic case of one
+segment by ``+case=``, writes the configuration with its read-back, drives
+the ADC words, and checks every beat, the beat spacing, the latency limit
+of 6,400 cycles and the counters. ``make -f tests/bench.mk bench-cases``
+runs it, and ``bench-cases-negative`` requires each damaged copy that
+``bench-negative`` makes to fail on it. All eleven fail.
+
+The CORDIC busy mutant keeps only the terms of stages 12 to 16. It drops
+those of stages 0 to 11, of the rounding stage and of the two result
+flags. It changes the phase unit's clock gate only in a cycle in which such
+a stage holds a pass, the rest of the phase unit is idle, and ``busy_sync``,
+``busy_derot`` and reset are low. It withholds an edge of the derotator's
+clock, whose gate also takes ``busy_phase``, when ``busy_qbuf`` is low as
+well. STATUS.IDLE changes only where the phase gate would. The argument
+that no output changes runs as follows.
+
+1. A rotating pass is counted in the derotator's ``field_count`` from
+   ``stage[6]`` until its ``rotated_valid``, so ``busy_derot`` covers it.
+2. A vectoring pass starts in the cycle after ``ref_valid``, or one cycle
+   later when a rotating pass takes the CORDIC first, and its dropped terms
+   end at most 21 cycles after ``ref_valid``.
+3. At its next step the gate follows every reference with a quantum symbol
+   or a frame end, and ``symbol_delay`` or ``end_delay`` then holds
+   ``busy_phase`` for 24 cycles, past the end of the pass.
+4. Until that step sync is busy. Within a segment timing symbols come at
+   most 12 cycles apart, also where the start estimate reloads the symbol
+   flag, and each keeps sync busy for its 12 pipeline stages. An eos keeps
+   sync busy until the frame end that it causes. The depth of the pipeline
+   leaves no margin over the spacing.
+5. The phase gate therefore never changes. The derotator's gate does, in
+   the first cycles of a vectoring pass that opens a frame while every
+   other unit is idle. A derotator edge there moves no register if no block
+   is ready, ``spacing`` has saturated, ``depth_ok`` is 0, no flush waits at
+   the release pointer and no rotation result arrives. All of this follows
+   from an idle derotator except ``depth_ok``, which an idle derotator can
+   hold stale only after its 11-bit store count has wrapped. That needs more
+   than 1,024 stored symbols, which the assertion ``a_store_capacity``
+   rules out in simulation and no proof covers.
+
+Monitors in a copy of the RTL, run on the thirteen bench runs and
+eos_twice, found the phase gate unchanged in every cycle. The derotator's
+gate was changed in 78 cycles, three for each frame that started from
+idle, and in none of them would a derotator edge have moved a register.
+The mutant passes all fourteen runs. Steps 1 to 4 rest on reading the RTL
+of the derotator, the sync gate and the timing unit, and step 5 on the
+store capacity, so the mutant stays a survivor. A proof would need the
+front units, sync, the phase unit, the derotator and the symbol store
+together, with the store capacity proved first.
+
+Front end against release 1.0
+=============================
+
+The formal proof ``front_miter.prove`` (folder of the formal proofs,
+section Released and changed front end) shows that commit fdcc1bd, which
+removed the load enables of the down-converter's stage 1 and 2 registers,
+of both stages of its mixer multipliers and of the filter's operand,
+quadrature and partial-product registers, changes no output. It composes
+two complete copies of the clock control, the down-converter and the filter
+at 13 taps, wired as in the top level, each on its own gated clocks through
+the behavioural clock gate model. One copy is release 1.0's RTL, which
+``tests/formal/formal.mk`` reads from commit e302da9 with ``git show`` at
+run time and renames with the suffix ``_r10``. The run fails when git
+cannot give a file. The other copy is the work tree. The copies share every
+input, and all are free, the scan and reset inputs included. The sample
+clock toggles on every solver step and the host clock at free steps. The
+only assumption on the design's state is that both copies start with their
+reset synchronizers in reset, beside the congruence of equal arithmetic
+described below. The claim is that all 85 output bits of the two
+copies (gated clocks, resets and idle of the clock control, every output of
+both units) are equal in every step from the first sample clock edge on.
+
+The claim is proved by k-induction in 2 steps with Z3, with 22 invariants:
+every register of the same logic in both copies is equal, and one without a
+reset whenever it is read. Every register without its load enable equals
+its released twin in every cycle in which its consumer's pipeline bit is
+set (``take_1`` to ``take_4`` in the down-converter, ``stage[0]`` to
+``stage[2]`` in the filter). Four more invariants hold facts of the shared
+pipeline control and clock gates, among them that the filter never sees an
+input in the cycle after one, the only case in which the two operand loads
+differ. The solvers cannot carry an equality that holds only under a
+pipeline bit through a bit-blasted multiplier: a lone 16 x 8 product gave
+no answer in 100 s with Yices and in 60 s with Z3, and the whole proof did
+not end in 30 minutes. The miter therefore computes each block between
+pipeline registers once more on each copy's operands, and the proof assumes
+congruence, that equal operands give equal values. This holds for any
+function and removes no behaviour, and Yosys merges these blocks with the
+copies' own, which hands the solver the equal outputs. The sine tables are
+kept as logic, since as ROMs they would be free memory in induction.
+
+The planted fault ``front_miter.bad`` lets the changed copy's NCO
+accumulator advance in every clock cycle, not only on a take. The proof
+then fails on the NCO invariant at step 5. With the claim alone, the fault
+reaches the down-converter's ``out_i`` at step 19. The witness
+``front_miter.toggle`` finds at step 35 a trace in which both copies agree
+and both units' ``out_valid`` rise twice, with ``out_i`` and ``out_q``
+changed between the two outputs. The proof took 43 to 58 s on two threads
+(base case and induction), the fault 8 to 11 s and the witness 96 to 115 s
+(BMC with Yices), and all formal runs together 8 min 8 s without ``-j``.
+The spacing proofs of the down-converter and filter cut the multipliers and
+taps as whole instances, so the ports that fdcc1bd removed change nothing
+there, and they pass unchanged.
+
+The proof leaves out the other units, whose busy flags are free, other tap
+counts, scan shift, the clock gate cell beyond its behavioural model,
+power-up without a reset, timing and the netlist. It takes the equality of
+the products and sums from the congruence assumption instead of deriving
+it. Two edits of the changed filter were tried against it, the operand
+loaded from ``in_i`` alone and a tap's low coefficient half cut to 7 bits,
+and induction failed for both, so the congruence assumption does not let a
+changed block through.
+
 Runs
 ====
 
 The table below lists the last runs of these checks and their results. The
-own checks of run r24 ran within ``make signoff`` from a clean checkout.
+own checks of run r27 ran within ``make signoff`` from a clean checkout of
+commit 9969601.
 
 .. table:: Runs
 
    ==========================================  =================================  ==================================================
    Check                                       Input                              Result
    ==========================================  =================================  ==================================================
-   ``make reset-x``                            RTL, run r24                       RESET-X PASS
-   SLVT share                                  Final netlist, run r24             4.58% of 67,109 cells, pass
-   ``make scan-shift``                         Final netlist, run r24             Pass, 8 chains, 3,926 shifts
+   ``make reset-x``                            RTL, run r27                       RESET-X PASS
+   ``make check-floorplan``                    Floorplan and placement, run r27   Pass, 52.02% at the start
+   SLVT share                                  Final netlist, run r27             4.76% of 67,543 cells, pass
+   ``make scan-shift``                         Final netlist, run r27             Pass, 8 chains, 3,926 shifts
    ``make scan-shift-broken``                  Final netlist of run r16, cut      Fails on chain 3, as it must
-   ``make clock-check``                        Views of run r24                   Pass, SS and FF, both modes
-   ``make check-views``                        Views of run r24                   Pass, 41 items
+   ``make clock-check``                        Views of run r27                   Pass, SS and FF, both modes, means
+                                                                                  within 5.7 ps of release 1.0's
+   ``make check-views``                        Views of run r27                   Pass, 41 items
+   ``make check-lef-release``                  Views of run r27                   Pass, 12 lines
+   ``make check-lef-release``                  LEF of run r27, pin moved          Fails on ``m_axis_tvalid``, as it must
+   ``make power``                              Routed layout, run r27             Pass, 25.594 mW, 1.67%, 29.08%
+   ``make power``, full-load limit             Reports of run r24                 Fails at 28.764 mW, as it must
    ``make check-views-broken``                 Views of the frozen RTL, damaged   Both damaged views fail, as they must
-   Formal proofs, ``formal``                   RTL, run r24                       5 proofs pass
-   Formal proofs, ``formal-bad``               Planted faults, run r24            Each of 5 fails its proof, as it must
-   Formal proofs, ``formal-witness``           RTL, run r24                       3 witness traces found
+   Formal proofs, ``formal``                   RTL, run r27                       6 proofs pass, the front-end miter among them
+   Formal proofs, ``formal-bad``               Planted faults, run r27            Each of 6 fails its proof, as it must
+   Formal proofs, ``formal-witness``           RTL, run r27                       4 witness traces found
    ``make -f tests/units.mk unit-check``       Commit 7cdad3e                     Every case passes, no pending row of its own
    ``pending-check-broken``                    Eight bad inputs, CI               Each judged as required
-   Faults of the sign-off command              Run r24                            9 of 9 turn their check from pass to fail
+   Faults of the sign-off command              Run r27                            12 of 12 turn their check from pass to fail
+   ``bench-cases``                             RTL after fdcc1bd                  eos_twice passes
+   ``bench-cases-negative``                    Eleven damaged copies              Each fails, as it must
+   Sign-off command, mutants only              RTL after fdcc1bd, both extra      Pass, survivors 17, 92 and 109
+                                               benches
    ==========================================  =================================  ==================================================

@@ -24,35 +24,35 @@ edge, west of the SRAM row.
 Units are not fenced. The pins, the SRAM rows and timing-driven placement pull
 each unit to its place, and the placement stage writes each unit's centroid
 (``place.units.rpt``) so that the order can be compared with the data flow.
-The table below gives the centroids of run r24. The data flow runs from
+The table below gives the centroids of run r27. The data flow runs from
 ``u_ddc`` in the north-west through ``u_rrc`` along the north, turns south to
 ``u_timing`` in the south-west, and goes east through ``u_sync`` in the
 centre to ``u_phase`` and ``u_derot`` in the south-east. ``u_regs`` lies
 under the AHB pins in the north, beside the filter taps whose coefficients
 it holds.
 
-.. table:: Unit centroids after placement (run r24)
+.. table:: Unit centroids after placement (run r27)
 
    ==========  =======  ========  ========
    Unit        Cells    x (um)    y (um)
    ==========  =======  ========  ========
-   u_ddc       5,850    19.1      112.1
-   u_rrc       12,457   66.4      119.7
-   u_timing    14,626   38.0      39.8
-   u_sync      14,863   104.5     77.1
-   u_phase     10,029   153.0     48.7
-   u_qbuf      669      155.6     123.3
-   u_derot     1,772    152.9     55.3
-   u_regs      2,806    76.7      110.2
-   u_clkctl    28       73.6      96.9
+   u_ddc       6,061    15.8      95.5
+   u_rrc       12,373   51.5      113.9
+   u_timing    14,420   49.9      39.2
+   u_sync      14,649   116.9     87.8
+   u_phase     9,782    148.6     49.1
+   u_qbuf      641      155.7     124.5
+   u_derot     1,725    153.6     53.7
+   u_regs      2,665    69.5      103.2
+   u_clkctl    28       70.6      85.2
    ==========  =======  ========  ========
 
-The routed layout of run r24 is shown below, with the SRAMs light green. A
+The routed layout of run r27 is shown below, with the SRAMs light green. A
 picture of the placed cells in the colour of each unit is in the README.
 
 .. image:: images/prfe_routed.png
    :width: 480px
-   :alt: Routed layout of run r24
+   :alt: Routed layout of run r27
 
 The layout scripts are in ``flow/``. The block's settings are in
 ``flow/prfe/setup.tcl``, grouped by stage, and each figure below that the flow
@@ -64,35 +64,45 @@ changes.
 Core size
 =========
 
-The core area follows from the synthesized netlist. Every flip-flop is counted as
-its scan twin, because the swap to scan flip-flops comes after the floorplan,
-and every SRAM is counted by its LEF outline. The sum is divided by the
-starting utilization of 53 %, and the height is rounded to whole rows (0.270
-um) and the width to whole sites (0.054 um). The floorplan script computes
-these figures by query on each run, so the core follows the netlist.
+The core is 534 rows of 3,338 sites, the core of release 1.0, and the
+settings ``core_rows`` and ``core_sites`` fix it. Release 1.0 derived it
+from its synthesized netlist. Every flip-flop was counted as its scan twin,
+because the swap to scan flip-flops comes after the floorplan, and every
+SRAM by its LEF outline. The sum was divided by the starting utilization
+of 53 %, and the height was rounded to whole rows (0.270 um) and the width
+to whole sites (0.054 um).
 
-The table below gives the figures of run r24, whose synthesized netlist of
-63,527 cells and 13,776 flip-flops comes from the RTL with the cut hold.
+Release 1.1 must drop into the place of release 1.0, so its outline, pins
+and SRAM rows may not move. Its netlist is smaller, and the same rule would
+give it a core of 529 rows, so the core is no longer derived. The netlist
+starts at 52.02 % on the fixed core. The floorplan script still reports the
+cell area, the SRAM area and the utilization on each run.
+
+The table below gives the figures of both releases. The synthesized netlist
+of run r27 has 62,551 cells and 13,776 flip-flops (63,527 and 13,776 in run
+r24).
 
 .. table:: Core size
 
-   =====================================  ===============
-   Quantity                               Value
-   =====================================  ===============
-   Standard cells, with scan twins        10,931.7 um2
-   SRAM outlines (LEF)                     2,856.8 um2
-   Target core area at 53 %               26,016 um2
-   Rows                                   534
-   Core                                   180.252 x 144.180 um
-   Aspect ratio                           1.250
-   Utilization at the start               53.06 %
-   Core margin, each side                 2.16 um
-   Die                                    184.572 x 148.500 um, 27,409 um2
-   =====================================  ===============
+   =====================================  ========================  ========================
+   Quantity                               Release 1.0 (run r24)     Release 1.1 (run r27)
+   =====================================  ========================  ========================
+   Standard cells, with scan twins        10,931.7 um2              10,662.1 um2
+   SRAM outlines (LEF)                    2,856.8 um2               2,856.8 um2
+   Core area at 53 %                      26,016 um2                25,507 um2, not used
+   Rows at 53 %, rounded                  534                       529, not used
+   Rows                                   534                       534, fixed
+   Core                                   180.252 x 144.180 um      180.252 x 144.180 um
+   Aspect ratio                           1.250                     1.250
+   Utilization at the start               53.06 %                   52.02 %
+   Core margin, each side                 2.16 um                   2.16 um
+   Die                                    184.572 x 148.500 um      184.572 x 148.500 um
+   Die area                               27,409 um2                27,409 um2
+   =====================================  ========================  ========================
 
 The die meets the goal of 27,410 um2. The goal follows the netlist with the
 timing unit's start line, whose estimate added 3,533 synthesized cells and
-667 um2 (run r18). The cut hold's cells leave the row count, and so the
+667 um2 (run r18). The cut hold's cells left the row count, and so the
 outline, unchanged.
 
 The core margin of 2.16 um is eight rows. It is also 45 pitches of M4
@@ -119,7 +129,7 @@ rounded up to 340 sites (18.36 um). It holds about 770 um2 of rows for each
 pair, against at most about 100 um2 for the 148 to 276 registers on the SRAM
 pins of a pair and 65 um2 for five hold buffers on each SRAM input.
 
-The SRAM rows are listed below for the core of runs r19 to r24, which is the same.
+The SRAM rows are listed below for the core of runs r19 to r27, which is the same.
 
 .. table:: SRAM rows
 
@@ -139,12 +149,19 @@ SRAM and its keep-out.
 Pins
 ====
 
-Each interface has one edge. place_pins assigns the pins within the stretch of
-each edge given below, leaves out the spans of the SRAM rows, and keeps pins
-0.48 um apart and 4 um from the corners. Horizontal pins are on M4 and
-vertical pins on M5.
+Every signal pin stands where release 1.0 put it. ``flow/prfe/pins.tcl``
+places each pin on its layer with the centre and size that it has in the
+abstract committed at release 1.0 (commit e302da9). The file is generated
+by ``flow/pin_table.py`` and written again by ``make pin-table``, and
+``make check-lef-release`` compares the built abstract with release 1.0's
+(PRFE project checks, section Views).
 
-.. table:: Pin placement
+Release 1.0 placed its pins by interface. Each interface had one edge, and
+the pins were assigned within the stretch of each edge given below, outside
+the spans of the SRAM rows, 0.48 um apart and 4 um from the corners.
+Horizontal pins are on M4 and vertical pins on M5.
+
+.. table:: Pin placement of release 1.0
 
    =========  ======  ===============================================  ======================
    Edge       Pins    Ports                                            Stretch of the edge
@@ -160,7 +177,8 @@ pin after global placement, together with the port buffer and the inverters
 between them, and is then legalized. Only buffers and inverters may stand
 between such a register and its pin. The placement stage fails when a register
 ends up more than 15 um from its pin, counted along x and y, and reports the
-largest distance (``port_register_um``). The pins lie 2.16 um outside the core.
+largest distance (``port_register_um``), 4.9 um in run r27. The pins lie
+2.16 um outside the core.
 
 Taps
 ====
@@ -259,7 +277,7 @@ its scan output would then follow an asynchronous input.
 .. table:: Scan chains
 
    ========  ========  =================  ==========================
-   Chain     Clock     Ports              Flip-flops (run r24)
+   Chain     Clock     Ports              Flip-flops (run r27)
    ========  ========  =================  ==========================
    0 to 6    ``sclk``  ``scan_in[0:6]``   1,954 or 1,955 each
    7         ``hclk``  ``scan_in[7]``     96
@@ -284,8 +302,8 @@ worst paths of each clock are written to ``place.paths.rpt`` and the stage's
 figures to ``place.figures``.
 
 The placed ``sclk`` slack must not be worse than -44 ps, 5 % of the period.
-In run r24 placement gives +31.8 ps on ``sclk`` and +813.8 ps on ``hclk``,
-at 53.8 % utilization with 4.4 % of the cells in SLVT. The port registers
+In run r27 placement gives +34.2 ps on ``sclk`` and +848.0 ps on ``hclk``,
+at 52.6 % utilization with 3.8 % of the cells in SLVT. The port registers
 and the cells between them and their pins are held FIRM once the first
 legalization has placed them, because setup repair once moved a stream
 output register 9 um inward (run r22).
@@ -301,13 +319,33 @@ Clock tree
 
 ``sclk`` enters on the west edge and ``hclk`` on the north edge. Each has one
 tree, built after placement by ``flow/prfe/clock.tcl`` (``make cts``), with
-BUFx4 to BUFx12f buffers, clusters of up to 20 sinks within 40 um, and clock
-wires estimated on M5. The unit clock gates of ``u_clkctl`` head the subtree
-of their unit, and the leaf gates that synthesis infers sit below them. The
-tree builder balances the gated branches against the free ones. The trunk
-nets are routed on M5 to M7. The constraints are read again once the tree is
-built, so that the port budgets count from the mean clock arrival. Setup and
-then hold are repaired, both corners loaded.
+BUFx4, BUFx8 and BUFx12f buffers, clusters of up to 20 sinks within 40 um,
+and clock wires estimated on M5. The unit clock gates of ``u_clkctl`` head
+the subtree of their unit, and the gates that synthesis infers sit below
+them. The tree builder balances the gated branches against the free ones.
+The trunk nets are routed on M5 to M7. The constraints are read again once
+the tree is built, so that the port budgets count from the mean clock
+arrival. Setup and then hold are repaired, both corners loaded.
+
+Release 1.1 keeps the tree settings of release 1.0, but its inferred gates
+stand higher in the tree. Synthesis shares one gate between registers whose
+enables are true in the same cycles (PRFE power at low load, section Clock
+gates), so 281 gates drive 44 register bits each on average, where release
+1.0 had 1,742 gates, one on each bank. The tree builder therefore puts buffers
+below the gates where release 1.0 hung the banks directly on them. The
+table below compares the trees after the clock tree stage.
+
+.. table:: Clock trees after the clock tree stage
+
+   ======================================  =====================  =====================
+   Figure                                  Release 1.0 (run r24)  Release 1.1 (run r27)
+   ======================================  =====================  =====================
+   Gates, unit gates included              1,750                  289
+   ``sclk`` sinks (flip-flops and SRAMs)   13,686                 13,686
+   ``sclk`` buffers, of them at leaves     239, 213               998, 949
+   ``sclk`` levels                         7 to 8                 7 to 8
+   ``hclk`` buffers and levels             4 in 2                 8 in 3
+   ======================================  =====================  =====================
 
 The insertion delay limit of 350 ps and the skew limit of 80 ps are divided
 as follows.
@@ -327,7 +365,11 @@ as follows.
 The table below follows the late clock arrival of a register of
 ``u_timing`` (``u_timing.sixth_4[9]``) at SS on the final layout of run r19,
 against the budget, as the timer's path report on the final netlist with
-its SPEF gives it.
+its SPEF gives it. It was taken on a tree with a gate on each bank, as in
+release 1.0, and was not measured again for release 1.1. There part of the
+unit subtree lies below the inferred gate, so the last two parts split
+differently. The whole path stays within the latest arrival of run r27,
+275.4 ps at SS, in the clock figures below.
 
 .. table:: Clock path of a leaf register, sclk at SS
 
@@ -346,7 +388,8 @@ on the unit gate's output net instead, ahead of the subtree, was measured in
 run r12. It saved 13 hold buffers on the SRAM inputs, but the SRAM pins and
 their wire slowed the gate's output and with it every flip-flop of
 ``u_phase`` and ``u_qbuf``, and the skew at SS rose to 134 ps. The setting
-``sram_clock_tap`` selects between the two.
+``sram_clock_tap`` selects between the two. This choice was not measured
+again for release 1.1, which keeps the SRAM clock pins on the tree.
 
 Insertion delay and skew are measured on the final layout by
 ``flow/clock_check.tcl`` (``make clock-check``) at SS and FF in both modes,
@@ -355,34 +398,49 @@ parasitics and the mode's constraints. The insertion delay is the latest
 arrival of the rising edge at any register or SRAM clock pin, derates
 included. The skew is the spread of those arrivals over all sinks of the
 clock. The check fails when either is over its limit, when a sink has no
-clock, and when a loaded net has no parasitics. In shift mode the cases on
+clock, and when a loaded net has no parasitics. It also takes the mean
+arrival at the flip-flops of each clock and fails when it is more than 8 ps
+from release 1.0's, so that the level above keeps its balance (PRFE
+integration notes, section Clocks and modes). In shift mode the cases on
 ``scan_en`` and ``scan_mode`` are lifted for the measurement, because the
 timer passes no clock edge through a gate whose test enable is held at 1.
-The check also walks each tree from its port to the sinks and reads the slew
-at every pin on the way. The constraints set no ``set_max_transition
+The check also walks each tree from its port to the sinks and reads the
+slew at every pin on the way. The constraints set no ``set_max_transition
 -clock_path``, so that slew is reported and not judged.
 
-The table below gives the figures of run r24, which ``make signoff`` built
-from a clean checkout, on the final layout.
+The table below gives the figures of run r27 on the final layout.
 
-.. table:: Clock figures on the final layout (run r24)
+.. table:: Clock figures on the final layout (run r27)
 
    ======  =====  =====================  ==========  ====================  ==========  ================
    Corner  Mode   ``sclk`` insertion     ``sclk``    ``hclk`` insertion    ``hclk``    Worst clock slew
                                          skew                              skew
    ======  =====  =====================  ==========  ====================  ==========  ================
-   SS      func   243.7 to 270.0 ps      26.3 ps     76.5 to 80.2 ps       3.7 ps      70.6 ps
-   SS      shift  243.7 to 270.0 ps      26.3 ps     76.5 to 80.2 ps       3.7 ps      70.6 ps
-   FF      func   151.0 to 165.7 ps      14.7 ps     43.8 to 46.8 ps       3.0 ps      46.6 ps
-   FF      shift  151.0 to 165.7 ps      14.7 ps     43.8 to 46.8 ps       3.0 ps      46.6 ps
+   SS      func   234.2 to 275.4 ps      41.1 ps     81.9 to 86.5 ps       4.6 ps      58.9 ps
+   SS      shift  234.2 to 275.4 ps      41.1 ps     81.9 to 86.5 ps       4.6 ps      58.9 ps
+   FF      func   139.6 to 163.7 ps      24.1 ps     47.0 to 50.5 ps       3.5 ps      42.1 ps
+   FF      shift  139.6 to 163.7 ps      24.1 ps     47.0 to 50.5 ps       3.5 ps      42.1 ps
    ======  =====  =====================  ==========  ====================  ==========  ================
 
-The SRAM clock pins arrive at 256.2 to 263.6 ps at SS, inside the range of
-the flip-flops. Both modes share one tree, so their figures are equal. The
-worst clock slew is at the clock pin of a leaf gate in ``u_sync``. The check
-prints every warning of its timer session and fails on one that it does not
-list with its reason: the kit's adders' output-to-output arc that the timer
-drops, and the fillers and taps that have no timing model.
+Both modes share one tree, so their figures are equal. Against release 1.0
+(run r24: 243.7 to 270.0 ps and 26.3 ps at SS) the ``sclk`` arrivals spread
+wider, with the earliest register 9.5 ps sooner and the latest 5.4 ps later,
+and the skew at SS rose to 41.1 ps, within the limit of 80 ps. The SRAM
+clock pins arrive at 253.1 to 269.5 ps at SS, inside the range of the
+flip-flops, and at FF the latest sink is an SRAM clock pin of ``u_qbuf``
+(163.7 ps, the flip-flops end at 163.4 ps). The worst clock slew is at the
+input of a leaf buffer of the tree, where release 1.0 had 70.6 ps at the
+clock pin of a leaf gate in ``u_sync``. The check read 16,374 clock pins,
+against 17,770 in release 1.0. It prints every warning of its timer
+session and fails on one that it does not list with its reason: the kit's
+adders' output-to-output arc that the timer drops, and the fillers and taps
+that have no timing model.
+
+The sign-off command's own clock checks pass on this layout (run r27). The
+port registers lie within 12.4 ps of the mean arrival at SS, against a
+spread of 44.4 ps, the clock-pin slew at TT is at most 28.5 ps, against
+60 ps, and hold at FF is met with 8.0 ps (release 1.0: 7.1 ps, 25.1 ps and
+7.1 ps).
 
 Routing
 =======
@@ -411,30 +469,32 @@ database is written before extraction, which drops the router's patches.
 
 The flow times the functional mode with both corners loaded, so setup
 slack is that of SS and hold slack the worse of SS and FF. The table below
-gives the figures of each stage of run r24. Slacks up to global route are
+gives the figures of each stage of run r27. Slacks up to global route are
 estimates, and from the routed stage on they come from extracted
 parasitics.
 
-.. table:: Stage figures (run r24)
+.. table:: Stage figures (run r27)
 
    ==================  =========  =========  =========  ========  =======  ==========
    Stage               WNS sclk   TNS sclk   Hold WNS   Overflow  Markers  Cell area
    ==================  =========  =========  =========  ========  =======  ==========
-   place               31.8 ps    0          -2.2 ps                       11,114 um2
-   cts                 15.3 ps    0          3.2 ps                        11,252 um2
-   grt, before repair  8.6 ps     0          -7.0 ps    1 edge             11,252 um2
-   grt                 16.4 ps    0          6.5 ps                        11,316 um2
-   route               22.7 ps    0          6.0 ps               0        11,316 um2
-   eco                 22.7 ps    0          9.3 ps               0        11,338 um2
-   final               22.7 ps    0          9.3 ps               0        11,338 um2
+   place               34.2 ps    0          -4.8 ps                       10,803 um2
+   cts                 16.3 ps    0          1.0 ps                        11,060 um2
+   grt, before repair  11.7 ps    0          -9.9 ps    0                  11,060 um2
+   grt                 13.7 ps    0          6.3 ps                        11,135 um2
+   route               21.1 ps    0          5.5 ps               0        11,135 um2
+   eco                 21.1 ps    0          8.3 ps               0        11,219 um2
+   final               21.1 ps    0          8.3 ps               0        11,219 um2
    ==================  =========  =========  =========  ========  =======  ==========
 
-Global routing used 16.2% of the tracks, 21.7% on M4. After six extra
-rounds one gcell edge on M6 was one track over the adjusted capacity, with
-free tracks left. The incremental routes of the repairs report no
-overflow of their own, and the detailed router ended with no marker. The
-sign-off figures of this layout are given in the README. The flow from the
-synthesized netlist to the views took about 10 minutes on 8 threads.
+Global routing used 15.7% of the tracks, 20.9% on M3 and 20.4% on M4, and
+after three extra rounds no gcell edge was over its capacity (run r24:
+16.2%, one edge on M6 one track over after six rounds). The incremental
+routes of the repairs report no overflow of their own, and the detailed
+router ended with no marker. The final layout holds 67,543 cells against
+67,109 in run r24, and 4.8% of them are SLVT. The sign-off figures of the
+layout are given in the README. In run r24 the flow from the synthesized
+netlist to the views took about 10 minutes on 8 threads.
 
 GDS and views
 =============
@@ -491,8 +551,9 @@ exits with an error.
    ===========================  ================================================================
    Target                       Rule
    ===========================  ================================================================
-   Utilization at the start     53 % within 0.5 points, standard cells and SRAM outlines
+   Core                         534 rows of 3,338 sites, in the settings and in the database
    Outline                      Core aspect ratio 1.25 within 0.01, wider than high
+   Utilization at the start     At most 53.5 %, standard cells and SRAM outlines
    SRAM keep-out                At least 2 um, free of rows and cells
    SRAM rows                    Flush with a core edge within 0.3 um; pins facing 18 um or more
    SRAM orientation             R0 or MY
@@ -501,3 +562,10 @@ exits with an error.
    Chain ends                   No chain crosses a domain or ends on a synchronizer's first stage
    Layers                       Signals on M1 to M7, supply wires on M1, M2, M8 and M9
    ===========================  ================================================================
+
+Release 1.0 was held to a starting utilization of 53 % within 0.5 points,
+because its core was derived from the netlist. The core is now fixed, so a
+smaller netlist starts lower and passes, and one that starts over 53.5 %
+needs a new outline and fails. In run r27 the floorplan passed with the
+core of 534 rows of 3,338 sites and 52.02 % at the start, and placement
+with 52.56 % after it.

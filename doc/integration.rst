@@ -18,8 +18,13 @@ with its GDS, a LEF abstract, Liberty timing models at the slow (SS, 0.63 V,
 the constraints of both modes. The ports, registers and their timing are
 given in the PRFE interface specification, and the floorplan, power grid
 and clock tree in the PRFE floorplan document. Unless a table says
-otherwise, the figures below come from the layout of run r24, which
-``make signoff`` built from a clean checkout.
+otherwise, the figures below come from the layout of release 1.1, run r27,
+which ``make signoff`` built.
+
+Release 1.1 drops into the place of release 1.0. Its outline, every pin
+shape, the supply straps, the modes and the port budgets are those of
+release 1.0, and the mean clock arrival at its registers stays within 8 ps
+of release 1.0's, so the level above keeps the balance that it was given.
 
 Pins
 ====
@@ -63,18 +68,42 @@ them, in the views (``prfe.func.sdc``, ``prfe.shift.sdc``).
 
 The clock trees are inside the block. The level above balances its clock
 pins to the insertion delays below, measured from the pin to every register
-and SRAM clock pin of the final layout (``make clock-check``, run r24). The
+and SRAM clock pin of the final layout (``make clock-check``, run r27). The
 Liberty models carry the same latency in their port arcs.
 
-.. table:: Clock insertion delay and skew (run r24)
+.. table:: Clock insertion delay and skew (run r27)
 
    ======  ========  ===================  ==========  ===================  ==========
    Corner  Mode      ``sclk`` insertion   ``sclk``    ``hclk`` insertion   ``hclk``
                                           skew                             skew
    ======  ========  ===================  ==========  ===================  ==========
-   SS      both      243.7 to 270.0 ps    26.3 ps     76.5 to 80.2 ps      3.7 ps
-   FF      both      151.0 to 165.7 ps    14.7 ps     43.8 to 46.8 ps      3.0 ps
+   SS      both      234.2 to 275.4 ps    41.1 ps     81.9 to 86.5 ps      4.6 ps
+   FF      both      139.6 to 163.7 ps    24.1 ps     47.0 to 50.5 ps      3.5 ps
    ======  ========  ===================  ==========  ===================  ==========
+
+The mean clock arrival at the flip-flops of each clock is held within 8 ps
+of release 1.0's at SS and FF in both modes, and ``make clock-check`` fails
+outside that window. The table below gives the mean of the clock check,
+derates included, and the mean that the sign-off command reports at the
+registers with its own extraction, for both releases (release 1.0 in run
+r24, release 1.1 in run r27). The two means are measured differently and
+are compared only with their own kind.
+
+.. table:: Mean clock arrival, release 1.0 against release 1.1, mode func
+
+   =========  ======  ======================================  ======================================
+   Clock      Corner  Clock check: 1.0, 1.1, change           Sign-off command: 1.0, 1.1, change
+   =========  ======  ======================================  ======================================
+   ``sclk``   SS      258.0, 254.7, -3.3 ps                   236.2, 234.8, -1.4 ps
+   ``sclk``   TT      not measured                            177.9, 174.7, -3.1 ps
+   ``sclk``   FF      157.9, 152.2, -5.7 ps                   145.8, 141.3, -4.5 ps
+   ``hclk``   SS      78.7, 83.9, +5.2 ps                     73.0, 76.1, +3.1 ps
+   ``hclk``   TT      not measured                            52.8, 55.6, +2.8 ps
+   ``hclk``   FF      45.5, 48.6, +3.1 ps                     42.2, 44.5, +2.3 ps
+   =========  ======  ======================================  ======================================
+
+The largest move is 5.7 ps, of ``sclk`` at FF. The shift mode gives the
+same figures, since both modes share one tree.
 
 The limits are 350 ps of insertion delay and 80 ps of skew on ``sclk``. In
 mode ``func``, ``scan_en`` and ``scan_mode`` must be held low. In mode
@@ -133,9 +162,9 @@ and invert, and chain 7 holds the 96 ``hclk`` flip-flops and does not invert,
 so no chain crosses a clock domain and none needs a lockup latch. No chain
 ends on a synchronizer's first stage. ``scan_en`` selects shift and
 ``scan_mode`` opens every unit clock gate. ``scan_en`` reaches its 13,776
-flip-flops through a buffer tree of 412 buffers inside the block after
-placement. The scan shift simulation of the final netlist passed on all
-eight chains (run r24).
+flip-flops through a buffer tree of 380 buffers inside the block after
+placement. The scan shift simulation passed on all eight chains of the
+final netlist (run r27).
 
 Power
 =====

@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------
-   power.rst    PRFE idle and partial-load power
+   power.rst    PRFE power at full, idle and partial load
    ----------------------------------------------------------------------
 
 =================================================
@@ -13,15 +13,17 @@ Design
 ======
 
 The block saves power at low load by clock gating at two levels, the unit
-gates of ``prfe_clkctl`` and the leaf gates on register banks (specification,
-section Clock gating and power). Its standard-cell power at TT is measured on
-the layout's netlist from three testbench runs: full load (workload), idle and
-partial load. The idle and partial-load figures are then compared with full
+gates of ``prfe_clkctl`` and the gates that synthesis infers below them
+(specification, section Clock gating and power). Its standard-cell power at
+TT is measured on the layout's netlist from three testbench runs: full load
+(workload), idle and partial load. The full-load figure is held to the limit
+of release 1.1, and the idle and partial-load figures are compared with full
 load against the limits of the statement of work, section Targets.
 
-The sign-off command measures the power of the workload alone, so the two
-ratios are checked by the project's own ``make power``. The same target
-writes the power reports of the three runs that are handed over.
+The sign-off command measures the power of the workload alone, so the
+full-load limit and the two ratios are checked by the project's own ``make
+power``. The same target writes the power reports of the three runs that
+are handed over.
 
 Runs and windows
 ================
@@ -110,145 +112,287 @@ The table below lists what is counted.
 
 For each group, internal, switching and leakage power are added. Every
 report also lists the power of each unit, found from the prefix of the
-instance names. Buffers of the clock tree, the ports and the repairs, which
-belong to no unit, are listed as ``other``.
+instance names, split into clock, registers and logic. A unit's clock is the
+power of its clock gates. Buffers of the clock tree, the ports and the
+repairs belong to no unit and are listed as ``other``, so every tree buffer
+is counted there. The last table of each report splits the power by cell
+kind: SRAMs, clock gates, registers, buffers that drive clock nets (the
+tree), inverters on register outputs, other buffers and inverters, and
+other logic. Its cell counts include the tap and filler cells under other
+logic.
 
 Limits
 ======
 
-The ratios are the standard-cell power of the idle and partial-load runs
-divided by that of the workload run. The table below gives the limits of the
-statement of work, section Targets, as ``tests/power/power.mk`` sets them.
+The standard-cell power of the workload run is limited to 27.3 mW, 5% below
+the 28.764 mW of release 1.0 (run r24), because the receiver's power budget
+is sized to the full-load figure. The ratios are the standard-cell power of
+the idle and partial-load runs divided by that of the workload run, with the
+limits of the statement of work, section Targets. The table below gives the
+limits as ``tests/power/power.mk`` sets them.
 
 .. table:: Limits
 
-   ==================  ============  =====================
-   Ratio               Limit         Variable
-   ==================  ============  =====================
-   Idle / full load    at most 14%   ``POWER_IDLE_LIMIT``
-   Partial / full      at most 40%   ``POWER_PARTIAL_LIMIT``
-   ==================  ============  =====================
+   ==================  ================  =========================
+   Figure              Limit             Variable
+   ==================  ================  =========================
+   Full load           at most 27.3 mW   ``POWER_FULL_LIMIT_MW``
+   Idle / full load    at most 14%       ``POWER_IDLE_LIMIT``
+   Partial / full      at most 40%       ``POWER_PARTIAL_LIMIT``
+   ==================  ================  =========================
 
-``tests/power/ratios.py`` reads the three reports and fails when a ratio is
-over its limit, when a report lacks a row or a header line, when the groups
-do not add up to the standard-cell total, and when the reports come from
-different layouts or parasitics. It prints a table and ``POWER PASS`` or
-``POWER FAIL``, and writes the same to ``build/power/summary.txt``.
+``tests/power/ratios.py`` reads the three reports and fails when the full
+load or a ratio is over its limit, when a report lacks a row or a header
+line, when the groups do not add up to the standard-cell total, and when the
+reports come from different layouts or parasitics. It prints a table, a
+line ``power_full`` with the full load in mW, one line for each ratio, and
+``POWER PASS`` or ``POWER FAIL``, and writes the same to
+``build/power/summary.txt``.
 
 Results
 =======
 
-The figures below were made by ``make power`` within ``make signoff`` from a
-clean checkout of commit e302da9 (run r24), on the routed layout of the RTL
-with the cut hold: 67,109 cells and 13,776 scan flip-flops, with the SPEF of
-the views (397 drivers without parasitics, under the 1% bar). The
-standard-cell figures rest on extracted parasitics. The SRAM figures rest
-on the SRAM models' typical Liberty files, the only ones the kit has, and
-are estimates. All three runs passed the testbench on the routed netlist.
-The excerpt is committed as ``runs/r24_power.txt``.
+The figures below were made by ``make power`` within ``make signoff``
+(run r27), on the routed layout of release 1.1: 67,543 cells and 13,776 scan
+flip-flops, with the SPEF of the views (258 drivers without parasitics,
+under the 1% bar). The standard-cell figures rest on extracted parasitics.
+The SRAM figures rest on the SRAM models' typical Liberty files, the only
+ones the kit has, and are estimates. All three runs passed the testbench on
+the routed netlist.
 
-.. table:: Power at TT by group, extracted parasitics (SRAM figures are estimates)
+.. table:: Power at TT by group, run r27, extracted parasitics (SRAM figures are estimates)
 
    ==========  ===================  =======  =========  =======  ==============  =======  ============
    Run         Window (ns)          Clock    Registers  Logic    Standard cells  SRAMs    Of full load
                                     (mW)     (mW)       (mW)     (mW)            (mW)
    ==========  ===================  =======  =========  =======  ==============  =======  ============
-   workload     5,873.6 - 20,204.3  7.631    9.413      11.720   28.764          18.958   100%
-   idle         5,842.7 - 23,622.5  0.252    0.093      0.113    0.458           0.773    1.59%
-   partial        851.7 - 22,704.2  3.038    2.808      2.926    8.771           12.843   30.49%
+   workload     5,873.6 - 20,204.3  4.483    9.377      11.733   25.594          18.958   100%
+   idle         5,842.7 - 23,622.5  0.225    0.087      0.115    0.427           0.773    1.67%
+   partial        851.7 - 22,704.2  1.720    2.790      2.933    7.444           12.843   29.08%
    ==========  ===================  =======  =========  =======  ==============  =======  ============
 
-Both ratios are met: 1.59% against 14% and 30.49% against 40%. The partial
-load is a little above its duty of 25%, because the back end drains its
-last 400 symbols after each frame. Its bursts start on their preamble, so
-each burst is one frame of 256 pairs, and the drain weighs more than with
-the lead-in of 160 pairs that the bursts of run r16 carried (28.29% then).
+Every limit is met: 25.594 mW against 27.3 mW, 1.67% against 14% and
+29.08% against 40%. The partial load is a little above its duty of 25%,
+because the back end drains its last 400 symbols after each frame. Its
+bursts start on their preamble, so each burst is one frame of 256 pairs,
+and the drain weighs more than with the lead-in of 160 pairs that the
+bursts of run r16 carried (28.29% then).
 
-The table below splits the standard-cell power by unit. Clock is the power
-of the unit's clock gates and of the tree buffers below them. ``other``
-holds the trunk of the clock tree ahead of the unit gates, and the port and
-repair buffers, which belong to no unit.
+Release 1.0 was measured in the same way on its own layout (``make
+signoff`` from a clean checkout of commit e302da9, run r24, 67,109 cells,
+397 drivers without parasitics), and its excerpt is committed as
+``runs/r24_power.txt``. The table below compares the two releases by group,
+with the same windows.
 
-.. table:: Standard-cell power by unit, run r24, mW
+.. table:: Standard-cell power at TT by group, release 1.0 against release 1.1, mW
+
+   ==========  =============  ================  ================  ========
+   Run         Group          Release 1.0       Release 1.1       Change
+                              (run r24)         (run r27)
+   ==========  =============  ================  ================  ========
+   workload    Clock          7.631             4.483             -3.148
+   workload    Registers      9.413             9.377             -0.036
+   workload    Logic          11.720            11.733            +0.013
+   workload    All            28.764            25.594            -3.170
+   idle        Clock          0.252             0.225             -0.027
+   idle        All            0.458             0.427             -0.031
+   partial     Clock          3.038             1.720             -1.318
+   partial     All            8.771             7.444             -1.327
+   ==========  =============  ================  ================  ========
+
+Full load falls by 3.170 mW, 11.0%, and nearly all of it is clock power.
+Registers and logic together change by 0.023 mW. The idle ratio rises from
+1.59% to 1.67%, because full load fell by more than idle, and the
+partial-load ratio falls from 30.49% to 29.08%.
+
+The table below gives the standard-cell power of release 1.1 by unit.
+``other`` holds every buffer of the clock tree, the trunk ahead of the unit
+gates included, and the port and repair buffers.
+
+.. table:: Standard-cell power by unit, run r27, mW
 
    ==========  ========  ======  ======  ======  ========  ======
    Unit        workload  clock   idle    clock   partial   clock
    ==========  ========  ======  ======  ======  ========  ======
-   u_rrc       7.990     0.745   0.016   0.001   2.179     0.246
-   u_timing    4.740     0.741   0.017   0.002   1.341     0.238
-   u_ddc       4.348     0.382   0.073   0.002   1.133     0.128
-   u_sync      3.081     0.694   0.017   0.005   0.891     0.217
-   u_phase     2.447     0.510   0.011   0.003   0.737     0.214
-   u_derot     0.291     0.086   0.001   0.000   0.106     0.039
-   u_clkctl    0.131     0.125   0.018   0.012   0.070     0.064
-   u_qbuf      0.101     0.026   0.000   0.000   0.042     0.013
-   u_regs      0.035     0.014   0.017   0.005   0.022     0.007
-   other       5.600     4.308   0.286   0.222   2.250     1.872
+   u_rrc       7.438     0.032   0.018   0.000   1.987     0.011
+   u_timing    4.092     0.142   0.018   0.002   1.136     0.046
+   u_ddc       4.086     0.034   0.067   0.001   1.037     0.012
+   u_sync      2.510     0.146   0.014   0.003   0.712     0.046
+   u_phase     2.014     0.104   0.008   0.002   0.560     0.045
+   u_derot     0.228     0.027   0.001   0.001   0.078     0.012
+   u_clkctl    0.133     0.127   0.014   0.008   0.071     0.065
+   u_qbuf      0.076     0.010   0.000   0.000   0.026     0.005
+   u_regs      0.027     0.007   0.014   0.002   0.017     0.003
+   other       4.989     3.854   0.272   0.205   1.819     1.476
    ==========  ========  ======  ======  ======  ========  ======
 
-The timing unit spends 4.740 mW at full load against 4.416 mW on the layout
-of the frozen RTL (run r16), about 0.3 mW for its start line and estimate,
-which are clocked only at the start of a segment and while a sample enters
-the line.
+The full load of each unit in both releases is compared below.
+
+.. table:: Standard-cell power at full load by unit, release 1.0 against release 1.1, mW
+
+   ==========  ===========  ===========  ========  ===========  ===========
+   Unit        Release 1.0  Release 1.1  Change    Clock, 1.0   Clock, 1.1
+               (run r24)    (run r27)              (run r24)    (run r27)
+   ==========  ===========  ===========  ========  ===========  ===========
+   u_rrc       7.990        7.438        -0.552    0.745        0.032
+   u_timing    4.740        4.092        -0.648    0.741        0.142
+   u_ddc       4.348        4.086        -0.262    0.382        0.034
+   u_sync      3.081        2.510        -0.571    0.694        0.146
+   u_phase     2.447        2.014        -0.433    0.510        0.104
+   u_derot     0.291        0.228        -0.063    0.086        0.027
+   u_clkctl    0.131        0.133        +0.002    0.125        0.127
+   u_qbuf      0.101        0.076        -0.025    0.026        0.010
+   u_regs      0.035        0.027        -0.008    0.014        0.007
+   other       5.600        4.989        -0.611    4.308        3.854
+   all         28.765       25.594       -3.171    7.631        4.483
+   ==========  ===========  ===========  ========  ===========  ===========
+
+The clock gates of the units fall from 3.323 to 0.629 mW and the tree
+buffers from 4.308 to 3.854 mW (section Clock gates). The unit rows sum to
+28.765 mW in release 1.0 where the group table gives 28.764 mW, from
+rounding. In release 1.0 the timing unit spent 4.740 mW at full load
+against 4.416 mW on the layout of the frozen RTL (run r16), about 0.3 mW
+for its start line and estimate, which are clocked only at the start of a
+segment and while a sample enters the line.
+
+Clock gates
+===========
+
+Synthesis infers the gates below the unit gates from the registers'
+enables. Release 1.0 put one gate on each bank of eight or more bits that
+shares an enable. Release 1.1 prices switching power in synthesis, from the
+activity of the workload run on the RTL. Registers whose enables are true
+in the same cycles then share one gate, which stands higher in the unit's
+subtree than a gate for each bank, so the tree below it stops with it. The
+unit gates of ``prfe_clkctl`` stay as they were. The table below gives the gates of the synthesized netlists by
+unit, the unit gates included.
+
+.. table:: Clock gates by unit, synthesized netlists
+
+   ==========  =================  =================
+   Unit        Release 1.0        Release 1.1
+               (run r24)          (run r27)
+   ==========  =================  =================
+   u_sync      525                97
+   u_timing    404                65
+   u_phase     311                54
+   u_rrc       201                3
+   u_regs      104                34
+   u_ddc       92                 6
+   u_derot     73                 15
+   u_qbuf      32                 7
+   u_clkctl    8                  8
+   all         1,750              289
+   ==========  =================  =================
+
+Release 1.1 infers 281 gates, against 1,742 in release 1.0 and 1,615 once
+the operand isolation was removed (1,623 gate cells with the unit gates,
+run r25). The 281 gates cover 12,337 register bits, about 44 bits a gate,
+and 156 bits in small sets have no gate of their own. Release 1.0's gates
+covered 13,318 bits and left 179. The bits with an enable fell by about
+1,000 because the operand registers lost theirs (section Operand
+isolation). Each gate switches its clock pin in every cycle that its
+branch is clocked, whether it is enabled or not, so fewer gates save
+power at full load. Fewer gates also leave more registers below each one,
+and the tree builder adds buffers below the gates to keep its clusters of
+20 sinks, so the ``sclk`` tree has 998 buffers against 239 in release 1.0
+(PRFE floorplan document, section Clock tree).
+
+The table below splits the standard-cell power of release 1.1 by cell
+kind. The clock network is the tree buffers and the gates. Release 1.0's
+reports have no such split.
+
+.. table:: Standard-cell power by cell kind, run r27, mW
+
+   ====================================  ======  ==========  ======
+   Kind                                  Cells   Full load   Idle
+   ====================================  ======  ==========  ======
+   Clock tree buffers                    1,006   3.854       0.205
+   Clock gates                           289     0.629       0.020
+   Registers                             13,776  9.377       0.087
+   Inverters on register outputs         4,952   0.832       0.005
+   Other inverters                       7,198   0.965       0.006
+   Other buffers                         4,221   1.512       0.068
+   Other logic                           36,101  8.425       0.037
+   All                                   67,543  25.594      0.427
+   ====================================  ======  ==========  ======
+
+The report counts 422,013 cells of other logic, of which 385,912 are tap
+and filler cells. At full load the clock network spends
+4.483 mW against 7.631 mW in release 1.0, 3.148 mW less. The gates take
+0.629 mW of it against 3.323 mW, and the tree buffers 3.854 mW against
+4.308 mW, although there are 1,006 of them against 243.
+
+Synthesis priced for power was measured before it was taken. At the clock
+tree stage, on estimated wires and the released tree settings, it lowered
+full load from 29.076 to 25.978 mW, 3.10 mW, with registers and logic
+unchanged (run r25). On the routed layouts full load fell by 3.170 mW from
+release 1.0, the removal of the operand isolation included.
 
 Clock network at idle
 ---------------------
 
 The statement of work names the clock network as the risk for the idle
-limit, since leaf gating leaves it toggling. At idle it spends 0.252 mW of
-the 0.458 mW of the standard cells in run r24, almost all of it in the
-trunk ahead of the unit gates (0.222 mW in ``other``). An analysis of the
-idle report of run r16, on the layout of the frozen RTL, put 0.221 mW of
-its 0.250 mW of clock power in the 36 trunk buffers, which toggle at the
-full clock rate, 0.018 mW in the 1,555 leaf gates, 0.009 mW in the eight
-unit gates and 0.001 mW in the 189 buffers below the gates. The rest of the
-idle power is mostly leakage (0.089 mW in run r24) and the ADC capture
-registers of ``u_ddc``, which follow the noise at the ADC pins. Gating the
-trunk itself could save at most about 0.2 mW, against a ratio already at
-1.59%, and would spend insertion delay and skew, so it was not done.
+limit, since leaf gating leaves it toggling. At idle it spends 0.225 mW of
+the 0.427 mW of the standard cells in run r27, against 0.252 mW in run r24.
+The tree buffers take 0.205 mW and the 289 gates 0.020 mW, about half of
+that their leakage. Below a closed unit gate neither gates nor buffers
+switch, so the tree's share is that of the trunk ahead of the unit gates
+and of the branches to the registers that stay clocked at idle, which
+toggle at the full clock rate. An analysis of the idle report of run r16,
+on the layout of the frozen RTL, put 0.221 mW of its 0.250 mW of clock
+power in the 36 trunk buffers. The rest of the idle power is mostly
+leakage (0.087 mW in run r27) and the ADC capture registers of ``u_ddc``,
+which follow the noise at the ADC pins. Gating the trunk itself could save
+at most about 0.2 mW, against a ratio at 1.67%, and would spend insertion
+delay and skew, so it was not done.
 
 Operand isolation
 -----------------
 
-The operands of the four mixer multipliers and of the filter taps' multipliers
-are held in registers with enables, from which synthesis infers leaf clock
-gates, so the multipliers see no new operands while no sample is taken.
-What this saves was measured on the frozen RTL (commit 6a816bc) against a
-copy with those enables removed (the downconverter's stage 1 and 2
-registers and both multiplier stages, the filter's operand, quadrature and
-partial-product registers). Both were synthesized with the project's
-script, simulated in the three runs and analysed at TT with pin
-capacitance only, so the figures are relative estimates, not layout
-figures.
+Release 1.0 held the operands of the four mixer multipliers and of the
+filter taps' multipliers in registers with enables: the downconverter's
+stage 1 and 2 registers and both multiplier stages, and the filter's
+operand, quadrature and partial-product registers. Synthesis inferred 127
+leaf gates for them, over about 1,000 flip-flops, so the multipliers saw no
+new operands while no sample was taken. At full load the enables are true
+in nearly every cycle, and at idle the unit gates already stop the clocks,
+so the isolation saved nothing. Release 1.1 removes these enables. Each of
+the registers is read only in the cycle after a load under the pipeline bit
+that enabled it, so no output changes, and the counted bench runs and the
+downconverter and filter unit benches pass unchanged.
 
-.. table:: Operand isolation, synthesized netlists at TT, mW (estimates)
+What the isolation was worth was measured twice. The table below gives the
+standard-cell power at full load that it added.
 
-   ==========  ===============  ==================  ==========
-   Run         With isolation   Without isolation   Difference
-   ==========  ===============  ==================  ==========
-   workload    19.240           17.821              +1.419
-   partial     ratio 27.60%     ratio 28.39%        +0.25 mW
-   idle        equal            equal               none
-   ==========  ===============  ==================  ==========
+.. table:: Operand isolation at full load, TT (estimates)
 
-The isolation saves nothing here. The multipliers' logic spends the same
-power either way (2.114 mW in ``u_ddc``), because at full load a new
-sample arrives in every taken cycle, and at idle the unit gates already
-stop the clocks. The 127 extra leaf gates and the gated registers cost 1.4
-mW at full load and 0.25 mW at partial load. The partial-load ratio is 0.8
-point lower with the isolation only because its full load is higher, which
-is no saving. Synthesis estimated the worst slack 9 ps better with the
-isolation than without, within its noise. Removing the enables would save
-about 1.4 mW at full load. That is an RTL change with its own verification,
-and it is not in this release.
+   ============================================  ==============================  ==========
+   Measurement                                   RTL compared                    Cost (mW)
+   ============================================  ==============================  ==========
+   Synthesized netlists, pin capacitance only,   Frozen RTL (commit 6a816bc),    1.419
+   no tree                                       with and without the enables
+   Clock tree stage, estimated wires, released   Release 1.0 (commit e302da9)    0.19
+   tree settings (run r25)                       and commit fdcc1bd
+   ============================================  ==============================  ==========
+
+On the layout the 127 gates go, but the flip-flops behind them become sinks
+of the tree, which then needs 101 more buffers (243 to 344). The
+downconverter and the filter lose 0.61 mW of clock power, and the tree
+outside them gains 0.52 mW. A larger trial tree of clusters of 64 sinks
+within 80 um saved another 0.29 mW, so the two together reached about
+28.5 mW, still above the limit of 27.3 mW. Synthesis priced for power was
+therefore taken as well (section Clock gates), and the released tree
+settings were kept.
 
 Damaged inputs
 ==============
 
 ``make power-broken`` feeds the check damaged inputs and requires each to
 fail with its own message. The cut SPEF is tried only in the extracted mode.
-It was run on the routed layout and reports of section Results, and each
-input failed as the table below shows.
+It was run on the routed layout and reports of release 1.0 (run r24), and
+each input failed as the table below shows. The full-load limit is tried
+apart (PRFE project checks, section Full-load power).
 
 .. table:: Damaged inputs
 
@@ -274,16 +418,18 @@ Not covered
 
 The simulation has no cell delays, so glitches are not counted. Nets that are
 unknown at the start of a window lose the transitions out of the unknown
-value. In the partial-load run 51,956 nets start unknown, for 25 ns in the
-median of its 35.5 us, while its first frame fills the pipelines. Between 203
-(workload) and 1,048 (idle) nets stay unknown through the whole window
-because their registers are never written in that run, and count as quiet.
+value. In run r24, 51,956 nets of the partial-load run started unknown, for
+25 ns in the median of its 35.5 us, while its first frame filled the
+pipelines. Between 203 (workload) and 1,048 (idle) nets stayed unknown
+through the whole window because their registers are never written in that
+run, and counted as quiet. These counts were not taken again for release
+1.1.
 
 The partial-load run tunes the NCO to a quarter of the sample rate, where
 the full-load run uses about 520 MHz, so the mixer sees other data in the two
-runs. The share of ``u_ddc`` at partial load (25%) is close to that of the
-other front-end units (27% to 28%). At 28% it would add 0.13 mW, half a
-point of the ratio.
+runs. The share of ``u_ddc`` at partial load (25% in run r27) is close to
+that of the other front-end units (27% to 28%). At 28% it would add
+0.11 mW, 0.4 point of the ratio.
 
 Only TT is measured, and only the functional mode.
 
@@ -312,4 +458,4 @@ estimates. The kit has one set of extraction rules, so the two SPEFs of the
 views differ only in the last digits of a few values, and the slow one is
 used. The reports are ``build/power/RUN.power.rpt``. Runs can go side by
 side with ``make -j3 power``, which takes about six minutes on a placed
-stage and seven on the routed layout.
+stage and seven on the routed layout. ``make signoff`` runs them so.

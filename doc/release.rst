@@ -1,16 +1,118 @@
 ..
    ----------------------------------------------------------------------
-   release.rst    PRFE release 1.0
+   release.rst    PRFE releases 1.0 and 1.1
    ----------------------------------------------------------------------
 
-=======================
-PRFE release 1.0
-=======================
+==========================
+PRFE releases
+==========================
 
 .. sectnum::
 
-Release
-=======
+Release 1.1
+===========
+
+Release 1.1 is a drop-in for release 1.0 that recovers standard-cell power.
+It is the layout that ``make signoff`` built from a clean checkout of
+commit 9969601 (run r27), with the hand-off views of that layout. Every
+project check passed and the sign-off command gave SIGNOFF PASS in that run,
+and the release run r27b followed on the same build. ``signoff/pending`` holds no row. The README gives every target
+with its measured figure and the run that made it.
+
+Changes
+-------
+
+The changes below were made, each for the reason given.
+
+.. table:: Changes from release 1.0
+
+   ===================================  ==============================================================
+   Change                               Reason
+   ===================================  ==============================================================
+   Operand registers of the mixer and   Their enables only isolated the multipliers, which are busy
+   filter multipliers load in every     in nearly every cycle at full load, and the unit gates stop
+   cycle                                the clock in idle (PRFE power at low load, section Operand
+                                        isolation). Each register is read only in the cycle after a
+                                        load under the pipeline bit that enabled it.
+   Synthesis prices switching power     The split of run r25 showed the isolation worth 0.19 mW and
+   from the workload run's activity     a wider tree 0.29 mW, short of the 1.46 mW needed. With the
+                                        price, registers of like enables share 281 gates higher in
+                                        the tree where one gate for each bank gave 1,615, and full
+                                        load falls by 3.1 mW.
+   Core fixed at 534 rows of 3,338      The smaller netlist would have lost a row, which moves the
+   sites, pins placed from release      pins, the SRAM rows and the abstract (design review P5).
+   1.0's abstract
+   Checks against release 1.0           The built abstract is compared with release 1.0's, the mean
+                                        clock arrival is held within 8 ps of release 1.0's at SS and
+                                        FF, and full load is held to 27.3 mW.
+   ===================================  ==============================================================
+
+The clock tree settings are release 1.0's. A trial tree with clusters of
+64 sinks within 80 um gave 0.29 mW on the netlist without isolation (run
+r25) and was not taken, because the target was met without it and the
+released settings kept the latency within its window.
+
+Power before and after
+----------------------
+
+The table gives the standard-cell power at TT of both releases on their
+routed layouts with extracted parasitics (runs r24 and r27).
+
+.. table:: Power at TT, mW
+
+   ===============  ========  ========  =======
+   Run              1.0       1.1       Change
+   ===============  ========  ========  =======
+   Full load        28.764    25.594    -3.170
+   Idle             0.458     0.427     -0.031
+   Partial load     8.771     7.444     -1.327
+   Idle ratio       1.59%     1.67%
+   Partial ratio    30.49%    29.08%
+   ===============  ========  ========  =======
+
+Interface
+---------
+
+The interface is unchanged. The built abstract equals release 1.0's in its
+outline and in every one of its 208 pins (``make check-lef-release``, run
+r27). The mean clock arrival at the flip-flops moved by -3.3 ps (SS) and
+-5.7 ps (FF) on ``sclk`` and by +5.2 ps and +3.1 ps on ``hclk``, within the
+window of 8 ps (``make clock-check``, run r27). The sign-off command's own
+arrival figures moved by -1.4 and -4.5 ps on ``sclk`` and +3.1 and +2.3 ps
+on ``hclk``. The port register spread is 12.4 ps against 7.1 ps, within
+44.4 ps. The Liberty models and the LEF are recommitted in ``views/``.
+
+Open in release 1.1
+-------------------
+
+The items below are open in release 1.1, beside those of release 1.0 that
+still hold (power at TT only, scan and reset runs without delays,
+typical-only SRAM views, the ``busy_qbuf`` mutant).
+
+.. table:: Open items of release 1.1
+
+   ==================================  ===============================================================
+   Item                                Reason
+   ==================================  ===============================================================
+   CORDIC busy mutant                  Survives every run. Monitors show that it changes no
+                                       register, but the proof of the rotating passes did not
+                                       finish (PRFE project checks, section Mutants).
+   Congruence in the miter proof       Beside the initial reset, the proof assumes that the two
+                                       copies' identical arithmetic blocks give equal results for
+                                       equal operands. The solvers did not finish without it.
+   Starting utilization                52.02% in release 1.0's core, below the 53% that sized that
+                                       core, because the netlist is smaller and the outline is kept.
+   Hold buffers                        Hold repair adds 1,111 buffers after detailed routing
+                                       against 293 in release 1.0, with the sclk skew at SS at
+                                       41.1 ps against 26.3 ps. The cause was not traced.
+   Case bench                          The second_eos mutant is killed on a bench beside the locked
+                                       testbench, which takes only its listed runs, so a release
+                                       run, which counts the design's own bench, still counts it
+                                       as a survivor.
+   ==================================  ===============================================================
+
+Release 1.0
+===========
 
 Release 1.0 of the PRFE block is the layout that ``make signoff`` built from
 a clean checkout of commit e302da9 (run r24), with the hand-off views of
@@ -19,28 +121,8 @@ release run on the same build (run r24b, ``--release``), every project
 check passed, and ``signoff/pending`` holds no row. The README gives every
 target with its measured figure and the run that made it.
 
-Contents
-========
-
-The release consists of the files below. The GDS, the netlist and the SPEF
-are built and not committed.
-
-.. table:: Release contents
-
-   ===================================  =========================================  =========================
-   Item                                 Where                                      Built by
-   ===================================  =========================================  =========================
-   GDS                                  ``build/prfe/final.gds``                   ``make gds``
-   LEF abstract                         ``views/prfe.lef``                         ``make views``
-   Liberty at SS and FF                 ``views/prfe.ss.lib``, ``prfe.ff.lib``     ``make views``
-   Netlist, SPEF at SS and FF           ``build/prfe/views/``                      ``make views``
-   Constraints of both modes            ``build/prfe/views/prfe.*.sdc``            ``make views``
-   Power reports (full, idle, partial)  ``build/prfe/power/``                      ``make power``
-   Specification and notes              ``doc/``
-   ===================================  =========================================  =========================
-
-Closed
-======
+Closed in release 1.0
+---------------------
 
 The timing unit estimates the symbol timing over the first samples of each
 segment, so a burst that starts on its preamble after a gap of any length
@@ -54,10 +136,10 @@ the static drop and the die area within their limits. Two mutants that
 survived earlier draws are killed by counted bench runs, and two more are
 proved equivalent (PRFE project checks, section Mutants).
 
-Open
-====
+Open in release 1.0
+-------------------
 
-The items below are open. None of them is a target of the specification,
+The items below were open at release 1.0. None of them is a target of the specification,
 so none stands in ``signoff/pending``.
 
 .. table:: Open items
@@ -81,6 +163,26 @@ so none stands in ``signoff/pending``.
                                        proof covers (PRFE project checks, section Mutants).
    ==================================  ===============================================================
 
+Contents
+========
+
+The release consists of the files below. The GDS, the netlist and the SPEF
+are built and not committed.
+
+.. table:: Release contents
+
+   ===================================  =========================================  =========================
+   Item                                 Where                                      Built by
+   ===================================  =========================================  =========================
+   GDS                                  ``build/prfe/final.gds``                   ``make gds``
+   LEF abstract                         ``views/prfe.lef``                         ``make views``
+   Liberty at SS and FF                 ``views/prfe.ss.lib``, ``prfe.ff.lib``     ``make views``
+   Netlist, SPEF at SS and FF           ``build/prfe/views/``                      ``make views``
+   Constraints of both modes            ``build/prfe/views/prfe.*.sdc``            ``make views``
+   Power reports (full, idle, partial)  ``build/prfe/power/``                      ``make power``
+   Specification and notes              ``doc/``
+   ===================================  =========================================  =========================
+
 Known limitations
 =================
 
@@ -100,9 +202,10 @@ Rebuilding
 
 From a clean checkout, with ``build/`` empty or a link to an empty folder,
 ``make signoff`` runs synthesis, the layout flow to GDS and views, the
-project's own checks (floorplan and scan targets, clock insertion and skew,
-the view check, power, the four-state reset run, the scan shift, the SLVT
-share and the formal mutant proofs) and the sign-off command with
-``--record``. ``signoff run signoff/prfe.toml --release`` then checks the
+project's own checks (floorplan and scan targets, clock insertion, skew and
+mean arrival, the view check, the abstract against release 1.0, power, the
+four-state reset run, the scan shift, the SLVT share and the formal proofs)
+and the sign-off command with ``--record``. Release 1.0 is rebuilt the same
+way from a checkout of commit e302da9. ``signoff run signoff/prfe.toml --release`` then checks the
 same build as a release. ``make ci`` runs the landing checks. The tools
 that each step needs are listed in the README and in ``tools/README.rst``.

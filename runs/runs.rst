@@ -39,6 +39,10 @@ out SRAMs, taps and fillers.
    r23    04:50  signoff       22.7     0      9.3       1 edge    0        11,338 um2  6646fa1, port cells FIRM; fails only on stale committed views
    r24    06:18  signoff       22.7     0      9.3       1 edge    0        11,338 um2  e302da9, make signoff from a clean checkout; SIGNOFF PASS
    r24b   07:42  release       22.7     0      9.3       1 edge    0        11,338 um2  --release on r24's build; SIGNOFF PASS, 31 checks passed
+   r25    09:49  cts           16.5     0      3.4       n/a       n/a      11,205 um2  power split of 1.0, no isolation, trial tree, power price
+   r26    10:27  final, GDS    21.1     0      8.3       0         0        11,219 um2  f447ef2, synthesis priced for power; 25.594 mW
+   r27    12:34  signoff       21.1     0      8.3       0         0        11,219 um2  9969601, make signoff from a clean checkout; SIGNOFF PASS
+   r27b   13:29  release       21.1     0      8.3       0         0        11,219 um2  --release on r27's build
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -50,4 +54,7 @@ in the table has a record of the same number in this folder, except r11b,
 which is described with r11, runs r22 and r23, which share the record
 ``r22_cut_hold.rst``, and r24b, which is described with r24. Run r02 is the
 placement stage alone, and r16 is the frozen RTL through every stage.
-Runs r23 to r24b show the figures of the flow's final stage.
+Runs r23 to r24b show the figures of the flow's final stage. Run r25
+shows the netlist without isolation at the clock tree stage (case B of its
+record), and runs r26 to r27b the flow's final stage. Runs r26 and r27
+built the same layout, and r27b is described with r27.
