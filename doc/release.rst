@@ -16,7 +16,8 @@ Release 1.1 is a drop-in for release 1.0 that recovers standard-cell power.
 It is the layout that ``make signoff`` built from a clean checkout of
 commit 9969601 (run r27), with the hand-off views of that layout. Every
 project check passed and the sign-off command gave SIGNOFF PASS in that run,
-and the release run r27b followed on the same build. ``signoff/pending`` holds no row. The README gives every target
+and in its release run on the same build (run r27b, ``--release``, 31
+checks passed). ``signoff/pending`` holds no row. The README gives every target
 with its measured figure and the run that made it.
 
 Changes

@@ -106,4 +106,18 @@ ended.
 Run r27b
 ========
 
-Run r27b started at 13:29 UTC on the same build, with the lock folder beside the clone.
+Run r27b ran ``signoff run signoff/prfe.toml --release`` on the same build
+from 13:28 to 14:00 UTC, with the lock folder beside the clone. It gave the
+verdict below.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 1410 s
+   PASS  faults       12 of 12 items passed, 489 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS prfe: 31 passed; not applicable: frozen, antenna, levels
+
+A release counts the design's own bench alone, so the mutant check of run
+r27b lists ``second_eos`` among its survivors (17, 92, 109 and 110), with
+29 of 30 and 17 of 20 caught against bars of 26 and 14.

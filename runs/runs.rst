@@ -42,7 +42,7 @@ out SRAMs, taps and fillers.
    r25    09:49  cts           16.5     0      3.4       n/a       n/a      11,205 um2  power split of 1.0, no isolation, trial tree, power price
    r26    10:27  final, GDS    21.1     0      8.3       0         0        11,219 um2  f447ef2, synthesis priced for power; 25.594 mW
    r27    12:34  signoff       21.1     0      8.3       0         0        11,219 um2  9969601, make signoff from a clean checkout; SIGNOFF PASS
-   r27b   13:29  release       21.1     0      8.3       0         0        11,219 um2  --release on r27's build
+   r27b   13:28  release       21.1     0      8.3       0         0        11,219 um2  --release on r27's build; SIGNOFF PASS, 31 checks passed
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
