@@ -12,6 +12,7 @@ EQUIV_NETLIST := $(BUILD_DIR)/place.v
 
 include $(TOOLS_MK)
 include tests/power/power.mk
+include eco/eco.mk
 
 DESIGN_NETLIST ?= $(SYNTH_NETLIST)
 DESIGN_SDC     ?= constraints/$(DESIGN)_func.sdc
