@@ -87,6 +87,9 @@ define run_eco_step
 	@grep -E '^(eco:|figure:)' $(ECO_DIR)/$(1).log || true
 endef
 
+# The checks below run release 1.1's rules with BUILD_DIR set to the
+# ECO's folder, where these rules must not stand beside the stages
+ifneq ($(abspath $(BUILD_DIR)),$(ECO_ABS))
 .PHONY: eco-place eco-route eco-repair eco-final
 eco-place: $(ECO_DIR)/eco_place.odb
 eco-route: $(ECO_DIR)/eco_route.odb
@@ -104,6 +107,13 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_route.odb eco/layout/refused_repair.tc
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_repair.odb eco/layout/refused_final.tcl $(ECO_COMMON)
 	$(call run_eco_step,final,refused_final)
+endif
+
+# Cells by kind, the new leaves and the paths through the new cells
+.PHONY: eco-report
+eco-report: $(ECO_DIR)/final.odb eco/layout/refused_report.tcl
+	$(call run_eco_step,eco_report,refused_report)
+	@cat $(ECO_DIR)/eco_report.txt
 
 # ======================================================================
 # GDS and views of the ECO layout
@@ -164,3 +174,57 @@ eco-views-commit:
 	done
 	@ls -l $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS))
 include eco/tests.mk
+
+# ======================================================================
+# Sign-off of release 1.2
+# ======================================================================
+
+# The ECO's own checks, then the sign-off command on its configuration.
+# Every step runs, and any failure fails the target.
+ECO_CONFIG := signoff/prfe_eco.toml
+
+eco-signoff: eco-synth $(ECO_DIR)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-report || status=1; \
+	$(MAKE) --no-print-directory eco-clock-check || status=1; \
+	$(MAKE) --no-print-directory eco-check-views || status=1; \
+	$(MAKE) --no-print-directory eco-check-lef-release || status=1; \
+	$(MAKE) --no-print-directory eco-power || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco-slvt || status=1; \
+	$(MAKE) --no-print-directory eco-tests || status=1; \
+	$(MAKE) --no-print-directory eco-formal-all || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make eco-signoff: FAILED"; else echo "make eco-signoff: passed"; fi; \
+	exit $$status
+
+# ======================================================================
+# Test and proof groups
+# ======================================================================
+
+# The patched RTL's tests: unit benches and review tests, the new case
+# and its damaged copies, and the four-state reset run with REFUSED
+.PHONY: eco-tests eco-formal-all eco-ci
+eco-tests:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-units || status=1; \
+	$(MAKE) --no-print-directory eco-case || status=1; \
+	$(MAKE) --no-print-directory eco-case-broken || status=1; \
+	$(MAKE) --no-print-directory eco-reset || status=1; \
+	$(MAKE) --no-print-directory eco-reset-broken || status=1; \
+	exit $$status
+
+eco-formal-all:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-formal || status=1; \
+	$(MAKE) --no-print-directory eco-formal-bad || status=1; \
+	$(MAKE) --no-print-directory eco-formal-witness || status=1; \
+	exit $$status
+
+# CI's share: the regs run of the locked testbench and the new case, both
+# on the patched RTL
+eco-ci:
+	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_RUNS=regs
+	@$(MAKE) --no-print-directory eco-case

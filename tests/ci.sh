@@ -33,6 +33,9 @@ check mutants signoff run signoff/prfe.toml --only mutants,coverage --out build/
 check units make -j4 -f tests/units.mk unit-check UNIT_DIR=build/ci/units
 check pending-broken make -f tests/units.mk pending-check-broken UNIT_DIR=build/ci/units
 
+# Release 1.2: the regs run and the REFUSED case on the patched RTL
+check eco make eco-ci
+
 # Flow through global placement
 check flow make place
 check equivalence make equivalence

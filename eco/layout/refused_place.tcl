@@ -46,14 +46,15 @@ proc count_6 {bit}  { return "u_regs.u_sample.count_q\[6\]\[$bit\]\$_SDFFE_PP0P_
 # New registers
 # ======================================================================
 
-# Names as synthesis of the patched RTL gives them, each beside the
-# release 1.1 register that it mirrors
+# Names as synthesis of the patched RTL gives them, with the brackets
+# escaped as in the rest of the database, each beside the release 1.1
+# register that it mirrors
 set new_flops [dict create]
 dict set new_flops {u_sync.u_gate.gate_refused$_SDFF_PP0_} $gate_missed
 dict set new_flops {u_sync.u_gate.ev_refused$_SDFF_PP0_}   $ev_missed
-dict set new_flops {u_regs.u_sample.count_select_q[7]$_DFFE_PP_} $select_6
+dict set new_flops {u_regs.u_sample.count_select_q\[7\]$_DFFE_PP_} $select_6
 for {set bit 0} {$bit < 32} {incr bit} {
-  dict set new_flops "u_regs.u_sample.count_q\[7\]\[$bit\]\$_SDFFE_PP0P_" [count_6 $bit]
+  dict set new_flops "u_regs.u_sample.count_q\\\[7\\\]\\\[$bit\\\]\$_SDFFE_PP0P_" [count_6 $bit]
 }
 
 dict for {name twin} $new_flops {
@@ -62,13 +63,13 @@ dict for {name twin} $new_flops {
 }
 set gate_refused {u_sync.u_gate.gate_refused$_SDFF_PP0_}
 set ev_refused   {u_sync.u_gate.ev_refused$_SDFF_PP0_}
-set select_7     {u_regs.u_sample.count_select_q[7]$_DFFE_PP_}
-proc count_7 {bit} { return "u_regs.u_sample.count_q\[7\]\[$bit\]\$_SDFFE_PP0P_" }
+set select_7     {u_regs.u_sample.count_select_q\[7\]$_DFFE_PP_}
+proc count_7 {bit} { return "u_regs.u_sample.count_q\\\[7\\\]\\\[$bit\\\]\$_SDFFE_PP0P_" }
 
 # Inverted outputs of the new registers
 dict for {name twin} $new_flops {
   regsub {\$.*$} $name {} base
-  connect $name QN [new_net "$base.eco_qn"]
+  connect $name QN [new_net "[string trimright [string map {\\ {} [ _ ] _} $base] _].eco_qn"]
 }
 
 # ======================================================================

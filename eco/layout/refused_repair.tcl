@@ -68,6 +68,10 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+foreach name [dict keys $start_set] {
+  [find_inst $name] setDoNotTouch 0
+}
+
 set after [net_snapshot]
 set repaired [dict create]
 dict for {name pins} $after {
