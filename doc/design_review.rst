@@ -378,3 +378,97 @@ formal proofs.
        is placed from release 1.0's abstract.
      - The floorplan check, and the comparison of the built abstract with
        release 1.0's (PRFE project checks, section Views).
+
+Release 1.2 findings
+====================
+
+Release 1.2 adds the REFUSED counter and raises the register map version,
+made as a functional ECO on the routed database of release 1.1. Its plan was
+reviewed in the same way, against the statement of work and the sign-off
+command's description of its frozen check. The table below lists the five
+faults found, each with its fix and the test or run that covers it.
+
+.. list-table:: Release 1.2 review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The patch decodes the clear of REFUSED without address bit 2, so a
+       write to 0x058 also clears REFUSED and a write to 0x05C also clears
+       FLAGGED. Reads are right, the locked runs never bring REFUSED above
+       zero, and equivalence compares the ECO netlist with the patch, so
+       the slip passes every check.
+     - Medium
+     - A miter of release 1.1's and 1.2's register block and frame gate,
+       every input shared and free, both clocks toggling, and resets and
+       scan free after the initial reset. Every response, wait state, read
+       value and output must be equal, except the read data of 0x05C and
+       PARAMS and the new event. A planted fault (the clear decoded without
+       bit 2) must fail it.
+     - The miter proof and its planted fault (``eco/formal/``), run by
+       ``make signoff``. The new testbench case, which brings REFUSED and
+       MISSED to different nonzero counts and then writes and reads every
+       counter.
+   * - E2
+     - If the event register samples the cut hold a cycle or more after the
+       detection that it refused, a detection in the hold's last nonzero
+       step is refused while the hold already reads zero, and REFUSED does
+       not count it. A case with detections well inside and well outside
+       the hold passes.
+     - Low
+     - The event is the term of the gate step itself (the missed-frame
+       condition with the cut hold nonzero), registered as
+       ``gate_refused`` and ``ev_refused`` beside ``gate_missed`` and
+       ``ev_missed``, so REFUSED and MISSED count a refused frame in the
+       same ``sclk`` cycle.
+     - The new case ``refused``, with detections in the hold's first
+       (305) and last (1) nonzero steps, counted in both counters, and
+       one step after its last (0), counted in MISSED alone or acquired.
+       The step before the first nonzero one is the cut step itself, where
+       the gate is still locked and searches for no preamble, so no
+       detection can fall there.
+   * - E3
+     - The event registers take their inputs in the frame gate, so the
+       patch puts them in ``prfe_sync_gate``, and the reference clocks them
+       through the ``u_sync`` gate. An ECO that clocks them from the
+       ``u_regs`` tree, whose gate also opens for bus accesses, gives a
+       different next state whenever one gate is open and the other closed,
+       and equivalence fails.
+     - Medium
+     - The patch fixes the module of each new register, and the ECO clocks
+       each from that module's gated clock, the event registers from a
+       ``u_sync`` leaf and the count from a ``u_regs`` leaf.
+     - The sign-off command's equivalence of the ECO netlist with the
+       resynthesized patched RTL.
+   * - E4
+     - The 33 new count and write-select registers on an existing
+       ``u_regs`` leaf buffer that drives 20 sinks within 40 um give it 53. Its delay and slew rise at
+       the 20 released sinks, released setup and hold paths move, and TT
+       clock-pin slew can pass 60 ps, which the ECO's targets did not list.
+     - Medium
+     - The new registers get their own leaf driver, tapped from the subtree
+       node above the existing leaves and sized for the new cluster. Every
+       path whose clock, load or logic the ECO changed is repaired by adding
+       or resizing cells. TT clock-pin slew (at most 60 ps) and the
+       port-register spread join the ECO's targets.
+     - The clock check and the sign-off run on the ECO layout, with the new
+       leaf's sinks and slew in the ECO run record.
+   * - E5
+     - The routed database is filled, so free sites exist only once filler
+       is removed, and a stock removal takes out every filler cell in the
+       core. If the sign-off command counts filler as cells, every removed
+       filler is a cell of release 1.1 removed, and a refill adds about one
+       filler per new cell, so about 200 logic cells, hold buffers and fill
+       pass the cap of 400 added cells.
+     - Medium
+     - Filler is removed only under the new cells and refilled only in
+       those gaps, and the cap counts cells added without filler. The
+       sign-off command's frozen check does not count filler as cells, so
+       the frozen table names no filler in its except list.
+     - The frozen check's figures (cells added, removed and moved) in the
+       ECO run record.

@@ -19,8 +19,9 @@ controls it through a 32-bit AHB-Lite subordinate on the fabric clock
 ``hclk`` at the north edge. The scan pins are on the south edge. The two
 clocks are asynchronous to each other, and each has its own reset.
 
-This document gives what is seen at the ports and in the registers. The
-function behind them is given in the PRFE block specification.
+This document gives what is seen at the ports and in the registers of
+release 1.2. The function behind them is given in the PRFE block
+specification. Where releases 1.0 and 1.1 differ, the text says so.
 
 Clocks and resets
 =================
@@ -203,7 +204,7 @@ RO/WC counters are cleared by any write, whatever its data.
    Address      Name         Access  Reset          Content
    ===========  ===========  ======  =============  ================================================
    0x000        ID           RO      0x5052_4645    Block identifier, "PRFE" in ASCII
-   0x004        PARAMS       RO      0x0000_0111    Build parameters (reset value at 17 taps)
+   0x004        PARAMS       RO      0x0000_020D    Build parameters (value at 13 taps)
    0x010        CTRL         RW      0x0000_0000    Run control
    0x014        NCO_FREQ     RW      0x0000_0000    Down-converter NCO increment
    0x018        FRAME        RW      0x0000_0203    Frame length and lock loss limit
@@ -221,12 +222,15 @@ RO/WC counters are cleared by any write, whatever its data.
    0x050        GAPS         RO/WC   0x0000_0000    Frames ended by a gap
    0x054        SYMBOLS      RO/WC   0x0000_0000    Symbols output
    0x058        FLAGGED      RO/WC   0x0000_0000    Symbols output with a flag set
+   0x05C        REFUSED      RO/WC   0x0000_0000    Frames missed in the cut hold (from release 1.2)
    0x100 + 4k   COEF[k]      RW      0x0000_0000    Matched-filter coefficient k, k < RRC_TAPS
    ===========  ===========  ======  =============  ================================================
 
 Every address not in the table, including 0x100 + 4k for k of RRC_TAPS and
-above, is outside the register map. The fields of each register are given in
-the table below. Bits that the table does not name are reserved.
+above, is outside the register map. Releases 1.0 and 1.1 have no REFUSED, so
+they answer ERROR at 0x05C, and their PARAMS reads 0x0000_010D at 13 taps.
+The fields of each register are given in the table below. Bits that the
+table does not name are reserved.
 
 .. table:: Register fields
 
@@ -235,7 +239,7 @@ the table below. Bits that the table does not name are reserved.
    ============  =======  ============  ========  ==============================================================
    ID            31:0     ID            see map   0x5052_4645
    PARAMS        7:0      TAPS          RRC_TAPS  Number of matched-filter taps
-   PARAMS        15:8     VERSION       0x01      Register map version
+   PARAMS        15:8     VERSION       0x02      Register map version (from release 1.2, 0x01 before)
    CTRL          0        RUN           0         When 0, ``adc_valid`` is taken as low
    NCO_FREQ      31:0     FREQ          0         NCO increment per ADC sample, in turns times 2^32
    FRAME         3:0      BLOCKS        3         Blocks per frame minus 1 (1 to 16 blocks)
@@ -256,8 +260,15 @@ the table below. Bits that the table does not name are reserved.
 
 The other bits of TIMING are stored and read back but have no effect. IDLE
 is 0 while ``srst_n`` is applied, so STATUS reads 0x0000_0002 once the data
-path is idle after a reset. Each counter
-register is a 32-bit count of its event that wraps from 0xFFFF_FFFF to 0.
+path is idle after a reset. Each counter register is a 32-bit count of its
+event that wraps from 0xFFFF_FFFF to 0.
+
+REFUSED counts the missed frames whose detection fell in the cut hold, the
+CUT_RESTART_SLOTS (305) slots that follow a frame cut inside a segment (PRFE
+block specification, section Frame synchronizer). Every such frame is also
+counted in MISSED, and both counters take it in the same ``sclk`` cycle. A
+frame missed while the cut hold is at zero, because its triggering symbol
+did not carry rok, is counted in MISSED alone.
 
 Concurrent requests
 ===================
@@ -277,6 +288,9 @@ access. It lies between the address phase and the end of the data phase.
    Counter write and an event one cycle before      The event is cleared with the count.
    Counter read and its event in the access cycle   The read returns the count without that event, and the next
                                                     read includes it.
+   Refused frame between MISSED and REFUSED reads   The frame is in the count of the later read only. For
+                                                    matched counts, firmware clears RUN and waits for IDLE
+                                                    before it reads both.
    STATUS read and a change of LOCKED or IDLE       The read returns both bits as they are in the access cycle.
                                                     IDLE follows the units one cycle late.
    Configuration write while the data path runs     The whole register changes at one ``sclk`` edge, and every

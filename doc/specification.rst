@@ -120,6 +120,12 @@ cut. The block schedule shows that a forward RAM is then always free, so
 acquisition is a function of the data and the gap lengths alone, and the
 reference model decides it from rok and the slots since the last cut.
 
+From release 1.2 a frame missed while that hold runs is counted in the
+REFUSED register as well as in MISSED, and a frame missed for rok alone in
+MISSED only, so firmware can tell the frames lost to blanking cuts. The
+sections on the frame synchronizer and the register block give the event
+and the counter.
+
 .. include:: units/ddc.rst
 
 .. include:: units/rrc.rst

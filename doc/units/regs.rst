@@ -11,9 +11,10 @@ has two halves joined by a request and acknowledge handshake. The fabric side
 (``prfe_regs_host``) runs on ``hclk``. It decodes every transfer, answers ID
 and PARAMS itself and drives the bus outputs straight from flops. The sample
 side (``prfe_regs_sample``) runs on ``gclk_regs``, the register block's gated
-sample clock. It holds the configuration registers, STATUS and the seven event
-counters, and drives the ``cfg_*`` outputs straight from flops. The register
-map and what firmware sees are given in the PRFE interface specification.
+sample clock. It holds the configuration registers, STATUS and the eight
+event counters (seven before release 1.2), and drives the ``cfg_*`` outputs
+straight from flops. The register map and what firmware sees are given in
+the PRFE interface specification.
 
 The ports are listed below. The ``cfg_*`` outputs, ``locked``, ``idle`` and
 the ``ev_*`` inputs are in the sample domain.
@@ -61,7 +62,12 @@ are high at a rising edge of ``hclk``. The address phase is decoded in the
 cycle before that edge, within the 1.4 ns that the AHB input budget leaves,
 and the outcome is registered. A transfer is malformed when ``ahb_hsize`` is
 not 2, when ``ahb_haddr[1:0]`` is not 0 or when its word is not in the
-register map. The four outcomes are below.
+register map. The sample-domain words are decoded as three ranges of byte
+addresses: 0x010 to 0x034 for the configuration registers and STATUS, 0x040
+to 0x05C for the counters and 0x100 up to 0x100 + 4 (RRC_TAPS - 1) for the
+coefficients. Release 1.2 extended the counter range by one word for
+REFUSED, and releases 1.0 and 1.1 end it at 0x058, so they answer ERROR at
+0x05C. The four outcomes are below.
 
 .. table:: Outcome of an address phase
 
@@ -77,8 +83,10 @@ register map. The four outcomes are below.
 An ERROR holds ``ahb_hreadyout`` low and ``ahb_hresp`` high for one cycle and
 both high for the next. In that second cycle a new address phase is accepted
 like any other. A read of ID or PARAMS loads ``ahb_hrdata`` at the address
-edge. A sample-domain access keeps its word address and direction in a
-pending register and waits in state WAIT with ``ahb_hreadyout`` low. In every
+edge. PARAMS is a constant of the register map version and RRC_TAPS. The
+version is 0x02 from release 1.2 and 0x01 in releases 1.0 and 1.1. A
+sample-domain access keeps its word address and direction in a pending
+register and waits in state WAIT with ``ahb_hreadyout`` low. In every
 WAIT cycle ``srst_h`` takes priority and turns the access into an ERROR. The
 access is launched at the first WAIT edge at which the crossing is free, and
 that edge also takes ``ahb_hwdata``. When the answer has come back, the read data is
@@ -174,15 +182,21 @@ counted. A read returns the count up to the cycle before the access cycle.
 STATUS is read in the access cycle, from ``locked`` and the registered
 ``idle`` flag.
 
+REFUSED, added in release 1.2, is the eighth counter, at byte address 0x05C.
+It counts ``ev_refused`` under the same rules of clearing, reading and
+wrapping as the other counters, and ``srst_s`` resets it with them.
+
 The address is decoded into write selects in the cycle after the capture, so
 the access cycle only gates the selects with one flop. This keeps the
 decoder out of the counters' paths, which hold a 32-bit increment.
 
 ``busy`` is high while the synchronized request differs from the
 acknowledge, in the decode and access cycles, and in every cycle in which an
-``ev_*`` input is high. The clock controller also keeps the gate open during
-``srst_s``. The gate is closed otherwise, so in idle the sample side costs no
-clock power, and an access in idle opens it for four ``sclk`` edges.
+``ev_*`` input is high. ``ev_refused`` is high only in a cycle in which
+``ev_missed`` is high, so it has no term of its own in ``busy``. The clock
+controller also keeps the gate open during ``srst_s``. The gate is closed
+otherwise, so in idle the sample side costs no clock power, and an access
+in idle opens it for four ``sclk`` edges.
 
 Resets
 ------
@@ -261,6 +275,12 @@ reset failed the four-state run. Three passed it, because at these clock
 rates they change nothing at the ports: ``hresetn`` also clearing
 ``xfer_req``, no reset of ``xfer_ack``, and ``xfer_rdata`` also loaded on
 writes.
+
+These results are of release 1.1. The testbench has no ``ev_refused``
+input and expects ERROR at 0x05C, so it does not apply to release 1.2
+unchanged. Release 1.2's counter is covered by a case of the block
+testbench and by the miter proof of both releases' register block and frame
+gate (PRFE design review, section Release 1.2 findings, rows E1 and E2).
 
 The simulator does not model metastability, so each synchronizer always
 takes its early edge. The bounds of the wait state table that rest on late

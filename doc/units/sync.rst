@@ -51,6 +51,7 @@ Port                    Dir  Width  Use
 ``locked``              out  1      Level, a frame is open
 ``ev_acquired``         out  1      Frame acquired
 ``ev_missed``           out  1      Frame not acquired
+``ev_refused``          out  1      Frame missed in the cut hold (release 1.2)
 ``ev_lock_lost``        out  1      Lock dropped after missed preambles
 ``ev_preamble_miss``    out  1      Expected preamble not detected
 ``ev_gap``              out  1      Frame ended by a gap
@@ -317,6 +318,19 @@ after a gap, 1,220 cycles at 4 cycles a slot (Back-end RAM schedule,
 section Restart after a frame end). An ``eos`` clears it, because a gap
 that ends a segment clears ``rok`` after the cut.
 
+From release 1.2 the unit reports the frames that the hold refuses. A
+missed frame whose step finds the cut hold nonzero pulses ``ev_refused``
+with ``ev_missed``, whatever the ``rok`` tag of its triggering symbol, and
+the register block counts it in REFUSED. The cut hold is nonzero in the 305
+steps after the cut, unless an ``eos`` clears it first. The term is formed
+in the step from the same cut hold value that refused the detection, and it
+is registered beside the missed-frame event in both output stages
+(``gate_refused`` and ``ev_refused``). A detection in the last nonzero step
+is therefore counted, although a sample of the cut hold one cycle later
+would read zero. A frame missed with the cut hold at zero pulses
+``ev_missed`` alone, and a detection that the miss hold keeps from
+``ev_missed`` pulses neither.
+
 When the valid ends about one symbol or more after the centre of the last
 symbol, the slot after that symbol is centred close to the end of the
 valid. It is kept when it lies before the limit above, and if the burst
@@ -351,8 +365,9 @@ reaches the gate only if symbol ``s + 63`` of the same segment arrived.
 Outputs of one step appear in one cycle. When several are pulsed together
 their order is ``ev_preamble_miss``, ``ev_lock_lost``, ``frame_end``,
 ``ev_gap``, ``ev_acquired``, ``ev_missed``, then the reference or quantum
-symbol. The model lists its events in that order. A ``frame_end`` always
-follows the last symbol of its frame by at least one cycle.
+symbol. The model lists its events in that order. ``ev_refused`` is pulsed
+only in the cycle of its ``ev_missed``. A ``frame_end`` always follows the
+last symbol of its frame by at least one cycle.
 
 Timing
 ------
@@ -380,6 +395,8 @@ cycles nominally and every 6 at worst.
 ``busy`` is high while any pipeline stage or output register holds a
 symbol, an ``eos`` or a pulse. Symbols waiting in the line do not keep the
 unit busy, because they move only when a new symbol arrives.
+``gate_refused`` and ``ev_refused`` are left out of ``busy``, because each
+is set only with its missed-frame register.
 
 Size
 ----
@@ -398,6 +415,9 @@ Pointers, stage flags and addresses    244
 Gate, frame state and outputs          148
 Total                                  4,212
 =====================================  ============
+
+The table counts release 1.1. Release 1.2 adds the two registers of the
+refused-frame event to the gate's outputs.
 
 The combinational logic is dominated by the read multiplexer of 70 entries
 for the gate, the bank selection and turn of 35 taps, the 35-entry
@@ -520,6 +540,8 @@ ratio of 0.1 alone.
 The nominal case and the frame_end case at 17 taps, 0 ppm and offset 0.1
 were also run in a four-state simulator from unknown register values, with
 logs identical to the two-state run and no unknown control output.
+
+The unit bench was run on release 1.1 and does not log ``ev_refused``.
 
 ``python3 tests/unit/sync/run.py --fwd-free-low nominal`` holds
 ``fwd_free`` low at the first acquisition and was seen to fail on the
