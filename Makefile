@@ -301,7 +301,8 @@ ci:
 # ======================================================================
 
 # The whole flow to GDS and views, then the sign-off command and the
-# project's own checks. Every step runs, and any failure fails the target.
+# project's own checks, for release 1.1 and then for the ECO of release
+# 1.2 on its database. Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?= --record -j 10
 
 # The project's own checks run first, because the faults of the sign-off
@@ -319,5 +320,6 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory -f tests/formal/formal.mk FORMAL_DIR=$(BUILD_DIR)/formal \
 	  formal formal-bad formal-witness || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status

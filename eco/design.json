@@ -79,7 +79,8 @@
       "tests/cases/hreset",
       "tests/cases/regs",
       "tests/cases/resets_both",
-      "tests/cases/edge"
+      "tests/cases/edge",
+      "build/prfe_eco/src/tests/cases/refused"
     ],
     "seconds": 40,
     "plusargs": [

@@ -228,3 +228,4 @@ eco-formal-all:
 eco-ci:
 	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_RUNS=regs
 	@$(MAKE) --no-print-directory eco-case
+include eco/formal/formal.mk

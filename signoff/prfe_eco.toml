@@ -297,5 +297,5 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top       = "prfe_refused_tb"
 files     = ["build/prfe_eco/src/tests/bench/prfe_refused_tb.sv"]
-plusargs  = ["+case=refused", "+cases=build/prfe_eco/src/tests/cases"]
+plusargs  = ["+case=refused +cases=build/prfe_eco/src/tests/cases"]
 timescale = "1ns/1ps"
