@@ -554,12 +554,74 @@ loaded from ``in_i`` alone and a tap's low coefficient half cut to 7 bits,
 and induction failed for both, so the congruence assumption does not let a
 changed block through.
 
+Release 1.2 against release 1.1
+===============================
+
+Equivalence ties the ECO netlist to the patch, not to release 1.1, so a
+decode slip in the patch would pass it (design review E1). The proof
+``eco_miter.prove`` in ``eco/formal`` composes two complete copies of the
+register unit and the frame gate, each with its reset synchronizers and its
+unit clock gates through the behavioural clock gate model. One copy is
+release 1.1's RTL from ``rtl/``, renamed with the suffix ``_r11``, and the
+other is the patched copy. The copies share every input, all free after
+the initial reset (the AHB, the frame gate's step inputs and symbols, the
+register unit's other events, ``locked`` and ``idle``), and each copy's
+frame gate events drive its own register unit. The sample clock toggles on
+every solver step and the host clock at free steps. The only assumption is
+the initial reset, both resets low for the first 10 steps.
+
+The claim is that every AHB response, wait state and read value, every
+configuration output and every output of the frame gate are equal in every
+step after the initial reset, apart from the read data of 0x05C and of
+PARAMS.VERSION and the new event. Release 1.1 answers 0x05C with ERROR, so
+the release 1.1 copy is given STATUS (0x034) whenever the shared address is
+0x05C: STATUS ignores writes and takes the same crossing and wait states,
+so every response and wait state of a 0x05C transfer is compared as well.
+The read data of 0x05C and PARAMS are left out by a tag that travels with
+the data through the read registers. A reference of REFUSED, built from
+release 1.1's own missed-frame decision with the cut hold nonzero and
+cleared only by a write of 0x05C, must equal release 1.2's event
+registers and count in every step.
+
+The claim is proved by k-induction in 12 steps with Yices, with 13 shared
+invariants (equal registers in both copies, and registers without a reset
+equal whenever they are read) and four for the new count. The planted
+fault decodes the counters' clears without address bit 2. With the shared
+invariants it fails at step 25 (a write of 0x05C selects FLAGGED's clear in
+release 1.2 only), and with the claims alone at step 27 (a write of 0x058
+clears REFUSED). The witness finds at step 23 a trace in which a frame is
+acquired, cut, a detection refused in the cut hold, and REFUSED reads 1.
+The runs took 53 to 65 s for the proof, 25 to 41 s for each fault run and
+11 s for the witness (folder of the release 1.2 proof, ``eco/formal``).
+
+The proof leaves out the other units, the read selection of 0x05C (the new
+case covers it), tap counts other than 13, a host clock faster than the
+sample clock, scan shift, the clock gate cell, timing and the netlist.
+
+Release 1.2 checks
+==================
+
+``make eco-signoff`` runs the checks above on the ECO's layout and the
+patched copy: the clock check, the view check, the abstract against release
+1.0, power from the workload run on the patched RTL, the four-state reset
+run with a read of REFUSED that must be known and zero, scan shift through
+every chain of the ECO netlist, the SLVT share, the unit benches and review
+tests and the case ``refused`` with its damaged copies (REFUSED's clear
+without address bit 2, FLAGGED's clear likewise, the hold sampled one
+cycle late, and a clear that loses the event of its cycle), and the
+miter above. The faults of its sign-off configuration damage the ECO's own
+files: a slow wire on the ECO's clock leaf, the slow clock root, busier
+nets at full load, idle without gating, a cut in chain 2, SLVT everywhere,
+a moved pin in the abstract, REFUSED without its reset, and REFUSED's
+clear without address bit 2.
+
 Runs
 ====
 
 The table below lists the last runs of these checks and their results. The
 own checks of run r27 ran within ``make signoff`` from a clean checkout of
-commit 9969601.
+commit 9969601, and those of release 1.2 (run r29) within ``make signoff``
+from a clean checkout of commit 1851e11.
 
 .. table:: Runs
 
@@ -589,4 +651,13 @@ commit 9969601.
    ``bench-cases-negative``                    Eleven damaged copies              Each fails, as it must
    Sign-off command, mutants only              RTL after fdcc1bd, both extra      Pass, survivors 17, 92 and 109
                                                benches
+   ``make eco-clock-check``                    ECO views, run r29                 Pass, SS and FF, both modes, means
+                                                                                  within 5.4 ps of release 1.0's
+   ``make eco-power``                          ECO layout, run r29                Pass, 25.614 mW, 1.67%, 29.08%
+   ``make eco-reset``, ``eco-reset-broken``    Patched RTL, run r29               Pass; the copy without REFUSED's reset fails
+   ``make eco-scan-shift``                     ECO netlist, run r29               Pass, 8 chains, 3,994 shifts
+   ``make eco-units``                          Patched copy, run r29              Every case passes
+   ``make eco-case``, ``eco-case-broken``      Patched RTL, run r29               Pass; each of 4 damaged copies fails
+   ``make eco-formal`` and its fault, witness  RTL of 1.1 and 1.2, run r29        Pass; fault fails at steps 25, 27; witness found
+   Faults of the ECO's configuration           Run r29                            10 of 10 turn their check from pass to fail
    ==========================================  =================================  ==================================================

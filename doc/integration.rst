@@ -26,6 +26,14 @@ shape, the supply straps, the modes and the port budgets are those of
 release 1.0, and the mean clock arrival at its registers stays within 8 ps
 of release 1.0's, so the level above keeps the balance that it was given.
 
+Release 1.2 drops into the place of release 1.1 in the same way. It is an
+ECO on release 1.1's layout that adds the REFUSED counter and moves no pin,
+macro or cell, and its clock latency, port budgets and supplies are release
+1.1's (PRFE release 1.2 ECO). Its LEF and Liberty models stand in
+``views/release_1_2``, and its GDS, netlist and SPEF are built in
+``build/prfe_eco``. Firmware tells the two releases apart by
+PARAMS.VERSION, 0x02 for release 1.2.
+
 Pins
 ====
 

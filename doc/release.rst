@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------
-   release.rst    PRFE releases 1.0 and 1.1
+   release.rst    PRFE releases 1.0, 1.1 and 1.2
    ----------------------------------------------------------------------
 
 ==========================
@@ -8,6 +8,116 @@ PRFE releases
 ==========================
 
 .. sectnum::
+
+Release 1.2
+===========
+
+Release 1.2 adds the REFUSED counter at 0x05C and raises the register map
+version to 0x02. REFUSED counts the frames that MISSED counts because
+their detection fell in the cut hold, that is, within 305 slots of a frame
+cut inside a segment (design review B8). The blanking cuts of a classical
+channel on the same fiber are the common cause of such cuts, and the
+count of frames lost to them is what sets the blanking schedule. Release
+1.1 is signed off, and the change is local, so release 1.2 is a functional
+ECO on release 1.1's routed database (PRFE release 1.2 ECO). Its layout is
+the one that ``make signoff`` built from a clean checkout of commit
+1851e11 (run r29), which signed off release 1.1 and release 1.2 in one
+call. Every project check of both releases passed, and the sign-off
+command gave SIGNOFF PASS on both configurations (30 and 31 checks
+passed). ``signoff/pending`` holds no row. The release runs on the same build are runs r29b and r29c.
+The README gives
+every target of release 1.2 with its measured figure and the run that
+made it.
+
+Changes
+-------
+
+The changes below were made, each for the reason given.
+
+.. table:: Changes from release 1.1
+
+   ===================================  ==============================================================
+   Change                               Reason
+   ===================================  ==============================================================
+   REFUSED at 0x05C, RO/WC              Firmware can tell frames lost to the cut hold from frames
+                                        refused because ``rok`` allows no restart. A refused frame
+                                        is counted in MISSED as well, in the same cycle.
+   PARAMS.VERSION 0x02                  The register map has grown, and firmware reads the
+                                        version to know it.
+   Event registered at the gate step    The event is the term that refused the frame, so a detection
+                                        in the hold's last nonzero step is counted (design review
+                                        E2).
+   ===================================  ==============================================================
+
+Every other address, response, wait state, register, stream beat, the
+latency (3,579 cycles) and the interval (8.000 cycles) are unchanged, and
+the miter proof of the register unit and frame gate shows every response,
+wait state, read value and output of release 1.1 kept, apart from the read
+data of 0x05C and PARAMS (PRFE project checks, section Release 1.2
+against release 1.1).
+
+ECO
+---
+
+The patch in ``eco/`` is applied to a copy of release 1.1's sources, which
+is synthesized in full as the equivalence reference. The ECO adds 233
+cells to release 1.1's final database: 35 scan flip-flops, 196 gates from
+three small gate modules synthesized on their own, and two clock leaf
+buffers, one on the ``u_regs`` tree for the count and its write select
+and one on the ``u_sync`` tree for the two event registers. No cell of
+release 1.1 is moved, removed or resized. Filler is taken out under the
+new cells only (1,064 cells) and the gaps beside them are refilled (110
+cells). The new nets and the nets that gained or lost a pin (331) are
+routed again incrementally, and no path failed, so the repair step added
+nothing. The 35 new registers form one stretch of scan chain 2, which has
+1,989 flip-flops.
+
+Frozen table
+------------
+
+The sign-off command's frozen check compared the ECO layout with release
+1.1's final database and found no change of ports, pins, pin order, outline
+or placement, with 233 cells added, none removed, resized or moved, and 363
+nets rerouted. It does not count filler as cells.
+
+Interface
+---------
+
+The pins, the abstract and the clock latency are release 1.1's. The built
+abstract equals release 1.0's in its outline and its 208 pins, and the
+mean clock arrival stays within 8 ps of release 1.0's. Release 1.2's LEF
+and Liberty models are committed in ``views/release_1_2``, beside release
+1.1's in ``views/``.
+
+Open in release 1.2
+-------------------
+
+The items of release 1.1 still hold. The items below are new.
+
+.. table:: Open items of release 1.2
+
+   ==================================  ===============================================================
+   Item                                Reason
+   ==================================  ===============================================================
+   Leading edge of the cut hold        No detection can fall one step before the hold's first
+                                       nonzero step, because that step is the cut step and the gate
+                                       is still locked there. The new case covers the first and last
+                                       nonzero steps and the step after the last.
+   Mutant survivors                    The draw on the patched RTL leaves release 1.1's three
+                                       survivors (``busy_qbuf``, ``first_ram`` and the CORDIC's
+                                       ``any_stage``), none in the changed RTL. ``first_ram`` is
+                                       proved. The other two rest on written arguments and
+                                       partial proofs.
+   Short sample-side reset             A search on the miter found that an ``srst_n`` pulse shorter
+                                       than the specified 20 ns, seen by the host side alone,
+                                       withdraws a request that the sample side still carries out,
+                                       so that the next transfer returns stale read data with OKAY.
+                                       It holds in release 1.1 as well. That resets of the specified
+                                       length rule it out is argued, not proved.
+   Same-cycle clears in the case       The case aims its clears at an event's cycle with two
+                                       latencies measured on the RTL. A wrong value fails the case
+                                       on MISSED's clears, so it cannot pass unseen.
+   ==================================  ===============================================================
 
 Release 1.1
 ===========
@@ -181,6 +291,8 @@ are built and not committed.
    Netlist, SPEF at SS and FF           ``build/prfe/views/``                      ``make views``
    Constraints of both modes            ``build/prfe/views/prfe.*.sdc``            ``make views``
    Power reports (full, idle, partial)  ``build/prfe/power/``                      ``make power``
+   Release 1.2 GDS, netlist, SPEF       ``build/prfe_eco/``                        ``make eco-signoff``
+   Release 1.2 LEF and Liberty          ``views/release_1_2/``                     ``make eco-views``
    Specification and notes              ``doc/``
    ===================================  =========================================  =========================
 
@@ -206,7 +318,10 @@ From a clean checkout, with ``build/`` empty or a link to an empty folder,
 project's own checks (floorplan and scan targets, clock insertion, skew and
 mean arrival, the view check, the abstract against release 1.0, power, the
 four-state reset run, the scan shift, the SLVT share and the formal proofs)
-and the sign-off command with ``--record``. Release 1.0 is rebuilt the same
-way from a checkout of commit e302da9. ``signoff run signoff/prfe.toml --release`` then checks the
-same build as a release. ``make ci`` runs the landing checks. The tools
+and the sign-off command with ``--record``, and then the same for release
+1.2 on release 1.1's database (PRFE release 1.2 ECO, section Rebuilding).
+Release 1.1 is rebuilt from a checkout of commit 9969601, and release 1.0 the same
+way from a checkout of commit e302da9. ``signoff run signoff/prfe.toml --release`` and
+``signoff run signoff/prfe_eco.toml --release`` then check the same build
+as releases 1.1 and 1.2. ``make ci`` runs the landing checks. The tools
 that each step needs are listed in the README and in ``tools/README.rst``.

@@ -63,10 +63,12 @@ The table gives the figures of the ECO's build.
                                     110 added in the gaps beside them
    Nets                             331 changed by the ECO, 363 rerouted by the sign-off
                                     command's count, 0 router markers
-   Leaf ``clkbuf_eco_refused_u_regs``  BUFx12f on ``clknet_leaf_2__0008_``, 33 sinks,
-                                    slew 34.1 ps, arrival 262.7 to 264.2 ps at SS
-   Leaf ``clkbuf_eco_refused_u_sync``  BUFx4 on ``clknet_3_4__f__0007_``, 2 sinks, slew
-                                    14.2 ps, arrival 250.6 ps at SS
+   New ``u_regs`` leaf              ``clkbuf_eco_refused_u_regs``, BUFx12f on
+                                    ``clknet_leaf_2__0008_``, 33 sinks, slew 34.1 ps,
+                                    arrival 262.7 to 264.2 ps at SS
+   New ``u_sync`` leaf              ``clkbuf_eco_refused_u_sync``, BUFx4 on
+                                    ``clknet_3_4__f__0007_``, 2 sinks, slew 14.2 ps,
+                                    arrival 250.6 ps at SS
    Scan chains                      1,954, 1,954, 1,989, 1,955, 1,954, 1,954, 1,955
                                     and 96 flip-flops; the 35 new ones in chain 2
    Worst path through new cells     setup +67.3 ps at ``xfer_rdata[0]``, hold +21.8 ps

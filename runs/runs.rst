@@ -43,6 +43,8 @@ out SRAMs, taps and fillers.
    r26    10:27  final, GDS    21.1     0      8.3       0         0        11,219 um2  f447ef2, synthesis priced for power; 25.594 mW
    r27    12:34  signoff       21.1     0      8.3       0         0        11,219 um2  9969601, make signoff from a clean checkout; SIGNOFF PASS
    r27b   13:28  release       21.1     0      8.3       0         0        11,219 um2  --release on r27's build; SIGNOFF PASS, 31 checks passed
+   r28    15:38  ECO, GDS      20.2     0      8.2       0         0        11,248 um2  release 1.2 ECO on r27's layout; 233 cells added
+   r29    17:59  signoff       21.1     0      8.3       0         0        11,219 um2  1851e11, make signoff, 1.1 and ECO 1.2; SIGNOFF PASS both
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -57,4 +59,6 @@ placement stage alone, and r16 is the frozen RTL through every stage.
 Runs r23 to r24b show the figures of the flow's final stage. Run r25
 shows the netlist without isolation at the clock tree stage (case B of its
 record), and runs r26 to r27b the flow's final stage. Runs r26 and r27
-built the same layout, and r27b is described with r27.
+built the same layout, and r27b is described with r27. Runs r28 and
+r29c show the ECO's final step, and r29 and r29b release 1.1's final
+stage. Runs r29b and r29c are described with r29.
