@@ -157,6 +157,10 @@ placement. The sign-off command does not count filler among the cells
 that it compares, so the table names no filler. Its goals hold the cells
 added to 400 and the cells moved and removed to none.
 
+In run r29 the frozen check found no change of ports, pins, pin order,
+outline or placement, with 233 cells added, none removed, resized or moved,
+and 363 nets rerouted, and the configuration gave SIGNOFF PASS.
+
 The project's checks run on the ECO's files as on release 1.1's: clock
 insertion, skew and mean arrival against release 1.0, the view check, the
 abstract against release 1.0, power from the workload run on the patched
