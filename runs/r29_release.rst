@@ -95,5 +95,17 @@ bench, and left release 1.1's survivors 17 (``busy_qbuf``), 92
 Release runs
 ============
 
-The release runs were started on r29's build at 20:19 UTC, release 1.1's
-first. Their verdicts are added here when they end.
+The release runs followed on r29's build with the lock folder beside the
+clone. Release 1.1's (run r29b, 20:18 to 20:55 UTC) passed, with the
+record compared:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 1145 s
+   PASS  faults       12 of 12 items passed, 727 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS prfe: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.2's release run (run r29c) was started at 20:55 UTC on the same
+build.
