@@ -24,7 +24,8 @@ the one that ``make signoff`` built from a clean checkout of commit
 1851e11 (run r29), which signed off release 1.1 and release 1.2 in one
 call. Every project check of both releases passed, and the sign-off
 command gave SIGNOFF PASS on both configurations (30 and 31 checks
-passed). ``signoff/pending`` holds no row. The release runs on the same build are runs r29b and r29c.
+passed). ``signoff/pending`` holds no row. The release runs on the same build gave SIGNOFF PASS for
+release 1.1 (run r29b, 31 passed) and release 1.2 (run r29c, 32 passed).
 The README gives
 every target of release 1.2 with its measured figure and the run that
 made it.

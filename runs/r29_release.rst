@@ -107,5 +107,14 @@ record compared:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS prfe: 31 passed; not applicable: frozen, antenna, levels
 
-Release 1.2's release run (run r29c) was started at 20:55 UTC on the same
-build.
+Release 1.2's (run r29c, 20:55 to 21:33 UTC) passed as well:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  frozen       5 of 5 items passed, 508 s
+   PASS  mutants      2 of 2 items passed, 518 s
+   PASS  faults       10 of 10 items passed, 581 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS prfe-eco: 32 passed; not applicable: antenna, levels

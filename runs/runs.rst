@@ -46,6 +46,7 @@ out SRAMs, taps and fillers.
    r28    15:38  ECO, GDS      20.2     0      8.2       0         0        11,248 um2  release 1.2 ECO on r27's layout; 233 cells added
    r29    17:59  signoff       21.1     0      8.3       0         0        11,219 um2  1851e11, make signoff, 1.1 and ECO 1.2; SIGNOFF PASS both
    r29b   20:18  release       21.1     0      8.3       0         0        11,219 um2  --release of 1.1 on r29's build; SIGNOFF PASS, 31 passed
+   r29c   20:55  release       20.2     0      8.2       0         0        11,248 um2  --release of 1.2 on r29's build; SIGNOFF PASS, 32 passed
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
