@@ -5,6 +5,9 @@
 DESIGN    := prfe
 BUILD_DIR ?= build/$(DESIGN)
 THREADS   ?= 8
+
+# The sample clock of release 2.0, the 1.25 GHz grade
+SCLK_PERIOD_NS := 0.8
 TOOLS_MK  ?= tools/tools.mk
 
 # Equivalence is proved on the last netlist of the flow, with its chains
@@ -12,7 +15,7 @@ EQUIV_NETLIST := $(BUILD_DIR)/place.v
 
 include $(TOOLS_MK)
 include tests/power/power.mk
-include eco/eco.mk
+include tests/refused.mk
 
 DESIGN_NETLIST ?= $(SYNTH_NETLIST)
 DESIGN_SDC     ?= constraints/$(DESIGN)_func.sdc
@@ -300,9 +303,8 @@ ci:
 # Sign-off
 # ======================================================================
 
-# The whole flow to GDS and views, then the sign-off command and the
-# project's own checks, for release 1.1 and then for the ECO of release
-# 1.2 on its database. Every step runs, and any failure fails the target.
+# The whole flow to GDS and views, then the project's own checks and the
+# sign-off command. Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?= --record -j 10
 
 # The project's own checks run first, because the faults of the sign-off
@@ -314,12 +316,12 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-release || status=1; \
 	$(MAKE) --no-print-directory -j 3 POWER_DIR=$(BUILD_DIR)/power power || status=1; \
-	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks reset-x || status=1; \
+	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks refused-reset || status=1; \
+	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks REFUSED_DIR=$(BUILD_DIR)/refused refused-tests || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/final.v scan-shift || status=1; \
 	python3 tests/checks/slvt_share.py $(BUILD_DIR)/final.v --limit 32 || status=1; \
 	$(MAKE) --no-print-directory -f tests/formal/formal.mk FORMAL_DIR=$(BUILD_DIR)/formal \
 	  formal formal-bad formal-witness || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status

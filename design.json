@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "sclk",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "hclk",
@@ -83,18 +83,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=ppm_plus",
-      "+test=ppm_minus",
-      "+test=idle",
-      "+test=partial",
-      "+test=gaps",
-      "+test=lock",
-      "+test=sreset",
-      "+test=hreset",
-      "+test=regs",
-      "+test=resets_both",
-      "+test=edge"
+      "+test=workload +period_ns=0.8",
+      "+test=ppm_plus +period_ns=0.8",
+      "+test=ppm_minus +period_ns=0.8",
+      "+test=idle +period_ns=0.8",
+      "+test=partial +period_ns=0.8",
+      "+test=gaps +period_ns=0.8",
+      "+test=lock +period_ns=0.8",
+      "+test=sreset +period_ns=0.8",
+      "+test=hreset +period_ns=0.8",
+      "+test=regs +period_ns=0.8",
+      "+test=resets_both +period_ns=0.8",
+      "+test=edge +period_ns=0.8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,7 +6,7 @@
 # Clocks
 # ======================================================================
 
-create_clock -name sclk -period 888.9  [get_ports sclk]
+create_clock -name sclk -period 800.0  [get_ports sclk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 27 [get_clocks sclk]

@@ -71,9 +71,11 @@ def scale_pair(first, second):
     return (first + half) >> shift, (second + half) >> shift
 
 
-def sync(cfg, stream):
+def sync(cfg, stream, steps=None):
+    """Gate events, and the cut hold and issuing cycle of each gate step into steps"""
     frame_slots, miss_limit, corr, turns, cut = settings(cfg)
     events = []
+    step = -1
     locked = False
     position = 0
     misses = 0
@@ -120,6 +122,10 @@ def sync(cfg, stream):
         miss_blocked = miss_hold > 0
         if miss_blocked:
             miss_hold -= 1
+        step += 1
+        hold = cut_hold
+        if steps is not None:
+            steps.append({'hold': hold, 'issue': beat.get('issue')})
         cut_blocked = cut_hold > 0
         if cut_blocked:
             cut_hold -= 1
@@ -138,12 +144,14 @@ def sync(cfg, stream):
         if not locked:
             if not (found and peak):
                 continue
+            # A miss in the cut hold is also counted as refused
             if not segment[newest]['rok'] or cut_blocked:
                 if not miss_blocked:
-                    events.append({'kind': 'event', 'name': 'missed'})
+                    events.append({'kind': 'event', 'name': 'missed', 'refused': cut_blocked,
+                                   'hold': hold, 'step': step})
                     miss_hold = MISS_HOLD
                 continue
-            events.append({'kind': 'event', 'name': 'acquired'})
+            events.append({'kind': 'event', 'name': 'acquired', 'step': step})
             locked = True
             acquired = True
             position = 0

@@ -44,6 +44,8 @@ def counters(events, beats):
         for name, kind in EVENT_COUNTERS.items():
             if event["name"] == kind:
                 counts[name] += 1
+    counts["REFUSED"] = sum(1 for event in events
+                            if event.get("kind") == "event" and event.get("refused"))
     counts["SYMBOLS"] = len(beats)
     counts["FLAGGED"] = sum(1 for beat in beats if beat["tdata"] & FLAG_BITS)
     return counts

@@ -83,6 +83,7 @@ module prfe #(
   logic locked;
   logic ev_acquired;
   logic ev_missed;
+  logic ev_refused;
   logic ev_lock_lost;
   logic ev_preamble_miss;
   logic ev_gap;
@@ -245,6 +246,7 @@ module prfe #(
     .locked           (locked),
     .ev_acquired      (ev_acquired),
     .ev_missed        (ev_missed),
+    .ev_refused       (ev_refused),
     .ev_lock_lost     (ev_lock_lost),
     .ev_preamble_miss (ev_preamble_miss),
     .ev_gap           (ev_gap),
@@ -405,6 +407,7 @@ module prfe #(
     .idle             (idle),
     .ev_acquired      (ev_acquired),
     .ev_missed        (ev_missed),
+    .ev_refused       (ev_refused),
     .ev_lock_lost     (ev_lock_lost),
     .ev_preamble_miss (ev_preamble_miss),
     .ev_gap           (ev_gap),

@@ -21,6 +21,6 @@ package prfe_pkg;
 
   // Register block identity
   localparam logic [31:0] ID_VALUE      = 32'h5052_4645;
-  localparam logic [7:0]  VERSION_VALUE = 8'h01;
+  localparam logic [7:0]  VERSION_VALUE = 8'h02;
 
 endpackage

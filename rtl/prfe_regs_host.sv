@@ -40,7 +40,7 @@ module prfe_regs_host #(
   localparam logic [9:0] WORD_CFG_LO  = 10'h004;
   localparam logic [9:0] WORD_CFG_HI  = 10'h00D;
   localparam logic [9:0] WORD_CNT_LO  = 10'h010;
-  localparam logic [9:0] WORD_CNT_HI  = 10'h016;
+  localparam logic [9:0] WORD_CNT_HI  = 10'h017;
   localparam logic [9:0] WORD_COEF_LO = 10'h040;
   localparam logic [9:0] WORD_COEF_HI = 10'h040 + 10'(RRC_TAPS - 1);
 

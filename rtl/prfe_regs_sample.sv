@@ -29,6 +29,7 @@ module prfe_regs_sample #(
   input  logic                   idle,
   input  logic                   ev_acquired,
   input  logic                   ev_missed,
+  input  logic                   ev_refused,
   input  logic                   ev_lock_lost,
   input  logic                   ev_preamble_miss,
   input  logic                   ev_gap,
@@ -55,7 +56,7 @@ module prfe_regs_sample #(
   localparam logic [9:0] WORD_CNT_LO    = 10'h010;
   localparam logic [9:0] WORD_COEF_LO   = 10'h040;
 
-  localparam int COUNTERS = 7;
+  localparam int COUNTERS = 8;
 
   // KP = 20 and KI = 14, as the timing unit defines them. Keep this value
   // equal to the reset value in the timing unit's section.
@@ -233,11 +234,15 @@ module prfe_regs_sample #(
   // ====================================================================
 
   // A write clears the counter and keeps an event of the same cycle.
-  logic [COUNTERS-1:0] events;
+  // A refused frame is also a missed one, so the gate request needs no
+  // term for REFUSED's event.
+  logic [COUNTERS-2:0] events;
+  logic [COUNTERS-1:0] counted;
   logic [31:0]         count_q [COUNTERS];
 
-  assign events = {ev_flagged, ev_symbol, ev_gap, ev_preamble_miss,
-                   ev_lock_lost, ev_missed, ev_acquired};
+  assign events  = {ev_flagged, ev_symbol, ev_gap, ev_preamble_miss,
+                    ev_lock_lost, ev_missed, ev_acquired};
+  assign counted = {ev_refused, events};
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_count
     always_ff @(posedge clk) begin
@@ -245,9 +250,9 @@ module prfe_regs_sample #(
         count_q[k] <= 32'h0000_0000;
       end
       else if (count_write[k]) begin
-        count_q[k] <= 32'(events[k]);
+        count_q[k] <= 32'(counted[k]);
       end
-      else if (events[k]) begin
+      else if (counted[k]) begin
         count_q[k] <= count_q[k] + 32'd1;
       end
     end

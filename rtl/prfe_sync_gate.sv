@@ -28,6 +28,7 @@ module prfe_sync_gate (
   output logic        locked,
   output logic        ev_acquired,
   output logic        ev_missed,
+  output logic        ev_refused,
   output logic        ev_lock_lost,
   output logic        ev_preamble_miss,
   output logic        ev_gap,
@@ -64,6 +65,7 @@ module prfe_sync_gate (
   logic        detection;
   logic        acquire;
   logic        missed;
+  logic        refused;
   logic        boundary;
   logic        boundary_end;
   logic        preamble_miss;
@@ -85,6 +87,7 @@ module prfe_sync_gate (
   assign restart_ok    = step_rok && (cut_hold == 9'd0);
   assign acquire       = searching && detection && restart_ok && fwd_free;
   assign missed        = searching && detection && !(restart_ok && fwd_free) && (miss_hold == 6'd0);
+  assign refused       = missed && (cut_hold != 9'd0);
   assign boundary      = framed && (position == 13'd0);
   assign boundary_end  = boundary && !step_found && step_reach;
   assign preamble_miss = boundary && !step_found && !step_reach;
@@ -186,6 +189,7 @@ module prfe_sync_gate (
   logic [31:0] gate_symbol;
   logic        gate_acquired;
   logic        gate_missed;
+  logic        gate_refused;
   logic        gate_lock_lost;
   logic        gate_preamble_miss;
   logic        gate_gap;
@@ -197,6 +201,7 @@ module prfe_sync_gate (
       gate_quantum       <= 1'b0;
       gate_acquired      <= 1'b0;
       gate_missed        <= 1'b0;
+      gate_refused       <= 1'b0;
       gate_lock_lost     <= 1'b0;
       gate_preamble_miss <= 1'b0;
       gate_gap           <= 1'b0;
@@ -206,6 +211,7 @@ module prfe_sync_gate (
       gate_quantum       <= emit && !emit_ref;
       gate_acquired      <= acquire;
       gate_missed        <= missed;
+      gate_refused       <= refused;
       gate_lock_lost     <= lose;
       gate_preamble_miss <= preamble_miss;
       gate_gap           <= gap;
@@ -273,6 +279,7 @@ module prfe_sync_gate (
       qsym_valid       <= 1'b0;
       ev_acquired      <= 1'b0;
       ev_missed        <= 1'b0;
+      ev_refused       <= 1'b0;
       ev_lock_lost     <= 1'b0;
       ev_preamble_miss <= 1'b0;
       ev_gap           <= 1'b0;
@@ -282,6 +289,7 @@ module prfe_sync_gate (
       qsym_valid       <= gate_quantum;
       ev_acquired      <= gate_acquired;
       ev_missed        <= gate_missed;
+      ev_refused       <= gate_refused;
       ev_lock_lost     <= gate_lock_lost;
       ev_preamble_miss <= gate_preamble_miss;
       ev_gap           <= gate_gap;
@@ -300,6 +308,8 @@ module prfe_sync_gate (
     end
   end
 
+  // A refused frame is also a missed one, so its event registers need
+  // no term of their own here
   assign busy = gate_ref || gate_quantum || gate_acquired || gate_missed
              || gate_lock_lost || gate_preamble_miss || gate_gap || gate_frame_end
              || ref_valid || qsym_valid || ev_acquired || ev_missed || ev_lock_lost

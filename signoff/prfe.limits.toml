@@ -17,10 +17,11 @@ top_supply_layer = "M9"
 # Clocks
 # ----------------------------------------------------------------------
 
+# Release 2.0, the 1.25 GHz grade
 [[timing.clock]]
 name           = "sclk"
 modes          = ["func"]
-period_ns      = 0.8889
+period_ns      = 0.8
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

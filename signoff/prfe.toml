@@ -243,6 +243,19 @@ command = "make check-lef-release"
 says    = "LEF-RELEASE FAIL"
 needs   = ["build/prfe/views/prfe.lef"]
 
+# REFUSED without its reset reads unknown after the power-up reset
+[[fault]]
+patch   = "tests/faults/refused_reset.patch"
+command = "make CHECK_DIR=build/prfe/checks refused-reset"
+says    = "RESET-X FAIL"
+
+# REFUSED's clear decoded without address bit 2, so that a write of
+# FLAGGED clears it too
+[[fault]]
+patch   = "tests/faults/refused_decode.patch"
+command = "make REFUSED_DIR=build/prfe/refused refused-bench"
+says    = "BENCH FAIL"
+
 # A failing unit case that no pending row covers, and a pending row whose
 # cases pass, must each fail the comparison with signoff/pending
 [[fault]]
@@ -267,7 +280,7 @@ says    = "passes or did not run"
 top       = "prfe_tb"
 files     = ["tb/prfe_tb.sv"]
 inc       = ["tb"]
-plusargs  = ["+test=preamble_echo"]
+plusargs  = ["+test=preamble_echo +period_ns=0.8"]
 timescale = "1ns/1ps"
 
 # Runs beyond the main bench's list go to a bench of their own, which drives
@@ -276,5 +289,14 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top       = "prfe_case_tb"
 files     = ["tests/bench/prfe_case_tb.sv"]
-plusargs  = ["+case=eos_twice"]
+plusargs  = ["+case=eos_twice +period_ns=0.8"]
+timescale = "1ns/1ps"
+
+# The REFUSED case: detections at the cut hold's edges, REFUSED and MISSED
+# at different counts with every counter written and read, clears with an
+# event in the same cycle, a reset in mid-count and the register map
+[[extra_bench]]
+top       = "prfe_refused_tb"
+files     = ["tests/bench/prfe_refused_tb.sv"]
+plusargs  = ["+case=refused +period_ns=0.8"]
 timescale = "1ns/1ps"

@@ -28,7 +28,7 @@ localparam logic [11:0] REG_FLAGGED   = 12'h058;
 localparam logic [11:0] REG_COEF      = 12'h100;
 
 localparam logic [31:0] ID_VALUE      = 32'h5052_4645;
-localparam logic [7:0]  VERSION_VALUE = 8'h01;
+localparam logic [7:0]  VERSION_VALUE = 8'h02;
 
 localparam int STATUS_LOCKED = 0;
 localparam int STATUS_IDLE   = 1;

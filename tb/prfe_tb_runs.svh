@@ -426,10 +426,10 @@ endfunction
 // Register map
 // ======================================================================
 
-localparam int UNMAPPED = 12;
+localparam int UNMAPPED = 11;
 
 localparam logic [11:0] UNMAPPED_ADDR [UNMAPPED] = '{
-  12'h008, 12'h00C, 12'h038, 12'h03C, 12'h05C, 12'h060,
+  12'h008, 12'h00C, 12'h038, 12'h03C, 12'h060,
   12'h0FC, 12'h200, 12'h400, 12'h800, 12'hFFC, 12'h0A0
 };
 

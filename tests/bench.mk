@@ -8,7 +8,7 @@ PYTHON      ?= python3
 VERILATOR   ?= verilator
 BENCH_DIR   ?= build/bench
 BENCH_JOBS  ?= 4
-PERIOD_NS   ?= 0.8889
+PERIOD_NS   ?= 0.8
 
 BENCH_RUNS  := workload ppm_plus ppm_minus idle partial gaps lock \
                sreset hreset regs resets_both edge preamble_echo

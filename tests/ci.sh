@@ -33,8 +33,8 @@ check mutants signoff run signoff/prfe.toml --only mutants,coverage --out build/
 check units make -j4 -f tests/units.mk unit-check UNIT_DIR=build/ci/units
 check pending-broken make -f tests/units.mk pending-check-broken UNIT_DIR=build/ci/units
 
-# Release 1.2: the regs run and the REFUSED case on the patched RTL
-check eco make eco-ci
+# The REFUSED case on its own bench, against its generator
+check refused make refused-data refused-bench REFUSED_DIR=build/ci/refused
 
 # Flow through global placement
 check flow make place

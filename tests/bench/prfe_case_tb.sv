@@ -120,7 +120,7 @@ module prfe_case_tb;
   // ====================================================================
 
   string        case_name;
-  real          period_ns = 0.8889;
+  real          period_ns = 0.8;
   int           errors = 0;
   string        last_error;
 

@@ -7,12 +7,12 @@ BUILD_DIR       ?= build/prfe
 DESIGN_SDC      ?= constraints/prfe_func.sdc
 POWER_DIR       ?= build/power
 POWER_SIM_MK    ?= tools/power.mk
-POWER_PERIOD_NS := 0.8889
+POWER_PERIOD_NS := 0.8
 POWER_RUNS      := workload idle partial
 POWER_TIMER     ?= openroad -exit -no_init -no_splash
 
 # Half the sclk period, rounded up: the longest time without an event
-POWER_EDGE_PS   := 445
+POWER_EDGE_PS   := 400
 
 # Limits of the statement of work, section Targets, in percent of the
 # standard-cell power at full load
@@ -20,8 +20,8 @@ POWER_IDLE_LIMIT    := 14
 POWER_PARTIAL_LIMIT := 40
 
 # Limit on the standard-cell power at full load, in mW: the target of
-# release 1.1 (release 1.0 had 28.764 mW)
-POWER_FULL_LIMIT_MW := 27.3
+# release 2.0 at 1.25 GHz (release 1.2 had 25.614 mW at 1.125 GHz)
+POWER_FULL_LIMIT_MW := 30.0
 
 .PHONY: power power-broken power-force
 

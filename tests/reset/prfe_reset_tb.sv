@@ -17,6 +17,7 @@ module prfe_reset_tb #(
   localparam real HCLK_PERIOD_NS = 2.5;
 
   localparam logic [11:0] STATUS_ADDR   = 12'h034;
+  localparam logic [11:0] REFUSED_ADDR  = 12'h05C;
   localparam logic [1:0]  HTRANS_IDLE   = 2'b00;
   localparam logic [1:0]  HTRANS_NONSEQ = 2'b10;
   localparam logic [2:0]  HSIZE_WORD    = 3'b010;
@@ -179,14 +180,12 @@ module prfe_reset_tb #(
   end
 
   // ====================================================================
-  // STATUS read
+  // Register reads
   // ====================================================================
 
-  initial begin
+  task automatic read_after_reset(input logic [11:0] address, input string name,
+                                  output logic [31:0] data);
     int waits;
-
-    wait (watch_bus && watch_stream);
-    repeat (READ_DELAY) @(negedge hclk);
 
     // Address phase, once the bus is ready
     waits = 0;
@@ -195,11 +194,11 @@ module prfe_reset_tb #(
       waits++;
     end
     if (ahb_hreadyout !== 1'b1) begin
-      problem($sformatf("bus not ready for the STATUS read after %0d cycles", waits));
+      problem($sformatf("bus not ready for the %s read after %0d cycles", name, waits));
     end
     ahb_hsel   = 1'b1;
     ahb_htrans = HTRANS_NONSEQ;
-    ahb_haddr  = STATUS_ADDR;
+    ahb_haddr  = address;
     ahb_hwrite = 1'b0;
     ahb_hsize  = HSIZE_WORD;
 
@@ -214,18 +213,33 @@ module prfe_reset_tb #(
       waits++;
     end
 
+    data = ahb_hrdata;
     if (ahb_hreadyout !== 1'b1) begin
-      problem($sformatf("STATUS read not ended after %0d wait states (ahb_hreadyout %b)",
-                        waits, ahb_hreadyout));
+      problem($sformatf("%s read not ended after %0d wait states (ahb_hreadyout %b)",
+                        name, waits, ahb_hreadyout));
     end
     else if (ahb_hresp !== 1'b0) begin
-      problem($sformatf("STATUS read ended with ahb_hresp %b", ahb_hresp));
+      problem($sformatf("%s read ended with ahb_hresp %b", name, ahb_hresp));
     end
     else if ($isunknown(ahb_hrdata)) begin
-      problem($sformatf("STATUS read returned unknown bits: ahb_hrdata %b", ahb_hrdata));
+      problem($sformatf("%s read returned unknown bits: ahb_hrdata %b", name, ahb_hrdata));
     end
     else begin
-      $display("STATUS read 0x%08h after %0d wait states", ahb_hrdata, waits);
+      $display("%s read 0x%08h after %0d wait states", name, ahb_hrdata, waits);
+    end
+    @(negedge hclk);
+  endtask
+
+  // STATUS, and REFUSED, which must read a known 0
+  initial begin
+    logic [31:0] data;
+
+    wait (watch_bus && watch_stream);
+    repeat (READ_DELAY) @(negedge hclk);
+    read_after_reset(STATUS_ADDR, "STATUS", data);
+    read_after_reset(REFUSED_ADDR, "REFUSED", data);
+    if (data !== 32'h0 && !$isunknown(data)) begin
+      problem($sformatf("REFUSED reads 0x%08h after reset", data));
     end
 
     repeat (WATCH_CYCLES) @(negedge sclk);

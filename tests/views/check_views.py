@@ -34,11 +34,11 @@ TOLERANCE_SHARE = 0.01
 
 # A model that is pessimistic only takes margin from the level above and
 # hides no failure there, so it may be off on the safe side by up to 2% of
-# the port's clock period (17.8 ps on sclk, 50 ps on hclk). The model's
+# the port's clock period (16 ps on sclk, 50 ps on hclk). The model's
 # tables interpolate in input slew, which put the setup of some AHB inputs
 # 5 to 13 ps on the safe side at SS.
 PESSIMISM_SHARE = 0.02
-PERIODS_PS = {"sclk": 888.9, "hclk": 2500.0}
+PERIODS_PS = {"sclk": 800.0, "hclk": 2500.0}
 
 # Sign of a safe gap (model less flat) for each figure
 SAFE_SIGN = {"setup": 1, "hold": 1, "late": 1, "early": -1}

@@ -101,7 +101,7 @@ module tb_regs;
   logic [RRC_TAPS*16-1:0] cfg_coef;
 
   logic       locked;
-  logic [6:0] events;
+  logic [7:0] events;
 
   prfe_clkctl u_clkctl (
     .sclk        (sclk),
@@ -169,6 +169,7 @@ module tb_regs;
     .ev_gap           (events[4]),
     .ev_symbol        (events[5]),
     .ev_flagged       (events[6]),
+    .ev_refused       (events[7]),
     .busy             (busy_regs)
   );
 
@@ -218,6 +219,7 @@ module tb_regs;
     add_reg("GAPS",      'h14, 32'h0000_0000, 32'h0000_0000, 1);
     add_reg("SYMBOLS",   'h15, 32'h0000_0000, 32'h0000_0000, 1);
     add_reg("FLAGGED",   'h16, 32'h0000_0000, 32'h0000_0000, 1);
+    add_reg("REFUSED",   'h17, 32'h0000_0000, 32'h0000_0000, 1);
     for (int k = 0; k < RRC_TAPS; k++) begin
       add_reg($sformatf("COEF%0d", k), 'h40 + k, 32'h0000_0000, 32'h0000_FFFF, 0);
     end
@@ -430,19 +432,19 @@ module tb_regs;
 
   // Each source fires with a probability of rate/256 per sclk cycle
   int          event_rate = 0;
-  int          event_count [7];
+  int          event_count [8];
   bit          event_on_capture = 1'b0;
   int          event_offset = 0;
   logic [9:0]  event_word;
-  logic [6:0]  event_pulse = '0;
+  logic [7:0]  event_pulse = '0;
 
   // Directed events are placed around the clearing write: offset 0 is
   // the cycle before it, 1 the cycle in which it executes, 2 the one after.
   always @(posedge sclk) begin
-    logic [6:0] next;
+    logic [7:0] next;
     bit         hit;
     next = '0;
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 8; k++) begin
       if (event_rate > 0 && ($urandom() % 256) < event_rate) begin
         next[k] = 1'b1;
       end
@@ -458,11 +460,15 @@ module tb_regs;
       end
     end
     next = next | event_pulse;
+
+    // A refused frame is also a missed one, as the frame gate reports it,
+    // and the register block's clock request counts on that
+    next[1] = next[1] || next[7];
     if (srst_s) begin
       next = '0;
     end
     events <= next;
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 8; k++) begin
       if (next[k]) begin
         event_count[k]++;
       end
@@ -571,7 +577,7 @@ module tb_regs;
   endtask
 
   task automatic test_errors();
-    int unmapped [] = '{'h008, 'h00C, 'h038, 'h03C, 'h05C, 'h0FC,
+    int unmapped [] = '{'h008, 'h00C, 'h038, 'h03C, 'h060, 'h0FC,
                         'h100 + 4 * RRC_TAPS, 'h1FC, 'h800, 'hFFC};
     foreach (unmapped[i]) begin
       expect_error(mk(0, unmapped[i]), $sformatf("read unmapped 0x%03x", unmapped[i]));
@@ -691,20 +697,20 @@ module tb_regs;
         write_ok(int'(regs[i].word) * 4, $urandom());
       end
     end
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 8; k++) begin
       event_count[k] = 0;
     end
     event_rate = 96;
     repeat (3000) @(posedge sclk);
     events_quiet();
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 8; k++) begin
       read_expect(('h10 + k) * 4, event_count[k], $sformatf("counter %0d after events", k));
     end
 
     // Reads while events arrive: never below the last read, never above the source
     event_rate = 128;
     for (int n = 0; n < 20; n++) begin
-      int k = $urandom_range(6, 0);
+      int k = $urandom_range(7, 0);
       int lowest = event_count[k];
       ahb_read(('h10 + k) * 4, r);
       checks++;
@@ -716,7 +722,7 @@ module tb_regs;
     events_quiet();
 
     // Clearing write against an event before, in and after the clearing cycle
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 8; k++) begin
       for (int offset = 0; offset < 3; offset++) begin
         int want;
         write_ok(('h10 + k) * 4, 0);
@@ -740,10 +746,10 @@ module tb_regs;
     event_count[5] = 0;
     event_rate = 0;
     repeat (3) begin
-      event_pulse = 7'b010_0000;
+      event_pulse = 8'b0010_0000;
       @(posedge sclk);
       #(SKEW);
-      event_pulse = 7'b000_0000;
+      event_pulse = 8'b0000_0000;
       @(posedge sclk);
       #(SKEW);
     end

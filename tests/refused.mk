@@ -1,58 +1,33 @@
 # ----------------------------------------------------------------------
-# tests.mk    Release 1.2 testbench runs on the patched copy
+# refused.mk    The REFUSED case, its damaged copies and its reset check
 # ----------------------------------------------------------------------
 
-# The eco- targets are called from the repository and make every run
-# inside the copy, with its files in ECO_TESTS. The refused- targets are
-# what they call there, since the copy's Makefile includes this file too.
-ECO_TESTS ?= $(ECO_ABS)/tests
-PERIOD_NS ?= 0.8889
+# The case runs on its own bench, at the grade's sample clock
+REFUSED_PERIOD_NS ?= $(SCLK_PERIOD_NS)
 
-ECO_TESTS_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD_DIR=$(ECO_ABS) \
-                   ECO_TESTS=$(ECO_TESTS) CHECK_DIR=$(ECO_TESTS)/checks
+.PHONY: refused-tests refused-data refused-bench refused-broken refused-broken-build \
+        refused-reset refused-reset-broken
 
-# The locked runs, as design.json lists them
-ECO_BENCH_RUNS = $(shell python3 -c 'import json; \
-                   print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Every step runs, and any failure fails the group
+refused-tests:
+	@status=0; \
+	$(MAKE) --no-print-directory refused-data || status=1; \
+	$(MAKE) --no-print-directory refused-bench || status=1; \
+	$(MAKE) --no-print-directory refused-broken || status=1; \
+	$(MAKE) --no-print-directory refused-reset-broken || status=1; \
+	exit $$status
 
-.PHONY: eco-bench eco-units eco-case eco-case-data eco-case-broken eco-reset eco-reset-broken \
-        refused-data refused-bench refused-broken refused-broken-build refused-reset-broken
-
-# ======================================================================
-# Runs from the repository
-# ======================================================================
-
-eco-bench: eco-src
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/bench.mk bench \
-	  BENCH_DIR=$(ECO_TESTS)/bench BENCH_RUNS="$(ECO_BENCH_RUNS)" PERIOD_NS=$(PERIOD_NS)
-
-eco-units: eco-src
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/units.mk unit-check UNIT_DIR=$(ECO_TESTS)/unit
-
-eco-case: eco-src
-	@$(ECO_TESTS_MAKE) refused-data refused-bench
-
-# The case's files are written by its generator on the copy's model, and
-# committed under eco/new
-eco-case-data: eco-src
-	@cd $(ECO_SRC) && python3 tests/cases/generate_refused.py --out $(abspath eco/new/tests/cases)
-
-eco-case-broken: eco-src
-	@$(ECO_TESTS_MAKE) refused-broken
-
-eco-reset: eco-src
-	@$(ECO_TESTS_MAKE) reset-x
-	@grep '^REFUSED read 0x00000000' $(ECO_TESTS)/checks/reset_x.log \
-	  || { echo "eco-reset: no read of REFUSED as 0 in the log"; exit 1; }
-
-eco-reset-broken: eco-src
-	@$(ECO_TESTS_MAKE) refused-reset-broken
+# The four-state reset run reads REFUSED as 0
+refused-reset:
+	@$(MAKE) --no-print-directory reset-x
+	@grep '^REFUSED read 0x00000000' $(CHECK_DIR)/reset_x.log \
+	  || { echo "refused-reset: no read of REFUSED as 0 in the log"; exit 1; }
 
 # ======================================================================
-# Refused case, inside the copy
+# Refused case
 # ======================================================================
 
-REFUSED_DIR   = $(ECO_TESTS)/refused
+REFUSED_DIR  ?= $(BUILD_DIR)/refused
 REFUSED_BENCH = tests/bench/prfe_refused_tb.sv
 REFUSED_RAMS  = fakeram7_256x34 fakeram7_256x32 fakeram_256x64
 REFUSED_KIT   = $(foreach ram,$(REFUSED_RAMS),$(REFUSED_DIR)/kit/$(ram).v) \
@@ -77,7 +52,7 @@ define refused_verdict
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
 endef
 
-# The committed case against the generator and the model of the copy
+# The committed case against its generator and the model
 refused-data:
 	@rm -rf $(REFUSED_DIR)/data
 	@python3 tests/cases/generate_refused.py --out $(REFUSED_DIR)/data
@@ -90,13 +65,13 @@ $(REFUSED_DIR)/kit/%.v: tests/bench.mk
 refused-bench: $(REFUSED_KIT)
 	$(call refused_build,rtl,$(REFUSED_DIR)/bench)
 	@start=$$(date +%s.%N); \
-	  $(REFUSED_DIR)/bench/obj/Vprfe_refused_tb +case=refused +period_ns=$(PERIOD_NS) \
+	  $(REFUSED_DIR)/bench/obj/Vprfe_refused_tb +case=refused +period_ns=$(REFUSED_PERIOD_NS) \
 	    > $(REFUSED_DIR)/bench/run.log 2>&1; \
 	  status=$$?; \
 	  $(call refused_verdict,refused,$(REFUSED_DIR)/bench/run.log)
 
 # ======================================================================
-# Damaged copies of the patched RTL
+# Damaged copies of the RTL
 # ======================================================================
 
 # Each fault must make the case fail on an error that names the counter
@@ -120,7 +95,7 @@ refused-broken: $(REFUSED_KIT)
 	  fi; \
 	  $(MAKE) --no-print-directory refused-broken-build REFUSED_BROKEN=$$folder \
 	    > $$folder/make.log 2>&1 || { tail -n 20 $$folder/make.log; exit 1; }; \
-	  $$folder/obj/Vprfe_refused_tb +case=refused +period_ns=$(PERIOD_NS) > $$folder/run.log 2>&1; \
+	  $$folder/obj/Vprfe_refused_tb +case=refused +period_ns=$(REFUSED_PERIOD_NS) > $$folder/run.log 2>&1; \
 	  if grep -q '^BENCH PASS' $$folder/run.log || ! grep -q "ERROR.*$$counter" $$folder/run.log; then \
 	    echo "refused-broken: $$name did not fail on $$counter"; \
 	    status=1; \
