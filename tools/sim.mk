@@ -138,7 +138,7 @@ $(ACTIVITY_VCD): design.json $(RTL_FILES) tb/prfe_tb.sv $(wildcard tb/*.svh) \
 	@rm -f $@ $@.part
 	@$(SIM) sim --threads 1 --build-threads $(SIM_THREADS) --no-assert \
 	  $(foreach model,$(ACTIVITY_MODELS),-v $(model)) -Itb $(RTL_FILES) tb/prfe_tb.sv \
-	  --top prfe_tb +test=workload -vcd $@.part > $(ACTIVITY_LOG) 2>&1; \
+	  --top prfe_tb +test=workload +period_ns=$(SCLK_PERIOD_NS) -vcd $@.part > $(ACTIVITY_LOG) 2>&1; \
 	  status=$$?; \
 	  if test $$status -ne 0 || ! grep -q '^BENCH PASS' $(ACTIVITY_LOG); then \
 	    grep -m 8 'ERROR' $(ACTIVITY_LOG); tail -n 4 $(ACTIVITY_LOG); \
