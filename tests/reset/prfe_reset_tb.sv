@@ -13,7 +13,7 @@ module prfe_reset_tb #(
   parameter real TIMEOUT_NS     = 5000.0
 );
 
-  localparam real SCLK_PERIOD_NS = 0.8889;
+  localparam real SCLK_PERIOD_NS = 0.8;
   localparam real HCLK_PERIOD_NS = 2.5;
 
   localparam logic [11:0] STATUS_ADDR   = 12'h034;

@@ -8,8 +8,13 @@ module tb_regs;
 
   import prfe_pkg::*;
 
-  localparam int RRC_TAPS   = 17;
-  localparam int WAIT_LIMIT = 16;
+  localparam int RRC_TAPS = 17;
+
+  // Wait-state bounds of a sample-domain access, from the Bus interface
+  // section of the PRFE interface specification: crossing free, directly
+  // after another access, and meeting a reset or a request left in flight by it
+  localparam int    WAIT_LIMIT [3] = '{7, 10, 15};
+  localparam string WAIT_CASE  [3] = '{"free", "after", "reset"};
 
   // Reset lengths under test, as the specification states them
   localparam realtime SRST_MIN   = 20.0;
@@ -22,29 +27,71 @@ module tb_regs;
   // Clocks
   // ====================================================================
 
-  logic sclk = 1'b0;
-  logic hclk = 1'b0;
-  real  hclk_offset;
+  logic    sclk = 1'b0;
+  logic    hclk = 1'b0;
+  real     period_ns = 0.8;
+  int      period_ps;
+  realtime sclk_high;
+  realtime sclk_low;
+  int      sclk_start_ps;
+  int      hclk_offset_ps;
+  int      hclk_phase_ps;
+  int      edge_grid_ps;
+  bit      edges_meet;
 
-  initial begin
-    hclk_offset = real'($urandom_range(2499, 1)) / 1000.0;
-    #(hclk_offset);
-    forever begin
-      hclk = 1'b1;
-      #1.25;
-      hclk = 1'b0;
-      #1.25;
+  function automatic int gcd(int a, int b);
+    while (b != 0) begin
+      int r = a % b;
+      a = b;
+      b = r;
     end
-  end
+    return a;
+  endfunction
 
-  // 888.9 ps, as 444 ps high and 445 ps low
+  // Both start phases are drawn from the seed, each over a whole period.
+  // The halves are whole picoseconds, so the period is exact.
   initial begin
-    forever begin
-      sclk = 1'b1;
-      #0.444;
-      sclk = 1'b0;
-      #0.445;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps      = $rtoi(period_ns * 1000.0 + 0.5);
+    sclk_high      = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    sclk_low       = real'(period_ps) / 1000.0 - sclk_high;
+    sclk_start_ps  = $urandom_range(period_ps, 1);
+    hclk_offset_ps = $urandom_range(2500, 1);
+
+    // An hclk edge meets an sclk edge only when the phase is a multiple of
+    // the step common to both clocks (100 ps at 0.8 ns, 1 ps at 0.8889 ns).
+    // One seed in four is moved onto that step, because a uniform draw
+    // would almost never meet it at 0.8 ns.
+    edge_grid_ps = gcd(gcd(2500, period_ps), $rtoi(sclk_high * 1000.0 + 0.5));
+    if ($urandom_range(3, 0) == 0) begin
+      hclk_offset_ps -= ((hclk_offset_ps - sclk_start_ps) % edge_grid_ps + edge_grid_ps)
+                        % edge_grid_ps;
+      if (hclk_offset_ps < 1) begin
+        hclk_offset_ps += 2500;
+      end
     end
+    hclk_phase_ps = ((hclk_offset_ps - sclk_start_ps) % period_ps + period_ps) % period_ps;
+    edges_meet    = (hclk_phase_ps % edge_grid_ps) == 0;
+    fork
+      begin
+        #(real'(sclk_start_ps) / 1000.0);
+        forever begin
+          sclk = 1'b1;
+          #(sclk_high);
+          sclk = 1'b0;
+          #(sclk_low);
+        end
+      end
+      begin
+        #(real'(hclk_offset_ps) / 1000.0);
+        forever begin
+          hclk = 1'b1;
+          #1.25;
+          hclk = 1'b0;
+          #1.25;
+        end
+      end
+    join_none
   end
 
   // ====================================================================
@@ -190,6 +237,7 @@ module tb_regs;
   int          errors = 0;
   int          checks = 0;
   int          max_waits = 0;
+  int          max_case_waits [3] = '{0, 0, 0};
 
   function automatic void add_reg(string name, int word, logic [31:0] reset,
                                   logic [31:0] mask, bit counter);
@@ -290,7 +338,22 @@ module tb_regs;
     int          waits;
     bit          saw_srst_h;
     bit          saw_hreset;
+    bit          crossing_busy;
+    bit          after_hreset;
   } result_t;
+
+  // A request launched before hresetn completes after it. The crossing
+  // counts as left busy by the reset until it is seen free again.
+  bit hreset_in_flight = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hreset_in_flight <= 1'b1;
+    end
+    else if (u_regs.u_host.xfer_free) begin
+      hreset_in_flight <= 1'b0;
+    end
+  end
 
   task automatic step();
     @(posedge hclk);
@@ -326,10 +389,14 @@ module tb_regs;
 
     for (int i = 0; i < n; i++) begin
       result_t r;
-      r.saw_srst_h  = srst_h;
-      r.saw_hreset  = !hresetn;
-      r.waits       = 0;
-      r.error_prior = 1'b0;
+      int      wait_case;
+
+      r.saw_srst_h    = srst_h;
+      r.saw_hreset    = !hresetn;
+      r.crossing_busy = !u_regs.u_host.xfer_free;
+      r.after_hreset  = hreset_in_flight;
+      r.waits         = 0;
+      r.error_prior   = 1'b0;
       step();
 
       hwdata <= list[i].wdata;
@@ -358,11 +425,26 @@ module tb_regs;
       if (!r.saw_hreset && r.error != r.error_prior) begin
         fail($sformatf("response at 0x%03x is not a two-cycle ERROR or an OKAY", list[i].addr));
       end
+
+      // Wait states against the bound of their case
+      if (r.saw_srst_h || r.saw_hreset || (r.after_hreset && r.crossing_busy)) begin
+        wait_case = 2;
+      end
+      else if (r.crossing_busy) begin
+        wait_case = 1;
+      end
+      else begin
+        wait_case = 0;
+      end
       if (list[i].trans[1] && r.waits > max_waits) begin
         max_waits = r.waits;
       end
-      if (r.waits > WAIT_LIMIT) begin
-        fail($sformatf("%0d wait states at 0x%03x", r.waits, list[i].addr));
+      if (list[i].trans[1] && r.waits > max_case_waits[wait_case]) begin
+        max_case_waits[wait_case] = r.waits;
+      end
+      if (r.waits > WAIT_LIMIT[wait_case]) begin
+        fail($sformatf("%0d wait states at 0x%03x, %s access bound %0d", r.waits,
+                       list[i].addr, WAIT_CASE[wait_case], WAIT_LIMIT[wait_case]));
       end
       results.push_back(r);
     end
@@ -1076,11 +1158,18 @@ module tb_regs;
   // ====================================================================
 
   initial begin
-    int seed;
+    int    seed;
+    string meet;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    $display("tb_regs: seed %0d, hclk offset %0.3f ns", seed, hclk_offset);
+    wait (period_ps > 0);
+    if (edges_meet) begin
+      meet = ", edges meet";
+    end
+    $display("tb_regs: seed %0d, sclk %0.4f ns, sclk start %0d ps, hclk offset %0d ps, phase %0d ps%s",
+             seed, real'(period_ps) / 1000.0, sclk_start_ps, hclk_offset_ps, hclk_phase_ps,
+             meet);
 
     build_map();
     shadow_reset();
@@ -1134,6 +1223,9 @@ module tb_regs;
     test_both_resets();
 
     $display("FIGURE regs_max_wait_states %0d", max_waits);
+    foreach (max_case_waits[k]) begin
+      $display("WAIT %s %0d bound %0d", WAIT_CASE[k], max_case_waits[k], WAIT_LIMIT[k]);
+    end
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
