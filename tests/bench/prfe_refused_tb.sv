@@ -35,14 +35,16 @@ module prfe_refused_tb;
   localparam int  SRST_SILENT_CYCLES  = 4;
 
   // A miss is counted EVENT_EDGE sclk edges after the edge that takes the
-  // ADC sample issuing its newest symbol, and a counter write launched at
-  // a rising hclk edge takes effect ACCESS_EDGE sclk edges after the last
-  // one before it. Both were measured on the RTL, and the MISSED trials
-  // fail if either is wrong.
+  // ADC sample issuing its newest symbol. A counter write launched at a
+  // rising hclk edge takes effect ACCESS_EDGE sclk edges after the last
+  // one before it: two synchronizer stages, capture, decode and the write.
+  // Both are counts of sclk edges, so they hold at every sclk period. The
+  // two MISSED trials bound their sum from both sides and fail if it is
+  // wrong by any number of edges.
   localparam int  EVENT_EDGE  = 34;
   localparam int  ACCESS_EDGE = 5;
 
-  // Cycles between the search for a trial's launch and its event
+  // Cycles between the aiming of a trial's write and its event
   localparam int  TRIAL_LEAD  = 160;
 
   // Words of info.hex
@@ -172,7 +174,7 @@ module prfe_refused_tb;
 
   string        case_name;
   string        cases_dir;
-  real          period_ns = 0.8889;
+  real          period_ns = 0.8;
   int           errors = 0;
   string        last_error;
 
@@ -216,6 +218,11 @@ module prfe_refused_tb;
   longint period_ps;
   longint hclk_fall_ps = 0;
 
+  // Because the clocks are asynchronous, any phase of hclk is legal. A
+  // slip set after a falling hclk edge lengthens, once, the low phase that
+  // starts at the next one.
+  longint hclk_slip_ps = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ps   = longint'($rtoi(period_ns * 500.0));
@@ -232,6 +239,7 @@ module prfe_refused_tb;
 
   initial begin
     longint fall_ps;
+    longint slip_ps;
     fall_ps = HCLK_PHASE_PS + HCLK_HALF_PS;
     #(real'(HCLK_PHASE_PS) / 1000.0);
     forever begin
@@ -239,8 +247,10 @@ module prfe_refused_tb;
       #(real'(HCLK_HALF_PS) / 1000.0);
       hclk_fall_ps = fall_ps;
       hclk = 1'b0;
-      #(real'(HCLK_HALF_PS) / 1000.0);
-      fall_ps = fall_ps + 2 * HCLK_HALF_PS;
+      slip_ps      = hclk_slip_ps;
+      hclk_slip_ps = 0;
+      #(real'(HCLK_HALF_PS + slip_ps) / 1000.0);
+      fall_ps = fall_ps + 2 * HCLK_HALF_PS + slip_ps;
     end
   end
 
@@ -506,34 +516,37 @@ module prfe_refused_tb;
     return edges_before(launch_ps) + ACCESS_EDGE;
   endfunction
 
-  // Falling hclk edges from the next on, the first whose write takes effect
-  // at edge target, or -1 when the edges step over it. Called on a falling
-  // hclk edge.
-  function automatic longint launch_for(input longint target);
-    longint time_ps;
-    longint reached;
-    time_ps = hclk_fall_ps + 2 * HCLK_HALF_PS;
-    for (int n = 0; n < 1000; n++) begin
-      reached = write_edge(time_ps);
-      if (reached == target) begin
-        return time_ps;
-      end
-      if (reached > target) begin
-        return -1;
-      end
-      time_ps = time_ps + 2 * HCLK_HALF_PS;
-    end
-    return -1;
+  // Falling hclk edge for a write that takes effect at edge target. Its
+  // launch is placed half an sclk period after the edge before it, away
+  // from both sclk edges.
+  function automatic longint address_for(input longint target);
+    longint launch_ps;
+    launch_ps = low_ps + (target - ACCESS_EDGE - 1) * period_ps + period_ps / 2;
+    return launch_ps - 3 * HCLK_HALF_PS;
   endfunction
 
+  // The first trial not yet made, on this miss. A slip set at a falling
+  // hclk edge moves only the edges after the next one, so the address
+  // phase must lie some hclk periods ahead.
   task automatic try_trial(input int miss);
     logic [31:0] data;
     logic        response;
     int          waits;
-    longint      launch_ps;
+    longint      address_ps;
+    longint      target;
     int          pick;
     int          counter;
     int unsigned event_edge;
+
+    pick = -1;
+    for (int t = 0; t < TRIALS && pick < 0; t++) begin
+      if (!trial_done[t]) begin
+        pick = t;
+      end
+    end
+    if (pick < 0) begin
+      return;
+    end
 
     event_edge = miss_edge(miss);
     while (cycle + TRIAL_LEAD < event_edge) begin
@@ -541,26 +554,22 @@ module prfe_refused_tb;
     end
     @(negedge hclk);
 
-    // First trial not yet made whose edge a falling hclk edge reaches
-    pick = -1;
-    for (int t = 0; t < TRIALS && pick < 0; t++) begin
-      if (!trial_done[t]) begin
-        launch_ps = launch_for(longint'(event_edge) + TRIAL_OFFSET[t]);
-        if (launch_ps >= 0) begin
-          pick = t;
-        end
-      end
-    end
-    if (pick < 0) begin
+    // Phase of hclk for the write
+    counter    = TRIAL_COUNTER[pick];
+    target     = longint'(event_edge) + TRIAL_OFFSET[pick];
+    address_ps = address_for(target);
+    if (write_edge(address_ps) != target || address_ps < hclk_fall_ps + 6 * HCLK_HALF_PS) begin
+      fail($sformatf("trial on miss %0d: edge %0d cannot be aimed at", miss, target));
       return;
     end
+    hclk_slip_ps = (address_ps - hclk_fall_ps) % (2 * HCLK_HALF_PS);
 
-    counter = TRIAL_COUNTER[pick];
-    while (hclk_fall_ps < launch_ps) begin
+    // Clearing write
+    while (hclk_fall_ps < address_ps) begin
       @(negedge hclk);
     end
-    if (hclk_fall_ps != launch_ps) begin
-      fail($sformatf("trial on miss %0d: falling hclk edge at %0d ps not met", miss, launch_ps));
+    if (hclk_fall_ps != address_ps) begin
+      fail($sformatf("trial on miss %0d: falling hclk edge at %0d ps not met", miss, address_ps));
       return;
     end
     bus_access(1'b1, COUNTER_ADDR[counter], $urandom(), data, response, waits);
@@ -578,7 +587,7 @@ module prfe_refused_tb;
               $sformatf("%s cleared %0d cycles after its event", COUNTER_NAME[counter],
                         TRIAL_OFFSET[pick]));
     $display("trial: %s cleared at edge %0d, event of miss %0d at edge %0d",
-             COUNTER_NAME[counter], event_edge + TRIAL_OFFSET[pick], miss, event_edge);
+             COUNTER_NAME[counter], target, miss, event_edge);
     trial_done[pick] = 1;
     trials_made = trials_made + 1;
   endtask
