@@ -33,7 +33,7 @@ PIN_CPUS ?= taskset -c 0-$(shell expr $(THREADS) - 1)
 # Stage inputs
 # ======================================================================
 
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) tools/hold_repair.tcl
 SETUP    := flow/prfe/setup.tcl
 
 floorplan_INPUTS := $(DESIGN_NETLIST) $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \

@@ -2,6 +2,8 @@
 # stage.tcl    Reading and saving the layout stages
 # ----------------------------------------------------------------------
 
+source tools/hold_repair.tcl
+
 proc read_kit {} {
   global tech_lef cell_lefs macro_lefs macro_masters lib_dir threshold_tags corners
 

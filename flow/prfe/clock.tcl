@@ -66,7 +66,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_misses $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -50,7 +50,7 @@ unset_case_analysis [get_ports $test_ports]
 repair_design
 read_constraints
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold_misses $eco_hold_margin
 detailed_placement
 
 # Old wires on a changed net need not reach its new pins, so every net

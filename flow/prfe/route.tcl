@@ -38,7 +38,7 @@ unset_case_analysis [get_ports $test_ports]
 repair_design
 read_constraints
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold_misses $route_hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -159,7 +159,6 @@ set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size   20
 set clock_cluster_diameter 40
-set hold_margin          0
 
 # SRAM clock pins on the balanced tree (tree) or on the unit gate's own
 # net ahead of the subtree (early)
@@ -179,10 +178,23 @@ set route_adjustment     {
 }
 set route_congestion_rounds 100
 set route_setup_margin   5
-set route_hold_margin    5
 set extraction_rules     $platform_dir/rcx_patterns.rules
 set eco_setup_margin     5
-set eco_hold_margin      5
+
+# ======================================================================
+# Hold repair
+# ======================================================================
+
+# Each repair buffers only the ends under its margin, where the router's
+# own repair pads every end that meets hold narrowly. On
+# estimated wires (tree, global route) only real misses are mended; the
+# margin is kept on the extracted wires of the routed block. At FF, sign-off
+# read hold up to 3.5 ps below this flow's timer on the same layout, and
+# the incremental route after the repair took 0.5 ps more (derivation in
+# the PRFE floorplan document, section Hold repair margin).
+set hold_margin          0
+set route_hold_margin    0
+set eco_hold_margin      4
 
 # ======================================================================
 # Finish
