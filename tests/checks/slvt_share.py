@@ -16,13 +16,26 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO = re.compile(r"^fake(ram|regfile)")
 
 
-# Instances of each master under the top, hierarchy flattened
-def master_counts(modules, module, factor, counts):
+UNITS = ("u_ddc", "u_rrc", "u_timing", "u_sync", "u_phase", "u_qbuf", "u_derot", "u_regs", "u_clkctl")
+
+
+# The unit of an instance by the first part of its flat or hierarchical name;
+# ports, tree and repair cells outside every unit count as "other"
+def unit_of(path):
+    head = re.split(r"[./]", path.lstrip("\\"), maxsplit=1)[0]
+    return head if head in UNITS else "other"
+
+
+# Instances of each master under the top, hierarchy flattened, also by unit
+def master_counts(modules, module, factor, counts, units=None, path=""):
     for instance in module.instances:
+        name = f"{path}.{instance.name}" if path else instance.name
         if instance.master in modules:
-            master_counts(modules, modules[instance.master], factor, counts)
+            master_counts(modules, modules[instance.master], factor, counts, units, name)
         else:
             counts[instance.master] += factor
+            if units is not None:
+                units[unit_of(name)][instance.master] += factor
 
 
 def main():
@@ -41,7 +54,8 @@ def main():
         return 1
 
     counts = collections.Counter()
-    master_counts(modules, top, 1, counts)
+    units = collections.defaultdict(collections.Counter)
+    master_counts(modules, top, 1, counts, units)
 
     # Tally by kind
     flavours = collections.Counter()
@@ -72,6 +86,16 @@ def main():
     print(f"netlist         {args.netlist}")
     print(f"cells counted   {cells}  (RVT {flavours['R']}, LVT {flavours['L']}, SLVT {slvt})")
     print(f"not counted     {physical} tap, fill and decap cells, {macros} macros")
+    print(f"{'unit':<10} {'cells':>7} {'SLVT':>6} {'share':>7}")
+    for unit in UNITS + ("other",):
+        tally = collections.Counter()
+        for master, count in units[unit].items():
+            match = CELL.match(master)
+            if match and not PHYSICAL.match(match.group(1)):
+                tally[match.group(2)] += count
+        total = sum(tally.values())
+        if total:
+            print(f"{unit:<10} {total:>7} {tally['SL']:>6} {100.0 * tally['SL'] / total:>6.2f}%")
     verdict = "PASS" if share <= args.limit else "FAIL"
     print(f"SLVT share {verdict}: {float(share):.2f}% of {cells} cells, limit {float(args.limit):g}%")
     return 0 if verdict == "PASS" else 1
