@@ -15,7 +15,7 @@ Reset to known outputs
 The four-state reset run powers the block up from an unknown state and
 checks that no control output is unknown once the resets have been released.
 The testbench ``tests/reset/prfe_reset_tb.sv`` drives the block as a system
-would at power-up. Both clocks run from time 0 (``sclk`` at 0.8889 ns,
+would at power-up. Both clocks run from time 0 (``sclk`` at 0.8 ns,
 ``hclk`` at 2.5 ns), each with a start phase drawn from the seed.
 ``srst_n`` is low for 20 ns from time 0. ``hresetn`` is low for one rising
 edge of ``hclk`` and is released at the falling edge after it. These are the
@@ -38,17 +38,18 @@ well. The table below lists what is checked and from when.
    ``m_axis_tlast``      Every falling edge of ``sclk``      From the release of ``srst_n`` to the end
    ``ahb_hreadyout``     Every falling edge of ``hclk``      From the release of ``hresetn`` to the end
    ``ahb_hresp``         Every falling edge of ``hclk``      From the release of ``hresetn`` to the end
-   ``ahb_hrdata``        End of the STATUS read              All 32 bits
+   ``ahb_hrdata``        End of STATUS and REFUSED reads     All 32 bits
    ====================  ==================================  ==========================================
 
-The STATUS register (0x034) is read 8 ``hclk`` cycles after both resets
-have been released. The read must end within 64 wait states with an OKAY
-response. The run then goes on for 512 ``sclk`` cycles and ends with a line
-``RESET-X PASS`` or ``RESET-X FAIL``. Each problem is also reported as an
-error with its time and the values seen, and the simulator then exits with a
-non-zero code. ``make reset-x`` fails on that code, and also when the log
-holds no ``RESET-X PASS`` line, so a crash, a missing file or the 5 us
-time-out fails the run.
+The STATUS register (0x034) is read 8 ``hclk`` cycles after both resets have
+been released, and REFUSED (0x05C) right after it. Each read must end within
+64 wait states with an OKAY response, and REFUSED must read 0. The run then
+goes on for 512 ``sclk`` cycles and ends with a line ``RESET-X PASS`` or
+``RESET-X FAIL``. Each problem is also reported as an error with its time
+and the values seen, and the simulator then exits with a non-zero code.
+``make reset-x`` fails on that code, and also when the log holds no
+``RESET-X PASS`` line, so a crash, a missing file or the 5 us time-out fails
+the run.
 
 The units' assertions are held off until both resets have been released.
 Their disable condition is the synchronized reset, which is unknown until the
@@ -96,6 +97,12 @@ counted.
 The script also fails on a netlist that it cannot read, on a master of no
 kind in the table, and on a netlist without standard cells. It judges the
 netlist that it is given, by cell count and not by area.
+
+The script also prints a table of the counted cells, the SLVT cells and
+the share of each unit (``u_ddc`` to ``u_clkctl``), found by the first part
+of each instance name. Cells outside every unit, such as port, clock tree
+and repair buffers, form one more row named ``other``. The limit applies to
+the whole netlist only, and the table shows where the SLVT cells are.
 
 It was seen to fail on a copy of a placed netlist in which every RVT cell had
 been renamed to its SLVT twin (72.01% of 73,901 cells), on a small netlist
@@ -167,13 +174,14 @@ Floorplan
 =========
 
 ``make check-floorplan`` is described in the PRFE floorplan document,
-section Checks. For release 1.1 it holds the core to release 1.0's 534 rows
-of 3,338 sites, both in the settings ``core_rows`` and ``core_sites`` and in
-the rows and sites of the database. The starting utilization may now be at
-most 53.5 %, where release 1.0 needed 53 % within 0.5 points, because a
-netlist smaller than release 1.0's keeps the core and starts lower (52.02 %
-in run r27). A floorplan built at 533 rows failed the check on both the
-setting and the outline:
+section Checks. From release 1.1 on it holds the core to release 1.0's 534
+rows of 3,338 sites, both in the settings ``core_rows`` and ``core_sites``
+and in the rows and sites of the database. The starting utilization may now
+be at most 53.5 %, where release 1.0 needed 53 % within 0.5 points, because
+a netlist smaller than release 1.0's keeps the core and starts lower
+(52.02 % in run r27). Release 2.0's netlist, synthesized at 800 ps, starts
+at 53.40 % (run r30), close to that bound (design review G3). A floorplan
+built at 533 rows failed the check on both the setting and the outline:
 
 .. code-block:: text
 
@@ -198,25 +206,31 @@ renamed to an unknown cell failed the check on the unexpected warning.
 Mean clock arrival
 ------------------
 
-The level above balances its clock pins to release 1.0's insertion delay
-(PRFE integration notes, section Clocks and modes), so the clock check
-also takes the mean late arrival of the rising edge at the flip-flops of
-each clock, SRAM clock pins left out, and compares it with release 1.0's
-at the same corner and mode. Release 1.0's means were measured by the same
-script on the views of run r24 and are set in it: ``sclk`` 258.0 ps and
-``hclk`` 78.7 ps at SS, 157.9 ps and 45.5 ps at FF, equal in both modes.
-The check prints a line ``clock mean`` for each clock, corner and mode,
-with the number of flip-flops, the mean, release 1.0's mean and the change.
-It fails when the change is more than 8 ps either way, when a clock has no
-flip-flop, and when no mean of release 1.0 is set for the corner and mode.
-On the views of run r27 the means moved by -3.3 ps (``sclk``) and +5.2 ps
-(``hclk``) at SS, and by -5.7 ps and +3.1 ps at FF.
+The level above balances its clock pins to the insertion delay that the
+integration notes give for release 2.0 (PRFE integration notes, section
+Clocks and modes). The clock check therefore also takes the mean late
+arrival of the rising edge at the flip-flops of each clock, SRAM clock pins
+left out, and compares it with release 2.0's value at the same corner and
+mode. Those values are measured by the same script on release 2.0's views
+and set in it, equal to the ones in the integration notes. The check
+prints a line ``clock mean`` for each clock, corner and mode, with the
+number of flip-flops, the mean, release 2.0's mean and the change. It fails
+when the change is more than 8 ps either way, when a clock has no
+flip-flop, and when no mean of release 2.0 is set for the corner and mode.
+
+Releases 1.1 and 1.2 were held to release 1.0's means instead, measured on
+the views of run r24: ``sclk`` 258.0 ps and ``hclk`` 78.7 ps at SS,
+157.9 ps and 45.5 ps at FF, equal in both modes. On the views of run r27
+the means moved from them by -3.3 ps (``sclk``) and +5.2 ps (``hclk``) at
+SS, and by -5.7 ps and +3.1 ps at FF. Release 2.0's clock pins are
+balanced anew at the level above, so its own means replace release 1.0's.
 
 The fault ``clock_root_resistance`` triples the resistance of the root net
 of ``sclk`` (``clknet_0_sclk``) in the SS parasitics. Every ``sclk``
 register is then delayed alike, so the skew and insertion delay stay within
-their limits and only the mean moves out of its window. On release 1.0's views it failed the check with the
-line below.
+their limits and only the mean moves out of its window. On release 1.0's
+views, against release 1.0's means, it failed the check with the line
+below.
 
 .. code-block:: text
 
@@ -274,10 +288,13 @@ Full-load power
 
 ``make power`` (PRFE power at low load, sections Limits and Results) also
 fails when the standard-cell power of the workload run at TT is over
-27.3 mW, ``POWER_FULL_LIMIT_MW`` in ``tests/power/power.mk``. The summary
-prints a line ``power_full`` with the figure in mW, the limit and ``pass``
-or ``FAIL``, and ``POWER FAIL`` follows a failure. Run r27 passed with
-25.594 mW. Release 1.0's reports of run r24 fail it with the line below.
+``POWER_FULL_LIMIT_MW`` in ``tests/power/power.mk``. The limit is 30.0 mW
+for release 2.0, whose runs are simulated at 0.8 ns, and was 27.3 mW for
+releases 1.1 and 1.2 at 888.9 ps. The summary prints a line ``power_full``
+with the figure in mW, the limit and ``pass`` or ``FAIL``, and
+``POWER FAIL`` follows a failure. Run r27 passed with 25.594 mW. Against
+the limit of 27.3 mW, release 1.0's reports of run r24 failed it with the
+line below.
 
 .. code-block:: text
 
@@ -308,6 +325,81 @@ judged as the rules say.
 With the timing unit's start line every case passes, so ``signoff/pending``
 holds no row of the project's own.
 
+Register unit bench
+-------------------
+
+The register unit's testbench (PRFE block specification, section Register
+block) is the only bench that draws the phase between ``sclk`` and
+``hclk``. The block testbench keeps ``hclk`` at a fixed phase to ``sclk``,
+and at the ratio of 25/8 it meets only eight offsets between their edges,
+so the crossing is tried over its phases here alone. The part ``regs`` of
+the unit-check runs the testbench at 0.8 ns on 64 seeds, each with its own
+start of ``sclk`` and offset of ``hclk``, and every access is held to the
+wait state bound of its case (PRFE interface specification, section Bus
+interface). The part passes only when every seed passes, and its last lines
+give the largest wait states over all seeds against their bounds.
+``make -C tests/unit/regs negative`` runs the two altered copies of the RTL
+at the same period and passes only when both fail. A run on the RTL of
+release 2.0 ended with the lines below.
+
+.. code-block:: text
+
+   WAIT STATES over 64 of 64 seeds: largest 9 (bound 15), free 5 (bound 7), after 6 (bound 10), reset 9 (bound 15)
+   CASES 64 run, 0 failed
+
+At 0.8889 ns the same 64 seeds also pass, with 7 wait states at most after
+another access.
+
+REFUSED case
+============
+
+The case ``refused`` drives the block through detections at the edges of
+the cut hold, brings REFUSED and MISSED to different counts, writes and
+reads every counter, clears MISSED and REFUSED with an event in the cycle
+of the clear and in the cycle before it, and applies ``srst_n`` in
+mid-count. It runs on its own bench, ``tests/bench/prfe_refused_tb.sv``,
+because the locked testbench takes only its listed runs. The bench checks
+every beat, the beat spacing, the latency limit of 6,400 cycles and the
+counters at each point of the case. At 25/8 a free-running ``hclk``
+launches writes that land on only 8 of every 25 ``sclk`` edges, so the
+bench lengthens one low phase of ``hclk``, with the bus idle, before each
+clear that must meet an event. It fails unless all four such clears are
+made.
+
+``make refused-tests`` runs the steps below, and fails when any of them
+fails.
+
+.. table:: Steps of make refused-tests
+
+   ========================  ==================================================================
+   Target                    Check
+   ========================  ==================================================================
+   ``refused-data``          The generator, with the reference model, gives the committed case
+   ``refused-bench``         The bench passes on the RTL at the grade's ``sclk`` period
+   ``refused-broken``        Each of four damaged copies fails on the counter that it damages
+   ``refused-reset-broken``  A copy without REFUSED's reset fails the four-state reset run
+   ========================  ==================================================================
+
+The four damaged copies are REFUSED cleared by a write of FLAGGED
+(``refused_decode``), FLAGGED cleared by a write of REFUSED
+(``flagged_decode``), the cut hold sampled one cycle after the detection
+(``refused_late``), and a write of REFUSED that loses the event of its
+cycle (``refused_clear``). Each patch must change exactly one line of the
+RTL. ``make signoff`` runs ``refused-reset``, the four-state reset run with
+its read of REFUSED, and ``refused-tests``, and CI runs ``refused-data``
+and ``refused-bench``. The sign-off command runs the bench as an extra
+bench with ``+period_ns=0.8``, and two faults of its configuration
+(``refused_reset.patch`` and ``refused_decode.patch``) must turn
+``refused-reset`` and ``refused-bench`` from pass to fail.
+
+A run of ``make refused-tests`` on the RTL of release 2.0 at 0.8 ns made
+all four trials and passed. Each damaged copy failed with a line such as
+the one below.
+
+.. code-block:: text
+
+   refused-broken: refused_clear fails: REFUSED cleared 0 cycles after its event: 0x05c reads 0x00000000, expected 0x00000001
+
 Faults
 ======
 
@@ -331,6 +423,9 @@ project and its build. The table below lists them.
    slvt_everywhere               Every cell swapped to SLVT                  SLVT share
    view_pin_moved                ``m_axis_tvalid`` moved to the west edge    ``make check-views``
    lef_pin_moved_from_release    ``m_axis_tvalid`` moved to the west edge    ``make check-lef-release``
+   refused_reset                 Reset of REFUSED's count removed            ``make refused-reset``
+   refused_decode                REFUSED's clear decoded without address     ``make refused-bench``
+                                 bit 2
    pending_sine_entry            One sine table entry one too high           Pending comparison
    pending_row_kept              A pending row whose case passes             Pending comparison
    ============================  ==========================================  ==============================
@@ -557,71 +652,26 @@ changed block through.
 Release 1.2 against release 1.1
 ===============================
 
-Equivalence ties the ECO netlist to the patch, not to release 1.1, so a
-decode slip in the patch would pass it (design review E1). The proof
-``eco_miter.prove`` in ``eco/formal`` composes two complete copies of the
-register unit and the frame gate, each with its reset synchronizers and its
-unit clock gates through the behavioural clock gate model. One copy is
-release 1.1's RTL from ``rtl/``, renamed with the suffix ``_r11``, and the
-other is the patched copy. The copies share every input, all free after
-the initial reset (the AHB, the frame gate's step inputs and symbols, the
-register unit's other events, ``locked`` and ``idle``), and each copy's
-frame gate events drive its own register unit. The sample clock toggles on
-every solver step and the host clock at free steps. The only assumption is
-the initial reset, both resets low for the first 10 steps.
-
-The claim is that every AHB response, wait state and read value, every
-configuration output and every output of the frame gate are equal in every
-step after the initial reset, apart from the read data of 0x05C and of
-PARAMS.VERSION and the new event. Release 1.1 answers 0x05C with ERROR, so
-the release 1.1 copy is given STATUS (0x034) whenever the shared address is
-0x05C: STATUS ignores writes and takes the same crossing and wait states,
-so every response and wait state of a 0x05C transfer is compared as well.
-The read data of 0x05C and PARAMS are left out by a tag that travels with
-the data through the read registers. A reference of REFUSED, built from
-release 1.1's own missed-frame decision with the cut hold nonzero and
-cleared only by a write of 0x05C, must equal release 1.2's event
-registers and count in every step.
-
-The claim is proved by k-induction in 12 steps with Yices, with 13 shared
-invariants (equal registers in both copies, and registers without a reset
-equal whenever they are read) and four for the new count. The planted
-fault decodes the counters' clears without address bit 2. With the shared
-invariants it fails at step 25 (a write of 0x05C selects FLAGGED's clear in
-release 1.2 only), and with the claims alone at step 27 (a write of 0x058
-clears REFUSED). The witness finds at step 23 a trace in which a frame is
-acquired, cut, a detection refused in the cut hold, and REFUSED reads 1.
-The runs took 53 to 65 s for the proof, 25 to 41 s for each fault run and
-11 s for the witness (folder of the release 1.2 proof, ``eco/formal``).
-
-The proof leaves out the other units, the read selection of 0x05C (the new
-case covers it), tap counts other than 13, a host clock faster than the
-sample clock, scan shift, the clock gate cell, timing and the netlist.
-
-Release 1.2 checks
-==================
-
-``make eco-signoff`` runs the checks above on the ECO's layout and the
-patched copy: the clock check, the view check, the abstract against release
-1.0, power from the workload run on the patched RTL, the four-state reset
-run with a read of REFUSED that must be known and zero, scan shift through
-every chain of the ECO netlist, the SLVT share, the unit benches and review
-tests and the case ``refused`` with its damaged copies (REFUSED's clear
-without address bit 2, FLAGGED's clear likewise, the hold sampled one
-cycle late, and a clear that loses the event of its cycle), and the
-miter above. The faults of its sign-off configuration damage the ECO's own
-files: a slow wire on the ECO's clock leaf, the slow clock root, busier
-nets at full load, idle without gating, a cut in chain 2, SLVT everywhere,
-a moved pin in the abstract, REFUSED without its reset, and REFUSED's
-clear without address bit 2.
+Release 1.2 was built as an ECO on release 1.1's layout, and its own
+checks ran on that build. A miter proof of release 1.1's and 1.2's
+register unit and frame gate showed every response, wait state, read value
+and output kept, apart from the read data of 0x05C and PARAMS, and failed
+on its planted decode fault (design review E1). The ECO's targets ran the
+checks above on the ECO layout and the patched RTL, with the faults of the
+ECO's own sign-off configuration. These checks are kept with release 1.2 at
+commit 1851e11, whose ``make signoff`` runs them, and their results are in
+the record of run r29. They are not run on main, which holds release 1.2's
+RTL with the patch applied.
 
 Runs
 ====
 
 The table below lists the last runs of these checks and their results. The
 own checks of run r27 ran within ``make signoff`` from a clean checkout of
-commit 9969601, and those of release 1.2 (run r29) within ``make signoff``
-from a clean checkout of commit 1851e11.
+commit 9969601. Those of release 1.2 ran within ``make signoff`` from a
+clean checkout of commit 1851e11 and are given in the record of run r29.
+The register unit bench and the REFUSED case were run on their own on the
+RTL of release 2.0 (commit 9130a05), at 0.8 ns.
 
 .. table:: Runs
 
@@ -639,7 +689,7 @@ from a clean checkout of commit 1851e11.
    ``make check-lef-release``                  Views of run r27                   Pass, 12 lines
    ``make check-lef-release``                  LEF of run r27, pin moved          Fails on ``m_axis_tvalid``, as it must
    ``make power``                              Routed layout, run r27             Pass, 25.594 mW, 1.67%, 29.08%
-   ``make power``, full-load limit             Reports of run r24                 Fails at 28.764 mW, as it must
+   ``make power``, limit 27.3 mW               Reports of run r24                 Fails at 28.764 mW, as it must
    ``make check-views-broken``                 Views of the frozen RTL, damaged   Both damaged views fail, as they must
    Formal proofs, ``formal``                   RTL, run r27                       6 proofs pass, the front-end miter among them
    Formal proofs, ``formal-bad``               Planted faults, run r27            Each of 6 fails its proof, as it must
@@ -651,13 +701,8 @@ from a clean checkout of commit 1851e11.
    ``bench-cases-negative``                    Eleven damaged copies              Each fails, as it must
    Sign-off command, mutants only              RTL after fdcc1bd, both extra      Pass, survivors 17, 92 and 109
                                                benches
-   ``make eco-clock-check``                    ECO views, run r29                 Pass, SS and FF, both modes, means
-                                                                                  within 5.4 ps of release 1.0's
-   ``make eco-power``                          ECO layout, run r29                Pass, 25.614 mW, 1.67%, 29.08%
-   ``make eco-reset``, ``eco-reset-broken``    Patched RTL, run r29               Pass; the copy without REFUSED's reset fails
-   ``make eco-scan-shift``                     ECO netlist, run r29               Pass, 8 chains, 3,994 shifts
-   ``make eco-units``                          Patched copy, run r29              Every case passes
-   ``make eco-case``, ``eco-case-broken``      Patched RTL, run r29               Pass; each of 4 damaged copies fails
-   ``make eco-formal`` and its fault, witness  RTL of 1.1 and 1.2, run r29        Pass; fault fails at steps 25, 27; witness found
-   Faults of the ECO's configuration           Run r29                            10 of 10 turn their check from pass to fail
+   ``make -C tests/unit/regs``                 Commit 9130a05, 0.8 ns             64 seeds pass, wait states at most 9 (bound 15)
+   ``make -C tests/unit/regs negative``        Commit 9130a05, 0.8 ns             Both altered copies fail, as they must
+   ``make refused-tests``                      Commit 9130a05, 0.8 ns             Pass with 4 trials. The 4 damaged copies and the
+                                                                                  copy without REFUSED's reset each fail
    ==========================================  =================================  ==================================================

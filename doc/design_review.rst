@@ -410,10 +410,10 @@ faults found, each with its fix and the test or run that covers it.
        value and output must be equal, except the read data of 0x05C and
        PARAMS and the new event. A planted fault (the clear decoded without
        bit 2) must fail it.
-     - The miter proof and its planted fault (``eco/formal/``), run by
-       ``make signoff``. The new testbench case, which brings REFUSED and
-       MISSED to different nonzero counts and then writes and reads every
-       counter.
+     - The miter proof and its planted fault, in ``eco/formal/`` of
+       commit 1851e11, whose ``make signoff`` runs them. The new testbench
+       case, which brings REFUSED and MISSED to different nonzero counts
+       and then writes and reads every counter.
    * - E2
      - If the event register samples the cut hold a cycle or more after the
        detection that it refused, a detection in the hold's last nonzero
@@ -472,3 +472,87 @@ faults found, each with its fix and the test or run that covers it.
        the frozen table names no filler in its except list.
      - The frozen check's figures (cells added, removed and moved) in the
        ECO run record.
+
+Release 2.0 findings
+====================
+
+Release 2.0 runs release 1.2's function at a sample clock of 1.25 GHz
+(800 ps), in release 1.0's footprint and with the port budgets unchanged in
+picoseconds. Its plan was reviewed in the same way. The table below lists
+the four faults found, each with its fix and the test or run that covers
+it.
+
+.. list-table:: Release 2.0 review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A pipeline register added inside a loop to meet 800 ps changes the
+       number of cycles around it, and so the output, which must stay
+       bit-exact against release 1.2 and the model (row R8). In the timing
+       loop an update reaches its queue 14 or 15 cycles after its sample,
+       15 for the second interpolant of a sample as at +200 ppm, and is
+       due from 16 cycles after it. A register added in that loop can make
+       an update late.
+     - High
+     - No register is added, and the RTL is release 1.2's unchanged. The
+       period is met by synthesis and layout alone. Run r30, release
+       1.2's RTL synthesized at 800 ps with nothing else changed, met setup
+       after routing, with +26.1 ps at SS and hold +7.1 ps at FF in the
+       sign-off command's timing.
+     - The RTL, identical to release 1.2's. The twelve counted bench runs
+       at 0.8 ns, ppm_plus (+200 ppm) among them. The timing unit's
+       assertion that no update reaches the queue after it is due.
+   * - G2
+     - The first count of failing endpoints at 800 ps came from a placed
+       database with ideal clocks. A clock-gate enable is launched at a
+       leaf register and captured at the gate, which the tree reaches
+       earlier, so with propagated clocks the path loses the difference of
+       the two arrivals, which ideal clocks do not show. A register cannot
+       help there, since the enable must open the edge that ends its cycle.
+     - Medium
+     - The first timing report at 800 ps lists the gate enables apart from
+       the data endpoints, by unit. In run r30 the enables had at least
+       68.8 ps of slack at the clock tree stage (``u_phase.clockgate$_2``
+       68.8 ps, ``u_clkctl.u_icg_phase`` 72.8 ps), while 634 data
+       endpoints had less than 50 ps and none failed, so the gates need no
+       change.
+     - ``flow/gap_report.tcl`` and its report in the record of run r30.
+       The sign-off command's setup check at SS in mode func.
+   * - G3
+     - The core stays release 1.0's 534 rows of 3,338 sites (row P5), and
+       the floorplan check fails a starting utilization above 53.5%, which
+       leaves about 340 um2 of synthesized area over release 1.2's
+       12,494.2 um2. Synthesis at 800 ps upsizes and buffers the paths that
+       met 888.9 ps with little slack. A netlist past that margin needs a
+       new outline, which moves the pins, the SRAM rows and the abstract.
+     - Medium
+     - Release 1.0's footprint is kept (die of 27,409 um2, pins and SRAMs
+       in place), and the first synthesis at 800 ps is held to the margin
+       before any layout.
+     - The synthesized area against release 1.2's, 12,809.8 um2 against
+       12,494.2 um2 (+315.6 um2, run r30). The floorplan check, 53.40% at
+       the start against its 53.5%.
+   * - G4
+     - At 800 ps the ratio of the two clocks is 25/8. The block testbench
+       keeps ``hclk`` at a fixed phase to ``sclk`` and meets only eight
+       offsets between their edges. The register unit's testbench, the
+       only one that draws the phase between the clocks, ran ``sclk`` at
+       888.9 ps. The crossing's capture within one ``sclk`` period
+       (0.8 ns) and the wait state bounds were therefore not tried over
+       the phases of the new ratio.
+     - Medium
+     - The register unit's testbench takes the ``sclk`` period as an
+       argument and runs at 0.8 ns, with the start of ``sclk`` and the
+       offset of ``hclk`` drawn for each of 64 seeds. Each access is held
+       to the bound of its case in the interface specification, and the
+       negative copies run at the same period. The block testbench's fixed
+       phase stays, as a listed weakness.
+     - The register unit testbench at 0.8 ns (64 seeds, random phase,
+       negative copies), in ``make signoff`` through the unit-check and
+       in CI. The largest wait state seen (9, bound 15) in the run record.

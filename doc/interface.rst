@@ -20,7 +20,8 @@ controls it through a 32-bit AHB-Lite subordinate on the fabric clock
 clocks are asynchronous to each other, and each has its own reset.
 
 This document gives what is seen at the ports and in the registers of
-release 1.2. The function behind them is given in the PRFE block
+release 2.0. They are those of release 1.2, whose ``sclk`` period was
+888.9 ps. The function behind them is given in the PRFE block
 specification. Where releases 1.0 and 1.1 differ, the text says so.
 
 Clocks and resets
@@ -34,7 +35,7 @@ divided clock.
    ========  ============================  ==========  ==========
    Clock     Use                           Period      Scan shift
    ========  ============================  ==========  ==========
-   ``sclk``  Sample clock, ADC and stream  888.9 ps    10 ns
+   ``sclk``  Sample clock, ADC and stream  800 ps      10 ns
    ``hclk``  Fabric clock, AHB             2.5 ns      10 ns
    ========  ============================  ==========  ==========
 
@@ -175,9 +176,10 @@ falls in the second ERROR cycle is accepted.
 
 The registers other than ID and PARAMS are in the sample domain and are
 reached over a clock crossing, so their accesses have wait states. The number
-depends on the clock phases and on what the crossing is still doing. Its
-bounds are below. No access has more than 16 wait states, and the RTL asserts
-that bound.
+depends on the clock phases and on what the crossing is still doing. The
+bounds below are the specified ones, and the register block's unit
+testbench holds each access to the bound of its case. The assertion in the
+RTL checks only a looser limit of 16 wait states.
 
 .. table:: Wait states of a sample-domain access
 

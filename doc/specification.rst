@@ -23,10 +23,12 @@ backpressure. Firmware controls the block over a 32-bit AHB-Lite port on the
 fabric clock.
 
 The block is one flat level named ``prfe`` in ASAP7, with about 50,000 cells
-and six single-port SRAMs, closed at 1.125 GHz at the slow corner (SS,
-0.63 V, 100 C). The ports and registers are given in the PRFE interface
-specification. The floorplan, the power grid and the clock tree are derived in
-the PRFE floorplan document.
+and six single-port SRAMs. Release 2.0 is timed for a sample clock of
+1.25 GHz (800 ps) at the slow corner (SS, 0.63 V, 100 C). It is a speed
+grade of release 1.2 and keeps its function, registers and stream
+unchanged. Release 1.2 was closed at 1.125 GHz (888.9 ps). The ports and
+registers are given in the PRFE interface specification. The floorplan, the
+power grid and the clock tree are derived in the PRFE floorplan document.
 
 The data path runs west to east through the units below. Each unit is one
 module, instantiated as ``u_`` followed by the unit's name.
@@ -50,9 +52,10 @@ module, instantiated as ``u_`` followed by the unit's name.
 Signal and frame format
 =======================
 
-The ADC runs at 2.25 GS/s and delivers two real samples in every cycle of
-``sclk`` (``adc_data0`` is the earlier). The symbol rate is 281.25 MBd, so a
-symbol slot is 8 samples or 4 cycles. Slots alternate between a strong
+The ADC delivers two real samples in every cycle of ``sclk``
+(``adc_data0`` is the earlier), and a symbol slot is 8 samples or 4 cycles.
+At 1.25 GHz this is 2.5 GS/s and 312.5 MBd, and at release 1.2's 1.125 GHz
+it was 2.25 GS/s and 281.25 MBd. Slots alternate between a strong
 reference and a weak quantum symbol, and a pair takes 8 cycles. A block is 256
 pairs (2,048 cycles). A frame is FRAME_BLOCKS blocks (1 to 16, default 4).
 

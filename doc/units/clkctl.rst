@@ -114,26 +114,26 @@ Minimum reset lengths
 ---------------------
 
 ``srst_n`` must stay low for at least 20 ns, with both clocks running. That
-is 8 ``hclk`` periods or 22.5 ``sclk`` periods. The table below derives the
-time that the block needs, from the fall of ``srst_n`` at 0 ns, with every
-synchronizer taking its late edge.
+is 8 ``hclk`` periods or 25 ``sclk`` periods of 800 ps. The table below
+derives the time that the block needs, from the fall of ``srst_n`` at 0 ns,
+with every synchronizer taking its late edge.
 
 .. table:: Time needed by srst_n
 
    =====================================================================  ==========
    Event                                                                  Latest
    =====================================================================  ==========
-   ``srst_s`` rises (three ``sclk`` edges)                                2.7 ns
-   Every gated register has seen one reset edge                           3.6 ns
+   ``srst_s`` rises (three ``sclk`` edges)                                2.4 ns
+   Every gated register has seen one reset edge                           3.2 ns
    ``srst_h`` rises (three ``hclk`` edges)                                7.5 ns
    The register crossing withdraws its request (next ``hclk`` edge)       10.0 ns
-   The withdrawn request reaches the sample side (three ``sclk`` edges)   12.7 ns
+   The withdrawn request reaches the sample side (three ``sclk`` edges)   12.4 ns
    =====================================================================  ==========
 
 The withdrawn request must reach the sample side before ``srst_s`` falls, or
 the sample side would serve a request whose bus access has already ended with
 ERROR. ``srst_s`` falls no earlier than one ``sclk`` period after ``srst_n``
-rises, so the block needs about 11.8 ns of ``srst_n``. The 20 ns minimum keeps
+rises, so the block needs about 11.6 ns of ``srst_n``. The 20 ns minimum keeps
 the rest as margin. The data-path units reset synchronously on ``srst_s`` and
 need only the one gated edge of the table. While ``srst_n`` is applied, the
 fabric side keeps running. ID and PARAMS answer, and every access to a
@@ -177,6 +177,7 @@ gate passes every edge while ``srst_s`` is high and no unit is busy, that
 and the idle flag during and after reset. It runs the kit's cell model of the
 clock gate.
 
-A trial synthesis at the SS corner with RVT cells gave 33 cells, of which 7
-are flops and 8 are clock gates, against the estimate of 300. No layout has
-been run, and the skew that the gates add is not yet measured.
+A trial synthesis at the SS corner with RVT cells, at release 1.0's 889 ps
+clock, gave 33 cells, of which 7 are flops and 8 are clock gates, against
+the estimate of 300. No layout has been run, and the skew that the gates add
+is not yet measured.

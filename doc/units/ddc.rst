@@ -338,9 +338,9 @@ Reset and clear, four-state   Same beats and eos as the two-state run
 ============================= ==========================================
 
 Not covered by the unit testbench are changes of RUN or NCO_FREQ during a
-run. A trial synthesis at the SS corner with RVT cells gave 6,500 cells, of
-which 737 are flip-flops (870 um2), with the 889 ps clock met by the
-synthesis estimate. No layout has been run.
+run. A trial synthesis at the SS corner with RVT cells, at release 1.0's
+889 ps clock, gave 6,500 cells, of which 737 are flip-flops (870 um2), with
+the clock met by the synthesis estimate. No layout has been run.
 
 The port capture registers load in every cycle, so they toggle in the idle
 state whenever the ADC data pins toggle, and that power counts as idle

@@ -161,7 +161,7 @@ release spacing covers. ``busy`` is high while ``symbol_count`` differs from
 Size
 ----
 
-A scratch synthesis of the unit alone at SS (LVT and RVT, no layout) gave
-1,743 cells, of which 554 are flip-flops. The worst estimated slack was
--20 ps, from the block descriptors through the release decision to the
-spacing counter, before any repair.
+A scratch synthesis of the unit alone at SS (LVT and RVT, no layout), at
+release 1.0's 889 ps clock, gave 1,743 cells, of which 554 are flip-flops.
+The worst estimated slack was -20 ps, from the block descriptors through the
+release decision to the spacing counter, before any repair.

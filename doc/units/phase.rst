@@ -307,8 +307,8 @@ block tail is open. The derotator reads the smoothed RAMs only while its own
 Size
 ----
 
-A scratch synthesis of the unit alone at SS (LVT and RVT, no layout) gave
-9,889 cells, of which 2,516 are flip-flops, besides the four macros. The
-CORDIC holds about 1,350 of the flip-flops and the two product circuits about
-540. The worst estimated slack was -42 ps, in the first compression stage of
-the forward product, before any repair.
+A scratch synthesis of the unit alone at SS (LVT and RVT, no layout), at
+release 1.0's 889 ps clock, gave 9,889 cells, of which 2,516 are flip-flops,
+besides the four macros. The CORDIC holds about 1,350 of the flip-flops and
+the two product circuits about 540. The worst estimated slack was -42 ps, in
+the first compression stage of the forward product, before any repair.

@@ -90,5 +90,6 @@ Size
 
 The unit holds the 96 bits of the half-word register and write buffer, two
 input registers of 10 bits, two capture registers of 64 bits and the
-counters. A scratch synthesis of the unit alone at SS gave 674 cells, of
-which 269 are flip-flops, besides the two macros, with 84 ps of slack.
+counters. A scratch synthesis of the unit alone at SS, at release 1.0's
+889 ps clock, gave 674 cells, of which 269 are flip-flops, besides the two
+macros, with 84 ps of slack.

@@ -132,7 +132,7 @@ without having been made.
 The crossing's data paths need bounds in the constraints, because the
 synchronizers' latency is all that separates launch and capture. The paths
 from ``xfer_addr``, ``xfer_write`` and ``xfer_wdata`` to the sample side's
-capture registers must be at most one ``sclk`` period (0.889 ns), and the
+capture registers must be at most one ``sclk`` period (0.8 ns), and the
 path from ``xfer_rdata`` to ``ahb_hrdata``'s flops at most one ``hclk``
 period (2.5 ns), both without clock latency. The paths into the first stages
 of ``u_req_sync`` and ``u_ack_sync`` are bounded like every other
@@ -144,7 +144,7 @@ Wait states
 A sample-domain access is launched at the first edge after its address phase
 when the crossing is free. The request reaches the sample side's output of
 ``u_req_sync`` two or three ``sclk`` edges later, and three more edges take it
-through capture, decode and access, so the acknowledge rises at most 5.3 ns
+through capture, decode and access, so the acknowledge rises at most 4.8 ns
 after the launch. It reaches the fabric side two or three ``hclk`` edges after
 that, and the data phase ends at the next edge. The bounds that follow, each
 with every synchronizer taking its late edge, are the ones that the interface
@@ -225,10 +225,15 @@ Verification
 ------------
 
 ``make -C tests/unit/regs`` builds the unit testbench of ``prfe_regs`` and
-``prfe_clkctl`` in the simulator and runs it for each seed. The two clocks
-run at 888.9 ps and 2.5 ns with a random phase between them, and the design
-starts from random flop values. An AHB manager in the testbench issues single
-and pipelined transfers. The testbench covers the following:
+``prfe_clkctl`` in the simulator and runs it for each of 64 seeds. The
+``sclk`` period is the plusarg ``+period_ns`` (make variable
+``PERIOD_NS``), 0.8 ns by default, and ``hclk`` runs at 2.5 ns. Each seed
+draws the start of ``sclk`` and the offset of ``hclk``, each over a whole
+period, so the two clocks meet at a random phase. At 0.8 ns the edges of
+the two clocks can coincide only on a 100 ps grid, which a uniform draw
+would almost never reach, so one seed in four is moved onto it. The design
+starts from random flop values. An AHB manager in the testbench issues
+single and pipelined transfers. The testbench covers the following:
 
 * the reset value of every register after power-up and after each reset,
   and a write and read-back of every read-write register, compared with the
@@ -238,9 +243,11 @@ and pipelined transfers. The testbench covers the following:
   writes to ID, PARAMS and STATUS,
 * 20 pipelined runs of 16 random reads, writes, ID reads and malformed
   transfers, so that sample-domain accesses follow each other at once,
-* counts of random events on all seven counters, reads during events, a
-  clearing write against an event in the cycle before, in and after the
-  clear, and the wrap from 0xFFFF_FFFE (set by forcing the counter),
+* counts of random events on all eight counters, with each REFUSED event
+  raised together with a MISSED event as the frame gate does, reads during
+  events, a clearing write against an event in the cycle before, in and
+  after the clear, and the wrap from 0xFFFF_FFFE (set by forcing the
+  counter),
 * ``srst_n`` of 20 ns starting in each ``hclk`` cycle from 3 before a read or
   a write to 15 after it, at a random phase, with the response checked
   against ``srst_h`` as the rule above gives, and a write and read-back in
@@ -253,43 +260,47 @@ and pipelined transfers. The testbench covers the following:
   pipelined traffic, followed by a check of every reset value,
 * the gate enables, scan mode and the idle flag of the clock controller.
 
-The results are below.
+Every access is held to the wait state bound of its case in the table
+above, where an access that meets either reset, or follows ``hresetn`` while
+a request is in flight, takes the third bound. The run ends with the largest
+number of wait states seen in each case over all seeds. ``make negative`` runs the testbench at the same
+period on two altered copies of the RTL, one in which events no longer
+request the clock and one in which a waiting access ignores ``srst_h``, and
+passes only when both fail. CI runs the testbench on every seed, through
+``make -f tests/units.mk unit-check``. The results at 0.8 ns are below.
 
-.. table:: Unit testbench results
+.. table:: Unit testbench results at 0.8 ns
 
    ====================================================  ============================================
    Run                                                   Result
    ====================================================  ============================================
-   Seeds 1 to 60, two-state from random flop values      60 passed, about 6,150 checks each
-   Seeds 1 to 3, four-state from unknown values          3 passed, no unknown output after reset
-   Seeds 4 and 5, four-state, random start of the DUT    2 passed
-   Largest number of wait states seen                    9
+   Seeds 1 to 64, two-state from random flop values      64 passed, 6,274 to 6,310 checks each
+   Largest wait states, crossing free                    5 (bound 7)
+   Largest wait states, after another access             6 (bound 10)
+   Largest wait states, across a reset                   9 (bound 15)
    ``make negative``                                     Both altered designs fail
    ====================================================  ============================================
 
-``make negative`` runs the testbench on two altered copies of the RTL, one
-in which events no longer request the clock and one in which a waiting access
-ignores ``srst_h``. Fifteen further alterations, each run once on three
-seeds, failed the testbench, and one that leaves ``ahb_hrdata`` without a
-reset failed the four-state run. Three passed it, because at these clock
-rates they change nothing at the ports: ``hresetn`` also clearing
-``xfer_req``, no reset of ``xfer_ack``, and ``xfer_rdata`` also loaded on
-writes.
-
-These results are of release 1.1. The testbench has no ``ev_refused``
-input and expects ERROR at 0x05C, so it does not apply to release 1.2
-unchanged. Release 1.2's counter is covered by a case of the block
-testbench and by the miter proof of both releases' register block and frame
-gate (PRFE design review, section Release 1.2 findings, rows E1 and E2).
+The earlier results are of release 1.1's RTL, without REFUSED, at
+888.9 ps. There, five seeds were also run in four states, three from unknown
+values and two from a random start of the design, with no unknown output
+after reset. Fifteen further alterations, each run once on three seeds,
+failed the testbench, and one that leaves ``ahb_hrdata`` without a reset
+failed the four-state run. Three passed it, because at those clock rates
+they change nothing at the ports: ``hresetn`` also clearing ``xfer_req``,
+no reset of ``xfer_ack``, and ``xfer_rdata`` also loaded on writes. The
+four-state runs and the fifteen alterations have not been repeated at
+0.8 ns.
 
 The simulator does not model metastability, so each synchronizer always
 takes its early edge. The bounds of the wait state table that rest on late
-edges are derived, not observed. No gate-level simulation and no layout have
+edges are derived, not observed. No gate-level simulation of the unit has
 been run.
 
-A trial synthesis at the SS corner with RVT cells gave 3,769 cells, of which
-896 are flops, and 469.0 um2, against the estimate of 3,000. Most of its
-846 OAI22 cells and many of its 816 inverters hold the flops' enables, which
-inferred leaf clock gates would replace. The longest path is a counter's increment. Its estimate is 4 ps over
-the 889 ps period with RVT cells only, and 4 ps under it (3,671 cells) with
-LVT cells allowed.
+A trial synthesis at the SS corner with RVT cells, at release 1.0's 889 ps
+clock, gave 3,769 cells, of which 896 are flops, and 469.0 um2, against the
+estimate of 3,000. Most of its 846 OAI22 cells and many of its 816
+inverters hold the flops' enables, which inferred leaf clock gates would
+replace. The longest path is a counter's
+increment. Its estimate is 4 ps over release 1.0's 889 ps period with RVT
+cells only, and 4 ps under it (3,671 cells) with LVT cells allowed.

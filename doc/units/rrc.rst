@@ -219,8 +219,8 @@ Inputs in consecutive cycles   Assertion fails, as intended
 Reset case, four-state         Same output as the two-state run
 ============================== ===========================================
 
-A trial synthesis at the SS corner with RVT cells, against the 889 ps clock,
-gave the sizes below. The synthesis estimate met the clock within a few
+A trial synthesis at the SS corner with RVT cells, at release 1.0's 889 ps
+clock, gave the sizes below. The synthesis estimate met the clock within a few
 picoseconds at 17 and 25 taps and missed it by 1 ps at 13 taps, with area
 traded for the spare time. No layout has been run, and the fan-out of the
 operand register to every tap is the path to watch in placement.

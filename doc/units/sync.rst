@@ -420,18 +420,17 @@ The table counts release 1.1. Release 1.2 adds the two registers of the
 refused-frame event to the gate's outputs.
 
 The combinational logic is dominated by the read multiplexer of 70 entries
-for the gate, the bank selection and turn of 35 taps, the 35-entry
-selection of the leaving symbol, the adder trees and the two 26 x 9
-multipliers of the peak test. A trial synthesis of the unit alone at the
-slow corner, with RVT cells and without clock gating or scan, gave 19,915
-cells, of which 4,107 are flip-flops (equal registers merged), and met the
-888.9 ps period by 1 ps by its own estimate of the layout. The longest path
-is the product of the peak test. The same run on the unit before the peak
-test, the fill cut and the miss hold (68-slot line) gave 17,147 cells and
-3,814 flip-flops. Both runs predate the fill-run flag of the preamble
-check at the end of a burst, which adds 12 flip-flops, and synthesis was
-not repeated for it. Scan, placement and routing were not tried at unit
-level.
+for the gate, the bank selection and turn of 35 taps, the 35-entry selection
+of the leaving symbol, the adder trees and the two 26 x 9 multipliers of the
+peak test. A trial synthesis of the unit alone at the slow corner, with RVT
+cells and without clock gating or scan, gave 19,915 cells, of which 4,107
+are flip-flops (equal registers merged), and met release 1.0's 888.9 ps
+period by 1 ps by its own estimate of the layout. The longest path is the
+product of the peak test. The same run on the unit before the peak test, the
+fill cut and the miss hold (68-slot line) gave 17,147 cells and 3,814
+flip-flops. Both runs predate the fill-run flag of the preamble check at the
+end of a burst, which adds 12 flip-flops, and synthesis was not repeated for
+it. Scan, placement and routing were not tried at unit level.
 
 Verification
 ------------
@@ -541,7 +540,7 @@ The nominal case and the frame_end case at 17 taps, 0 ppm and offset 0.1
 were also run in a four-state simulator from unknown register values, with
 logs identical to the two-state run and no unknown control output.
 
-The unit bench was run on release 1.1 and does not log ``ev_refused``.
+The unit bench does not log ``ev_refused``.
 
 ``python3 tests/unit/sync/run.py --fwd-free-low nominal`` holds
 ``fwd_free`` low at the first acquisition and was seen to fail on the
