@@ -316,6 +316,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-release || status=1; \
 	$(MAKE) --no-print-directory -j 3 POWER_DIR=$(BUILD_DIR)/power power || status=1; \
+	$(MAKE) --no-print-directory -f tests/units.mk unit-check UNIT_DIR=$(BUILD_DIR)/unit || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks refused-reset || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks REFUSED_DIR=$(BUILD_DIR)/refused refused-tests || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/final.v scan-shift || status=1; \
