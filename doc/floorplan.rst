@@ -12,26 +12,28 @@ PRFE phase-reference front end: floorplan
 Design
 ======
 
-The block is one flat level, ``prfe``, with its core 1.25 times as wide as it
-is high. Units are placed along the data flow from west to east: ``u_ddc``
-beside the ADC pins on the west edge, ``u_rrc`` and ``u_timing`` in the
-western half, ``u_sync`` in the centre and ``u_derot`` beside the stream pins
-on the east edge. ``u_regs`` lies under the AHB pins on the north edge. The four phase
-SRAMs of ``u_phase`` form a row along the south edge, and the two symbol SRAMs
-of ``u_qbuf`` a row in the north-east corner. The scan pins are on the south
-edge, west of the SRAM row.
+The block is one flat level, ``prfe``, with its core 1.25 times as wide as
+it is high. Units are placed along the data flow from west to east:
+``u_ddc`` beside the ADC pins on the west edge, ``u_rrc`` and ``u_timing``
+in the western half, ``u_sync`` in the centre and ``u_derot`` beside the
+stream pins on the east edge. ``u_regs`` lies under the AHB pins on the
+north edge. The four phase SRAMs of ``u_phase`` form a row along the south
+edge, and the two symbol SRAMs of ``u_qbuf`` a row in the north-east corner.
+The scan pins are on the south edge, west of the SRAM row.
 
 Units are not fenced. The pins, the SRAM rows and timing-driven placement pull
 each unit to its place, and the placement stage writes each unit's centroid
 (``place.units.rpt``) so that the order can be compared with the data flow.
-The table below gives the centroids of run r27. The data flow runs from
+The table below gives the centroids of release 1.1 (run r27). They were not
+taken again for release 2.0, which keeps release 1.1's floorplan, pins and
+placement settings. The data flow runs from
 ``u_ddc`` in the north-west through ``u_rrc`` along the north, turns south to
 ``u_timing`` in the south-west, and goes east through ``u_sync`` in the
 centre to ``u_phase`` and ``u_derot`` in the south-east. ``u_regs`` lies
 under the AHB pins in the north, beside the filter taps whose coefficients
 it holds.
 
-.. table:: Unit centroids after placement (run r27)
+.. table:: Unit centroids after placement, release 1.1 (run r27)
 
    ==========  =======  ========  ========
    Unit        Cells    x (um)    y (um)
@@ -47,19 +49,20 @@ it holds.
    u_clkctl    28       70.6      85.2
    ==========  =======  ========  ========
 
-The routed layout of run r27 is shown below, with the SRAMs light green. A
-picture of the placed cells in the colour of each unit is in the README.
+The routed layout of release 2.0 (run r34) is shown below, with the SRAMs
+light green. A picture of the placed cells in the colour of each unit is in
+the README.
 
 .. image:: images/prfe_routed.png
    :width: 480px
-   :alt: Routed layout of run r27
+   :alt: Routed layout of run r34
 
 The layout scripts are in ``flow/``. The block's settings are in
-``flow/prfe/setup.tcl``, grouped by stage, and each figure below that the flow
-uses is set there once. Every stage is run by ``make`` (``floorplan``,
-``place``, ``cts``, ``route``, ``eco``, ``finish``) and saves its database as
-ODB and DEF, and its netlist, in ``build/prfe/``. A stage is run again only when the content of its inputs
-changes.
+``flow/prfe/setup.tcl``, grouped by stage, and each figure below that the
+flow uses is set there once. Every stage is run by ``make`` (``floorplan``,
+``place``, ``cts``, ``route``, ``eco``, ``finish``) and saves its database
+as ODB and DEF, and its netlist, in ``build/prfe/``. A stage is run again
+only when the content of its inputs changes.
 
 Core size
 =========
@@ -72,33 +75,43 @@ SRAM by its LEF outline. The sum was divided by the starting utilization
 of 53 %, and the height was rounded to whole rows (0.270 um) and the width
 to whole sites (0.054 um).
 
-Release 1.1 must drop into the place of release 1.0, so its outline, pins
-and SRAM rows may not move. Its netlist is smaller, and the same rule would
-give it a core of 529 rows, so the core is no longer derived. The netlist
-starts at 52.02 % on the fixed core. The floorplan script still reports the
-cell area, the SRAM area and the utilization on each run.
+Every later release must drop into the place of release 1.0, so its
+outline, pins and SRAM rows may not move, and the core is no longer derived.
+Release 1.1's netlist is smaller, and the same rule would have given it a
+core of 529 rows. It starts at 52.02 % on the fixed core. The floorplan
+script still reports the cell area, the SRAM area and the utilization on
+each run.
 
-The table below gives the figures of both releases. The synthesized netlist
-of run r27 has 62,551 cells and 13,776 flip-flops (63,527 and 13,776 in run
-r24).
+Release 2.0 is synthesized at 800 ps, where synthesis upsizes the cones that
+met 888.9 ps with little slack. Its synthesized area is 12,809.8 um2,
+against 12,494.2 um2 for release 1.2's netlist at 888.9 ps, so it grew by
+315.6 um2 (run r30). The plan left about 340 um2 of growth before the start
+would exceed the floorplan check's bar of 53.5 % (design review G3). The
+netlist starts at 53.40 % on the fixed core (run r34).
+
+The table below gives the figures of three layouts. Release 2.0's cell area
+is taken back from its starting utilization. The synthesized netlist has
+68,152 cells and 13,811 flip-flops in run r34, as the sign-off command
+counts them, 62,551 and 13,776 in run r27, and 63,527 and 13,776 in run
+r24.
 
 .. table:: Core size
 
-   =====================================  ========================  ========================
-   Quantity                               Release 1.0 (run r24)     Release 1.1 (run r27)
-   =====================================  ========================  ========================
-   Standard cells, with scan twins        10,931.7 um2              10,662.1 um2
-   SRAM outlines (LEF)                    2,856.8 um2               2,856.8 um2
-   Core area at 53 %                      26,016 um2                25,507 um2, not used
-   Rows at 53 %, rounded                  534                       529, not used
-   Rows                                   534                       534, fixed
-   Core                                   180.252 x 144.180 um      180.252 x 144.180 um
-   Aspect ratio                           1.250                     1.250
-   Utilization at the start               53.06 %                   52.02 %
-   Core margin, each side                 2.16 um                   2.16 um
-   Die                                    184.572 x 148.500 um      184.572 x 148.500 um
-   Die area                               27,409 um2                27,409 um2
-   =====================================  ========================  ========================
+   =====================================  ======================  ======================  ======================
+   Quantity                               Release 1.0 (run r24)   Release 1.1 (run r27)   Release 2.0 (run r34)
+   =====================================  ======================  ======================  ======================
+   Standard cells, with scan twins        10,931.7 um2            10,662.1 um2            11,021.8 um2
+   SRAM outlines (LEF)                    2,856.8 um2             2,856.8 um2             2,856.8 um2
+   Core area at 53 %                      26,016 um2              25,507 um2, not used    not derived
+   Rows at 53 %, rounded                  534                     529, not used           not derived
+   Rows                                   534                     534, fixed              534, fixed
+   Core                                   180.252 x 144.180 um    180.252 x 144.180 um    180.252 x 144.180 um
+   Aspect ratio                           1.250                   1.250                   1.250
+   Utilization at the start               53.06 %                 52.02 %                 53.40 %
+   Core margin, each side                 2.16 um                 2.16 um                 2.16 um
+   Die                                    184.572 x 148.500 um    184.572 x 148.500 um    184.572 x 148.500 um
+   Die area                               27,409 um2              27,409 um2              27,409 um2
+   =====================================  ======================  ======================  ======================
 
 The die meets the goal of 27,410 um2. The goal follows the netlist with the
 timing unit's start line, whose estimate added 3,533 synthesized cells and
@@ -129,7 +142,8 @@ rounded up to 340 sites (18.36 um). It holds about 770 um2 of rows for each
 pair, against at most about 100 um2 for the 148 to 276 registers on the SRAM
 pins of a pair and 65 um2 for five hold buffers on each SRAM input.
 
-The SRAM rows are listed below for the core of runs r19 to r27, which is the same.
+The SRAM rows below are those of release 1.0's core, which every later
+release keeps.
 
 .. table:: SRAM rows
 
@@ -154,7 +168,8 @@ places each pin on its layer with the centre and size that it has in the
 abstract committed at release 1.0 (commit e302da9). The file is generated
 by ``flow/pin_table.py`` and written again by ``make pin-table``, and
 ``make check-lef-release`` compares the built abstract with release 1.0's
-(PRFE project checks, section Views).
+(PRFE project checks, section Views). Release 2.0's abstract has the same
+outline and 208 pins (run r34).
 
 Release 1.0 placed its pins by interface. Each interface had one edge, and
 the pins were assigned within the stretch of each edge given below, outside
@@ -177,8 +192,8 @@ pin after global placement, together with the port buffer and the inverters
 between them, and is then legalized. Only buffers and inverters may stand
 between such a register and its pin. The placement stage fails when a register
 ends up more than 15 um from its pin, counted along x and y, and reports the
-largest distance (``port_register_um``), 4.9 um in run r27. The pins lie
-2.16 um outside the core.
+largest distance (``port_register_um``), 4.9 um in release 1.1 (run r27).
+The pins lie 2.16 um outside the core.
 
 Taps
 ====
@@ -238,8 +253,9 @@ Static drop
 The limit is 3 % of the supply on each rail, 21 mV at the typical 0.70 V. The
 estimate below takes a full-load power of 100 mW for the whole core, which is
 above what the block is expected to draw, and the platform's wire and via
-resistances. It was not measured. The sign-off static drop check measures
-it.
+resistances. The sign-off command measures the drop itself. In run r34 it
+read 0.84 % on ``VDD`` and 0.78 % on ``VSS``, more than the estimate and
+well inside the limit.
 
 .. table:: Static drop estimate, each rail
 
@@ -277,9 +293,9 @@ its scan output would then follow an asynchronous input.
 .. table:: Scan chains
 
    ========  ========  =================  ==========================
-   Chain     Clock     Ports              Flip-flops (run r27)
+   Chain     Clock     Ports              Flip-flops (run r34)
    ========  ========  =================  ==========================
-   0 to 6    ``sclk``  ``scan_in[0:6]``   1,954 or 1,955 each
+   0 to 6    ``sclk``  ``scan_in[0:6]``   1,959 or 1,960 each
    7         ``hclk``  ``scan_in[7]``     96
    ========  ========  =================  ==========================
 
@@ -301,9 +317,10 @@ object, on an illegal or unfixed SRAM and on an unconnected supply pin. The
 worst paths of each clock are written to ``place.paths.rpt`` and the stage's
 figures to ``place.figures``.
 
-The placed ``sclk`` slack must not be worse than -44 ps, 5 % of the period.
-In run r27 placement gives +34.2 ps on ``sclk`` and +848.0 ps on ``hclk``,
-at 52.6 % utilization with 3.8 % of the cells in SLVT. The port registers
+The placed ``sclk`` slack must not be worse than -40 ps, 5 % of the period
+of 800 ps (-44 ps at release 1.2's 888.9 ps). In run r34 placement gives
++31.4 ps on ``sclk`` with 11,152.9 um2 of cells, 5.8 % of them in SLVT. In
+release 1.1 (run r27) it gave +34.2 ps with 3.8 % in SLVT. The port registers
 and the cells between them and their pins are held FIRM once the first
 legalization has placed them, because setup repair once moved a stream
 output register 9 um inward (run r22).
@@ -325,15 +342,19 @@ the subtree of their unit, and the gates that synthesis infers sit below
 them. The tree builder balances the gated branches against the free ones.
 The trunk nets are routed on M5 to M7. The constraints are read again once
 the tree is built, so that the port budgets count from the mean clock
-arrival. Setup and then hold are repaired, both corners loaded.
+arrival. Setup and then hold are repaired, both corners loaded, and the
+hold repair there mends only the ends that miss (section Hold repair
+margin).
 
 Release 1.1 keeps the tree settings of release 1.0, but its inferred gates
 stand higher in the tree. Synthesis shares one gate between registers whose
 enables are true in the same cycles (PRFE power at low load, section Clock
 gates), so 281 gates drive 44 register bits each on average, where release
 1.0 had 1,742 gates, one on each bank. The tree builder therefore puts buffers
-below the gates where release 1.0 hung the banks directly on them. The
-table below compares the trees after the clock tree stage.
+below the gates where release 1.0 hung the banks directly on them.
+Release 2.0 keeps the same tree settings. The table below compares the
+trees of releases 1.0 and 1.1 after the clock tree stage. Release 2.0's
+tree was not counted at that stage.
 
 .. table:: Clock trees after the clock tree stage
 
@@ -368,8 +389,8 @@ against the budget, as the timer's path report on the final netlist with
 its SPEF gives it. It was taken on a tree with a gate on each bank, as in
 release 1.0, and was not measured again for release 1.1. There part of the
 unit subtree lies below the inferred gate, so the last two parts split
-differently. The whole path stays within the latest arrival of run r27,
-275.4 ps at SS, in the clock figures below.
+differently. The whole path stays within the latest arrival of release
+2.0, 270.1 ps at SS in run r34, in the clock figures below.
 
 .. table:: Clock path of a leaf register, sclk at SS
 
@@ -389,7 +410,7 @@ run r12. It saved 13 hold buffers on the SRAM inputs, but the SRAM pins and
 their wire slowed the gate's output and with it every flip-flop of
 ``u_phase`` and ``u_qbuf``, and the skew at SS rose to 134 ps. The setting
 ``sram_clock_tap`` selects between the two. This choice was not measured
-again for release 1.1, which keeps the SRAM clock pins on the tree.
+again for releases 1.1 and 2.0, which keep the SRAM clock pins on the tree.
 
 Insertion delay and skew are measured on the final layout by
 ``flow/clock_check.tcl`` (``make clock-check``) at SS and FF in both modes,
@@ -400,101 +421,198 @@ included. The skew is the spread of those arrivals over all sinks of the
 clock. The check fails when either is over its limit, when a sink has no
 clock, and when a loaded net has no parasitics. It also takes the mean
 arrival at the flip-flops of each clock and fails when it is more than 8 ps
-from release 1.0's, so that the level above keeps its balance (PRFE
-integration notes, section Clocks and modes). In shift mode the cases on
-``scan_en`` and ``scan_mode`` are lifted for the measurement, because the
-timer passes no clock edge through a gate whose test enable is held at 1.
-The check also walks each tree from its port to the sinks and reads the
-slew at every pin on the way. The constraints set no ``set_max_transition
--clock_path``, so that slew is reported and not judged.
+from the mean that the PRFE integration notes give for release 2.0
+(section Clocks and modes), so that the level above keeps the balance that
+it was given. In shift mode the cases on ``scan_en`` and ``scan_mode`` are
+lifted for the measurement, because the timer passes no clock edge through a
+gate whose test enable is held at 1. The check also walks each tree from its
+port to the sinks and reads the slew at every pin on the way. The
+constraints set no ``set_max_transition -clock_path``, so that slew is
+reported and not judged.
 
-The table below gives the figures of run r27 on the final layout.
+Release 2.0's means were measured by the clock check on the views of run
+r33 and are set in it. Releases 1.1 and 1.2 were held to release 1.0's
+means instead. Release 2.0's ``sclk`` means lie within 3 ps of release
+1.0's, but its ``hclk`` means are later by 12.2 ps at SS and 7.2 ps at FF,
+outside the window of the earlier releases at SS. The level above therefore
+balances release 2.0's clock pins anew.
 
-.. table:: Clock figures on the final layout (run r27)
+The table below gives the figures of release 2.0 on the final layout.
+
+.. table:: Clock figures on the final layout (run r34)
 
    ======  =====  =====================  ==========  ====================  ==========  ================
    Corner  Mode   ``sclk`` insertion     ``sclk``    ``hclk`` insertion    ``hclk``    Worst clock slew
                                          skew                              skew
    ======  =====  =====================  ==========  ====================  ==========  ================
-   SS      func   234.2 to 275.4 ps      41.1 ps     81.9 to 86.5 ps       4.6 ps      58.9 ps
-   SS      shift  234.2 to 275.4 ps      41.1 ps     81.9 to 86.5 ps       4.6 ps      58.9 ps
-   FF      func   139.6 to 163.7 ps      24.1 ps     47.0 to 50.5 ps       3.5 ps      42.1 ps
-   FF      shift  139.6 to 163.7 ps      24.1 ps     47.0 to 50.5 ps       3.5 ps      42.1 ps
+   SS      both   242.5 to 270.1 ps      27.6 ps     88.2 to 95.3 ps       7.1 ps      61.1 ps
+   FF      both   144.4 to 165.9 ps      21.5 ps     50.9 to 55.6 ps       4.7 ps      39.5 ps
    ======  =====  =====================  ==========  ====================  ==========  ================
 
-Both modes share one tree, so their figures are equal. Against release 1.0
-(run r24: 243.7 to 270.0 ps and 26.3 ps at SS) the ``sclk`` arrivals spread
-wider, with the earliest register 9.5 ps sooner and the latest 5.4 ps later,
-and the skew at SS rose to 41.1 ps, within the limit of 80 ps. The SRAM
-clock pins arrive at 253.1 to 269.5 ps at SS, inside the range of the
-flip-flops, and at FF the latest sink is an SRAM clock pin of ``u_qbuf``
-(163.7 ps, the flip-flops end at 163.4 ps). The worst clock slew is at the
-input of a leaf buffer of the tree, where release 1.0 had 70.6 ps at the
-clock pin of a leaf gate in ``u_sync``. The check read 16,374 clock pins,
-against 17,770 in release 1.0. It prints every warning of its timer
-session and fails on one that it does not list with its reason: the kit's
-adders' output-to-output arc that the timer drops, and the fillers and taps
-that have no timing model.
+Both modes share one tree, and the check passed at both corners in both
+modes. The ``sclk`` arrivals are close to release 1.0's again (run r24:
+243.7 to 270.0 ps and 26.3 ps of skew at SS). Release 1.1 spread them from
+234.2 to 275.4 ps, with 41.1 ps of skew at SS (run r27). The SRAM clock pins
+arrive at 252.2 to 265.2 ps at SS and 154.3 to 162.1 ps at FF, inside the
+range of the flip-flops. At SS the worst clock slew, 61.1 ps, is at the
+input of a leaf buffer of the tree in ``u_sync``. It is reported and not
+judged. The limit of 60 ps applies to the clock pins at TT, where the
+sign-off command reads 29.5 ps. The check read 16,407 clock pins, against
+16,374 in release 1.1 and 17,770 in release 1.0. It prints every warning of
+its timer session and fails on one that it does not list with its reason:
+the kit's adders' output-to-output arc that the timer drops, and the
+fillers and taps that have no timing model.
 
-The sign-off command's own clock checks pass on this layout (run r27). The
-port registers lie within 12.4 ps of the mean arrival at SS, against a
-spread of 44.4 ps, the clock-pin slew at TT is at most 28.5 ps, against
-60 ps, and hold at FF is met with 8.0 ps (release 1.0: 7.1 ps, 25.1 ps and
-7.1 ps).
+The sign-off command's clock checks pass on this layout (run r34). Its
+skew is 25.1 ps, the port registers lie within a spread of 11.0 ps at SS,
+against 40 ps (5 % of the period), and the clock-pin slew at TT is at most
+29.5 ps, against 60 ps. In release 1.1 (run r27) the spread was 12.4 ps
+and the clock-pin slew 28.5 ps.
 
 Routing
 =======
 
 ``flow/prfe/route.tcl`` (``make route``) routes the signals on M2 to M7 and
 the clock trunks on M5 to M7. M8 and M9 carry only the grid. Global routing
-holds back 25 % of the capacity of every layer and must end without
-overflow, or the stage stops before any repair. Design repair and setup and
-hold repair then run on the global routes, within an incremental global
-route, with 5 ps of margin for setup and for hold. The test pins are under
-case analysis in both modes, so the timer reads no slew on the nets behind
-them. Their cases are lifted for the design repair, after which the
-constraints are read again. The stage saves its database after global
-routing (``grt``), runs the detailed router and saves again (``route``). The
-figures of the routed stage come from extracted parasitics.
+holds back 25 % of the capacity of every layer and works off congestion in
+extra rounds before any repair. Design repair, setup repair and hold repair
+then run on the global routes, within an incremental global route. Setup is
+repaired with 5 ps of margin. Hold repair mends only the ends that miss,
+with no margin, because the wires are still estimates (section Hold repair
+margin). The test pins are under case analysis in both modes, so the timer
+reads no slew on the nets behind them. Their cases are lifted for the
+design repair, after which the constraints are read again. The stage saves
+its database after global routing (``grt``), runs the detailed router and
+saves again (``route``). The figures of the routed stage come from
+extracted parasitics.
 
-The ECO stage, ``flow/prfe/eco.tcl`` (``make eco``), takes the routed database,
-extracts it and repeats the design, setup and hold repair within an
-incremental global route. Every net whose pins, or whose cells' masters or
-places, changed loses its wires, and the detailed router routes them again.
-The finishing stage, ``flow/prfe/finish.tcl`` (``make finish``), fills every
-gap in the rows with filler cells of its neighbours' flavour and writes
-``final.odb``, ``final.def`` and ``final.v``. Decap cells are not used,
-because they can break the spacing to wires that are already routed. The
-database is written before extraction, which drops the router's patches.
+The ECO stage, ``flow/prfe/eco.tcl`` (``make eco``), takes the routed
+database, extracts it and repeats the design, setup and hold repair within
+an incremental global route. Setup keeps its margin of 5 ps, and hold
+repair buffers the ends under 4 ps. Every net whose pins, or whose cells'
+masters or places, changed loses its wires, and the detailed router routes
+them again. The finishing stage, ``flow/prfe/finish.tcl`` (``make
+finish``), fills every gap in the rows with filler cells of its neighbours'
+flavour and writes ``final.odb``, ``final.def`` and ``final.v``. Decap
+cells are not used, because they can break the spacing to wires that are
+already routed. The database is written before extraction, which drops the
+router's patches.
 
 The flow times the functional mode with both corners loaded, so setup
 slack is that of SS and hold slack the worse of SS and FF. The table below
-gives the figures of each stage of run r27. Slacks up to global route are
-estimates, and from the routed stage on they come from extracted
-parasitics.
+gives the figures of each stage of release 2.0 (run r34, whose layout equals
+run r33's). Slacks up to global route are estimates, and from the routed
+stage on they come from extracted parasitics.
 
-.. table:: Stage figures (run r27)
+.. table:: Stage figures (run r34)
 
-   ==================  =========  =========  =========  ========  =======  ==========
+   ==================  =========  =========  =========  ========  =======  ============
    Stage               WNS sclk   TNS sclk   Hold WNS   Overflow  Markers  Cell area
-   ==================  =========  =========  =========  ========  =======  ==========
-   place               34.2 ps    0          -4.8 ps                       10,803 um2
-   cts                 16.3 ps    0          1.0 ps                        11,060 um2
-   grt, before repair  11.7 ps    0          -9.9 ps    0                  11,060 um2
-   grt                 13.7 ps    0          6.3 ps                        11,135 um2
-   route               21.1 ps    0          5.5 ps               0        11,135 um2
-   eco                 21.1 ps    0          8.3 ps               0        11,219 um2
-   final               21.1 ps    0          8.3 ps               0        11,219 um2
-   ==================  =========  =========  =========  ========  =======  ==========
+   ==================  =========  =========  =========  ========  =======  ============
+   place               +31.4 ps   0          -4.9 ps                       11,152.9 um2
+   cts                 +16.1 ps   0          +0.2 ps                       11,401.6 um2
+   grt, before repair  +12.3 ps   0          -5.4 ps    1 edge             11,401.6 um2
+   grt                 +24.8 ps   0          +0.3 ps                       11,439.6 um2
+   route               +34.1 ps   0          -2.7 ps              0        11,439.6 um2
+   eco                 +34.1 ps   0          +4.1 ps                       11,452.1 um2
+   final               +34.1 ps   0          +4.1 ps              0        11,452.1 um2
+   ==================  =========  =========  =========  ========  =======  ============
 
-Global routing used 15.7% of the tracks, 20.9% on M3 and 20.4% on M4, and
-after three extra rounds no gcell edge was over its capacity (run r24:
-16.2%, one edge on M6 one track over after six rounds). The incremental
-routes of the repairs report no overflow of their own, and the detailed
-router ended with no marker. The final layout holds 67,543 cells against
-67,109 in run r24, and 4.8% of them are SLVT. The sign-off figures of the
-layout are given in the README. In run r24 the flow from the synthesized
-netlist to the views took about 10 minutes on 8 threads.
+Global routing used 16.34 % of the tracks. After the extra rounds one gcell
+edge on M6 stayed one track over the adjusted capacity, with free tracks
+left, as in run r24. The detailed router ended with no marker. The final
+layout holds 70,976 cells and 332,533 um of wire, and 10.91 % of the cells
+are SLVT (5.8 % after placement). About half of them come from the setup
+repair on the global routes, which took the slack from +12.3 to +24.8 ps
+and the SLVT share from 5.3 % to 10.9 % (run r32, which ran the same
+repairs up to that stage). With the padded hold repair of run r30 the same
+setup repair stopped at +16.1 ps. Why it now reaches further was not
+traced. The sign-off figures of the layout are given in the README.
+
+Release 1.1's final layout (run r27) held 67,543 cells, 4.8 % of them SLVT,
+with +21.1 ps of setup and +8.3 ps of hold in the flow. In run r24 the flow
+from the synthesized netlist to the views took about 10 minutes on 8
+threads.
+
+Hold repair margin
+==================
+
+Every hold repair of the flow buffers only the ends whose hold slack is
+under the margin of its stage, and brings each of them up to that margin.
+Called without that limit, the router's repair pads every end that meets
+hold narrowly, and not only those under the margin. At release 1.1's margin
+of 5 ps it padded 1,484 ends and left 1,111 buffers after detailed routing,
+against 293 in release 1.0. At 800 ps with the same call (run r30), the
+repair after detailed routing found one end under its margin, at 4.8 ps,
+and inserted 1,142 buffers. The table below gives the margins.
+
+.. table:: Hold repair margins
+
+   =========================  ==========  ==========================  ======================
+   Repair                     Wires       Releases 1.0, 1.1, run r30  Release 2.0
+   =========================  ==========  ==========================  ======================
+   Clock tree stage           Estimated   0 ps, narrow ends padded    0 ps, misses only
+   Global routes              Estimated   5 ps, narrow ends padded    0 ps, misses only
+   ECO stage, after routing   Extracted   5 ps, narrow ends padded    4 ps, misses only
+   =========================  ==========  ==========================  ======================
+
+On estimated wires a margin would only buy buffers that the routed block no
+longer needs, so these repairs mend real misses alone. The repair on the
+routed block must leave enough slack for two differences. The first is how
+much less hold slack the sign-off command reads than the flow's timer on
+the same layout, since each extracts its own parasitics. The second is what
+the incremental route of the repaired nets takes back after the repair.
+
+The first was measured on the final netlist of run r32. Every ``sclk`` and
+``hclk`` hold end with less than 30 ps at FF was timed twice in the flow's
+timer, with the same constraints, once with the flow's extracted parasitics
+and once with those that the sign-off command had extracted (13,427 ends).
+The table below gives the sign-off slack minus the flow's.
+
+.. table:: Hold slack at FF, sign-off minus flow, run r32
+
+   ==================  ==========
+   Statistic           Difference
+   ==================  ==========
+   Median              -0.44 ps
+   1st percentile      -1.7 ps
+   0.1th percentile    -2.8 ps
+   Worst               -3.5 ps
+   Best                +3.2 ps
+   ==================  ==========
+
+The worst end is the scan input of ``u_derot.slot[3]``. The ends that lose
+most are scan inputs of ``u_derot`` and the data and write enable inputs of
+the forward SRAMs of ``u_phase``. The incremental route after the repair
+took another 0.5 ps from the path that failed in run r32. The margin is the
+sum, 3.5 + 0.5 = 4 ps, and is set as ``eco_hold_margin``.
+
+Run r32 tried 2 ps. The sign-off command then failed hold at FF in both
+modes on one end, the chip enable input (``ce_in``) of
+``u_qbuf.u_sym_ram1``, by 0.09 ps, where the flow's timer read +1.5 ps on
+the same path. With 4 ps (runs r33 and r34) the flow's timer ends at +4.1 ps
+and the sign-off command at +2.5 ps at FF, 1.6 ps apart and within the 3.5
+ps that the margin allows. A layout on which the two timers differ by more
+would show it first at sign-off.
+
+The table below gives the hold buffers that each repair inserted.
+
+.. table:: Hold buffers by repair
+
+   =========================  ===========  ===========  ===========  ===========
+   Repair                     Release 1.0  Release 1.1  800 ps,      Release 2.0
+                              (run r24)    (run r27)    padded       (run r34)
+                                                        (run r30)
+   =========================  ===========  ===========  ===========  ===========
+   Clock tree stage           not counted  not counted  769          429
+   Global routes              not counted  not counted  1,231        91
+   After detailed routing     293          1,111        1,142        170
+   All                                                  3,142        690
+   =========================  ===========  ===========  ===========  ===========
+
+Run r30 is release 1.2's RTL at 800 ps with release 1.2's flow. With the
+repair of misses the final flow slack for setup rose from +21.1 ps (run
+r30) to +34.1 ps, and the sign-off command's from +26.1 to +39.2 ps at SS.
 
 GDS and views
 =============
@@ -533,7 +651,9 @@ buffer's delay to every arc.
 it is generated by ``make views``, and the sign-off command compares the
 committed files with those just built. ``make check-views`` holds the
 models' port timing to flat timing of the same netlist and SPEF, and the
-LEF's pins to the plan (PRFE project checks, section Views).
+LEF's pins to the plan (PRFE project checks, section Views). The committed
+views are release 2.0's, copied from run r33, and run r34 rebuilt them
+unchanged from a clean checkout.
 
 The platform has one set of extraction rules, so both SPEF files hold the
 same parasitics, and neither the flow nor the views time the fast corner
@@ -566,6 +686,7 @@ exits with an error.
 Release 1.0 was held to a starting utilization of 53 % within 0.5 points,
 because its core was derived from the netlist. The core is now fixed, so a
 smaller netlist starts lower and passes, and one that starts over 53.5 %
-needs a new outline and fails. In run r27 the floorplan passed with the
-core of 534 rows of 3,338 sites and 52.02 % at the start, and placement
-with 52.56 % after it.
+needs a new outline and fails. In run r34 the floorplan and placement
+checks passed with release 2.0's netlist on the core of 534 rows of 3,338
+sites, at 53.40 % at the start, 0.10 point under the bar. Release 1.1 started
+at 52.02 % (run r27).

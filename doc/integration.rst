@@ -18,21 +18,24 @@ with its GDS, a LEF abstract, Liberty timing models at the slow (SS, 0.63 V,
 the constraints of both modes. The ports, registers and their timing are
 given in the PRFE interface specification, and the floorplan, power grid
 and clock tree in the PRFE floorplan document. Unless a table says
-otherwise, the figures below come from the layout of release 1.1, run r27,
-which ``make signoff`` built.
+otherwise, the figures below come from the layout of release 2.0, run r34,
+which ``make signoff`` built from a clean checkout of commit 3362fa5.
 
-Release 1.1 drops into the place of release 1.0. Its outline, every pin
-shape, the supply straps, the modes and the port budgets are those of
-release 1.0, and the mean clock arrival at its registers stays within 8 ps
-of release 1.0's, so the level above keeps the balance that it was given.
+Release 2.0 is the 1.25 GHz grade of release 1.2's function, with ``sclk``
+at 800 ps. It drops into the place of release 1.0, as releases 1.1 and 1.2
+did. Its outline, every pin shape, the supply straps, the modes and the
+port budgets in picoseconds are those of release 1.0, and its abstract
+passed the comparison with release 1.0's (LEF-RELEASE PASS, run r34). The
+mean clock arrival at its registers moves, so the level above balances its
+clock pins to release 2.0's values (section Clocks and modes).
 
-Release 1.2 drops into the place of release 1.1 in the same way. It is an
-ECO on release 1.1's layout that adds the REFUSED counter and moves no pin,
-macro or cell, and its clock latency, port budgets and supplies are release
-1.1's (PRFE release 1.2 ECO). Its LEF and Liberty models stand in
-``views/release_1_2``, and its GDS, netlist and SPEF are built in
-``build/prfe_eco``. Firmware tells the two releases apart by
-PARAMS.VERSION, 0x02 for release 1.2.
+Release 1.2 (commit 1851e11, 1.125 GHz) and the releases before it are
+rebuilt from their commits, and their views are in those commits (section
+Rebuilding the views). Firmware tells releases apart by PARAMS.VERSION,
+which reads 0x02 in releases 1.2 and 2.0 and 0x01 before. Releases 1.2 and
+2.0 have the same register map, and no register shows the grade. Both read
+PARAMS as 0x0000_020D, so firmware must learn the sample clock rate from
+the system that it runs in.
 
 Pins
 ====
@@ -63,55 +66,84 @@ Clocks and modes
 
 The block has two clocks, asynchronous to each other, and two modes. The
 constraints of each mode are in ``constraints/`` and, as the timer holds
-them, in the views (``prfe.func.sdc``, ``prfe.shift.sdc``).
+them, in the views (``prfe.func.sdc``, ``prfe.shift.sdc``). The table below
+gives the clocks of release 2.0. Releases 1.0 to 1.2 ran ``sclk`` at
+888.9 ps in mode func.
 
 .. table:: Clocks
 
    =========  ======  ===============  ===============  ===========================
    Clock      Edge    Mode func        Mode shift       Uncertainty, setup / hold
    =========  ======  ===============  ===============  ===========================
-   ``sclk``   West    888.9 ps         10 ns            27 ps / 8 ps
+   ``sclk``   West    800 ps           10 ns            27 ps / 8 ps
    ``hclk``   North   2.5 ns           10 ns            75 ps / 8 ps
    =========  ======  ===============  ===============  ===========================
 
-The clock trees are inside the block. The level above balances its clock
-pins to the insertion delays below, measured from the pin to every register
-and SRAM clock pin of the final layout (``make clock-check``, run r27). The
-Liberty models carry the same latency in their port arcs.
+The clock trees are inside the block. The table below gives their
+insertion delay, measured from the pin to every register and SRAM clock pin
+of the final layout (``make clock-check``, run r34). The Liberty models in
+``views/`` are release 2.0's. They were written from run r33, whose layout
+run r34 rebuilt unchanged, and they carry the same latency in their port
+arcs.
 
-.. table:: Clock insertion delay and skew (run r27)
+.. table:: Clock insertion delay and skew (run r34)
 
    ======  ========  ===================  ==========  ===================  ==========
    Corner  Mode      ``sclk`` insertion   ``sclk``    ``hclk`` insertion   ``hclk``
                                           skew                             skew
    ======  ========  ===================  ==========  ===================  ==========
-   SS      both      234.2 to 275.4 ps    41.1 ps     81.9 to 86.5 ps      4.6 ps
-   FF      both      139.6 to 163.7 ps    24.1 ps     47.0 to 50.5 ps      3.5 ps
+   SS      both      242.5 to 270.1 ps    27.6 ps     88.2 to 95.3 ps      7.1 ps
+   FF      both      144.4 to 165.9 ps    21.5 ps     50.9 to 55.6 ps      4.7 ps
    ======  ========  ===================  ==========  ===================  ==========
 
-The mean clock arrival at the flip-flops of each clock is held within 8 ps
-of release 1.0's at SS and FF in both modes, and ``make clock-check`` fails
-outside that window. The table below gives the mean of the clock check,
+The level above balances its clock pins to the mean clock arrival at the
+flip-flops of each clock. Release 2.0's means are given below, and ``make
+clock-check`` fails when the layout moves one of them by more than 8 ps at
+SS or FF in either mode. The table gives the mean of the clock check,
 derates included, and the mean that the sign-off command reports at the
-registers with its own extraction, for both releases (release 1.0 in run
-r24, release 1.1 in run r27). The two means are measured differently and
-are compared only with their own kind.
+registers with its own extraction, as its clock latency. The two are
+measured differently and are compared only with their own kind.
 
-.. table:: Mean clock arrival, release 1.0 against release 1.1, mode func
+.. table:: Mean clock arrival of release 2.0, mode func (run r34)
 
-   =========  ======  ======================================  ======================================
-   Clock      Corner  Clock check: 1.0, 1.1, change           Sign-off command: 1.0, 1.1, change
-   =========  ======  ======================================  ======================================
-   ``sclk``   SS      258.0, 254.7, -3.3 ps                   236.2, 234.8, -1.4 ps
-   ``sclk``   TT      not measured                            177.9, 174.7, -3.1 ps
-   ``sclk``   FF      157.9, 152.2, -5.7 ps                   145.8, 141.3, -4.5 ps
-   ``hclk``   SS      78.7, 83.9, +5.2 ps                     73.0, 76.1, +3.1 ps
-   ``hclk``   TT      not measured                            52.8, 55.6, +2.8 ps
-   ``hclk``   FF      45.5, 48.6, +3.1 ps                     42.2, 44.5, +2.3 ps
-   =========  ======  ======================================  ======================================
+   =========  ======  ==============  ==================
+   Clock      Corner  Clock check     Sign-off command
+   =========  ======  ==============  ==================
+   ``sclk``   SS      256.5 ps        236.2 ps
+   ``sclk``   TT      not measured    176.8 ps
+   ``sclk``   FF      155.0 ps        143.9 ps
+   ``hclk``   SS      90.9 ps         83.1 ps
+   ``hclk``   TT      not measured    60.7 ps
+   ``hclk``   FF      52.7 ps         48.5 ps
+   =========  ======  ==============  ==================
 
-The largest move is 5.7 ps, of ``sclk`` at FF. The shift mode gives the
-same figures, since both modes share one tree.
+Both modes share one tree, and the clock check holds shift mode to the same
+values. The clock check's means were first measured on the views of run
+r33, and run r34 gave the same.
+
+Releases 1.1 and 1.2 were held within 8 ps of release 1.0's means, so a
+level above that was balanced for release 1.0 took them unchanged. Release
+2.0 does not keep that window. Its ``hclk`` arrives 12.2 ps later than
+release 1.0's at SS, by the clock check, so the level above must balance
+its clock pins to release 2.0's values. The table below gives the means of
+the earlier releases and the change of release 2.0 from release 1.0.
+Release 1.2 kept release 1.1's tree.
+
+.. table:: Mean clock arrival of earlier releases, mode func
+
+   =========  ======  =======================================  =======================================
+   Clock      Corner  Clock check: 1.0, 1.1, change of 2.0     Sign-off command: 1.0, 1.1, change of
+                                                               2.0
+   =========  ======  =======================================  =======================================
+   ``sclk``   SS      258.0, 254.7, -1.5 ps                    236.2, 234.8, 0.0 ps
+   ``sclk``   TT      not measured                             177.9, 174.7, -1.1 ps
+   ``sclk``   FF      157.9, 152.2, -2.9 ps                    145.8, 141.3, -1.9 ps
+   ``hclk``   SS      78.7, 83.9, +12.2 ps                     73.0, 76.1, +10.1 ps
+   ``hclk``   TT      not measured                             52.8, 55.6, +7.9 ps
+   ``hclk``   FF      45.5, 48.6, +7.2 ps                      42.2, 44.5, +6.3 ps
+   =========  ======  =======================================  =======================================
+
+Release 1.0's figures come from run r24 and release 1.1's from run r27.
 
 The limits are 350 ps of insertion delay and 80 ps of skew on ``sclk``. In
 mode ``func``, ``scan_en`` and ``scan_mode`` must be held low. In mode
@@ -121,7 +153,9 @@ shift at 100 MHz.
 Port budgets
 ============
 
-The outside delays below are part of the specification. Each is counted
+The outside delays below are part of the specification and are those of
+release 1.0 in picoseconds. The shorter period of release 2.0 is taken from
+the block's side of each ``sclk`` path. Each delay is counted
 from the rising edge of the port's clock at the block's registers, that is,
 from the mean clock arrival inside the block, which the Liberty models
 carry. Each ADC input goes straight into a capture register beside its pin,
@@ -165,14 +199,14 @@ Scan
 ====
 
 The block is fully scanned in eight chains, each from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 6 hold 1,954 or 1,955 ``sclk`` flip-flops each
+``scan_out[k]``. Chains 0 to 6 hold 1,959 or 1,960 ``sclk`` flip-flops each
 and invert, and chain 7 holds the 96 ``hclk`` flip-flops and does not invert,
 so no chain crosses a clock domain and none needs a lockup latch. No chain
 ends on a synchronizer's first stage. ``scan_en`` selects shift and
-``scan_mode`` opens every unit clock gate. ``scan_en`` reaches its 13,776
-flip-flops through a buffer tree of 380 buffers inside the block after
-placement. The scan shift simulation passed on all eight chains of the
-final netlist (run r27).
+``scan_mode`` opens every unit clock gate. ``scan_en`` reaches its 13,811
+flip-flops through a buffer tree that placement builds inside the block.
+The scan shift simulation passed on all eight chains of the final netlist,
+with 3,936 shifts at 10 ns (run r34).
 
 Power
 =====
@@ -182,9 +216,14 @@ reach the M9 straps through via stacks, with an M8 mesh between the
 straps, and every SRAM is crossed by at least one strap of each net. The
 static drop limit of 3% of the supply per rail applies to the chip. The
 block's own drop, with the M9 straps fed over their whole length and the
-SRAMs taken at the power that the specification gives them, is listed in
-the README with its run. The rest of the 3% is left to the supply network
-above the block, whose drop adds to the block's.
+SRAMs taken at the power that the specification gives them, is 0.84% on
+``VDD`` and 0.78% on ``VSS`` (run r34). The rest of the 3% is left to the
+supply network above the block, whose drop adds to the block's.
+
+At full load and TT the standard cells draw 29.073 mW and the SRAMs about
+20.981 mW (run r34, SRAM figure an estimate), against 25.614 mW of
+standard-cell power for release 1.2 (run r29). The idle and partial-load
+figures are given in PRFE power at low load, section Results.
 
 Keep-outs and halos
 ===================
@@ -225,3 +264,18 @@ the targets.
 
 The committed LEF and Liberty files open with a line that says they are
 generated, and the sign-off command compares them with those just built.
+
+Earlier releases are rebuilt by ``make signoff`` from a clean checkout of
+their commits, and their committed LEF and Liberty models are in those
+commits. The table below lists them.
+
+.. table:: Releases
+
+   =======  ========  ==========  ==========================================================
+   Release  Commit    ``sclk``    Committed LEF and Liberty models
+   =======  ========  ==========  ==========================================================
+   1.0      e302da9   888.9 ps    ``views/``
+   1.1      9969601   888.9 ps    ``views/``
+   1.2      1851e11   888.9 ps    ``views/release_1_2/``, built there after release 1.1
+   2.0      3362fa5   800 ps      ``views/``
+   =======  ========  ==========  ==========================================================

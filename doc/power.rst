@@ -17,8 +17,9 @@ gates of ``prfe_clkctl`` and the gates that synthesis infers below them
 (specification, section Clock gating and power). Its standard-cell power at
 TT is measured on the layout's netlist from three testbench runs: full load
 (workload), idle and partial load. The full-load figure is held to the limit
-of release 1.1, and the idle and partial-load figures are compared with full
-load against the limits of the statement of work, section Targets.
+of release 2.0 (section Limits), and the idle and partial-load figures are
+compared with full load against the limits of the statement of work,
+section Targets.
 
 The sign-off command measures the power of the workload alone, so the
 full-load limit and the two ratios are checked by the project's own ``make
@@ -28,9 +29,11 @@ are handed over.
 Runs and windows
 ================
 
-Each run is measured over its steady part, with ``sclk`` at 888.9 ps and
-``hclk`` at 2.5 ns. The testbench prints the bounds of that part as
-``FIGURE`` lines. The table below gives the window of each run.
+Each run is measured over its steady part, with ``sclk`` at 800 ps, the
+period of release 2.0, and ``hclk`` at 2.5 ns. Releases 1.0 to 1.2 were
+measured with ``sclk`` at 888.9 ps. The testbench prints the bounds of the
+steady part as ``FIGURE`` lines. The table below gives the window of each
+run.
 
 .. table:: Measuring windows
 
@@ -124,19 +127,23 @@ logic.
 Limits
 ======
 
-The standard-cell power of the workload run is limited to 27.3 mW, 5% below
-the 28.764 mW of release 1.0 (run r24), because the receiver's power budget
-is sized to the full-load figure. The ratios are the standard-cell power of
-the idle and partial-load runs divided by that of the workload run, with the
-limits of the statement of work, section Targets. The table below gives the
-limits as ``tests/power/power.mk`` sets them.
+The receiver's power budget is sized to the full-load figure, so the
+standard-cell power of the workload run has a limit of its own. For
+release 2.0 it is 30.0 mW. Release 1.1's 25.594 mW (run r27) scaled to
+1.25 GHz is 28.44 mW, and 5% is added for the faster cells that the
+shorter period needs, which gives 29.86 mW, rounded to 30.0 mW. Releases
+1.1 and 1.2 were held to 27.3 mW, 5% below the 28.764 mW of release 1.0
+(run r24). The ratios are the standard-cell power of the idle and
+partial-load runs divided by that of the workload run, with the limits of
+the statement of work, section Targets. The table below gives the limits as
+``tests/power/power.mk`` sets them.
 
 .. table:: Limits
 
    ==================  ================  =========================
    Figure              Limit             Variable
    ==================  ================  =========================
-   Full load           at most 27.3 mW   ``POWER_FULL_LIMIT_MW``
+   Full load           at most 30.0 mW   ``POWER_FULL_LIMIT_MW``
    Idle / full load    at most 14%       ``POWER_IDLE_LIMIT``
    Partial / full      at most 40%       ``POWER_PARTIAL_LIMIT``
    ==================  ================  =========================
@@ -153,14 +160,140 @@ Results
 =======
 
 The figures below were made by ``make power`` within ``make signoff``
-(run r27), on the routed layout of release 1.1: 67,543 cells and 13,776 scan
-flip-flops, with the SPEF of the views (258 drivers without parasitics,
-under the 1% bar). The standard-cell figures rest on extracted parasitics.
-The SRAM figures rest on the SRAM models' typical Liberty files, the only
-ones the kit has, and are estimates. All three runs passed the testbench on
-the routed netlist.
+(run r34), on the routed layout of release 2.0 with the SPEF of its views.
+The layout has 70,976 cells and 13,811 scan flip-flops. The standard-cell
+figures rest on extracted parasitics. The SRAM figures rest on the SRAM
+models' typical Liberty files, the only ones the kit has, and are
+estimates. The check passed, and the table below gives its figures.
 
-.. table:: Power at TT by group, run r27, extracted parasitics (SRAM figures are estimates)
+.. table:: Standard-cell power at TT, release 2.0 (run r34)
+
+   ==========  ================  ============  ==========
+   Run         Standard cells    Of full load  Limit
+   ==========  ================  ============  ==========
+   workload    29.073 mW         100%          30.0 mW
+   idle        0.581 mW          2.00%         14%
+   partial     8.537 mW          29.36%        40%
+   ==========  ================  ============  ==========
+
+At full load the SRAMs take another 20.981 mW (estimate). The standard-cell
+power at full load is 16.642 mW of internal power, 12.310 mW of switching
+power and 0.121 mW of leakage.
+
+The table below compares the three runs with release 1.1 (run r27) and
+release 1.2 (run r29), both at 888.9 ps.
+
+.. table:: Standard-cell power at TT by release, mW
+
+   ==========  ================  ================  ================
+   Run         Release 1.1       Release 1.2       Release 2.0
+               (run r27)         (run r29)         (run r34)
+   ==========  ================  ================  ================
+   workload    25.594            25.614            29.073
+   idle        0.427 (1.67%)     0.427 (1.67%)     0.581 (2.00%)
+   partial     7.444 (29.08%)    7.449 (29.08%)    8.537 (29.36%)
+   ==========  ================  ================  ================
+
+Full load rises by 3.479 mW, 13.6%, from release 1.1. The clock rate
+alone accounts for 11.1% and would give 28.44 mW. The remaining 0.63 mW
+comes mainly from the cones that synthesis upsized for 800 ps, 315.6 um2
+more area (PRFE floorplan document, section Core size), and from the SLVT
+cells of the layout (section Threshold voltage). The split of full load by
+group agrees, with logic rising more than the clock rate and registers
+about as much.
+
+.. table:: Standard-cell power at full load by group, release 1.1 against release 2.0, mW
+
+   ==========  ===========  ===========  ========  ========
+   Group       Release 1.1  Release 2.0  Change    Change
+               (run r27)    (run r34)              (%)
+   ==========  ===========  ===========  ========  ========
+   Clock       4.483        5.085        +0.602    +13.4
+   Registers   9.377        10.489       +1.112    +11.9
+   Logic       11.733       13.500       +1.767    +15.1
+   All         25.594       29.073       +3.479    +13.6
+   ==========  ===========  ===========  ========  ========
+
+Idle rises by 0.154 mW, where the clock rate alone would add 0.047 mW, so
+the idle ratio rises from 1.67% to 2.00%. The idle run of release 2.0 was
+not split by group. Leakage does not fall with activity, and at 0.121 mW at
+full load it is a larger part of the idle figure than of full load. The
+partial-load ratio moves from 29.08% to 29.36%.
+
+The table below gives the full load of each unit. ``other`` holds every
+buffer of the clock tree, the trunk ahead of the unit gates included, and
+the port and repair buffers.
+
+.. table:: Standard-cell power at full load by unit, release 1.1 against release 2.0, mW
+
+   ==========  ===========  ===========  ========  ========
+   Unit        Release 1.1  Release 2.0  Change    Change
+               (run r27)    (run r34)              (%)
+   ==========  ===========  ===========  ========  ========
+   u_rrc       7.438        8.431        +0.993    +13.4
+   u_ddc       4.086        4.818        +0.732    +17.9
+   u_timing    4.092        4.773        +0.681    +16.6
+   u_sync      2.510        2.960        +0.450    +17.9
+   u_phase     2.014        2.286        +0.272    +13.5
+   u_derot     0.228        0.263        +0.035    +15.4
+   u_clkctl    0.133        0.108        -0.025    -18.8
+   u_qbuf      0.076        0.080        +0.004    +5.3
+   u_regs      0.027        0.037        +0.010    +37.0
+   other       4.989        5.318        +0.329    +6.6
+   all         25.594       29.073       +3.479    +13.6
+   ==========  ===========  ===========  ========  ========
+
+The units of the front end rise most, ``u_ddc``, ``u_timing`` and
+``u_sync`` by about 17% to 18%, and ``u_rrc`` by the most in mW. These
+hold the mixer, filter and interpolator paths that synthesis upsized.
+``other`` rises less than the clock rate, which fits the smaller number of
+hold buffers of release 2.0 (PRFE floorplan document, section Hold repair
+margin). The unit rows of release 2.0 sum to 29.074 mW, from rounding.
+
+Threshold voltage
+=================
+
+Synthesis maps the netlist to LVT and RVT cells only, and SLVT cells enter
+through the repairs of the layout where setup needs them. SLVT in synthesis
+was tried at 800 ps (run r31). It saved 179 um2 of area but lost 2 to 5 ps
+of setup at every stage of the layout, and was not taken. The statement of
+work allows at most 32% of the cells in SLVT. Release 2.0 has 10.91% of
+its 70,976 cells in SLVT (run r34), against 4.8% in release 1.1 (run
+r27). The table below gives the share by unit.
+
+.. table:: SLVT share by unit, run r34
+
+   ==========  ==========
+   Unit        SLVT
+   ==========  ==========
+   u_ddc       13.4%
+   u_rrc       14.5%
+   u_timing    14.7%
+   u_sync      7.7%
+   u_phase     4.3%
+   u_qbuf      1.1%
+   u_derot     3.5%
+   u_regs      15.7%
+   u_clkctl    48% (14 of 29 cells)
+   other       8.5%
+   all         10.91%
+   ==========  ==========
+
+The standard cells leak 0.121 mW at full load, 0.4% of it. Run r32, which
+first limited the hold repair to misses, took the SLVT share of the final
+layout from 5.2% to 10.9% against run r30. Full load rose by 0.25 mW,
+of which 0.04 mW was leakage.
+
+Releases 1.0 and 1.1
+====================
+
+The figures below were made by ``make power`` within ``make signoff``
+(run r27), on the routed layout of release 1.1 at 888.9 ps: 67,543 cells
+and 13,776 scan flip-flops, with the SPEF of the views (258 drivers without
+parasitics, under the 1% bar). All three runs passed the testbench on the
+routed netlist. The SRAM figures are estimates.
+
+.. table:: Power at TT by group, release 1.1 (run r27), extracted parasitics (SRAM figures are estimates)
 
    ==========  ===================  =======  =========  =======  ==============  =======  ============
    Run         Window (ns)          Clock    Registers  Logic    Standard cells  SRAMs    Of full load
@@ -171,12 +304,12 @@ the routed netlist.
    partial        851.7 - 22,704.2  1.720    2.790      2.933    7.444           12.843   29.08%
    ==========  ===================  =======  =========  =======  ==============  =======  ============
 
-Every limit is met: 25.594 mW against 27.3 mW, 1.67% against 14% and
-29.08% against 40%. The partial load is a little above its duty of 25%,
-because the back end drains its last 400 symbols after each frame. Its
-bursts start on their preamble, so each burst is one frame of 256 pairs,
-and the drain weighs more than with the lead-in of 160 pairs that the
-bursts of run r16 carried (28.29% then).
+Every limit of release 1.1 was met: 25.594 mW against 27.3 mW, 1.67%
+against 14% and 29.08% against 40%. The partial load is a little above its
+duty of 25%, because the back end drains its last 400 symbols after each
+frame. Its bursts start on their preamble, so each burst is one frame of
+256 pairs, and the drain weighs more than with the lead-in of 160 pairs
+that the bursts of run r16 carried (28.29% then).
 
 Release 1.0 was measured in the same way on its own layout (``make
 signoff`` from a clean checkout of commit e302da9, run r24, 67,109 cells,
@@ -264,8 +397,11 @@ shares an enable. Release 1.1 prices switching power in synthesis, from the
 activity of the workload run on the RTL. Registers whose enables are true
 in the same cycles then share one gate, which stands higher in the unit's
 subtree than a gate for each bank, so the tree below it stops with it. The
-unit gates of ``prfe_clkctl`` stay as they were. The table below gives the gates of the synthesized netlists by
-unit, the unit gates included.
+unit gates of ``prfe_clkctl`` stay as they were. Release 2.0 keeps this
+pricing, with the activity of the workload run at 800 ps, and its gates
+were not counted by unit. The table below gives the gates of the
+synthesized netlists of releases 1.0 and 1.1 by unit, the unit gates
+included.
 
 .. table:: Clock gates by unit, synthesized netlists
 
@@ -333,19 +469,20 @@ Clock network at idle
 ---------------------
 
 The statement of work names the clock network as the risk for the idle
-limit, since leaf gating leaves it toggling. At idle it spends 0.225 mW of
-the 0.427 mW of the standard cells in run r27, against 0.252 mW in run r24.
-The tree buffers take 0.205 mW and the 289 gates 0.020 mW, about half of
-that their leakage. Below a closed unit gate neither gates nor buffers
-switch, so the tree's share is that of the trunk ahead of the unit gates
-and of the branches to the registers that stay clocked at idle, which
-toggle at the full clock rate. An analysis of the idle report of run r16,
-on the layout of the frozen RTL, put 0.221 mW of its 0.250 mW of clock
-power in the 36 trunk buffers. The rest of the idle power is mostly
+limit, since leaf gating leaves it toggling. In release 1.1 it spends 0.225
+mW at idle of the 0.427 mW of the standard cells (run r27), against 0.252 mW
+in release 1.0 (run r24). The tree buffers take 0.205 mW and the 289 gates
+0.020 mW, about half of that their leakage. Below a closed unit gate neither
+gates nor buffers switch, so the tree's share is that of the trunk ahead of
+the unit gates and of the branches to the registers that stay clocked at
+idle, which toggle at the full clock rate. An analysis of the idle report of
+run r16, on the layout of the frozen RTL, put 0.221 mW of its 0.250 mW of
+clock power in the 36 trunk buffers. The rest of the idle power is mostly
 leakage (0.087 mW in run r27) and the ADC capture registers of ``u_ddc``,
 which follow the noise at the ADC pins. Gating the trunk itself could save
-at most about 0.2 mW, against a ratio at 1.67%, and would spend insertion
-delay and skew, so it was not done.
+at most about 0.2 mW at release 1.1's clock rate, against an idle ratio of
+1.67% then and 2.00% in release 2.0, and would spend insertion delay and
+skew, so it was not done. Release 2.0's idle run was not split by group.
 
 Operand isolation
 -----------------
@@ -381,9 +518,9 @@ of the tree, which then needs 101 more buffers (243 to 344). The
 downconverter and the filter lose 0.61 mW of clock power, and the tree
 outside them gains 0.52 mW. A larger trial tree of clusters of 64 sinks
 within 80 um saved another 0.29 mW, so the two together reached about
-28.5 mW, still above the limit of 27.3 mW. Synthesis priced for power was
-therefore taken as well (section Clock gates), and the released tree
-settings were kept.
+28.5 mW, still above release 1.1's limit of 27.3 mW. Synthesis priced for
+power was therefore taken as well (section Clock gates), and the released
+tree settings were kept.
 
 Damaged inputs
 ==============
@@ -422,14 +559,15 @@ value. In run r24, 51,956 nets of the partial-load run started unknown, for
 25 ns in the median of its 35.5 us, while its first frame filled the
 pipelines. Between 203 (workload) and 1,048 (idle) nets stayed unknown
 through the whole window because their registers are never written in that
-run, and counted as quiet. These counts were not taken again for release
-1.1.
+run, and counted as quiet. These counts were not taken again for releases
+1.1 and 2.0.
 
 The partial-load run tunes the NCO to a quarter of the sample rate, where
-the full-load run uses about 520 MHz, so the mixer sees other data in the two
-runs. The share of ``u_ddc`` at partial load (25% in run r27) is close to
-that of the other front-end units (27% to 28%). At 28% it would add
-0.11 mW, 0.4 point of the ratio.
+the full-load run uses about 0.23 of it (520 MHz at release 1.1's 2.25 GS/s),
+so the mixer sees other data in the two runs. In release 1.1 the share of
+``u_ddc`` at partial load (25% in run r27) was close to that of the other
+front-end units (27% to 28%). At 28% it would have added 0.11 mW, 0.4
+point of the ratio.
 
 Only TT is measured, and only the functional mode.
 
@@ -457,5 +595,6 @@ A placed stage is measured with ``make power POWER_SPEF=``, which gives
 estimates. The kit has one set of extraction rules, so the two SPEFs of the
 views differ only in the last digits of a few values, and the slow one is
 used. The reports are ``build/power/RUN.power.rpt``. Runs can go side by
-side with ``make -j3 power``, which takes about six minutes on a placed
-stage and seven on the routed layout. ``make signoff`` runs them so.
+side with ``make -j3 power``, which took about six minutes on a placed
+stage and seven on the routed layout of release 1.1. ``make signoff`` runs
+them so.
