@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------
-   release.rst    PRFE releases 1.0, 1.1 and 1.2
+   release.rst    PRFE releases 1.0 to 2.0
    ----------------------------------------------------------------------
 
 ==========================
@@ -8,6 +8,95 @@ PRFE releases
 ==========================
 
 .. sectnum::
+
+Release 2.0
+===========
+
+Release 2.0 is a speed grade: release 1.2's function, bit for bit, at a
+sample clock of 1.25 GHz (800 ps) for a product with a 2.5 GS/s ADC and
+312.5 MBd. Every rate of the block is stated in cycles, and its gains,
+thresholds and NCO words are registers, so only the implementation changes.
+It is a new layout in release 1.0's footprint: the same core of 534 rows of
+3,338 sites, die of 27,409 um2, pins and SRAMs, so its LEF outline and pins
+equal release 1.0's. Its layout is the one that ``make signoff`` built from
+a clean checkout of commit 3362fa5 (run r34), which gave SIGNOFF PASS (30
+checks passed) with every project check passed and no pending row.
+The release run on the same build gave SIGNOFF PASS (run r34b, 31 checks passed, the lock and the record among them). The README gives every target of release 2.0 with its
+measured figure and the run that made it.
+
+Changes
+-------
+
+.. table:: Changes from release 1.2
+
+   ===================================  ==============================================================
+   Change                               Reason
+   ===================================  ==============================================================
+   ``sclk`` 800 ps in mode func         The grade. ``hclk`` 2.5 ns and scan shift 10 ns stay, and the
+                                        port budgets stay in picoseconds.
+   Release 1.2 folded into the          The patches of release 1.2 became the RTL, testbench, model
+   sources                              and unit benches (``rtl/`` equals release 1.2's patched copy),
+                                        and the case ``refused`` joined ``tests/``. The RTL is not
+                                        changed: no register was added, so no loop changed (design
+                                        review G1).
+   Synthesis at 800 ps                  The cones that failed 800 ps on release 1.1's netlist were
+                                        upsized by synthesis for 315.6 um2, inside the 340 um2 that
+                                        the footprint leaves (G3), and met setup after routing with
+                                        release 1.2's flow (run r30).
+   Hold repair of misses, 4 ps          The router's repair padded every end that met hold narrowly
+                                        (1,142 buffers after detailed routing in run r30). It now
+                                        buffers only the ends under a margin derived from sign-off's
+                                        timing (runs r32 and r33): 170 buffers.
+   Mean clock arrival                   The top's tree is balanced anew. The integration notes give
+                                        the new means, and the clock check holds the layout to them.
+   Register unit bench at 0.8 ns        64 seeds with a random phase between the clocks (G4).
+   Power limit 30.0 mW                  Release 1.1's 25.594 mW scaled to 1.25 GHz is 28.44 mW, and
+                                        5% is allowed for the faster cells.
+   ===================================  ==============================================================
+
+Closure
+-------
+
+The plan's estimate, from release 1.1's routed database, was 692 ``sclk``
+endpoints failing at 800 ps by up to 68 ps. Synthesis of release 1.2's RTL
+at 800 ps closed them: at the clock tree stage no endpoint failed and the
+clock-gate enables had 68.8 ps or more (run r30), and after routing setup
+was +26.1 ps at SS. No endpoint was therefore closed by threshold voltage,
+placement or RTL. SLVT in synthesis (run r31) saved 179 um2 but lost 2 to
+5 ps of setup at every stage and was not taken; SLVT is a repair choice,
+10.9% of cells. The hold repair then gave the release its margin: setup
++39.2 ps at SS and hold +2.5 ps at FF (run r34).
+
+Interface
+---------
+
+Ports, registers and PARAMS (0x0000_020D) are release 1.2's; firmware
+cannot tell release 2.0 from release 1.2 by a register. The abstract keeps
+release 1.0's outline and 208 pins. The mean clock arrival at the
+flip-flops moved from release 1.0's by -1.5 and -2.9 ps (``sclk``, SS and
+FF) and by +12.2 and +7.2 ps (``hclk``), and the PRFE integration notes
+give the new values. The LEF and Liberty models of release 2.0 are
+committed in ``views/``; those of earlier releases are in their commits.
+
+Open in release 2.0
+-------------------
+
+The items of the README's list hold. The items below are new.
+
+.. table:: Open items of release 2.0
+
+   ==================================  ===============================================================
+   Item                                Reason
+   ==================================  ===============================================================
+   Hold margin at FF                   Met with 2.5 ps at sign-off; the flow's 4 ps margin covers the
+                                       largest difference to sign-off's timer measured on one layout
+                                       (3.5 ps, run r32), not a bound.
+   Fixed ``hclk`` phase of the         At 25/8 it meets eight offsets to ``sclk``. The register unit
+   block testbench                     bench and the REFUSED case draw or move the phase; the twelve
+                                       counted runs do not.
+   Setup repair on global routes       Since run r32 it raises SLVT from 5.3 to 10.9%; the cause was
+                                       not traced.
+   ==================================  ===============================================================
 
 Release 1.2
 ===========
@@ -19,7 +108,7 @@ cut inside a segment (design review B8). The blanking cuts of a classical
 channel on the same fiber are the common cause of such cuts, and the
 count of frames lost to them is what sets the blanking schedule. Release
 1.1 is signed off, and the change is local, so release 1.2 is a functional
-ECO on release 1.1's routed database (PRFE release 1.2 ECO). Its layout is
+ECO on release 1.1's routed database (the ECO document of commit 1851e11). Its layout is
 the one that ``make signoff`` built from a clean checkout of commit
 1851e11 (run r29), which signed off release 1.1 and release 1.2 in one
 call. Every project check of both releases passed, and the sign-off
@@ -60,7 +149,7 @@ against release 1.1).
 ECO
 ---
 
-The patch in ``eco/`` is applied to a copy of release 1.1's sources, which
+The patch in ``eco/`` of commit 1851e11 is applied to a copy of release 1.1's sources, which
 is synthesized in full as the equivalence reference. The ECO adds 233
 cells to release 1.1's final database: 35 scan flip-flops, 196 gates from
 three small gate modules synthesized on their own, and two clock leaf
@@ -87,7 +176,7 @@ Interface
 The pins, the abstract and the clock latency are release 1.1's. The built
 abstract equals release 1.0's in its outline and its 208 pins, and the
 mean clock arrival stays within 8 ps of release 1.0's. Release 1.2's LEF
-and Liberty models are committed in ``views/release_1_2``, beside release
+and Liberty models are committed in ``views/release_1_2`` of commit 1851e11, beside release
 1.1's in ``views/``.
 
 Open in release 1.2
@@ -115,7 +204,7 @@ The items of release 1.1 still hold. The items below are new.
                                        so that the next transfer returns stale read data with OKAY.
                                        It holds in release 1.1 as well. That resets of the specified
                                        length rule it out is argued, not proved.
-   Same-cycle clears in the case       The case aims its clears at an event's cycle with two
+   Same-cycle clears in the case       The case aimed its clears at an event's cycle with two
                                        latencies measured on the RTL. A wrong value fails the case
                                        on MISSED's clears, so it cannot pass unseen.
    ==================================  ===============================================================
@@ -292,8 +381,6 @@ are built and not committed.
    Netlist, SPEF at SS and FF           ``build/prfe/views/``                      ``make views``
    Constraints of both modes            ``build/prfe/views/prfe.*.sdc``            ``make views``
    Power reports (full, idle, partial)  ``build/prfe/power/``                      ``make power``
-   Release 1.2 GDS, netlist, SPEF       ``build/prfe_eco/``                        ``make eco-signoff``
-   Release 1.2 LEF and Liberty          ``views/release_1_2/``                     ``make eco-views``
    Specification and notes              ``doc/``
    ===================================  =========================================  =========================
 
@@ -315,14 +402,15 @@ Rebuilding
 ==========
 
 From a clean checkout, with ``build/`` empty or a link to an empty folder,
-``make signoff`` runs synthesis, the layout flow to GDS and views, the
-project's own checks (floorplan and scan targets, clock insertion, skew and
-mean arrival, the view check, the abstract against release 1.0, power, the
-four-state reset run, the scan shift, the SLVT share and the formal proofs)
-and the sign-off command with ``--record``, and then the same for release
-1.2 on release 1.1's database (PRFE release 1.2 ECO, section Rebuilding).
-Release 1.1 is rebuilt from a checkout of commit 9969601, and release 1.0 the same
-way from a checkout of commit e302da9. ``signoff run signoff/prfe.toml --release`` and
-``signoff run signoff/prfe_eco.toml --release`` then check the same build
-as releases 1.1 and 1.2. ``make ci`` runs the landing checks. The tools
-that each step needs are listed in the README and in ``tools/README.rst``.
+``make signoff`` builds release 2.0: synthesis, the layout flow to GDS and
+views, the project's own checks (floorplan and scan targets, clock
+insertion, skew and mean arrival, the view check, the abstract against
+release 1.0, power, the unit benches and review cases, the four-state reset
+run, the REFUSED case and its damaged copies, the scan shift, the SLVT
+share and the formal proofs) and the sign-off command with ``--record``.
+``signoff run signoff/prfe.toml --release`` then checks the same build.
+Releases 1.2, 1.1 and 1.0 are rebuilt the same way from checkouts of
+commits 1851e11, 9969601 and e302da9 (release 1.2's ``make signoff``
+builds release 1.1 and then its ECO). ``make ci`` runs the landing checks.
+The tools that each step needs are listed in the README and in
+``tools/README.rst``.

@@ -47,6 +47,12 @@ out SRAMs, taps and fillers.
    r29    17:59  signoff       21.1     0      8.3       0         0        11,219 um2  1851e11, make signoff, 1.1 and ECO 1.2; SIGNOFF PASS both
    r29b   20:18  release       21.1     0      8.3       0         0        11,219 um2  --release of 1.1 on r29's build; SIGNOFF PASS, 31 passed
    r29c   20:55  release       20.2     0      8.2       0         0        11,248 um2  --release of 1.2 on r29's build; SIGNOFF PASS, 32 passed
+   r30    23:45  final, GDS    21.1     0      7.1       1 edge    0        11,607 um2  832a73d, 1.2's RTL at 800 ps; sign-off +26.1 / +7.1 ps
+   r31    23:48  final         17.1     0      7.5       1 edge    0        11,419 um2  SLVT in synthesis; not taken
+   r32    00:06  final, GDS    34.1     0      2.1       1 edge    0        11,445 um2  hold repair of misses, 2 ps; sign-off hold -0.09 ps
+   r33    00:33  final, GDS    34.1     0      4.1       1 edge    0        11,452 um2  hold margin 4 ps; sign-off +39.2 / +2.5 ps; views
+   r34    01:19  signoff       34.1     0      4.1       1 edge    0        11,452 um2  3362fa5, release 2.0, make signoff; SIGNOFF PASS, 30
+   r34b   02:38  release       34.1     0      4.1       1 edge    0        11,452 um2  --release on r34's build; SIGNOFF PASS, 31
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -64,3 +70,10 @@ record), and runs r26 to r27b the flow's final stage. Runs r26 and r27
 built the same layout, and r27b is described with r27. Runs r28 and
 r29c show the ECO's final step, and r29 and r29b release 1.1's final
 stage. Runs r29b and r29c are described with r29.
+
+Runs r30 to r34b are release 2.0's, at 800 ps, timed from 23:45 UTC on
+2026-12-26 into 2026-12-27; their hold column is the flow timer's worse
+corner, and the sign-off command's figures are in the note. Run r31 ran
+no GDS. Runs r33 and r34 built the same layout, and r34b is described
+with r34. The overflow of runs r30 to r34b is one gcell edge one track
+over the adjusted capacity after the extra rounds, as in run r24.
