@@ -19,6 +19,7 @@
     "rtl/prfe_regs.sv",
     "rtl/prfe_regs_host.sv",
     "rtl/prfe_regs_sample.sv",
+    "rtl/prfe_revision.sv",
     "rtl/prfe_rrc.sv",
     "rtl/prfe_rrc_tap.sv",
     "rtl/prfe_sram_256x32.sv",

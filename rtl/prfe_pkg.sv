@@ -22,5 +22,8 @@ package prfe_pkg;
   // Register block identity
   localparam logic [31:0] ID_VALUE      = 32'h5052_4645;
   localparam logic [7:0]  VERSION_VALUE = 8'h02;
+  // Metal revision in PARAMS bits 23:16, given by the tie pairs of
+  // prfe_revision; a metal-only change raises it with its fix
+  localparam logic [7:0]  REVISION_VALUE = 8'h00;
 
 endpackage

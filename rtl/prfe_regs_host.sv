@@ -44,7 +44,18 @@ module prfe_regs_host #(
   localparam logic [9:0] WORD_COEF_LO = 10'h040;
   localparam logic [9:0] WORD_COEF_HI = 10'h040 + 10'(RRC_TAPS - 1);
 
-  localparam logic [31:0] PARAMS_VALUE = {16'h0000, VERSION_VALUE, 8'(RRC_TAPS)};
+  // PARAMS: bits 23:16 are the metal revision, which comes from tie
+  // cells and not from a constant (prfe_revision)
+  logic [7:0]  revision;
+  logic [31:0] params_value;
+
+  prfe_revision #(
+    .VALUE (REVISION_VALUE)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign params_value = {8'h00, revision, VERSION_VALUE, 8'(RRC_TAPS)};
 
   // ====================================================================
   // Address phase decode
@@ -124,7 +135,7 @@ module prfe_regs_host #(
               hreadyout_q <= 1'b0;
             end
             else if (!ahb_hwrite) begin
-              hrdata_q <= hit_id ? ID_VALUE : PARAMS_VALUE;
+              hrdata_q <= hit_id ? ID_VALUE : params_value;
             end
           end
         end

@@ -26,7 +26,8 @@ CASE_FILES  := $(foreach run,$(BENCH_RUNS),tests/cases/$(run)/info.hex)
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 KIT_RAMS    := fakeram7_256x34 fakeram7_256x32 fakeram_256x64
 KIT_MODELS  := $(foreach ram,$(KIT_RAMS),$(BENCH_DIR)/kit/$(ram).v) \
-               $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+               $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+               $(KIT_VERILOG)/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 $(BENCH_DIR)/kit/%.v: $(KIT_VERILOG)/%.v
 	mkdir -p $(dir $@)

@@ -31,7 +31,8 @@ REFUSED_DIR  ?= $(BUILD_DIR)/refused
 REFUSED_BENCH = tests/bench/prfe_refused_tb.sv
 REFUSED_RAMS  = fakeram7_256x34 fakeram7_256x32 fakeram_256x64
 REFUSED_KIT   = $(foreach ram,$(REFUSED_RAMS),$(REFUSED_DIR)/kit/$(ram).v) \
-                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # The bench as the sign-off command builds it, on the RTL of folder $(1),
 # into folder $(2)

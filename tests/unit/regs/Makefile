@@ -5,7 +5,8 @@
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/unit/regs
 RTL_DIR ?= $(ROOT)/rtl
-CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+         $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 RTL := $(RTL_DIR)/prfe_pkg.sv \
        $(RTL_DIR)/prfe_cdc_sync.sv \
@@ -13,6 +14,7 @@ RTL := $(RTL_DIR)/prfe_pkg.sv \
        $(RTL_DIR)/prfe_clkctl.sv \
        $(RTL_DIR)/prfe_regs_host.sv \
        $(RTL_DIR)/prfe_regs_sample.sv \
+       $(RTL_DIR)/prfe_revision.sv \
        $(RTL_DIR)/prfe_regs.sv
 
 # Sample clock period of the 1.25 GHz grade, and the seeds that draw the
