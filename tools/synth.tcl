@@ -63,6 +63,11 @@ link_design prfe
 # Clock gates that the RTL places stay, even those held open
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The tie pairs of the metal revision (PARAMS bits 23:16) stay as
+# instances, so that the bits reach the read selection as signals and
+# are not folded in as constants
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+
 # Leaf gates only for banks of eight bits or more, to keep the number
 # of gates that the clock tree must balance down
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
