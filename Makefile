@@ -39,7 +39,7 @@ SETUP    := flow/prfe/setup.tcl
 floorplan_INPUTS := $(DESIGN_NETLIST) $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
                     flow/prfe/floorplan.tcl flow/prfe/pins.tcl flow/prfe/pdn.tcl flow/prfe/scan.tcl
 place_INPUTS     := $(BUILD_DIR)/floorplan.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
-                    flow/prfe/place.tcl flow/prfe/scan.tcl
+                    flow/prfe/place.tcl flow/prfe/scan.tcl flow/prfe/spares.tcl
 cts_INPUTS       := $(BUILD_DIR)/place.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
                     flow/prfe/clock.tcl
 route_INPUTS     := $(BUILD_DIR)/cts.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
@@ -280,7 +280,7 @@ UNIT_NAMES     := u_ddc u_rrc u_timing u_sync u_phase u_qbuf u_derot u_regs u_cl
 
 picture-units: $(PICTURE_SOURCE)/$(UNIT_STAGE).odb flow/picture_units.py
 	$(PYTHON_EXE) flow/picture_units.py --def $(PICTURE_SOURCE)/$(UNIT_STAGE).def \
-	  $(addprefix --lef ,$(KIT_LEFS)) --units "$(UNIT_NAMES)" \
+	  $(addprefix --lef ,$(KIT_LEFS)) --units "$(UNIT_NAMES)" --spares "^spare_c" \
 	  --out $(BUILD_DIR)/$(UNIT_STAGE)_units.png
 
 picture-routed: $(PICTURE_SOURCE)/final.odb
@@ -289,6 +289,28 @@ picture-routed: $(PICTURE_SOURCE)/final.odb
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/picture_routed.log; exit 1; }
 	@ls -l $(BUILD_DIR)/final_routed.png
+
+# ======================================================================
+# Spare cells and the metal revision
+# ======================================================================
+
+# Both checks read the files that are there and rebuild none. The
+# expected revision is the RTL's, so a layout that lags the RTL fails.
+SPARE_BAR_UM   ?= 20
+REVISION_VALUE ?= $(shell sed -n "s/.*REVISION_VALUE *= *8'h\([0-9A-Fa-f]*\);.*/0x\1/p" rtl/prfe_pkg.sv)
+
+.PHONY: spare-check revision-check revision-check-synth
+
+spare-check:
+	@python3 tests/checks/spare_check.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v \
+	  --bar $(SPARE_BAR_UM) --out $(BUILD_DIR)/checks
+
+revision-check:
+	@python3 tests/checks/revision_check.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v \
+	  --value $(REVISION_VALUE)
+
+revision-check-synth:
+	@python3 tests/checks/revision_check.py --netlist $(SYNTH_NETLIST) --value $(REVISION_VALUE)
 
 # ======================================================================
 # Continuous integration
@@ -321,8 +343,13 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks REFUSED_DIR=$(BUILD_DIR)/refused refused-tests || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/final.v scan-shift || status=1; \
 	python3 tests/checks/slvt_share.py $(BUILD_DIR)/final.v --limit 32 || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory revision-check || status=1; \
 	$(MAKE) --no-print-directory -f tests/formal/formal.mk FORMAL_DIR=$(BUILD_DIR)/formal \
 	  formal formal-bad formal-witness || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status
+
+include metal/metal.mk
+include metal/layout.mk

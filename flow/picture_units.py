@@ -15,6 +15,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", default=[], required=True)
 parser.add_argument("--units", required=True, help="top-level instance names, in legend order")
 parser.add_argument("--sram", default="^fakeram")
+parser.add_argument("--spares", default="", help="name pattern of spare cells, drawn apart")
 parser.add_argument("--width", type=int, default=640)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -30,6 +31,7 @@ PALETTE = [
     0x8c564b, 0xe377c2, 0xbcbd22, 0x17becf,
 ]
 SRAM_COLOUR  = 0x303030
+SPARE_COLOUR = 0x000000
 OTHER_COLOUR = 0xb0b0b0
 FRAME_COLOUR = 0x000000
 
@@ -38,6 +40,8 @@ if len(units) > len(PALETTE):
     sys.exit(f"picture_units: {len(units)} units but {len(PALETTE)} colours")
 classes = [(unit, PALETTE[index]) for index, unit in enumerate(units)]
 classes += [("SRAM", SRAM_COLOUR), ("other", OTHER_COLOUR)]
+if args.spares:
+    classes.append(("spare cells", SPARE_COLOUR))
 
 # ======================================================================
 # Cell sizes
@@ -73,6 +77,7 @@ die = [int(value) for value in die_match.groups()]
 
 component = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.S)
 sram = re.compile(args.sram)
+spare = re.compile(args.spares) if args.spares else None
 physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 unit_index = {unit: index for index, unit in enumerate(units)}
 
@@ -97,6 +102,8 @@ for entry in entries:
     # Flat names keep the unit instance as their first part (u_rrc.sum_q)
     if sram.search(master):
         kind = len(units)
+    elif spare and spare.search(name):
+        kind = len(units) + 2
     else:
         kind = unit_index.get(name.lstrip("\\").split(".")[0], len(units) + 1)
     x = int(x)

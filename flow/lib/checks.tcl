@@ -75,6 +75,28 @@ proc probe_query {command args} {
   return [$command -quiet {*}$flags $patterns]
 }
 
+# A revision tie pair's constant blocks the other input of the gate that
+# it feeds, and the timer then ends paths at that input. Such pins are
+# listed, and every other endpoint must be timed.
+proc tied_by_revision {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match *u_revision.g_bit* [[$driver getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc check_endpoints {} {
   set open {}
   foreach pin [sta::endpoints] {
@@ -84,6 +106,10 @@ proc check_endpoints {} {
     }
     set slack [get_property $pin slack_max]
     if {$slack eq "INF" || abs($slack) > 1e20} {
+      if {[get_property $pin direction] eq "input" && [tied_by_revision $pin]} {
+        puts "endpoints: held by a revision tie: $name"
+        continue
+      }
       lappend open $name
     }
   }

@@ -105,3 +105,22 @@ proc report_stage {stage {extra {}}} {
   }
   close $out
 }
+
+# Pins of every signal net, with the master and place of their cells, to
+# find the nets that a repair touched
+proc net_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}

@@ -15,25 +15,6 @@ write_spef $build_dir/eco_before_repair.spef
 read_spef $build_dir/eco_before_repair.spef
 report_stage eco_before_repair
 
-# Pins of every signal net, with the master and place of their cells, to
-# find the nets that a repair touched
-proc net_snapshot {} {
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
-
 # ======================================================================
 # Repair
 # ======================================================================

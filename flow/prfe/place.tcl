@@ -7,16 +7,21 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/prfe/scan.tcl
+source flow/prfe/spares.tcl
 
 open_stage floorplan
 
 # ======================================================================
-# Scan chains
+# Spares and scan chains
 # ======================================================================
 
-# The chains are stitched by location, so a first placement by wire
-# length alone gives the flop positions.
+# A first placement by wire length alone shows where each unit lies.
+# The spare clusters and the revision tie pairs are fixed there, and the
+# chains, which take the spare flops too, are stitched by location.
 global_placement -density $place_density -skip_io
+spare_rows
+place_revision_pairs
+insert_spares
 stitch_scan_chains
 check_endpoints
 
@@ -182,7 +187,7 @@ check_endpoints
 # Reports
 # ======================================================================
 
-set extra [dict create]
+set extra $::spare_figures
 
 set farthest 0.0
 set farthest_port ""

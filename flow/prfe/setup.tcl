@@ -151,11 +151,51 @@ set port_register_ports  {adc_valid adc_data0[*] adc_data1[*] m_axis_*}
 set port_register_reach  15.0
 
 # ======================================================================
+# Spare cells
+# ======================================================================
+
+# Clusters on a staggered grid of this pitch, so that every standard
+# cell lies within the reach of a cluster centre, plus two in each SRAM
+# pin channel. The mix and drives are derived in the PRFE floorplan
+# document (section Spare cells).
+set spare_pitch          17.0
+set spare_reach          17.0
+
+set spare_masters {
+  dff    SDFHx1_ASAP7_75t_L
+  hdff   SDFHx1_ASAP7_75t_L
+  inv    INVx4_ASAP7_75t_L
+  buf    BUFx4_ASAP7_75t_L
+  dly    HB4xp67_ASAP7_75t_L
+  nand2  NAND2x1_ASAP7_75t_L
+  nor2   NOR2x1_ASAP7_75t_L
+  and2   AND2x2_ASAP7_75t_L
+  or2    OR2x2_ASAP7_75t_L
+  xor2   XOR2x1_ASAP7_75t_L
+  aoi22  AOI22x1_ASAP7_75t_L
+  oai22  OAI22x1_ASAP7_75t_L
+  tiehi  TIEHIx1_ASAP7_75t_L
+  tielo  TIELOx1_ASAP7_75t_L
+}
+
+# Kinds on each row of a cluster, about 3 um wide; hdff only beside u_regs
+set spare_row_kinds {
+  {dff tiehi}
+  {inv buf dly nand2}
+  {nor2 and2 or2 xor2 aoi22 oai22 tielo}
+  {hdff}
+}
+
+# ======================================================================
 # Clock tree
 # ======================================================================
 
 set clock_wire_layer     M5
-set clock_root_buffer    BUFx12f_ASAP7_75t_L
+# The root buffer's threshold moves every arrival earlier, and larger
+# sink clusters move them later: with the spares, an SLVT root holds the
+# mean arrivals of release 2.0 (PRFE floorplan document, section Clock
+# tree)
+set clock_root_buffer    BUFx12f_ASAP7_75t_SL
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size   20
 set clock_cluster_diameter 40
