@@ -220,6 +220,32 @@ command = "make CHECK_DIR=build/prfe/checks SCAN_NETLIST=build/prfe/final.v scan
 says    = "scan chains FAIL"
 needs   = ["build/prfe/final.v"]
 
+# The chain check follows scan enable too: a chain flop whose enable is
+# tied shifts its data input and fails the chain
+[[fault]]
+name    = "scan_enable_tied"
+build   = "python3 tests/checks/scan_chains.py build/prfe/final.v --out build/prfe/fault_trace && python3 tests/scan/tie_enable.py build/prfe/final.v --chains build/prfe/fault_trace/scan_chains.txt --chain 3 --out build/prfe/final_tied.v && mv build/prfe/final_tied.v build/prfe/final.v"
+command = "make CHECK_DIR=build/prfe/checks SCAN_NETLIST=build/prfe/final.v scan-shift"
+says    = "do not shift with scan_en"
+needs   = ["build/prfe/final.v"]
+
+# Cluster 36 stands beside u_regs in release 2.1's layout. Without it,
+# its neighbours lie beyond the reach bar.
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "sed -i '/^ *- spare_c36_/d' build/prfe/final.def"
+command = "make spare-check"
+says    = "over the bar of 20 um"
+needs   = ["build/prfe/final.def", "build/prfe/final.v"]
+
+# A revision bit folded into a constant, as synthesis would do unbidden
+[[fault]]
+name    = "revision_pair_folded"
+build   = "python3 tests/checks/fold_revision.py build/prfe/final.v --bit 3 --out build/prfe/final_fold.v && mv build/prfe/final_fold.v build/prfe/final.v"
+command = "make revision-check"
+says    = "REVISION FAIL: bit 3"
+needs   = ["build/prfe/final.def", "build/prfe/final.v"]
+
 [[fault]]
 name    = "slvt_everywhere"
 build   = "sed -i -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' build/prfe/final.v"

@@ -31,9 +31,9 @@ if {$spef_file ne ""} {
   read_spef $spef_file
 
   # A SPEF of another netlist leaves most drivers bare. A good one leaves
-  # out the few hundred outputs that drive no wire (unused carries), so
-  # 1% is allowed.
-  report_parasitic_annotation > $report_file.spef
+  # out only the outputs that drive no wire: unused carries, and the
+  # open outputs of spare cells and of the revision ties.
+  report_parasitic_annotation -report_unannotated > $report_file.spef
   set stream [open $report_file.spef]
   set annotation [read $stream]
   close $stream
@@ -41,11 +41,31 @@ if {$spef_file ne ""} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     error "power: no count of unannotated drivers in: $annotation"
   }
-  set net_count [llength [get_nets *]]
-  if {$bare > 0.01 * $net_count} {
-    error "power: $bare drivers of $net_count nets have no parasitics in $spef_file"
+  set loaded 0
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found \d+ } $name]} {
+      continue
+    }
+    if {[string first / $name] < 0} {
+      set net [get_nets -quiet $name]
+    } else {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "power: unannotated driver $name not found"
+      }
+      set net [$pin net]
+    }
+    if {$net ne "" && $net ne "NULL"
+        && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded
+      puts "power: no parasitics on loaded driver $name"
+    }
   }
-  set parasitics "extracted ($spef_file), $bare drivers without"
+  if {$loaded > 0} {
+    error "power: $loaded loaded drivers have no parasitics in $spef_file"
+  }
+  set parasitics "extracted ($spef_file), $bare open drivers without"
   set layout $::env(POWER_NETLIST)
 } else {
   read_def $::env(POWER_DEF)
