@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# layout.mk    Metal-only change on release 2.1's routed database
+# ----------------------------------------------------------------------
+
+ifneq ($(abspath $(BUILD_DIR)),$(METAL_DIR))
+
+.PHONY: metal-layout metal-gds metal-checks
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+# Release 2.1's final database, as make builds it, is the start. The
+# change is redone when the start or a script changes in content.
+metal_INPUTS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
+                flow/prfe/metal.tcl
+
+# The start is read as it is and never rebuilt from here, so that a
+# call with another thread count leaves release 2.1's stages alone.
+$(METAL_DIR)/metal.key: FORCE
+	@mkdir -p $(@D)
+	@test -f $(BUILD_DIR)/final.odb || { echo "metal: no $(BUILD_DIR)/final.odb; build release 2.1 first"; exit 1; }
+	@{ echo '$(PNR_RUN) $(THREADS)'; sha256sum $(metal_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal inputs changed"; fi
+
+metal-layout: $(METAL_DIR)/final.odb
+
+$(METAL_DIR)/final.odb: $(METAL_DIR)/metal.key
+	BUILD_DIR=$(METAL_DIR) METAL_START=$(BUILD_DIR)/final.odb METAL_START_SPEF=$(BUILD_DIR)/final.spef \
+	  $(PIN_CPUS) $(PNR_RUN) flow/prfe/metal.tcl > $(METAL_DIR)/metal.log 2>&1 \
+	  || { tail -n 30 $(METAL_DIR)/metal.log; exit 1; }
+	@grep -E '^(metal|figure):' $(METAL_DIR)/metal.log || true
+
+metal-gds: $(METAL_DIR)/final.gds
+
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(METAL_DIR)/final.def --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
+	  --black-box '^fakeram' --top $(DESIGN) --out $@ > $(METAL_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -n 2 $(METAL_DIR)/gds.log
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+# The spares that the change took are in use, so the reach figures of
+# release 2.1 stand on its own database. The revision must read 0xFF.
+metal-checks: $(METAL_DIR)/final.odb
+	@status=0; \
+	python3 tests/checks/revision_check.py --def $(METAL_DIR)/final.def --netlist $(METAL_DIR)/final.v \
+	  --value 0xFF || status=1; \
+	$(MAKE) --no-print-directory CHECK_DIR=$(METAL_DIR)/checks SCAN_NETLIST=$(METAL_DIR)/final.v \
+	  scan-shift || status=1; \
+	exit $$status
+
+endif
