@@ -54,4 +54,25 @@ metal-checks: $(METAL_DIR)/final.odb
 	  scan-shift || status=1; \
 	exit $$status
 
+# ======================================================================
+# Sign-off of the change
+# ======================================================================
+
+# Release 2.1 is built and signed off first (make signoff). The change
+# then runs from its final database, and every step runs, so that any
+# failure fails the target.
+METAL_SIGNOFF_FLAGS ?= -j 10
+
+.PHONY: metal-signoff
+
+metal-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory metal-tests || status=1; \
+	$(MAKE) --no-print-directory metal-synth || status=1; \
+	$(MAKE) --no-print-directory metal-gds || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
+	signoff run signoff/prfe_metal.toml --out $(METAL_DIR)/signoff $(METAL_SIGNOFF_FLAGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make metal-signoff: FAILED"; else echo "make metal-signoff: passed"; fi; \
+	exit $$status
+
 endif
