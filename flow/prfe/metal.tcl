@@ -20,7 +20,7 @@ read_constraints
 
 set block [ord::get_db_block]
 set held {}
-set report_file [open $build_dir/metal.paths.rpt w]
+set report_file [open $build_dir/metal.changed.rpt w]
 
 # ======================================================================
 # Lookups
