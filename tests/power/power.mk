@@ -100,7 +100,7 @@ POWER_ENV = POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(P
             POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) BUILD_DIR=$(BUILD_DIR) DESIGN_SDC=$(DESIGN_SDC) \
             DESIGN_NETLIST=$(POWER_NETLIST) FLOW_THREADS=1
 
-$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.nets $(POWER_DIR)/layout.key tests/power/power.tcl \
+$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.nets $(POWER_DIR)/layout.key tests/power/power.tcl tests/checks/annotation.tcl \
                           $(DESIGN_SDC) constraints/prfe_common.sdc
 	@echo "power: report of $*"
 	@$(POWER_ENV) POWER_RUN=$* POWER_NETS=$< POWER_REPORT=$@.part \

@@ -4,6 +4,7 @@
 
 source flow/prfe/setup.tcl
 source flow/lib/stage.tcl
+source tests/checks/annotation.tcl
 
 set run         $::env(POWER_RUN)
 set report_file $::env(POWER_REPORT)
@@ -33,37 +34,12 @@ if {$spef_file ne ""} {
   # A SPEF of another netlist leaves most drivers bare. A good one leaves
   # out only the outputs that drive no wire: unused carries, and the
   # open outputs of spare cells and of the revision ties.
-  report_parasitic_annotation -report_unannotated > $report_file.spef
-  set stream [open $report_file.spef]
-  set annotation [read $stream]
-  close $stream
-  file delete $report_file.spef
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-    error "power: no count of unannotated drivers in: $annotation"
+  lassign [loaded_unannotated] loaded bare
+  foreach name [lrange $loaded 0 9] {
+    puts "power: no parasitics on loaded driver $name"
   }
-  set loaded 0
-  foreach line [lrange [split $annotation \n] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [regexp {^Found \d+ } $name]} {
-      continue
-    }
-    if {[string first / $name] < 0} {
-      set net [get_nets -quiet $name]
-    } else {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        error "power: unannotated driver $name not found"
-      }
-      set net [$pin net]
-    }
-    if {$net ne "" && $net ne "NULL"
-        && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-      incr loaded
-      puts "power: no parasitics on loaded driver $name"
-    }
-  }
-  if {$loaded > 0} {
-    error "power: $loaded loaded drivers have no parasitics in $spef_file"
+  if {[llength $loaded] > 0} {
+    error "power: [llength $loaded] loaded drivers have no parasitics in $spef_file"
   }
   set parasitics "extracted ($spef_file), $bare open drivers without"
   set layout $::env(POWER_NETLIST)

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/prfe/setup.tcl
+source tests/checks/annotation.tcl
 
 set corner    $::env(VIEW_CORNER)
 set view_dir  $::env(VIEW_DIR)
@@ -31,12 +32,11 @@ set ::clock_tree_built 1
 read_sdc $view_dir/sdc/${design_name}_func.sdc
 read_spef $view_dir/$design_name.$corner.spef
 
-sta::with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-  error "flat_ports: the parasitic annotation report was not read"
-}
-if {$bare > 0.01 * [llength [get_nets *]]} {
-  error "flat_ports: $bare drivers have no parasitics in $view_dir/$design_name.$corner.spef"
+# Only drivers with no load may lack parasitics (PRFE project checks,
+# section Full-load power)
+lassign [loaded_unannotated] loaded bare
+if {[llength $loaded] > 0} {
+  error "flat_ports: [llength $loaded] loaded drivers have no parasitics in $view_dir/$design_name.$corner.spef"
 }
 
 # ======================================================================
