@@ -255,7 +255,7 @@ puts "metal: the lock enters the read selection at $read_name (inverted $read_in
 
 proc path_slacks {label through} {
   global report_file
-  foreach {corner kind} {ss max ff min} {
+  foreach {corner kind} {ss max ss min ff max ff min} {
     sta::with_output_to_variable text {
       report_checks -through $through -path_delay $kind -corner $corner -format full -digits 1
     }
