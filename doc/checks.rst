@@ -160,6 +160,30 @@ low by hand was also found.
 
    scan chains FAIL: chain 3 is cut after u_sync.line[15][5]$_DFFE_PP_
 
+Scan enable
+-----------
+
+The trace also follows scan enable. From ``scan_en`` it follows the net
+through buffers and inverters and counts the inversions, and every flop on
+a chain must have its ``SE`` pin on a net of that tree with an even count.
+A flop whose scan enable is unconnected, tied by a tie cell or a constant,
+on a net that ``scan_en`` does not reach, or inverted fails the trace,
+which names the flop, its chain and the cause. Such a flop loads its data
+input in shift, so its chain reads back constants from that flop on while
+the path of scan inputs is intact (PRFE design review, row H2). The trace
+prints the number of flops that ``scan_en`` reaches and the buffers and
+inverters of its tree, 14,003 flops and 601 cells in release 2.1.
+
+The fault ``scan_enable_tied`` moves the scan enable of the middle flop of
+chain 3 onto a tie-low cell of its own, in a copy of the final netlist
+(``tests/scan/tie_enable.py``). In release 2.1 that flop is a spare
+flip-flop, which is the case of row H2. The trace then failed with the
+line below.
+
+.. code-block:: text
+
+   scan chains FAIL: 1 of 14003 chain flops do not shift with scan_en, first spare_c58_dff_0 on chain 3: scan enable is tied low by scan_enable_tie
+
 Kit models
 ==========
 
@@ -190,6 +214,131 @@ built at 533 rows failed the check on both the setting and the outline:
 
 The fault ``floorplan_channel`` is unchanged.
 
+Spare cells
+===========
+
+``make spare-check`` reads the final layout (``build/prfe/final.def``), its
+netlist (``final.v``) and the kit's cell LEFs, and checks the spare
+clusters that placement puts in (PRFE floorplan document, section Spare
+cells). A spare is found by its name, ``spare_cNN_KIND_K``, where NN is the
+cluster and KIND one of the kinds below. The table gives the cells of each
+kind and their number in a cluster. Only the clusters within reach of the
+register unit's ``hclk`` registers hold ``hdff``, so its number applies to
+those alone. Every spare must be LVT, since a metal change cannot move a
+cell to another threshold, and any drive of its family is accepted.
+
+.. table:: Spare kinds
+
+   =========  ============  ===========
+   Kind       Cell          Per cluster
+   =========  ============  ===========
+   ``dff``    SDFHx1        2
+   ``hdff``   SDFHx1        2
+   ``inv``    INVx4         2
+   ``buf``    BUFx4         2
+   ``dly``    HB4xp67       2
+   ``nand2``  NAND2x1       2
+   ``nor2``   NOR2x1        2
+   ``and2``   AND2x2        1
+   ``or2``    OR2x2         1
+   ``xor2``   XOR2x1        1
+   ``aoi22``  AOI22x1       1
+   ``oai22``  OAI22x1       1
+   ``tiehi``  TIEHIx1       1
+   ``tielo``  TIELOx1       1
+   =========  ============  ===========
+
+For each kind the check finds the largest Manhattan distance from a cell
+centre to the centre of the nearest spare of that kind. For ``hdff`` the
+cells are the ``hclk`` registers, and for the other kinds all standard
+cells but fillers, taps and the spares themselves. The check fails in each of
+the cases below:
+
+* a kind is missing, or a cluster holds fewer of a kind than the table
+  gives,
+* a spare is of another family, is not LVT or is not fixed,
+* the largest distance of a kind is over the bar, ``SPARE_BAR_UM`` (20 um),
+* an input of a spare gate is on anything but its cluster's ties, or
+  its output drives a load,
+* the data input of a spare flip-flop is off its cluster's ties, its scan
+  enable fails the rule of the chain check, it is on no chain, or its clock
+  is not below a unit gate of the ``sclk`` tree (``dff``) or not on the
+  ``hclk`` tree (``hdff``),
+* a standard cell is not placed, a spare of the netlist is not in the DEF,
+  or a file cannot be read.
+
+It prints the clusters, the spares by kind with their area and its share of
+the standard-cell area, and the largest distance of each kind with the cell
+at that distance. The report ``build/prfe/checks/spare_check.txt`` adds a
+line for each cluster with its place and the unit gate that clocks its
+spare flip-flops. The figures of release 2.1 are below.
+
+.. table:: Spare check on release 2.1
+
+   ====================================  ============================================
+   Figure                                Value
+   ====================================  ============================================
+   Clusters                              90, 6 of them with ``hclk`` spare flip-flops
+   Spare cells                           1,722
+   Spare area                            219.6 um2, 1.92% of the standard-cell area
+   Largest distance, any kind            19.0 um (``tielo``), bar 20 um
+   Largest distance, ``hdff``            11.0 um from an ``hclk`` register
+   ====================================  ============================================
+
+The fault ``spare_cluster_removed`` deletes cluster 36, one of the clusters
+beside the register unit, from the DEF. Cells of the sync unit near it are
+then up to 25.2 um from the nearest spare, and the check failed on all
+kinds but ``hdff``, first with the line below.
+
+.. code-block:: text
+
+   SPARES FAIL: u_sync._19275_ is 24.327 um from the nearest dff, over the bar of 20 um
+
+Metal revision
+==============
+
+``make revision-check`` reads the final layout and its netlist, and
+``make revision-check-synth`` the synthesized netlist, where placement is
+not checked. Both take the expected value of REVISION from
+``REVISION_VALUE`` in ``rtl/prfe_pkg.sv``, so a layout that lags the RTL
+fails. For each of the eight bits the check requires the following:
+
+* both cells of the pair, ``u_hi`` a tie-high and ``u_lo`` a tie-low cell,
+* a load on the output of exactly one of them,
+* a path from that cell's net, through at most 16 cells of logic, to the
+  data input of ``u_regs.u_host.hrdata_q[16 + b]``,
+* on the layout, both cells in one row, abutting or one site apart.
+
+The levels of the driving cells must give the expected value. The check
+prints a row for each bit with the driving cell, its net, the read register
+and the placement, with whether the pair is fixed. It ends with
+``REVISION PASS`` or ``REVISION FAIL``, and fails on a netlist or DEF that
+it cannot read. On release 2.1 both targets passed, the first with the line
+below.
+
+.. code-block:: text
+
+   REVISION PASS: 0x00 from 8 tie pairs into the read selection, placed side by side
+
+The fault ``revision_pair_folded`` removes both cells of bit 3 from a copy
+of the final netlist and drives the bit's net from a tie cell of the kind
+that synthesis maps (``tests/checks/fold_revision.py``). With
+``--to constant`` the script instead ties the net's loads to the constant,
+as synthesis folds it. The check failed on a copy of the final netlist
+with the tie and on a copy of the synthesized netlist with the constant,
+both with the line below.
+
+.. code-block:: text
+
+   REVISION FAIL: bit 3: u_hi is missing
+
+The flow's endpoint check, which fails on an unconstrained endpoint, also
+meets the pairs. The timer takes each tie's constant and stops at the other
+input of the gate that the bit net feeds, which is then an endpoint
+without a required time. The check lists such a pin as held by a revision
+tie when an input of its cell is driven by a cell of ``u_revision``, and
+does not count it as unconstrained. Release 2.1 has five such pins.
+
 Clock insertion and skew
 ========================
 
@@ -217,6 +366,8 @@ prints a line ``clock mean`` for each clock, corner and mode, with the
 number of flip-flops, the mean, release 2.0's mean and the change. It fails
 when the change is more than 8 ps either way, when a clock has no
 flip-flop, and when no mean of release 2.0 is set for the corner and mode.
+Release 2.1 is held to release 2.0's means, so that a level above balanced
+for release 2.0 takes it unchanged.
 
 Releases 1.1 and 1.2 were held to release 1.0's means instead, measured on
 the views of run r24: ``sclk`` 258.0 ps and ``hclk`` 78.7 ps at SS,
@@ -251,7 +402,11 @@ pessimistic, up to 2% of the port's clock period is accepted, because a
 pessimistic model hides no failure at the level above. The check also fails
 on a model port that flat timing does not reach, a flat port that the model
 lacks, a LEF pin off its edge or layer, supply pins off M9, and a view that
-is missing or cannot be read.
+is missing or cannot be read. The flat timing fails when a driver with a
+load has no parasitics in the SPEF, as the power check does (section
+Full-load power). On a copy of release 2.1's views with the SS SPEF cut
+after 100 nets it failed with "flat_ports: 77214 loaded drivers have no
+parasitics".
 
 ``make check-views-broken`` moves ``m_axis_tvalid`` to the west edge in a
 copy of the LEF and shifts one setup arc of ``adc_valid`` by 50 ps in a
@@ -305,6 +460,19 @@ the workload run by 1.5 (``tests/faults/busy_nets.py``), and the power is
 analysed again without a new simulation. The ``power_full`` line is the
 only one in mW and prints ``FAIL`` only over the limit, so the fault is
 judged on that line alone.
+
+The analysis reads the views' SPEF and fails when a driver that has a
+load has no parasitics in it, which a SPEF of another netlist would show.
+Drivers with no load are only counted: the spare carries of the adders,
+and in release 2.1 the open outputs of the spare cells and of the revision
+ties (1,488 such drivers). Up to release 2.0 the check allowed 1% of the
+nets without parasitics, which the spares' open outputs alone exceed. The
+analysis of release 2.1's netlist with release 2.0's SPEF failed with the
+line below.
+
+.. code-block:: text
+
+   power: 274970 loaded drivers have no parasitics in .../prfe.ss.spef
 
 Unit benches and pending rows
 =============================
@@ -420,6 +588,9 @@ project and its build. The table below lists them.
    full_load_busier              Full-load toggle rates 1.5 times            ``make power``
    reset_tlast                   Reset of ``m_axis_tlast`` removed           ``make reset-x``
    scan_chain_cut                One link of chain 3 cut in the netlist      ``make scan-shift``
+   scan_enable_tied              Scan enable of one chain 3 flop tied low    ``make scan-shift``
+   spare_cluster_removed         Spare cluster 36 removed from the DEF       ``make spare-check``
+   revision_pair_folded          Tie pair of REVISION bit 3 folded           ``make revision-check``
    slvt_everywhere               Every cell swapped to SLVT                  SLVT share
    view_pin_moved                ``m_axis_tvalid`` moved to the west edge    ``make check-views``
    lef_pin_moved_from_release    ``m_axis_tvalid`` moved to the west edge    ``make check-lef-release``
@@ -671,7 +842,9 @@ own checks of run r27 ran within ``make signoff`` from a clean checkout of
 commit 9969601. Those of release 1.2 ran within ``make signoff`` from a
 clean checkout of commit 1851e11 and are given in the record of run r29.
 The register unit bench and the REFUSED case were run on their own on the
-RTL of release 2.0 (commit 9130a05), at 0.8 ns.
+RTL of release 2.0 (commit 9130a05), at 0.8 ns. The spare, revision and
+chain checks of release 2.1 were run on its final layout and netlist, and
+the revision check also on its synthesized netlist, each on its own.
 
 .. table:: Runs
 
@@ -705,4 +878,11 @@ RTL of release 2.0 (commit 9130a05), at 0.8 ns.
    ``make -C tests/unit/regs negative``        Commit 9130a05, 0.8 ns             Both altered copies fail, as they must
    ``make refused-tests``                      Commit 9130a05, 0.8 ns             Pass with 4 trials. The 4 damaged copies and the
                                                                                   copy without REFUSED's reset each fail
+   ``make spare-check``                        Final layout, release 2.1          Pass, 90 clusters, every kind within 19.0 um
+   ``make spare-check``                        Same, cluster 36 removed           Fails at 24.3 um, as it must
+   ``make revision-check``                     Final layout, release 2.1          Pass, 0x00, 8 pairs side by side
+   ``make revision-check-synth``               Synthesized netlist, release 2.1   Pass, 0x00
+   ``make revision-check`` and ``-synth``      Same, bit 3 folded                 Each fails on bit 3, as it must
+   Chain trace of ``make scan-shift``          Final netlist, release 2.1         Pass, 14,003 flops on 8 chains and ``scan_en``
+   Chain trace of ``make scan-shift``          Same, one scan enable tied         Fails on chain 3, as it must
    ==========================================  =================================  ==================================================

@@ -556,3 +556,115 @@ it.
      - The register unit testbench at 0.8 ns (64 seeds, random phase,
        negative copies), in ``make signoff`` through the unit-check and
        in CI. The largest wait state seen (9, bound 15) in the run record.
+
+Release 2.1 findings
+====================
+
+Release 2.1 adds spare cells and a metal revision field to release 2.0's
+base layers, so that a later fix can be made in metal and vias alone. Its
+plan was reviewed in the same way, against the statement of work, the flow
+scripts and the macros' outlines, through the flow and through a later
+metal-only fix. The table below lists the five faults found, each with its
+fix and the test or run that covers it.
+
+.. list-table:: Release 2.1 review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The SRAMs are 42 um tall and their rows sit flush with the south and
+       north core edges. A cluster grid that stays out of the macros and
+       their pin channels leaves the 148 to 276 registers at a channel's
+       SRAM pins, and their hold buffers, up to about 44 um from any
+       spare, over the reach of about 20 um that the plan sets. A fix to
+       an SRAM address or enable there needs about 90 um of wire out and
+       back at 800 ps.
+     - High
+     - Each of the three SRAM pin channels takes two clusters along its
+       length, a quarter of the macro height in from either end, and the
+       cells in the channels count in the reach. In release 2.1 the
+       largest distance from a standard cell to a spare of any kind is
+       19.0 um, and from an ``hclk`` register to an ``hclk`` spare
+       flip-flop 11.0 um.
+     - The spare check on the routed layout (``make spare-check``, bar
+       20 um), and its fault ``spare_cluster_removed``, which removes one
+       cluster and fails on the cells that it served.
+   * - H2
+     - The plan tied all spare inputs and left the outputs open, but the
+       spare flip-flops are on the chains. The flow connects scan enable
+       only where it swaps flops for their scan twins, before the spares
+       exist, so a spare keeps scan enable tied and loads its tied data
+       input in shift. All chains then read back constants from their
+       first spare on, while the chain trace follows scan inputs only and
+       passes.
+     - High
+     - A spare flip-flop has scan enable on ``scan_en``, scan input and
+       output stitched in its chain, its clock from its unit's gate, and
+       only its data input tied. The chains stay balanced within 5%, and
+       the chain check follows scan enable from ``scan_en`` to every chain
+       flop.
+     - The scan shift run through every chain of the final netlist, the
+       spare check's rules on the spare flip-flops, and the fault
+       ``scan_enable_tied``, which ties the scan enable of the middle
+       flop of chain 3, a spare flip-flop in release 2.1.
+   * - H3
+     - Synthesis keeps only the clock gates by default, maps constants to
+       its own ties and folds them into the read selection. PARAMS reads
+       0x0000_020D and equivalence passes whether or not the pairs
+       survive, and a rehearsal to 0x01 would move bit 16 alone, so bits
+       17 to 23 could ship folded and the next revision would need new
+       base layers.
+     - High
+     - The pairs are instances that synthesis keeps and the layout places
+       side by side and fixes. A project check finds both cells of each
+       bit and the net from one of them into the read selection. The
+       rehearsal moves all eight bits (0x00 to 0xFF).
+     - The revision check on the routed layout (``make revision-check``)
+       and on the synthesized netlist (``make revision-check-synth``),
+       and its fault ``revision_pair_folded``, which folds bit 3. The
+       rehearsal's patched testbench, which reads PARAMS as 0x00FF_020D.
+   * - H4
+     - A spare flip-flop on an ungated leaf shares only the trunk with a
+       unit register. At FF the hold requirement of a one-gate path from
+       a gated unit's register into it reaches about 45 to 58 ps with
+       OCV, uncertainty and skew, while the path gives about 35 ps. A
+       metal-only fix has only LVT buffers to pad it, and release 2.0 met
+       hold with 2.5 ps to spare.
+     - Medium
+     - Spare flip-flops are clocked in their unit's subtree, and each
+       cluster holds two hold-delay cells. The rehearsal takes a spare
+       flip-flop in the sync unit's subtree, fed through one spare
+       inverter from the sync unit's lock register, and the metal stage
+       puts the cluster's delay cells ahead of it where its hold slack on
+       placement estimates is under 10 ps. The rehearsal takes them in any
+       case, so that they are tried: the path held with 30.5 ps on
+       estimates without them.
+     - The rehearsal's sign-off at FF (``signoff/prfe_metal.toml``), and
+       the setup and hold of the changed paths at SS and FF before and
+       after the change in the metal stage's report.
+   * - H5
+     - About 100 ungated spare sinks spread over the die would join the
+       ``sclk`` root net, whose sinks are the unit gates and a few capture
+       registers. Each branch must be padded by about 190 ps to reach the
+       mean arrival, the root tree is rebuilt and the arrival at all flops
+       moves, while the flow can only pad the root later. Release 2.0's
+       rebuild already moved ``hclk`` by 12.2 ps, and the padding toggles
+       at full load against 0.927 mW of power margin.
+     - Medium
+     - Spare flip-flops take their unit's gated clock. A trial tree with
+       the spares, at the clock tree stage, put the mean ``sclk`` arrival
+       15.3 ps (SS) and 11.1 ps (FF) later than release 2.0's and
+       full-load power at 30.390 mW (release 2.0 29.144 mW at that stage,
+       limit 30.0 mW). An SLVT root buffer brought the changes to +0.5
+       and +2.6 ps on ``sclk`` and +0.7 and +2.6 ps on ``hclk`` and the
+       power to 29.889 mW, and is kept. Larger sink clusters moved
+       ``sclk`` 38 ps later, and an all-SLVT tree moved ``sclk`` 17 ps
+       earlier and ``hclk`` 17 ps later.
+     - The trial tree's figures given here, the clock check against
+       release 2.0's mean arrivals on the final layout (``make
+       clock-check``), and the full-load limit of ``make power``.

@@ -49,13 +49,17 @@ it holds.
    u_clkctl    28       70.6      85.2
    ==========  =======  ========  ========
 
-The routed layout of release 2.0 (run r34) is shown below, with the SRAMs
-light green. A picture of the placed cells in the colour of each unit is in
-the README.
+The routed layout of release 2.1 (run r38) is shown below, with the SRAMs
+light green. A picture of the placed cells in the colour of each unit,
+with the spare cells, is in the README. Release 2.1's placement differs
+from release 1.1's order above: ``u_ddc`` lies in the north-west,
+``u_rrc`` in the west, ``u_timing`` in the south-west, ``u_sync`` in the
+centre and north, and ``u_phase`` and ``u_derot`` in the east and
+south-east.
 
 .. image:: images/prfe_routed.png
    :width: 480px
-   :alt: Routed layout of run r34
+   :alt: Routed layout of run r38
 
 The layout scripts are in ``flow/``. The block's settings are in
 ``flow/prfe/setup.tcl``, grouped by stage, and each figure below that the
@@ -292,22 +296,111 @@ its scan output would then follow an asynchronous input.
 
 .. table:: Scan chains
 
-   ========  ========  =================  ==========================
-   Chain     Clock     Ports              Flip-flops (run r34)
-   ========  ========  =================  ==========================
-   0 to 6    ``sclk``  ``scan_in[0:6]``   1,959 or 1,960 each
-   7         ``hclk``  ``scan_in[7]``     96
-   ========  ========  =================  ==========================
+   ========  ========  =================  ==========================  ==========================
+   Chain     Clock     Ports              Flip-flops, 2.0 (run r34)   Flip-flops, 2.1 (run r38)
+   ========  ========  =================  ==========================  ==========================
+   0 to 6    ``sclk``  ``scan_in[0:6]``   1,959 or 1,960 each         1,985 each
+   7         ``hclk``  ``scan_in[7]``     96                          108
+   ========  ========  =================  ==========================  ==========================
+
+In release 2.1 the chains also hold the spare flip-flops (section Spare
+cells), 180 on ``sclk`` and 12 on ``hclk``.
 
 The scan enable reaches the flip-flops through a buffer tree that placement
 repair builds. Its size and widest fanout are reported as ``scan_en_buffers``
 and ``scan_en_fanout``. The chain order is written to ``scan_chains.txt`` in
 the build folder, for the scan shift simulation.
 
+Spare cells
+===========
+
+Release 2.1 carries a spare-cell fabric, so that a fix found after the
+masks are made can be made in metal and vias. The clusters are inserted by
+``flow/prfe/spares.tcl`` after the first global placement, where each unit
+already lies in its region, and before the scan stitch and the clock tree.
+They are fixed (FIRM) and the other cells are legalized around them. The
+revision tie pairs of PARAMS are placed in the same step, each pair side by
+side in one row beside the loads of its bit net, and fixed.
+
+A cluster holds the cells of a small fix, all LVT. A metal change cannot
+resize a cell or change its threshold, so the drives follow release 2.0's
+worst paths: its setup repair buffers long wires with BUFx4 and BUFx8 of
+LVT, and its logic is mostly of the x1 and x2 sizes listed below. The
+delay cell is the kit's longest, HB4xp67, 28.6 ps at FF into a light load
+(LVT), so that the two of a cluster can pad a short path at FF by about
+60 ps.
+
+.. table:: Cells of one cluster
+
+   ==========================  ======  =========================================
+   Cell                        Count   Use
+   ==========================  ======  =========================================
+   SDFHx1 scan flip-flop       2       New state, already on a chain
+   INVx4, BUFx4                2, 2    Polarity, and drive of a long wire
+   HB4xp67                     2       Hold delay at FF
+   NAND2x1, NOR2x1             2, 2    General logic
+   AND2x2, OR2x2, XOR2x1       1 each  General logic
+   AOI22x1, OAI22x1            1 each  Selects and enables
+   TIEHIx1, TIELOx1            1 each  The cluster's own ties
+   ==========================  ======  =========================================
+
+The 19 cells stand in three rows about 3 um wide. Clusters within 17 um of
+a flip-flop of the register unit's ``hclk`` side hold two ``hclk`` scan
+flip-flops as well, in a fourth row. Every input of a spare gate is on its
+cluster's tie (NOR2, OR2 and OAI22 on the tie-high, the others on the
+tie-low), and every output is open. The gates and ties are marked
+don't-touch, so that no repair resizes or removes them. The spare
+flip-flops are not, because the tree builder must be free to connect them.
+
+Each spare flip-flop has its data input on the tie-low, its scan enable on
+``scan_en``, and its scan input and output stitched like any chain flop, so
+a flip-flop taken by a fix is already scanned. Its clock is the output net
+of the unit gate (``u_clkctl.u_icg_<unit>``) of the unit that holds most
+cells within about 10 um of the cluster, beside that unit's leaf gates. The
+tree then balances it with the unit's registers, it stops with the unit at
+idle, and a path into it from a register of the unit has that unit's hold.
+The ``hclk`` spares are on ``hclk``.
+
+The clusters are placed in three steps. Each of the three SRAM pin channels
+takes two, a quarter of the macro height in from either end, since the
+channel's registers and hold buffers lie up to 42 um from its open end.
+A staggered grid of 17 um pitch then covers the rest. A grid point outside
+the core is taken in to its edge, and a point with no standard cell or pin
+within 17 um is left out. Last, a cluster goes to every cell or pin still
+farther than 17 um from a cluster centre. Each cluster is placed on the
+free sites nearest its point. The pitch leaves 3 um for the extent of a
+cluster and for the cells that the timing-driven placement moves, against
+the reach bar of 20 um that the spare check holds (PRFE project checks,
+section Spare cells).
+
+.. table:: Spare fabric of release 2.1
+
+   ===============================================  ======================
+   Figure                                           Release 2.1
+   ===============================================  ======================
+   Clusters, of them in SRAM channels               90, 6
+   Clusters with ``hclk`` spare flip-flops          6
+   Spare cells                                      1,722
+   Spare area                                       219.6 um2, 1.92 %
+   Largest distance from a cell to a spare, any     19.0 um (tie-low)
+   kind
+   Largest distance from an ``hclk`` register to    11.0 um
+   an ``hclk`` spare flip-flop
+   ===============================================  ======================
+
+The fabric is larger than the plan's estimate of about 50 clusters and
+110 um2, which took a reach of 20 um at the cluster centres. Here the
+grid's reach leaves room for the cluster's extent and for the moves of
+later placement within the same bar. Starting utilization stays the
+synthesized netlist's (section Core size). The spares are layout cells
+like the taps and the tree, and take about one point of the placed
+utilization (219.6 of about 20,800 um2 of free core).
+
 Placement
 =========
 
-Placement runs in this order: a first global placement, scan stitching, port
+Placement runs in this order: a first global placement, the revision
+pairs and spare clusters (section Spare cells), scan stitching, port
 buffers, timing-driven global placement, the port registers, design repair,
 detailed placement, setup repair and a final detailed placement. Placement
 density is 0.62. Timing is taken at the slow corner with the functional
@@ -318,8 +411,10 @@ worst paths of each clock are written to ``place.paths.rpt`` and the stage's
 figures to ``place.figures``.
 
 The placed ``sclk`` slack must not be worse than -40 ps, 5 % of the period
-of 800 ps (-44 ps at release 1.2's 888.9 ps). In run r34 placement gives
-+31.4 ps on ``sclk`` with 11,152.9 um2 of cells, 5.8 % of them in SLVT. In
+of 800 ps (-44 ps at release 1.2's 888.9 ps). In run r38 placement gives
++29.4 ps on ``sclk`` with 11,363.7 um2 of cells, spares included, 8.0 % of
+them in SLVT. In run r34 (release 2.0) it gave +31.4 ps with 11,152.9 um2,
+5.8 % in SLVT. In
 release 1.1 (run r27) it gave +34.2 ps with 3.8 % in SLVT. The port registers
 and the cells between them and their pins are held FIRM once the first
 legalization has placed them, because setup repair once moved a stream
@@ -430,6 +525,18 @@ port to the sinks and reads the slew at every pin on the way. The
 constraints set no ``set_max_transition -clock_path``, so that slew is
 reported and not judged.
 
+Release 2.1 keeps release 2.0's means as its target. Its spare
+flip-flops join the unit subtrees, and its placement differs from release
+2.0's, so with release 2.0's tree settings a trial tree put the ``sclk``
+mean 15.3 ps (SS) and 11.1 ps (FF) later than release 2.0's at the clock
+tree stage, and full-load power at that stage at 30.39 mW. The root
+buffer's threshold moves every arrival earlier, and larger sink clusters
+move them later (PRFE runs, run r35). Release 2.1 takes an SLVT root
+buffer (BUFx12f), which brought the means within 2.6 ps of release 2.0's
+at the tree stage. On the final layout the ``sclk`` means are -0.9 ps
+(SS) and +4.6 ps (FF) from release 2.0's, and the ``hclk`` means +7.5 and
++6.7 ps, inside the window.
+
 Release 2.0's means were measured by the clock check on the views of run
 r33 and are set in it. Releases 1.1 and 1.2 were held to release 1.0's
 means instead. Release 2.0's ``sclk`` means lie within 3 ps of release
@@ -448,6 +555,11 @@ The table below gives the figures of release 2.0 on the final layout.
    SS      both   242.5 to 270.1 ps      27.6 ps     88.2 to 95.3 ps       7.1 ps      61.1 ps
    FF      both   144.4 to 165.9 ps      21.5 ps     50.9 to 55.6 ps       4.7 ps      39.5 ps
    ======  =====  =====================  ==========  ====================  ==========  ================
+
+On release 2.1's final layout (run r38) the ``sclk`` insertion is 240.3
+to 269.4 ps with 29.0 ps of skew at SS and 147.5 to 166.6 ps with 19.1 ps
+at FF, and the ``hclk`` insertion 96.7 to 101.8 ps at SS and 58.3 to 61.1
+ps at FF.
 
 Both modes share one tree, and the check passed at both corners in both
 modes. The ``sclk`` arrivals are close to release 1.0's again (run r24:

@@ -29,13 +29,21 @@ passed the comparison with release 1.0's (LEF-RELEASE PASS, run r34). The
 mean clock arrival at its registers moves, so the level above balances its
 clock pins to release 2.0's values (section Clocks and modes).
 
+Release 2.1 is release 2.0 with spare cells and a metal revision field in
+its base layers (section Spare cells and metal revision). It keeps release
+2.0's function, outline, pins, modes, port budgets and targets, and its
+mean clock arrivals stay within 8 ps of release 2.0's, so it drops into
+release 2.0's place without a change at the level above. Where this
+document gives figures of a layout, they are release 2.0's.
+
 Release 1.2 (commit 1851e11, 1.125 GHz) and the releases before it are
 rebuilt from their commits, and their views are in those commits (section
 Rebuilding the views). Firmware tells releases apart by PARAMS.VERSION,
 which reads 0x02 in releases 1.2 and 2.0 and 0x01 before. Releases 1.2 and
 2.0 have the same register map, and no register shows the grade. Both read
 PARAMS as 0x0000_020D, so firmware must learn the sample clock rate from
-the system that it runs in.
+the system that it runs in. Release 2.1 reads the same value, with its
+metal revision (PARAMS.REVISION) at 0x00.
 
 Pins
 ====
@@ -207,6 +215,151 @@ ends on a synchronizer's first stage. ``scan_en`` selects shift and
 flip-flops through a buffer tree that placement builds inside the block.
 The scan shift simulation passed on all eight chains of the final netlist,
 with 3,936 shifts at 10 ns (run r34).
+
+Spare cells and metal revision
+==============================
+
+Release 2.1 is built so that a fix found after its masks are made needs
+new masks of metal and vias only. Its base layers carry spare cells and
+the tie pairs of the metal revision, which release 2.0 does not have.
+
+Metal revision
+--------------
+
+PARAMS bits 23:16 (REVISION) give the metal revision of the die. Release
+2.1 reads 0x00. Each bit comes from a pair of tie cells side by side, one
+tie-high and one tie-low, with the bit's net on one of them. A metal-only
+change raises REVISION with its fix by moving bit nets to the other cell of
+their pairs, so firmware can tell which metal version it runs on, while
+VERSION stays that of the register map (PRFE interface specification,
+section Register map).
+
+Spare cells
+-----------
+
+The spares stand in clusters, placed and fixed after the first global
+placement, with the filler laid around them as usual. The table below gives
+the spare fabric of release 2.1.
+
+.. table:: Spare cells of release 2.1
+
+   ==========================  =========================================================
+   Item                        Release 2.1
+   ==========================  =========================================================
+   Clusters                    90, two in each SRAM pin channel, the others on a
+                               staggered grid of 17 um pitch and near any cell left
+                               beyond 17 um of the grid
+   Cells in a cluster          19, in three rows about 3 um wide, and 2 ``hclk`` spare
+                               flip-flops in a fourth row in the 6 clusters within
+                               reach of the register unit's ``hclk`` registers
+   Spare cells                 1,722, all LVT, 219.6 um2 (1.92% of the standard cells)
+   Reach                       A spare of each kind within 19.0 um of any standard
+                               cell, an ``hclk`` spare flip-flop within 11.0 um of
+                               any ``hclk`` register
+   ==========================  =========================================================
+
+A cluster holds two scan flip-flops (SDFHx1), two INVx4, two BUFx4, two
+hold-delay cells (HB4xp67), two NAND2x1, two NOR2x1, an AND2x2, an OR2x2,
+an XOR2x1, an AOI22x1, an OAI22x1, a TIEHIx1 and a TIELOx1. The inputs of
+a spare gate are on its cluster's ties (NOR2, OR2 and OAI22 on the
+tie-high, the others on the tie-low), and its output is open. A spare
+flip-flop has its data input on the tie-low, its scan enable on
+``scan_en``, and its scan input and output stitched in a chain like any
+other chain flop. Its clock comes from below the unit gate
+``u_clkctl.u_icg_<unit>``, beside the leaf gates, of the unit that holds
+most cells near the cluster, and the ``hclk`` spare flip-flops are on
+``hclk``. A spare taken into use is therefore already scanned and
+clocked with the registers around it. In release 2.1 chains 0 to 6 hold
+1,985 ``sclk`` flip-flops each and chain 7 holds 108 ``hclk`` flip-flops,
+12 of them spares.
+
+The spares are layout cells like the taps and the tree. The starting
+utilization is the synthesized netlist's, as before, and the spare area is
+reported beside it.
+
+Clock arrival
+-------------
+
+The spare flip-flops add sinks below the unit gates, which moved the mean
+clock arrivals. A trial tree at the clock tree stage, with an LVT root
+buffer, put the mean ``sclk`` arrival 15.3 ps (SS) and 11.1 ps (FF) later
+than release 2.0's. Release 2.1 therefore drives the root with an SLVT
+buffer (BUFx12f_ASAP7_75t_SL), which brought the trial tree's means to
+within 2.6 ps of release 2.0's on both clocks at SS and FF and its
+full-load power at that stage from 30.390 mW to 29.889 mW, under the limit
+of 30.0 mW. ``make clock-check`` holds the mean arrivals of the final
+layout within 8 ps of release 2.0's values in section Clocks and modes, at
+SS and FF in both modes, so the level above keeps the balance that it has
+for release 2.0. On release 2.1's final layout (run r38) the means are
+-0.9 ps (SS) and +4.6 ps (FF) from release 2.0's on ``sclk`` and +7.5
+and +6.7 ps on ``hclk``.
+
+Metal-only change
+-----------------
+
+A metal-only change of release 2.1 may reconnect pins and reroute nets in
+metal and vias. It adds, removes, moves and resizes no cell, filler
+included, and keeps the ports, pins, pin order, outline and power grid, so
+the LEF abstract and the footprint do not change. It uses only spares that
+are free, whose inputs still sit on their cluster's ties, and only nets
+that it touches are rerouted. Timing is met with the spares alone, and a
+short path into a spare flip-flop is padded at FF with its cluster's
+hold-delay cells.
+
+The change is kept beside release 2.1, whose files stay as they are. Its
+RTL, testbench and test changes are patches in ``metal/``, which ``make
+metal-src`` applies to a copy of the project under
+``build/prfe_metal/src``. The table below lists the targets that build and
+check the change.
+
+.. table:: Targets of a metal-only change
+
+   ==========================  ============================================================
+   Target                      Step
+   ==========================  ============================================================
+   ``make metal-synth``        Synthesizes the patched RTL, the reference of equivalence
+   ``make metal-layout``       Makes the change on release 2.1's final database
+   ``make metal-gds``          Writes the GDS of the changed layout
+   ``make metal-checks``       Revision check at the new value, scan shift of the changed
+                               netlist
+   ``make metal-tests``        The patched benches and unit benches, and the copies on
+                               which they must fail
+   ``make metal-signoff``      All of the above, then the sign-off command on the change,
+                               after ``make signoff`` has built release 2.1
+   ==========================  ============================================================
+
+The layout step (``flow/prfe/metal.tcl``) starts from release 2.1's final
+database as make builds it. It takes free spares by cluster, disconnects
+their inputs from the ties and connects them, moves the REVISION nets to
+the other cell of their pairs, destroys the wires of the touched nets
+alone and reroutes them, and fails when any cell was added, removed, moved
+or resized. The change is signed off by the sign-off command with a
+configuration of its own, ``signoff/prfe_metal.toml``. It includes the
+locked limits unchanged, starts its frozen table from release 2.1's final
+database, keeps ports, pins, pin order, outline and base layers, and runs
+the patched testbench.
+
+A change is rehearsed on release 2.1, as a test of the spares and not as
+a release. It raises REVISION from 0x00 to 0xFF, which moves all eight
+bits, and takes STATUS.LOCKED one ``sclk`` cycle late and reads it as 1
+only while CTRL.RUN is set. A spare flip-flop of a cluster clocked from the sync
+unit's gate takes the lock register ``u_sync.u_gate.locked`` through one
+spare inverter, so that the path from a register of a gated unit into a
+spare flip-flop is exercised at FF. Its output goes through a spare buffer
+to a spare NOR2 (or OR2, by the polarity at the read selection) beside the
+register unit, which joins it with RUN and drives the read-selection pin
+that the lock drove. The cluster's two delay cells go ahead of the flop
+where its hold slack on placement estimates is under 10 ps, and the
+rehearsal takes them in any case, so that they are tried. The patched
+testbench reads PARAMS as 0x00FF_020D and, in its lock run, reads LOCKED
+with RUN set, cleared and set again.
+
+The layout step reports the spares used, the nets rerouted, the delay
+cells taken and the router's markers, and the setup at SS and hold at FF
+of the changed paths before and after the change
+(``build/prfe_metal/metal.changed.rpt``). The frozen check of the sign-off
+command gives the cells added, removed and moved against release 2.1's
+database.
 
 Power
 =====

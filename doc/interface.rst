@@ -20,9 +20,11 @@ controls it through a 32-bit AHB-Lite subordinate on the fabric clock
 clocks are asynchronous to each other, and each has its own reset.
 
 This document gives what is seen at the ports and in the registers of
-release 2.0. They are those of release 1.2, whose ``sclk`` period was
-888.9 ps. The function behind them is given in the PRFE block
-specification. Where releases 1.0 and 1.1 differ, the text says so.
+release 2.1. They are those of release 2.0 and of release 1.2, whose
+``sclk`` period was 888.9 ps. Release 2.1 adds the field REVISION to
+PARAMS, in bits that read 0 before and still read 0 in release 2.1. The
+function behind them is given in the PRFE block specification. Where
+releases 1.0 and 1.1 differ, the text says so.
 
 Clocks and resets
 =================
@@ -206,7 +208,7 @@ RO/WC counters are cleared by any write, whatever its data.
    Address      Name         Access  Reset          Content
    ===========  ===========  ======  =============  ================================================
    0x000        ID           RO      0x5052_4645    Block identifier, "PRFE" in ASCII
-   0x004        PARAMS       RO      0x0000_020D    Build parameters (value at 13 taps)
+   0x004        PARAMS       RO      0x0000_020D    Build parameters and metal revision (13 taps)
    0x010        CTRL         RW      0x0000_0000    Run control
    0x014        NCO_FREQ     RW      0x0000_0000    Down-converter NCO increment
    0x018        FRAME        RW      0x0000_0203    Frame length and lock loss limit
@@ -242,6 +244,7 @@ table does not name are reserved.
    ID            31:0     ID            see map   0x5052_4645
    PARAMS        7:0      TAPS          RRC_TAPS  Number of matched-filter taps
    PARAMS        15:8     VERSION       0x02      Register map version (from release 1.2, 0x01 before)
+   PARAMS        23:16    REVISION      0x00      Metal revision (from release 2.1, reserved before)
    CTRL          0        RUN           0         When 0, ``adc_valid`` is taken as low
    NCO_FREQ      31:0     FREQ          0         NCO increment per ADC sample, in turns times 2^32
    FRAME         3:0      BLOCKS        3         Blocks per frame minus 1 (1 to 16 blocks)
@@ -259,6 +262,12 @@ table does not name are reserved.
    STATUS        1        IDLE          1         No data-path unit busy and no reset, one cycle late
    COEF[k]       15:0     COEF          0         Coefficient k, signed, 0x8000 is -1
    ============  =======  ============  ========  ==============================================================
+
+REVISION is the metal revision of the layout. It is not stored, and no
+reset or write changes it. It reads 0x00 in release 2.1, and a later
+metal-only change sets a new value with its fix and leaves the other
+fields of PARAMS as they were. VERSION changes only with the register
+map, so firmware tells two layouts of one register map apart by REVISION.
 
 The other bits of TIMING are stored and read back but have no effect. IDLE
 is 0 while ``srst_n`` is applied, so STATUS reads 0x0000_0002 once the data

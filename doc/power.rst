@@ -250,6 +250,37 @@ hold the mixer, filter and interpolator paths that synthesis upsized.
 hold buffers of release 2.0 (PRFE floorplan document, section Hold repair
 margin). The unit rows of release 2.0 sum to 29.074 mW, from rounding.
 
+Release 2.1
+-----------
+
+Release 2.1 adds 192 spare scan flip-flops (180 on ``sclk``, 12 on
+``hclk``) and 1,530 spare gates and ties, and its tree has an SLVT root
+buffer. The spare gates and ties never switch. The spare flip-flops are
+clocked from their unit's gate, so they stop with the unit at idle, but
+at full load each clock pin toggles with its unit. ``make power`` on the
+routed layout of release 2.1 gave the figures below, with the same
+testbench runs and windows as release 2.0.
+
+.. table:: Standard-cell power at TT, release 2.0 against release 2.1, mW
+
+   ==================  ===========  ===========  ========
+   Figure              Release 2.0  Release 2.1  Change
+                       (run r34)    (run r38)
+   ==================  ===========  ===========  ========
+   Full load           29.073       29.427       +0.354
+   Clock group         5.085        5.505        +0.420
+   Registers group     10.489       10.654       +0.165
+   Logic group         13.500       13.269       -0.231
+   Idle                0.581        0.561        -0.020
+   Partial load        8.537        8.737        +0.200
+   ==================  ===========  ===========  ========
+
+The spare flip-flops are the registers of ``other``, 0.278 mW at full
+load, and the tree buffers of ``other`` rise by 0.460 mW, for the spares'
+clock pins and the SLVT root. The units' own registers and logic draw
+less on the new placement. The idle ratio is 1.91% and the partial-load
+ratio 29.69%. Leakage at full load is 0.10 mW of standard cells.
+
 Threshold voltage
 =================
 

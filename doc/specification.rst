@@ -26,7 +26,10 @@ The block is one flat level named ``prfe`` in ASAP7, with about 50,000 cells
 and six single-port SRAMs. Release 2.0 is timed for a sample clock of
 1.25 GHz (800 ps) at the slow corner (SS, 0.63 V, 100 C). It is a speed
 grade of release 1.2 and keeps its function, registers and stream
-unchanged. Release 1.2 was closed at 1.125 GHz (888.9 ps). The ports and
+unchanged. Release 1.2 was closed at 1.125 GHz (888.9 ps). Release 2.1 is
+release 2.0 with spare cells and a metal revision field (PARAMS.REVISION)
+in its base layers, so that a later fix can be made in metal and vias
+alone. It keeps release 2.0's function, targets and abstract. The ports and
 registers are given in the PRFE interface specification. The floorplan, the
 power grid and the clock tree are derived in the PRFE floorplan document.
 
@@ -235,6 +238,19 @@ row along the south edge and the two symbol RAMs a row along the north-east
 edge. The PRFE floorplan document derives the core size, the macro and pin
 placement, the power grid and the clock budget.
 
+From release 2.1 clusters of spare cells cover the standard-cell area,
+with two in each of the three SRAM pin channels, so that no standard cell
+is more than 20 um from a spare of any kind. A cluster holds what a small
+fix needs: scan flip-flops, inverters, buffers, hold-delay cells, two-input
+gates, an AOI22 and an OAI22, all LVT, and its own tie cells. The clusters
+are placed and fixed after the first global placement, before the scan
+stitch and the clock tree. Each ``sclk`` spare flip-flop takes the clock of
+the unit gate whose region holds its cluster, so the tree balances it with
+that unit's registers and it stops with the unit at idle. The clusters
+within reach of the register unit's ``hclk`` registers also hold two
+``hclk`` spare flip-flops. The PRFE floorplan document gives the mix and
+the grid in its section Spare cells.
+
 The sample clock enters on the west edge. The insertion delay limit of 350 ps
 and the skew limit of 80 ps are shared as about 140 ps of trunk, 40 ps for a
 unit gate, 110 ps of unit subtree and 40 ps for a leaf gate, with 20 ps left.
@@ -246,7 +262,10 @@ The design is fully scanned in eight chains. Seven carry ``sclk`` registers
 and are balanced to within 5%. One carries the ``hclk`` registers, so no chain
 crosses a domain and no lockup latch is needed. No chain ends on a
 synchronizer's first stage. Scan shift runs at 100 MHz in mode ``shift``, in
-which ``scan_en`` is 1 and every clock gate passes the clock.
+which ``scan_en`` is 1 and every clock gate passes the clock. The spare
+flip-flops are on the chains like any other register, with scan enable on
+``scan_en`` and only their data input tied, so a spare taken into use by a
+metal-only change is already scanned.
 
 The self-checking testbench compares every output beat with the reference
 model. Its runs are listed below.

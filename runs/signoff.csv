@@ -7,16 +7,16 @@ prfe,bench_load_start_ns,5356.8
 prfe,bench_partial_end_ns,20502.4
 prfe,bench_partial_start_ns,837.6
 prfe,bench_symbol_interval_cycles,8
-prfe,cell_area_um2,11452.1
+prfe,cell_area_um2,11650.3
 prfe,core_area_um2,25988.7
 prfe,die_area_um2,27408.9
 prfe,excepted_endpoints,316
 prfe,exceptions,10
-prfe,hold_slack_ns,0.002532
+prfe,hold_slack_ns,0.002854
 prfe,max_delays_ns,13.3
 prfe,period_ns,0.8
-prfe,power_mw,51.9916
-prfe,setup_slack_ns,0.03921
-prfe,synth_cells,68152
-prfe,timed_endpoints,56540
-prfe,wire_length_um,332533
+prfe,power_mw,52.3055
+prfe,setup_slack_ns,0.024143
+prfe,synth_cells,67831
+prfe,timed_endpoints,56924
+prfe,wire_length_um,335348

@@ -83,14 +83,42 @@ REFUSED, and releases 1.0 and 1.1 end it at 0x058, so they answer ERROR at
 An ERROR holds ``ahb_hreadyout`` low and ``ahb_hresp`` high for one cycle and
 both high for the next. In that second cycle a new address phase is accepted
 like any other. A read of ID or PARAMS loads ``ahb_hrdata`` at the address
-edge. PARAMS is a constant of the register map version and RRC_TAPS. The
-version is 0x02 from release 1.2 and 0x01 in releases 1.0 and 1.1. A
+edge. PARAMS holds RRC_TAPS, the register map version and the metal
+revision. The version is 0x02 from release 1.2 and 0x01 in releases 1.0
+and 1.1, and the metal revision is given below. A
 sample-domain access keeps its word address and direction in a pending
 register and waits in state WAIT with ``ahb_hreadyout`` low. In every
 WAIT cycle ``srst_h`` takes priority and turns the access into an ERROR. The
 access is launched at the first WAIT edge at which the crossing is free, and
 that edge also takes ``ahb_hwdata``. When the answer has come back, the read data is
 loaded into ``ahb_hrdata``, ``ahb_hreadyout`` rises and the data phase ends.
+
+Metal revision
+--------------
+
+PARAMS bits 23:16 (REVISION) come from ``prfe_revision``, instance
+``u_regs.u_host.u_revision``, which holds a pair of tie cells for each bit
+b: a tie-high ``g_bit[b].u_hi`` and a tie-low ``g_bit[b].u_lo``
+(TIEHIx1 and TIELOx1, RVT). The bit's net is on the cell that gives its
+value in REVISION_VALUE (``prfe_pkg``), which is ``u_lo`` for all eight
+bits in release 2.1, and the other cell's output is open. The net reaches the data
+input of ``hrdata_q[16 + b]`` through the read selection, as the other
+bits of PARAMS do.
+
+The pairs are instances and not constants, so that synthesis cannot fold
+them into the read selection and a later metal-only change finds both
+cells in place. Synthesis keeps the tie cells of the RTL. The layout
+places each pair side by side, abutting in one row, next to the loads of
+its bit net after the first global placement, and fixes it there. A
+metal-only change moves a bit's net from one cell of its pair to the
+other, in metal and vias alone.
+
+The timer sees the constant of each tie and ends paths at the other input
+of the gate that the bit net feeds. The flow's endpoint check lists these
+pins (five in release 2.1) as held by a revision tie and does not count
+them as unconstrained endpoints. The revision check (PRFE project checks,
+section Metal revision) finds all eight pairs in the netlist and the
+layout.
 
 Crossing
 --------
