@@ -60,8 +60,10 @@ metal-checks: $(METAL_DIR)/final.odb
 
 # Release 2.1 is built and signed off first (make signoff). The change
 # then runs from its final database, and every step runs, so that any
-# failure fails the target.
-METAL_SIGNOFF_FLAGS ?= -j 10
+# failure fails the target. --record writes the change's figures to
+# runs/signoff.csv beside release 2.1's, where the record check finds
+# them.
+METAL_SIGNOFF_FLAGS ?= --record -j 10
 
 .PHONY: metal-signoff
 
