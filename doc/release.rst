@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------
-   release.rst    PRFE releases 1.0 to 2.0
+   release.rst    PRFE releases 1.0 to 2.1
    ----------------------------------------------------------------------
 
 ==========================
@@ -8,6 +8,86 @@ PRFE releases
 ==========================
 
 .. sectnum::
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with a spare-cell fabric and a metal-
+programmable revision field in its base layers, a drop-in for release
+2.0: the same function at 1.25 GHz, register map, pins, outline and LEF
+abstract, and mean clock arrivals within 8 ps of release 2.0's. A fix
+found after its masks are made can be made in metal and vias, and REVISION
+tells the metal versions apart. Its layout is the one that ``make
+signoff`` built from a clean checkout of commit afeb4e5 (run r38), which
+gave SIGNOFF PASS (30 checks passed) with every project check passed and
+no pending row. The release run on the same build gave SIGNOFF PASS
+(run r38b, 31 checks passed, the lock and the record among them). A
+metal-only change was rehearsed on that build and signed off with its own
+configuration at commit 9b4433e (run r38d: SIGNOFF PASS, 29 passed).
+
+Changes
+-------
+
+.. table:: Changes from release 2.0
+
+   ===================================  ==============================================================
+   Change                               Reason
+   ===================================  ==============================================================
+   PARAMS bits 23:16 are REVISION       Metal revision, 0x00, from eight tie-cell pairs that
+                                        synthesis keeps and layout places side by side and fixes
+                                        (design review H3). PARAMS still reads 0x0000_020D.
+   Spare clusters after the first       90 clusters, 1,722 cells, 219.6 um2, every kind within
+   placement                            19.0 um of every standard cell, two in each SRAM pin
+                                        channel (H1).
+   Spare flip-flops on the chains       Scan enable on ``scan_en``, stitched like any chain flop,
+   and on their unit's clock            clocked from the unit gate of their region (H2, H4, H5).
+   SLVT root buffer of the tree         With the spares, release 2.0's tree put the ``sclk`` mean
+                                        15 ps late and the power over the limit at the tree stage
+                                        (run r35).
+   Chain check follows scan enable      A spare flop with its scan enable tied breaks its chain (H2).
+   Power check on loaded drivers        The spares' open outputs have no parasitics; every loaded
+                                        driver must.
+   ===================================  ==============================================================
+
+Interface
+---------
+
+Ports, registers and PARAMS (0x0000_020D at 13 taps) are release 2.0's,
+with REVISION in bits that read zero before. The abstract keeps release
+1.0's outline and 208 pins; its obstructions follow the new placement.
+The mean clock arrival is release 2.0's within the clock check's window
+(``sclk`` -0.9 and +4.6 ps, ``hclk`` +7.5 and +6.7 ps at SS and FF). The
+LEF and Liberty models of release 2.1 are committed in ``views/``.
+
+Metal change rehearsal
+----------------------
+
+The rehearsal raised REVISION to 0xFF and took STATUS.LOCKED one cycle
+late and only while RUN is set, on release 2.1's final database, with six
+spares and 19 rerouted nets and no cell added, removed, moved or resized.
+It is a test of the fabric and not a release. Its patches are in
+``metal/``, and ``make metal-signoff`` rebuilds and signs it off after
+``make signoff``. The PRFE integration notes describe it and the README
+gives its figures.
+
+Open in release 2.1
+-------------------
+
+The items of the README's list hold. The items below are new.
+
+.. table:: Open items of release 2.1
+
+   ==================================  ===============================================================
+   Item                                Reason
+   ==================================  ===============================================================
+   ``hclk`` mean arrival at SS         +7.5 ps from release 2.0's, 0.5 ps inside the window. The
+                                       trial tree at the clock tree stage read +0.7 ps; the
+                                       difference to the final layout was not traced.
+   Spare fabric larger than planned    90 clusters and 219.6 um2 against about 50 and 110 um2, for
+                                       the reach margin; power is 0.35 mW over release 2.0's.
+   Spare cluster fault                 The fault removes cluster 36 by name; a new layout can
+                                       renumber the clusters, and the fault then needs a new number.
+   ==================================  ===============================================================
 
 Release 2.0
 ===========

@@ -52,7 +52,7 @@ takes them in any case, so that they are tried.
    ===============================  ================  ================
 
 The stage printed setup at SS and hold at FF only; it now prints both at
-both corners, and run r38c repeated these four figures with the others
+both corners, and run r38d repeated these four figures with the others
 (README, section Spare cells and metal revision).
 
 .. table:: Figures of the change
@@ -78,4 +78,4 @@ removed: the tie-low cells of the revision pairs, whose outputs the change
 left open. They stay in place, as the base layers' comparison shows. The
 revision check read 0xFF from the eight pairs, and the scan shift passed
 through all eight chains of the changed netlist. The whole sign-off of
-the change ran in run r38c.
+the change ran in runs r38c and r38d.

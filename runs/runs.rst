@@ -53,6 +53,13 @@ out SRAMs, taps and fillers.
    r33    00:33  final, GDS    34.1     0      4.1       1 edge    0        11,452 um2  hold margin 4 ps; sign-off +39.2 / +2.5 ps; views
    r34    01:19  signoff       34.1     0      4.1       1 edge    0        11,452 um2  3362fa5, release 2.0, make signoff; SIGNOFF PASS, 30
    r34b   02:38  release       34.1     0      4.1       1 edge    0        11,452 um2  --release on r34's build; SIGNOFF PASS, 31
+   r35    04:49  final, GDS    18.5     0      4.1       3 edges   0        11,650 um2  2.1 working folder; 90 spare clusters; SLVT root
+   r36    05:58  metal change  18.5     0      4.1       n/a       0        11,650 um2  on r35's layout; 6 spares, 19 nets, 0 changes
+   r37    06:20  signoff       18.5     0      4.1       3 edges   0        11,650 um2  baa4a2e, make signoff; views check fails (1%)
+   r38    07:36  signoff       18.5     0      4.1       3 edges   0        11,650 um2  afeb4e5, make signoff; SIGNOFF PASS, 30 passed
+   r38b   09:39  release       18.5     0      4.1       3 edges   0        11,650 um2  --release on r38's build; SIGNOFF PASS, 31
+   r38c   09:01  metal change  18.5     0      4.1       n/a       0        11,650 um2  b3c114d, metal-signoff; fails record alone (no row)
+   r38d   10:24  metal change  18.5     0      4.1       n/a       0        11,650 um2  9b4433e, --record; SIGNOFF PASS prfe-metal, 29
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -77,3 +84,12 @@ corner, and the sign-off command's figures are in the note. Run r31 ran
 no GDS. Runs r33 and r34 built the same layout, and r34b is described
 with r34. The overflow of runs r30 to r34b is one gcell edge one track
 over the adjusted capacity after the extra rounds, as in run r24.
+
+Runs r35 to r38d are release 2.1's, on 2026-12-27. Their WNS and hold
+are the flow timer's; the sign-off command gave +24.1 ps of setup at SS
+and +2.9 ps of hold at FF on the same layout. Runs r35, r37 and r38
+built the same final database, byte for byte, and r38b is described
+with r38, r38c and r38d with r38 and r36. The overflow of runs r35 to r38 is three gcell
+edges one track over the adjusted capacity after the extra rounds; the
+detailed router left no marker. The cell area includes the 219.6 um2 of
+spare cells.

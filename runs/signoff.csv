@@ -20,3 +20,24 @@ prfe,setup_slack_ns,0.024143
 prfe,synth_cells,67831
 prfe,timed_endpoints,56924
 prfe,wire_length_um,335348
+prfe-metal,bench_idle_end_ns,21302.4
+prfe-metal,bench_idle_start_ns,5302.7
+prfe-metal,bench_latency_cycles,3579
+prfe-metal,bench_load_end_ns,18252.8
+prfe-metal,bench_load_start_ns,5356.8
+prfe-metal,bench_partial_end_ns,20502.4
+prfe-metal,bench_partial_start_ns,837.6
+prfe-metal,bench_symbol_interval_cycles,8
+prfe-metal,cell_area_um2,11650.3
+prfe-metal,core_area_um2,25988.7
+prfe-metal,die_area_um2,27408.9
+prfe-metal,excepted_endpoints,316
+prfe-metal,exceptions,10
+prfe-metal,hold_slack_ns,0.002851
+prfe-metal,max_delays_ns,13.3
+prfe-metal,period_ns,0.8
+prfe-metal,power_mw,52.3054
+prfe-metal,setup_slack_ns,0.024143
+prfe-metal,synth_cells,68048
+prfe-metal,timed_endpoints,56926
+prfe-metal,wire_length_um,335371
