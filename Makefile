@@ -3,8 +3,34 @@
 # ----------------------------------------------------------------------
 
 DESIGN    := prfe
-BUILD_DIR ?= build/$(DESIGN)
 THREADS   ?= 8
+
+# ======================================================================
+# Variant
+# ======================================================================
+
+# Release 2.1 in release 1.0's outline (standard) and the compact
+# derivative of release 2.2 are built by the same scripts from settings
+# of their own, each into its own build and views folders
+VARIANT ?= standard
+
+ifeq ($(VARIANT),standard)
+BUILD_DIR      ?= build/$(DESIGN)
+VIEWS_COMMIT   := views
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+METAL_NAME     := $(DESIGN)_metal
+METAL_CONFIG   := signoff/$(DESIGN)_metal.toml
+else ifeq ($(VARIANT),compact)
+BUILD_DIR      ?= build/$(DESIGN)_compact
+VIEWS_COMMIT   := views/compact
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_compact.toml
+METAL_NAME     := $(DESIGN)_compact_metal
+METAL_CONFIG   := signoff/$(DESIGN)_compact_metal.toml
+else
+$(error VARIANT is $(VARIANT), expected standard or compact)
+endif
+
+export FLOW_VARIANT := $(VARIANT)
 
 # The sample clock of release 2.0, the 1.25 GHz grade
 SCLK_PERIOD_NS := 0.8
@@ -34,10 +60,11 @@ PIN_CPUS ?= taskset -c 0-$(shell expr $(THREADS) - 1)
 # ======================================================================
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) tools/hold_repair.tcl
-SETUP    := flow/prfe/setup.tcl
+SETUP    := flow/prfe/setup.tcl flow/prfe/$(VARIANT).tcl
+PIN_SCRIPTS := flow/prfe/pins.tcl flow/prfe/pin_order.tcl flow/prfe/pins_stretched.tcl
 
 floorplan_INPUTS := $(DESIGN_NETLIST) $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
-                    flow/prfe/floorplan.tcl flow/prfe/pins.tcl flow/prfe/pdn.tcl flow/prfe/scan.tcl
+                    flow/prfe/floorplan.tcl $(PIN_SCRIPTS) flow/prfe/pdn.tcl flow/prfe/scan.tcl
 place_INPUTS     := $(BUILD_DIR)/floorplan.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
                     flow/prfe/place.tcl flow/prfe/scan.tcl flow/prfe/spares.tcl
 cts_INPUTS       := $(BUILD_DIR)/place.key $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
@@ -212,7 +239,7 @@ pin-table:
 	@mkdir -p $(BUILD_DIR)
 	git show $(LEF_RELEASE):views/prfe.lef > $(BUILD_DIR)/release_1_0.lef
 	python3 flow/pin_table.py $(BUILD_DIR)/release_1_0.lef --release "1.0 (commit $(LEF_RELEASE))" \
-	  --out flow/prfe/pins.tcl
+	  --out flow/prfe/pins.tcl --order-out flow/prfe/pin_order.tcl
 
 # A LEF with one pin on the wrong edge and a slow model with one setup
 # arc 50 ps off must each fail the check
@@ -315,8 +342,6 @@ revision-check-synth:
 # ======================================================================
 # Continuous integration
 # ======================================================================
-
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 ci:
 	bash tests/ci.sh

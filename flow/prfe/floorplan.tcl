@@ -45,6 +45,20 @@ foreach library [[ord::get_db] getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 
+# Release 1.0's rule: the area at the starting utilization, the height at
+# the aspect ratio rounded to whole rows, the width to whole sites
+set rule_area [expr {($cell_area + $macro_area) / $utilization}]
+set rule_rows [expr {round(sqrt($rule_area / $aspect_ratio) / $row_height)}]
+set rule_sites [expr {round($aspect_ratio * $rule_rows * $row_height / $site_width)}]
+puts [format "floorplan: at %.0f %% the rule gives %d rows of %d sites" \
+  [expr {100 * $utilization}] $rule_rows $rule_sites]
+if {$core_rows eq "derive"} {
+  set core_rows $rule_rows
+}
+if {$core_sites eq "derive"} {
+  set core_sites $rule_sites
+}
+
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
 
@@ -144,8 +158,7 @@ foreach inst [$block getInsts] {
 # Pins
 # ======================================================================
 
-# Every signal pin keeps the shape and place of release 1.0
-source flow/prfe/pins.tcl
+source $pin_script
 
 # ======================================================================
 # Taps and grid

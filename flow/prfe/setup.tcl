@@ -68,14 +68,8 @@ set upper_layer_rc {
 # Floorplan
 # ======================================================================
 
-set utilization          0.53
 set aspect_ratio         1.25
 set core_margin          2.16
-
-# Release 1.0's core, which 53% at 1.25:1 gave its netlist. Later
-# releases keep it, so that the abstract and the macros stay in place.
-set core_rows            534
-set core_sites           3338
 
 # Signals may use M1 to M7, and the router starts at M2, above the rails
 set signal_layers        {M1 M7}
@@ -94,6 +88,12 @@ set macro_halo           2.0
 set macro_channel        18.36
 set south_row_east_gap   27.0
 
+# Outline, pins and placement density of the variant
+if {![info exists ::env(FLOW_VARIANT)]} {
+  error "setup: FLOW_VARIANT is not set"
+}
+set variant              $::env(FLOW_VARIANT)
+source flow/prfe/$variant.tcl
 
 # ======================================================================
 # Taps
@@ -145,7 +145,6 @@ set scan_chains {
 # Placement
 # ======================================================================
 
-set place_density        0.62
 set setup_margin         0
 set port_register_ports  {adc_valid adc_data0[*] adc_data1[*] m_axis_*}
 set port_register_reach  15.0

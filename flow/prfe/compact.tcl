@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# compact.tcl    Compact derivative of release 2.2
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# The core is derived from the netlist at this starting utilization by
+# release 1.0's rule
+set utilization          0.60
+set core_rows            derive
+set core_sites           derive
+
+# Release 1.0's pin order on each edge, 0.48 um apart within the stretch
+# of release 1.0's pin plan, as fractions of the die edge from its west
+# or south end
+set pin_script           flow/prfe/pins_stretched.tcl
+set pin_pitch            0.48
+set pin_stretches {
+  left    {0.20 0.80}
+  right   {0.08 0.60}
+  top     {0.06 0.60}
+  bottom  {0.04 0.40}
+}
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set place_density        0.70
