@@ -80,4 +80,9 @@ save_stage eco
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
+
+# The port budgets count from a register clock pin near the mean arrival,
+# which the constraints pick when they are read, so they are read again
+# on the extracted wires before the figures are taken
+read_constraints
 report_stage eco [dict create eco_nets [dict size $touched] router_markers $router_markers]

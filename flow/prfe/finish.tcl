@@ -35,5 +35,10 @@ save_stage final
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+
+# The port budgets count from a register clock pin near the mean arrival,
+# which the constraints pick when they are read, so they are read again
+# on the extracted wires before the figures are taken
+read_constraints
 report_wire_length -summary > $build_dir/final.wire.rpt
 report_stage final

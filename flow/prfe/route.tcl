@@ -73,5 +73,10 @@ save_stage route
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
+
+# The port budgets count from a register clock pin near the mean arrival,
+# which the constraints pick when they are read, so they are read again
+# on the extracted wires before the figures are taken
+read_constraints
 report_wire_length -summary > $build_dir/route.wire.rpt
 report_stage route [dict create antennas $antenna_count router_markers $router_markers]
