@@ -322,15 +322,42 @@ proc spare_new_net {name} {
   return $net
 }
 
+# Flip-flops of the register unit on hclk, behind its clock gates too
+proc hclk_registers {} {
+  set block [ord::get_db_block]
+  set points {}
+  set nets [list [[$block findBTerm hclk] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {[string match ICG* [$master getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend nets $gated
+        }
+      } elseif {[$master findMTerm SI] ne "NULL" && [string match u_regs.* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend points [list [$box xCenter] [$box yCenter]]
+      }
+    }
+  }
+  return $points
+}
+
 # One cluster: two rows of cells, its ties and connections
-proc spare_cluster {index x y} {
+proc spare_cluster {index x y {hclk_spares 0}} {
   global spare_masters spare_row_kinds scan_port_en
   set block [ord::get_db_block]
   set unit [spare_region_unit $x $y]
   set prefix [format "spare_c%02d" $index]
 
   # Clusters within reach of an hclk flip-flop hold hclk spare flops too
-  set hclk_near [expr {$unit eq "regs"}]
+  set hclk_near [expr {$hclk_spares || $unit eq "regs"}]
   foreach point $::spare_hclk_points {
     if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= [dbu $::spare_reach]} {
       set hclk_near 1
@@ -537,6 +564,46 @@ proc insert_spares {} {
         [microns $x] [microns $y] [microns $distance]]
     }
     error "spares: [llength $far] cells lie beyond [microns $reach] um of every cluster ($index clusters)"
+  }
+
+  # The points above are the ungated hclk flip-flops. A gated one still
+  # beyond reach of every hclk spare flop gets a cluster of its own with
+  # hclk spare flops, farthest first.
+  set hclk_spares {}
+  for {set cluster 0} {$cluster < $index} {incr cluster} {
+    set inst [$block findInst [format "spare_c%02d_hdff_0" $cluster]]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend hclk_spares [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  set registers [hclk_registers]
+  for {set round 0} {$round < 10} {incr round} {
+    set farthest 0
+    foreach point $registers {
+      set nearest 1e12
+      foreach spare $hclk_spares {
+        set distance [expr {abs([lindex $point 0] - [lindex $spare 0]) + abs([lindex $point 1] - [lindex $spare 1])}]
+        set nearest [expr {min($nearest, $distance)}]
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set far_point $point
+      }
+    }
+    if {$farthest <= $reach} {
+      break
+    }
+    lassign $far_point x y
+    lappend centres [spare_cluster $index $x $y 1]
+    set box [[$block findInst [format "spare_c%02d_hdff_0" $index]] getBBox]
+    lappend hclk_spares [list [$box xCenter] [$box yCenter]]
+    puts [format "spares: cluster %d with hclk spare flops for a register %.1f um from the nearest" \
+      $index [microns $farthest]]
+    incr index
+  }
+  if {$farthest > $reach} {
+    error "spares: an hclk register lies [microns $farthest] um from every hclk spare flop"
   }
 
   set area 0
