@@ -10,10 +10,25 @@ source flow/prfe/scan.tcl
 # Targets
 # ======================================================================
 
-set target_utilization    0.53
-set utilization_tolerance 0.005
-set target_core_rows      534
-set target_core_sites     3338
+# Variant, then starting utilization, lowest and highest start, core
+# rows and sites, how the settings give the core, and the pass line's
+# words. Release 2.1 keeps release 1.0's fixed core, which a smaller
+# netlist may fill less. The compact core is derived from the netlist,
+# as release 1.0's was, so its start is held to the target within half a
+# point either way.
+set variant_targets {
+  standard  {0.53  0.0    0.535  534  3338  fixed    "the core of release 1.0"}
+  compact   {0.60  0.595  0.605  503  3144  derived  "the core derived at 60 %"}
+}
+set variant $::env(FLOW_VARIANT)
+if {![dict exists $variant_targets $variant]} {
+  puts "FAIL  variant $variant has no targets"
+  puts "check_floorplan: $::env(CHECK_STAGE) FAILED with 1 faults"
+  exit 1
+}
+lassign [dict get $variant_targets $variant] target_utilization lowest_start highest_start \
+  target_core_rows target_core_sites core_kind core_label
+
 set target_aspect         1.25
 set aspect_tolerance      0.01
 set least_keep_out        2.0
@@ -71,7 +86,9 @@ proc um {value} {
 
 foreach {name target} [list utilization $target_utilization aspect_ratio $target_aspect \
     core_rows $target_core_rows core_sites $target_core_sites signal_layers $target_signal_layers power_layers $target_power_layers scan_chains $target_chains] {
-  if {[list {*}[set $name]] ne [list {*}$target]} {
+  if {$core_kind eq "derived" && $name in {core_rows core_sites} && [set $name] eq "derive"} {
+    pass "setting $name is derive, the database must have $target"
+  } elseif {[list {*}[set $name]] ne [list {*}$target]} {
     fault "setting $name is [set $name], the target is $target"
   } else {
     pass "setting $name is $target"
@@ -100,7 +117,6 @@ if {$macro_channel < $least_channel} {
 # Outline and utilization
 # ======================================================================
 
-# The core is release 1.0's, which 53% at 1.25:1 gave its netlist
 set site [[lindex [$block getRows] 0] getSite]
 set row_count [expr {[$core dy] / [$site getHeight]}]
 set site_count [expr {[$core dx] / [$site getWidth]}]
@@ -126,13 +142,13 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
-# A netlist smaller than release 1.0's keeps the core and starts below
-# 53%. One that starts over the target needs a new outline.
 if {$stage eq "floorplan"} {
-  if {$used > $target_utilization + $utilization_tolerance} {
+  if {$used > $highest_start} {
     fault [format "utilization at the start is %.2f %%, over the target" [expr {100 * $used}]]
+  } elseif {$used < $lowest_start} {
+    fault [format "utilization at the start is %.2f %%, under the target" [expr {100 * $used}]]
   } else {
-    pass [format "utilization at the start is %.2f %%, the core of release 1.0" [expr {100 * $used}]]
+    pass [format "utilization at the start is %.2f %%, %s" [expr {100 * $used}] $core_label]
   }
 } else {
   puts [format "note  utilization after %s is %.2f %%" $stage [expr {100 * $used}]]

@@ -20,19 +20,46 @@ set skew_limit      80.0
 # balanced anew, so its means replace release 1.0's (sclk 258.0 ps at SS
 # and 157.9 ps at FF, hclk 78.7 and 45.5 ps).
 # Means of release 2.0 (run r33), measured by this script on its views,
-# in ps.
+# in ps. The compact derivative of release 2.2 is not a drop-in, so it is
+# held to its own means, measured by this script on the views of its
+# first build (run r39) and given in its integration notes.
 set mean_window 8.0
-set release_label "release 2.0"
-set release_means {
-  ss {
-    func  {sclk 256.5  hclk 90.9}
-    shift {sclk 256.5  hclk 90.9}
+set variant_means {
+  standard {
+    label  "release 2.0"
+    means {
+      ss {
+        func  {sclk 256.5  hclk 90.9}
+        shift {sclk 256.5  hclk 90.9}
+      }
+      ff {
+        func  {sclk 155.0  hclk 52.7}
+        shift {sclk 155.0  hclk 52.7}
+      }
+    }
   }
-  ff {
-    func  {sclk 155.0  hclk 52.7}
-    shift {sclk 155.0  hclk 52.7}
+  compact {
+    label  "release 2.2"
+    means {
+      ss {
+        func  {sclk 252.7  hclk 84.5}
+        shift {sclk 252.7  hclk 84.5}
+      }
+      ff {
+        func  {sclk 156.0  hclk 50.1}
+        shift {sclk 156.0  hclk 50.1}
+      }
+    }
   }
 }
+set variant $::env(FLOW_VARIANT)
+if {![dict exists $variant_means $variant]} {
+  puts "FAIL  variant $variant has no mean clock arrivals"
+  puts "clock_check: $::env(CLOCK_CORNER) $::env(CLOCK_MODE) FAILED with 1 faults"
+  exit 1
+}
+set release_label [dict get $variant_means $variant label]
+set release_means [dict get $variant_means $variant means]
 
 # ======================================================================
 # Design

@@ -46,5 +46,13 @@ check equivalence make equivalence
 check early signoff run signoff/prfe.toml --early build/prfe/place.def --out build/ci/early
 check floorplan make check-floorplan
 
+# Compact derivative through global placement, its floorplan targets, a
+# floorplan on release 2.1's core that must fail them, and its pins
+check compact-flow make VARIANT=compact place
+check compact-floorplan make VARIANT=compact check-floorplan
+check compact-floorplan-broken make VARIANT=compact check-floorplan-broken
+check compact-pins make VARIANT=compact check-pin-plan "PIN_PLAN_VIEW=--def build/prfe_compact/place.def"
+check compact-early signoff run signoff/prfe_compact.toml --early build/prfe_compact/place.def --out build/ci/early_compact
+
 echo "CI: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -240,19 +240,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="prfe")
     parser.add_argument("--lef", required=True, type=pathlib.Path, help="the built abstract")
-    parser.add_argument("--release", required=True, help="commit of the release")
+    reference = parser.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--release", help="commit of the release")
+    reference.add_argument("--reference", type=pathlib.Path, help="a committed abstract, read as a file")
     parser.add_argument("--release-file", default="views/prfe.lef", help="the abstract's path in that commit")
     parser.add_argument("--label", default="release", help="name of the release in the lines")
     args = parser.parse_args()
 
     verdicts = Verdicts()
     try:
-        old = read_lef(release_text(args.release, args.release_file),
-                       f"{args.release}:{args.release_file}", args.design)
+        if args.reference:
+            if not args.reference.is_file():
+                raise LefError(f"missing LEF {args.reference}")
+            source = str(args.reference)
+            old = read_lef(args.reference.read_text(), source, args.design)
+        else:
+            source = f"{args.release}:{args.release_file}"
+            old = read_lef(release_text(args.release, args.release_file), source, args.design)
         if not args.lef.is_file():
             raise LefError(f"missing LEF {args.lef}")
         new = read_lef(args.lef.read_text(), args.lef, args.design)
-        print(f"lef-release {args.lef} against {args.release}:{args.release_file} ({args.label})")
+        print(f"lef-release {args.lef} against {source} ({args.label})")
         compare(verdicts, new, old, args.label)
     except (OSError, ValueError, LefError) as error:
         print(f"lef-release FAIL: {error}")
