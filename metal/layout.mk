@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# layout.mk    Metal-only change on release 2.1's routed database
+# layout.mk    Metal-only change on the release's routed database
 # ----------------------------------------------------------------------
 
 ifneq ($(abspath $(BUILD_DIR)),$(METAL_DIR))
@@ -10,16 +10,17 @@ ifneq ($(abspath $(BUILD_DIR)),$(METAL_DIR))
 # Layout
 # ======================================================================
 
-# Release 2.1's final database, as make builds it, is the start. The
-# change is redone when the start or a script changes in content.
+# The release's final database, as make builds it for the variant, is
+# the start. The change is redone when the start or a script changes in
+# content.
 metal_INPUTS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(DESIGN_SDC) $(SETUP) $(FLOW_LIB) \
                 flow/prfe/metal.tcl
 
 # The start is read as it is and never rebuilt from here, so that a
-# call with another thread count leaves release 2.1's stages alone.
+# call with another thread count leaves the release's stages alone.
 $(METAL_DIR)/metal.key: FORCE
 	@mkdir -p $(@D)
-	@test -f $(BUILD_DIR)/final.odb || { echo "metal: no $(BUILD_DIR)/final.odb; build release 2.1 first"; exit 1; }
+	@test -f $(BUILD_DIR)/final.odb || { echo "metal: no $(BUILD_DIR)/final.odb; build the release first"; exit 1; }
 	@{ echo '$(PNR_RUN) $(THREADS)'; sha256sum $(metal_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal inputs changed"; fi
 
@@ -45,7 +46,7 @@ $(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb flow/gds.py
 # ======================================================================
 
 # The spares that the change took are in use, so the reach figures of
-# release 2.1 stand on its own database. The revision must read 0xFF.
+# the release stand on its own database. The revision must read 0xFF.
 metal-checks: $(METAL_DIR)/final.odb
 	@status=0; \
 	python3 tests/checks/revision_check.py --def $(METAL_DIR)/final.def --netlist $(METAL_DIR)/final.v \
@@ -58,11 +59,11 @@ metal-checks: $(METAL_DIR)/final.odb
 # Sign-off of the change
 # ======================================================================
 
-# Release 2.1 is built and signed off first (make signoff). The change
-# then runs from its final database, and every step runs, so that any
-# failure fails the target. --record writes the change's figures to
-# runs/signoff.csv beside release 2.1's, where the record check finds
-# them.
+# The release is built and signed off first, and make signoff runs this
+# target last. The change then runs from its final database, and every
+# step runs, so that any failure fails the target. --record writes the
+# change's figures to runs/signoff.csv beside the release's, where the
+# record check finds them.
 METAL_SIGNOFF_FLAGS ?= --record -j 10
 
 .PHONY: metal-signoff
@@ -73,7 +74,7 @@ metal-signoff:
 	$(MAKE) --no-print-directory metal-synth || status=1; \
 	$(MAKE) --no-print-directory metal-gds || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
-	signoff run signoff/prfe_metal.toml --out $(METAL_DIR)/signoff $(METAL_SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_CONFIG) --out $(METAL_DIR)/signoff $(METAL_SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make metal-signoff: FAILED"; else echo "make metal-signoff: passed"; fi; \
 	exit $$status
 

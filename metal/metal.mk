@@ -2,16 +2,18 @@
 # metal.mk    Patched copy, benches and synthesis of the metal change
 # ----------------------------------------------------------------------
 
-# Release 2.1's files stay as they are. The metal change is a copy of
+# The released files stay as they are. The metal change is a copy of
 # them under METAL_DIR/src with the patches of metal/ applied, and every
-# run on the patched design is a make call inside that copy.
-METAL_DIR     ?= $(abspath $(BUILD_DIR)/../prfe_metal)
+# run on the patched design is a make call inside that copy. Each
+# variant has its own copy, named by the variant block of the Makefile.
+METAL_DIR     ?= $(abspath $(BUILD_DIR)/../$(METAL_NAME))
 METAL_SRC     := $(METAL_DIR)/src
 METAL_PATCHES := metal/rtl.patch $(sort $(filter-out metal/rtl.patch,$(wildcard metal/*.patch)))
 METAL_COPIED  := Makefile design.json rtl tb tests model constraints tools flow signoff metal
 
-# Make inside the copy, with its build folder beside it
-METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_SRC) BUILD_DIR=$(METAL_DIR)
+# Make inside the copy, with its build folder beside it and the variant's
+# settings
+METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_SRC) VARIANT=$(VARIANT) BUILD_DIR=$(METAL_DIR)
 
 # The copy includes this file too, with BUILD_DIR set to METAL_DIR,
 # where these rules must not stand
@@ -36,6 +38,9 @@ $(METAL_SRC)/.patched: $(METAL_PATCHES) \
 	  echo "metal: $$patch"; \
 	  patch -p1 -s -F 0 -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	@sed 's|build/prfe_metal/|build/$(METAL_NAME)/|' metal/design.json > $(METAL_DIR)/design.json
+	@grep -q '"build/$(METAL_NAME)/src/rtl/' $(METAL_DIR)/design.json \
+	  || { echo "metal: $(METAL_DIR)/design.json names no RTL of the copy"; exit 1; }
 	@touch $@
 
 # ======================================================================

@@ -229,11 +229,12 @@ command = "make CHECK_DIR=build/prfe/checks SCAN_NETLIST=build/prfe/final.v scan
 says    = "do not shift with scan_en"
 needs   = ["build/prfe/final.v"]
 
-# Cluster 36 stands beside u_regs in release 2.1's layout. Without it,
-# its neighbours lie beyond the reach bar.
+# The cluster is picked on the layout as built: the one whose removal
+# leaves a cell farthest from a spare of some kind. The pick fails when
+# no removal takes that distance over the bar.
 [[fault]]
 name    = "spare_cluster_removed"
-build   = "sed -i '/^ *- spare_c36_/d' build/prfe/final.def"
+build   = 'cluster=$(python3 tests/faults/pick_spare_cluster.py --def build/prfe/final.def --netlist build/prfe/final.v --bar 20) && sed -i "/^ *- ${cluster}_/d" build/prfe/final.def'
 command = "make spare-check"
 says    = "over the bar of 20 um"
 needs   = ["build/prfe/final.def", "build/prfe/final.v"]
