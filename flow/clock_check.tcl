@@ -22,7 +22,7 @@ set skew_limit      80.0
 # Means of release 2.0 (run r33), measured by this script on its views,
 # in ps. The compact derivative of release 2.2 is not a drop-in, so it is
 # held to its own means, measured by this script on the views of its
-# first build (run r39) and given in its integration notes.
+# final layout of run r39 and given in its integration notes.
 set mean_window 8.0
 set variant_means {
   standard {
