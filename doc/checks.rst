@@ -194,25 +194,99 @@ names, which have the same function. The SRAM models OR each write into the
 old word, and the copies write plainly, as the macros do. The script fails
 when a model file is missing or the write line is not found exactly once.
 
+Checks of each build
+====================
+
+Release 2.1 and the compact derivative of release 2.2 are checked by the
+same targets, and ``make VARIANT=compact`` runs each of them on the
+derivative's build folder (PRFE floorplan document, section Design). A
+check that holds a value of one release takes it per build, from a table
+of its own selected by the build, and never from the settings that it
+checks. A build that the table does not list fails the check. The table
+below gives what differs.
+
+.. table:: Checks that differ between the builds
+
+   =================================  ==================================  ===================================
+   Check                              Release 2.1                         Release 2.2, compact
+   =================================  ==================================  ===================================
+   ``make check-floorplan``           Core of 534 rows of 3,338 sites,    Core of 503 rows of 3,144 sites,
+                                      start at most 53.5 %                start 59.5 % to 60.5 %
+   ``make check-lef-release``         Release 1.0's abstract at commit    ``views/compact/prfe.lef``, and the
+                                      e302da9                             pin plan of release 1.0
+   ``make clock-check``               Release 2.0's mean arrivals         The derivative's own mean arrivals
+   Fault ``spare_cluster_removed``    Cluster picked by query             Cluster picked by query
+   Faults on the ``sclk`` tree        ``clknet_leaf_9_sclk``,             Leaf and root picked by query
+                                      ``clknet_0_sclk``
+   Sign-off configuration             ``signoff/prfe.toml``               ``signoff/prfe_compact.toml``
+   Metal change configuration         ``signoff/prfe_metal.toml``         ``signoff/prfe_compact_metal.toml``
+   =================================  ==================================  ===================================
+
+``make signoff`` builds the layout to GDS and views, runs the project's
+checks and the sign-off command with the build's configuration, and last
+the rehearsed metal change (``make metal-signoff``) on the build's final
+database, under the build's metal configuration. Every step runs, and any
+failure fails the target. ``make compact-signoff`` does the same for the
+derivative. CI runs the derivative through global placement, its
+floorplan check, ``check-floorplan-broken`` below, the pin plan check on
+its placed DEF, and the sign-off command's early checks on that DEF with
+the derivative's configuration.
+
 Floorplan
 =========
 
 ``make check-floorplan`` is described in the PRFE floorplan document,
-section Checks. From release 1.1 on it holds the core to release 1.0's 534
-rows of 3,338 sites, both in the settings ``core_rows`` and ``core_sites``
-and in the rows and sites of the database. The starting utilization may now
-be at most 53.5 %, where release 1.0 needed 53 % within 0.5 points, because
-a netlist smaller than release 1.0's keeps the core and starts lower
-(52.02 % in run r27). Release 2.0's netlist, synthesized at 800 ps, starts
-at 53.40 % (run r30), close to that bound (design review G3). A floorplan
-built at 533 rows failed the check on both the setting and the outline:
+section Checks. For releases 1.1 to 2.1 it holds the core to release
+1.0's 534 rows of 3,338 sites, both in the settings
+``core_rows`` and ``core_sites`` and in the rows and sites of the
+database. The starting utilization may now be at most 53.5 %, where
+release 1.0 needed 53 % within 0.5 points, because a netlist smaller than
+release 1.0's keeps the core and starts lower (52.02 % in run r27).
+Release 2.0's netlist, synthesized at 800 ps, starts at 53.40 % (run r30),
+close to that bound (design review G3). A floorplan built at 533 rows
+failed the check on both the setting and the outline:
 
 .. code-block:: text
 
    FAIL  setting core_rows is 533, the target is 534
    FAIL  core is 180.252 x 143.910 um, 533 rows of 3338 sites, aspect 1.253
 
-The fault ``floorplan_channel`` is unchanged.
+The derivative is held to 503 rows of 3,144 sites in the database, with
+settings that read ``derive`` or those numbers, and to a start of 60 %
+within 0.5 point either way, since its core is derived from the netlist as
+release 1.0's was. The check prints a line ``pass`` or ``FAIL`` for each
+setting and target, and ends with ``check_floorplan: floorplan passed`` or
+``FAILED with`` the number of faults, and the same for the placed stage.
+On the derivative's layout of run r39 the floorplan stage passed with the
+lines below among others.
+
+.. code-block:: text
+
+   pass  setting core_rows is derive, the database must have 503
+   pass  core is 169.776 x 135.810 um, 503 rows of 3144 sites, aspect 1.250
+   pass  utilization at the start is 60.11 %, the core derived at 60 %
+
+``make VARIANT=compact check-floorplan-broken`` shows that the
+derivative's targets are held. It copies ``flow/`` and ``tools/`` to
+``floorplan_broken/`` in the build folder, sets the copy's compact
+settings to release 2.1's core of 534 rows of 3,338 sites, runs the
+floorplan stage there on the derivative's synthesized netlist, and runs
+the check with the derivative's targets on that floorplan. It passes only
+when the check fails on both the core and the starting utilization, and
+it fails when run for release 2.1, when the synthesized netlist is
+missing, and when the copy's settings were not changed. On the netlist
+of run r39 the check failed with the lines below.
+
+.. code-block:: text
+
+   FAIL  setting core_rows is 534, the target is 503
+   FAIL  setting core_sites is 3338, the target is 3144
+   FAIL  core is 180.252 x 144.180 um, 534 rows of 3338 sites, aspect 1.250
+   FAIL  utilization at the start is 53.33 %, under the target
+   check_floorplan: floorplan FAILED with 4 faults
+
+The fault ``floorplan_channel`` is unchanged, and both configurations
+plant it.
 
 Spare cells
 ===========
@@ -285,14 +359,36 @@ spare flip-flops. The figures of release 2.1 are below.
    Largest distance, ``hdff``            11.0 um from an ``hclk`` register
    ====================================  ============================================
 
-The fault ``spare_cluster_removed`` deletes cluster 36, one of the clusters
-beside the register unit, from the DEF. Cells of the sync unit near it are
-then up to 25.2 um from the nearest spare, and the check failed on all
-kinds but ``hdff``, first with the line below.
+The fault ``spare_cluster_removed`` deletes one cluster from the DEF. The
+cluster is picked on the layout as built, by
+``tests/faults/pick_spare_cluster.py``, so that a renumbered fabric cannot
+leave the fault on a cluster whose loss the check would not see. The
+script selects the cells and spares as the spare check does, takes each
+cluster out in turn, and prints the name prefix of the one whose removal
+leaves a cell farthest from a spare of some kind (``spare_c06``), with the
+eight worst removals on its error output. It fails when no removal takes
+that distance over the bar, because the fault could then not fail the
+check, and when it cannot read the layout. Up to release 2.1's run r38
+the fault named cluster 36, beside the register unit, and the check failed
+without it on ``u_sync._19275_``, 24.3 um from the nearest ``dff``.
+
+On both builds the script picks cluster 6. Without it a hold buffer lies
+33.1 um (release 2.1, run r38) or 33.0 um (derivative, run r39) from the
+nearest tie-low cell. On the derivative the check then failed on every
+kind but ``hdff`` and on the 19 spares that the netlist holds and the DEF
+no longer places, first with the line below.
 
 .. code-block:: text
 
-   SPARES FAIL: u_sync._19275_ is 24.327 um from the nearest dff, over the bar of 20 um
+   SPARES FAIL: hold2542 is 30.078 um from the nearest dff, over the bar of 20 um
+
+On the derivative's final layout of run r39 the check passed with 86
+clusters, 1,642 spares of 208.6 um2 (1.83 % of the standard-cell area),
+every kind within 17.3 um of every cell and an ``hdff`` within 10.6 um of
+every ``hclk`` register. The first layout of that run failed it on
+``u_regs.u_host.xfer_wdata[31]``, 22.9 um from the nearest ``hdff``,
+which led to the last placement step of the clusters (PRFE floorplan
+document, section Spare cells).
 
 Metal revision
 ==============
@@ -355,19 +451,27 @@ renamed to an unknown cell failed the check on the unexpected warning.
 Mean clock arrival
 ------------------
 
-The level above balances its clock pins to the insertion delay that the
-integration notes give for release 2.0 (PRFE integration notes, section
-Clocks and modes). The clock check therefore also takes the mean late
-arrival of the rising edge at the flip-flops of each clock, SRAM clock pins
-left out, and compares it with release 2.0's value at the same corner and
-mode. Those values are measured by the same script on release 2.0's views
-and set in it, equal to the ones in the integration notes. The check
-prints a line ``clock mean`` for each clock, corner and mode, with the
-number of flip-flops, the mean, release 2.0's mean and the change. It fails
-when the change is more than 8 ps either way, when a clock has no
-flip-flop, and when no mean of release 2.0 is set for the corner and mode.
-Release 2.1 is held to release 2.0's means, so that a level above balanced
-for release 2.0 takes it unchanged.
+The level above balances its clock pins to the mean clock arrival that
+the integration notes give for the build. The clock check therefore also
+takes the mean late arrival of the rising edge at the flip-flops of each
+clock, SRAM clock pins left out, and compares it with the build's
+reference at the same corner and mode. The references stand in a table of
+the script's own, selected by the build. Release 2.1 is held to release
+2.0's means (PRFE integration notes, section Clocks and modes), so that a
+level above balanced for release 2.0 takes it unchanged. The derivative
+is not a drop-in, and is held to its own means, measured by the same
+script on its final layout of run r39 (PRFE integration notes, section
+Compact derivative). The check prints a line ``clock mean`` for each
+clock, corner and mode, with the number of flip-flops, the mean, the
+reference with its release and the change. It fails when the change is
+more than 8 ps either way, when a clock has no flip-flop, when no
+reference is set for the corner and mode, and when the build has no
+table. On the derivative's views of run r39 it passed at SS and FF, with
+lines such as the one below.
+
+.. code-block:: text
+
+   clock mean sclk  ss func   13887 flip-flops   252.7 ps, release 2.2  252.7 ps, change  +0.0 ps, window 8 ps
 
 Releases 1.1 and 1.2 were held to release 1.0's means instead, measured on
 the views of run r24: ``sclk`` 258.0 ps and ``hclk`` 78.7 ps at SS,
@@ -386,6 +490,30 @@ below.
 .. code-block:: text
 
    FAIL  sclk ss func: mean clock arrival 291.5 ps at the flip-flops is +33.5 ps off release 1.0's 258.0 ps, over 8 ps
+
+The fault ``clock_leaf_resistance`` multiplies the resistance of one leaf
+net of ``sclk`` at SS until its registers arrive late enough to break the
+skew limit. Release 2.1's configuration names its nets
+(``clknet_leaf_9_sclk`` by 600, ``clknet_0_sclk`` by 3). The derivative's
+configuration picks both on its own netlist with
+``tests/faults/pick_clock_net.py``, so that a rebuilt tree cannot leave a
+fault on a net that is gone. For the leaf the script follows
+``adc_data0[0]`` through buffers and inverters to the data input of its
+capture register and takes that register's clock net. It fails when the
+net is below a clock gate, is not driven by one clock buffer or reaches
+anything but register clock pins. For the root it takes the net that the
+one buffer below the ``sclk`` port drives, and fails when the port drives
+more or fewer buffers. It prints the net's name, and its wire when given
+the SPEF. On the layout of run r39 the leaf is ``clknet_leaf_8_sclk``,
+which clocks six registers with 413 ohm and 0.65 fF of wire, and a factor
+of 1,000 took the ``sclk`` skew at SS to 244.5 ps. The root is
+``clknet_0_sclk``, driven by the SLVT root buffer, and a factor of 3 moved
+the mean out of the derivative's window.
+
+.. code-block:: text
+
+   FAIL  sclk ss func: skew 244.5 ps is over 80 ps
+   FAIL  sclk ss func: mean clock arrival 275.8 ps at the flip-flops is +23.1 ps off release 2.2's 252.7 ps, over 8 ps
 
 Views
 =====
@@ -416,19 +544,27 @@ of the frozen RTL.
 Release abstract
 ----------------
 
-``make check-lef-release`` holds the built abstract
+``make check-lef-release`` holds release 2.1's built abstract
 (``build/prfe/views/prfe.lef``) to the one committed at release 1.0, which
 ``tests/views/compare_lef.py`` reads from commit e302da9 with git. It
 compares the outline (class, foreign cell, origin, size, symmetry and
 site), the pin names, and for every pin its direction, use and every shape
 with its layer. Numbers are compared by value. Obstructions are not
-compared, since they follow the cells and wires inside the block. The check prints one
-line for the outline, one for the pin count and one for each port group
-and supply net, and ends with ``LEF-RELEASE PASS`` or ``LEF-RELEASE FAIL``.
-It fails on any difference, on a LEF that it cannot read, and when git
-cannot give release 1.0's file. It reads the LEF that is there and builds
-none. On the views of run r27 it passed on all 12 lines, 206 signal pins
-and the 28 straps of each supply.
+compared, since they follow the cells and wires inside the block. The
+check prints one line for the outline, one for the pin count and one for
+each port group and supply net, and ends with ``LEF-RELEASE PASS`` or
+``LEF-RELEASE FAIL``. It fails on any difference, on a LEF that it cannot
+read, and when git cannot give release 1.0's file. It reads the LEF that
+is there and builds none. On the views of run r27 it passed on all 12
+lines, 206 signal pins and the 28 straps of each supply.
+
+The derivative has an outline of its own, so ``make VARIANT=compact
+check-lef-release`` compares its built abstract with the one committed for
+it, ``views/compact/prfe.lef``, which the script reads as a file
+(``--reference``) and names release 2.2 in its lines. The same target then
+runs the pin plan check below on the built abstract, and fails when either
+fails. On the derivative's views of run r39 both passed, the comparison on
+all 12 lines with 206 signal pins and 26 straps of each supply.
 
 The fault ``lef_pin_moved_from_release`` mirrors ``m_axis_tvalid`` to the
 west edge in the built LEF. On the LEF of run r27 the check then failed
@@ -437,6 +573,67 @@ with the line below.
 .. code-block:: text
 
    lef-release m_axis_    66 pins, direction, use and 66 shapes on M4: m_axis_tvalid has M4 RECT 0 87.552 0.084 87.576 where release 1.0 has M4 RECT 184.488 87.552 184.572 87.576  FAIL
+
+``make check-lef-release-broken`` makes the same damage in a copy of the
+built LEF under ``lef_broken/`` in the build folder and passes only when
+the check fails on that pin, and for the derivative when the pin plan
+check fails on it too. On the derivative's LEF of run r39 it failed with
+the lines below, among others.
+
+.. code-block:: text
+
+   lef-release m_axis_    66 pins, direction, use and 66 shapes on M4: m_axis_tvalid has M4 RECT 0 82.752 0.084 82.776 where release 2.2 has M4 RECT 174.012 82.752 174.096 82.776  FAIL
+   pin-plan east   66 pins (m_axis_) on M4, stretch 11.210 to 84.078 um (8 % to 60 %), pins 18.924 to 52.524 um, least pitch 0.480 um, release 1.0's order: m_axis_tvalid at (0.000, 82.752) on west edge  FAIL
+
+Pin plan
+--------
+
+The derivative's pins keep release 1.0's pin plan on shorter edges (PRFE
+floorplan document, section Pins of the derivative).
+``tests/views/pin_plan.py`` holds the signal pins of an abstract
+(``--lef``) or a placed DEF (``--def``) to that plan. It reads release
+1.0's abstract from commit e302da9 with git and takes from it each edge's
+pins in their order along the edge. Every one of the 206 signal pins must
+be present and inside the die, on its interface's edge, on that edge's
+layer (M4 on the west and east, M5 on the north and south) and within the
+edge's stretch. The stretches are a table of the script's own, as
+fractions of the edge from its west or south end: 20 % to 80 % on the
+west, 8 % to 60 % on the east, 6 % to 60 % on the north and 4 % to 40 %
+on the south. Neighbours on an edge must stand at least 0.48 um apart,
+and each edge's pins must come in release 1.0's order. The supply pins are
+left out.
+
+The check prints a line for the pin count and one for each edge, with its
+stretch, the span of its pins, the least pitch and the order, and ends
+with ``PIN-PLAN PASS`` or ``PIN-PLAN FAIL``. A missing or unknown pin, a
+pin shape that it cannot read, a DEF without its pins, a LEF whose origin
+is not 0 0, and a failure of git fail it. ``make check-pin-plan`` runs it
+on the built LEF, or on the DEF that ``PIN_PLAN_VIEW`` names (CI gives
+``--def build/prfe_compact/place.def``). On the derivative's abstract of
+run r39 it passed with the lines below.
+
+.. code-block:: text
+
+   pin-plan signal pins 206, release 1.0 206  pass
+   pin-plan west   27 pins (adc_, sclk, srst_n) on M4, stretch 28.026 to 112.104 um (20 % to 80 %), pins 82.284 to 112.044 um, least pitch 0.480 um, release 1.0's order  pass
+   pin-plan east   66 pins (m_axis_) on M4, stretch 11.210 to 84.078 um (8 % to 60 %), pins 18.924 to 82.764 um, least pitch 0.480 um, release 1.0's order  pass
+   pin-plan north  95 pins (ahb_, hclk, hresetn) on M5, stretch 10.446 to 104.458 um (6 % to 60 %), pins 10.764 to 93.324 um, least pitch 0.480 um, release 1.0's order  pass
+   pin-plan south  18 pins (scan_) on M5, stretch 6.964 to 69.638 um (4 % to 40 %), pins 7.404 to 69.324 um, least pitch 0.480 um, release 1.0's order  pass
+   PIN-PLAN PASS
+
+``make check-pin-plan-broken`` makes two copies of the built LEF under
+``pin_plan_broken/`` in the build folder with ``tests/views/damage_view.py``.
+In the first, ``adc_data0[10]``, the first pin of the west edge, is moved
+to the first free slot past ``sclk``, out of release 1.0's order. In the
+second, ``scan_in[0]``, the first pin of the south edge, is moved 0.96 um
+toward the corner, off the start of its stretch. The target passes only
+when each copy fails on its own pin. On the derivative's LEF of run r39
+the two copies failed with the lines below.
+
+.. code-block:: text
+
+   pin-plan west   27 pins (adc_, sclk, srst_n) on M4, stretch 28.026 to 112.104 um (20 % to 80 %), pins 82.764 to 112.044 um, least pitch 0.480 um: order differs at pin 1: adc_data0[11] where release 1.0 has adc_data0[10]  FAIL
+   pin-plan south  18 pins (scan_) on M5, stretch 6.964 to 69.638 um (4 % to 40 %), pins 6.444 to 69.324 um, least pitch 0.480 um, release 1.0's order: scan_in[0] at 6.444 um off the stretch  FAIL
 
 Full-load power
 ===============
@@ -573,33 +770,41 @@ Faults
 
 Each own check that ``make signoff`` or CI runs has a ``[[fault]]`` in
 ``signoff/prfe.toml``, which the sign-off command plants in a copy of the
-project and its build. The table below lists them.
+project and its build. The derivative's configuration,
+``signoff/prfe_compact.toml``, has the same faults on the derivative's
+build folder, each run with ``VARIANT=compact``. Every fault that names a
+layout object finds it by query on the build's own layout, except the two
+clock faults of release 2.1, whose nets are those of its layout of run
+r38. The table below lists the faults.
 
 .. table:: Faults of the own checks
 
-   ============================  ==========================================  ==============================
-   Fault                         Damage                                      Check that must fail
-   ============================  ==========================================  ==============================
-   floorplan_channel             SRAM channel set to 12.42 um                ``make check-floorplan``
-   clock_leaf_resistance         One leaf net's SS resistance 200 times      ``make clock-check``
-   clock_root_resistance         ``sclk`` root net's SS resistance three     ``make clock-check``
+   ============================  ===========================================  ==========================
+   Fault                         Damage                                       Check that must fail
+   ============================  ===========================================  ==========================
+   floorplan_channel             SRAM channel set to 12.42 um                 ``make check-floorplan``
+   clock_leaf_resistance         One leaf net's SS resistance 600 times       ``make clock-check``
+                                 (release 2.1), the ADC capture leaf's
+                                 1,000 times (derivative)
+   clock_root_resistance         ``sclk`` root net's SS resistance three      ``make clock-check``
                                  times
-   idle_without_gating           Idle activity replaced by full load         ``make power``
-   full_load_busier              Full-load toggle rates 1.5 times            ``make power``
-   reset_tlast                   Reset of ``m_axis_tlast`` removed           ``make reset-x``
-   scan_chain_cut                One link of chain 3 cut in the netlist      ``make scan-shift``
-   scan_enable_tied              Scan enable of one chain 3 flop tied low    ``make scan-shift``
-   spare_cluster_removed         Spare cluster 36 removed from the DEF       ``make spare-check``
-   revision_pair_folded          Tie pair of REVISION bit 3 folded           ``make revision-check``
-   slvt_everywhere               Every cell swapped to SLVT                  SLVT share
-   view_pin_moved                ``m_axis_tvalid`` moved to the west edge    ``make check-views``
-   lef_pin_moved_from_release    ``m_axis_tvalid`` moved to the west edge    ``make check-lef-release``
-   refused_reset                 Reset of REFUSED's count removed            ``make refused-reset``
-   refused_decode                REFUSED's clear decoded without address     ``make refused-bench``
+   idle_without_gating           Idle activity replaced by full load          ``make power``
+   full_load_busier              Full-load toggle rates 1.5 times             ``make power``
+   reset_tlast                   Reset of ``m_axis_tlast`` removed            ``make reset-x``
+   scan_chain_cut                One link of chain 3 cut in the netlist       ``make scan-shift``
+   scan_enable_tied              Scan enable of one chain 3 flop tied low     ``make scan-shift``
+   spare_cluster_removed         The spare cluster picked by query removed    ``make spare-check``
+                                 from the DEF
+   revision_pair_folded          Tie pair of REVISION bit 3 folded            ``make revision-check``
+   slvt_everywhere               Every cell swapped to SLVT                   SLVT share
+   view_pin_moved                ``m_axis_tvalid`` moved to the west edge     ``make check-views``
+   lef_pin_moved_from_release    ``m_axis_tvalid`` moved to the west edge     ``make check-lef-release``
+   refused_reset                 Reset of REFUSED's count removed             ``make refused-reset``
+   refused_decode                REFUSED's clear decoded without address      ``make refused-bench``
                                  bit 2
-   pending_sine_entry            One sine table entry one too high           Pending comparison
-   pending_row_kept              A pending row whose case passes             Pending comparison
-   ============================  ==========================================  ==============================
+   pending_sine_entry            One sine table entry one too high            Pending comparison
+   pending_row_kept              A pending row whose case passes              Pending comparison
+   ============================  ===========================================  ==========================
 
 Mutants
 =======
@@ -844,7 +1049,9 @@ clean checkout of commit 1851e11 and are given in the record of run r29.
 The register unit bench and the REFUSED case were run on their own on the
 RTL of release 2.0 (commit 9130a05), at 0.8 ns. The spare, revision and
 chain checks of release 2.1 were run on its final layout and netlist, and
-the revision check also on its synthesized netlist, each on its own.
+the revision check also on its synthesized netlist, each on its own. The
+checks of the derivative were run on its build of run r39, each on its
+own, and its faults by hand on copies of that build.
 
 .. table:: Runs
 
@@ -885,4 +1092,13 @@ the revision check also on its synthesized netlist, each on its own.
    ``make revision-check`` and ``-synth``      Same, bit 3 folded                 Each fails on bit 3, as it must
    Chain trace of ``make scan-shift``          Final netlist, release 2.1         Pass, 14,003 flops on 8 chains and ``scan_en``
    Chain trace of ``make scan-shift``          Same, one scan enable tied         Fails on chain 3, as it must
+   ``make check-floorplan``, compact           Floorplan and placement, run r39   Pass, 503 rows of 3,144 sites, 60.11% at the start
+   ``check-floorplan-broken``, compact         Netlist of run r39 on 534 rows     Fails on the core and 53.33%, as it must
+   ``make check-lef-release``, compact         Views of run r39                   Pass, 12 lines, and PIN-PLAN PASS
+   ``check-lef-release-broken``, compact       LEF of run r39, pin moved          Fails on ``m_axis_tvalid``, as it must
+   ``check-pin-plan-broken``, compact          LEF of run r39, two pins moved     Each fails on its pin, as it must
+   ``make clock-check``, compact               Views of run r39, mode func        Pass, SS and FF, means equal to the set ones
+   ``make spare-check``, compact               Final layout, run r39              Pass, 86 clusters, every kind within 17.3 um
+   ``make spare-check``, compact               Same, cluster 6 removed            Fails at 30.1 um, as it must
+   Clock faults, compact                       Views of run r39                   Skew 244.5 ps and mean +23.1 ps, each fails
    ==========================================  =================================  ==================================================

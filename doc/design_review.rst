@@ -668,3 +668,109 @@ fix and the test or run that covers it.
      - The trial tree's figures given here, the clock check against
        release 2.0's mean arrivals on the final layout (``make
        clock-check``), and the full-load limit of ``make power``.
+
+Release 2.2 findings
+====================
+
+Release 2.2 is a compact derivative of release 2.1, with release 2.1's RTL
+and netlist in an outline derived at 60 % starting utilization, built by
+the same scripts with settings of its own. Its plan was reviewed in the
+same way, against the statement of work, the flow scripts, the project
+checks, the sign-off configurations and the macros' outlines, through
+ordinary operation, limits and mode changes, and the budgets. The area and
+outline arithmetic, the SRAM rows in the smaller core, the pin stretches
+on the shorter edges and the power straps over the SRAMs were found
+consistent. The table below lists the four faults found, each with its fix
+and the test or run that covers it. Runs r40 (release 2.1) and r41 (the
+derivative) are the sign-off runs of both builds.
+
+.. list-table:: Release 2.2 review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan check fixes the utilization setting at 0.53, the core
+       at 534 rows of 3,338 sites and the start at 53.5 % at most. The
+       derivative at 60 % (503 rows of 3,144 sites, 60.11 % at the start)
+       fails all three in CI and in ``make signoff``. Pointing the check
+       at the flow's own settings would leave the target unchecked.
+     - High
+     - The check holds each build's targets in a table of its own,
+       selected by the build and never read from the settings that it
+       checks. Release 2.1's targets are unchanged. The derivative's are
+       0.60, 503 rows of 3,144 sites and a start of 59.5 % to 60.5 %.
+     - ``make check-floorplan`` on both builds, in CI and in ``make
+       signoff``. The derivative passed at 60.11 % (run r39).
+       ``make VARIANT=compact check-floorplan-broken``, in CI, fails a
+       derivative floorplan on release 2.1's 534 rows on the core and on
+       its start of 53.33 % (run r39). Runs r40 and r41.
+   * - C2
+     - Release 2.1's pin script places every pin where release 1.0's
+       abstract has it. On a die of about 174 x 140 um all 95 north pins
+       (y = 148.458 um) and all 66 east pins (x = 184.53 um) fall outside.
+       Release 1.0's order along each edge is the pin placer's and not
+       bus order, so it cannot be derived again, and the abstract check
+       compares every build with release 1.0's LEF. The plan also counted
+       208 pins on the edges, where 206 are signal pins and two are the
+       M9 supply straps.
+     - High
+     - The derivative takes each edge's order from a table of release
+       1.0's abstract and places the 206 signal pins on release 1.0's
+       0.48 um grid within the stretches of release 1.0's pin plan on
+       the new edges. Its abstract is compared with its own committed
+       LEF and held to the pin plan, and release 2.1's is still compared
+       with release 1.0's.
+     - The pin plan check on the derivative's abstract (run r39) and, in
+       CI, on its placed DEF, which finds every signal pin inside the die,
+       on its edge, layer and stretch, 0.48 um apart, in release 1.0's
+       order.
+       ``check-pin-plan-broken`` (a pin out of order, a pin off its
+       stretch) and ``check-lef-release-broken`` (a pin moved), each seen
+       failing on the LEF of run r39. Release 2.1's abstract check
+       unchanged. The fault ``lef_pin_moved_from_release`` in runs r40
+       and r41.
+   * - C3
+     - The clock check fails any build more than 8 ps from release 2.0's
+       mean arrivals (256.5 and 155.0 ps on ``sclk``, 90.9 and 52.7 ps on
+       ``hclk``), and a new placement alone moved the ``sclk`` mean by
+       +15.3 ps in run r35. The sign-off faults on the clock root and
+       leaf expect that window's message, and a leaf net and factor
+       chosen on release 2.0's tree.
+     - High
+     - The clock check takes its reference means per build. Release 2.1
+       keeps release 2.0's. The derivative's were measured on its final
+       layout of run r39 (252.7 and 156.0 ps on ``sclk``, 84.5 and
+       50.1 ps on ``hclk``), are given in its integration notes and are
+       held within 8 ps. Its clock faults pick the leaf and root nets by
+       query on its own netlist.
+     - ``make VARIANT=compact clock-check`` on the views of run r39,
+       passing with the derivative's means printed. Both clock faults
+       seen failing on that build (skew 244.5 ps, mean +23.1 ps off
+       release 2.2's). Release 2.1's check unchanged. Runs r40 and r41.
+   * - C4
+     - The views commit target always writes ``views/``, which release
+       2.1's configuration compares with its fresh build, so committing
+       the derivative's views breaks release 2.1's sign-off. The metal
+       folder is the build folder's parent with a fixed name, the metal
+       configuration freezes release 2.1's database, and the faults that
+       name cluster 36 or a pin at release 1.0's place fail on a clean
+       derivative.
+     - High
+     - Each build has its own build folder, views folder, sign-off
+       configuration, metal folder and metal configuration, chosen by
+       the build in one place of the Makefile. The derivative's faults
+       pick their objects by query on its own layout. Release 2.1's
+       rehearsed metal change is made again on the derivative's database
+       by the same patches and stage, under a frozen configuration of its
+       own, and ``make signoff`` ends with the build's metal change.
+     - Release 2.1 rebuilt from the common scripts with its final DEF,
+       netlist, LEF and Liberty models byte-equal to run r38's, and its
+       committed views unchanged. Release 2.1's sign-off figures within
+       the sign-off command's record check of 2 % in run r40. Every
+       fault of the derivative caught on its own build, and its metal
+       change signed off, in run r41.

@@ -12,14 +12,15 @@ PRFE integration notes
 Block
 =====
 
-PRFE is delivered as one hard macro named ``prfe``, 184.572 x 148.500 um,
-with its GDS, a LEF abstract, Liberty timing models at the slow (SS, 0.63 V,
-100 C) and fast (FF, 0.77 V, 0 C) corners, the routed netlist, its SPEF and
-the constraints of both modes. The ports, registers and their timing are
-given in the PRFE interface specification, and the floorplan, power grid
-and clock tree in the PRFE floorplan document. Unless a table says
-otherwise, the figures below come from the layout of release 2.0, run r34,
-which ``make signoff`` built from a clean checkout of commit 3362fa5.
+PRFE is delivered as one hard macro named ``prfe``, 184.572 x 148.500 um in
+release 2.1 and 174.096 x 140.130 um in the compact derivative of release
+2.2, with its GDS, a LEF abstract, Liberty timing models at the slow (SS,
+0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners, the routed netlist, its
+SPEF and the constraints of both modes. The ports, registers and their
+timing are given in the PRFE interface specification, and the floorplan,
+power grid and clock tree in the PRFE floorplan document. Unless a table
+says otherwise, the figures below come from the layout of release 2.0, run
+r34, which ``make signoff`` built from a clean checkout of commit 3362fa5.
 
 Release 2.0 is the 1.25 GHz grade of release 1.2's function, with ``sclk``
 at 800 ps. It drops into the place of release 1.0, as releases 1.1 and 1.2
@@ -36,6 +37,15 @@ mean clock arrivals stay within 8 ps of release 2.0's, so it drops into
 release 2.0's place without a change at the level above. Where this
 document gives figures of a layout, they are release 2.0's.
 
+Release 2.2 is a compact derivative of release 2.1, for products whose
+die has no room for release 1.0's outline. It is release 2.1's RTL and
+netlist with the same function, register map, modes, port budgets and
+grade, in an outline of 174.096 x 140.130 um (section Compact derivative).
+It is not a drop-in for release 2.1 or any earlier release, because its
+outline, pin places, abstract and mean clock arrivals are its own. Where
+this document gives figures without naming the derivative, they are
+release 2.0's or release 2.1's.
+
 Release 1.2 (commit 1851e11, 1.125 GHz) and the releases before it are
 rebuilt from their commits, and their views are in those commits (section
 Rebuilding the views). Firmware tells releases apart by PARAMS.VERSION,
@@ -50,7 +60,9 @@ Pins
 
 Every signal pin sits on the edge of its interface, on M4 (west and east)
 or M5 (north and south), 0.48 um apart and at least 4 um from the corners.
-The table below gives the edges.
+Release 2.1's pins stand where release 1.0 put them, and the derivative's
+at places of its own on the same edges (section Compact derivative). The
+table below gives the edges.
 
 .. table:: Pins by edge
 
@@ -63,8 +75,9 @@ The table below gives the edges.
    South  M5      18     ``scan_*``
    =====  ======  =====  ===============================================
 
-The supply pins are the block's M9 straps, 28 of ``VDD`` and 28 of ``VSS``,
-1.6 um wide and running north to south over the whole block. The abstract
+The supply pins are the block's M9 straps, 28 of ``VDD`` and 28 of ``VSS``
+(26 of each in the derivative), 1.6 um wide and running north to south
+over the whole block. The abstract
 obstructs M1 to M9 over the block's area outside the pins, so the level
 above routes no signal across the block and connects its grid to the M9
 straps from above.
@@ -106,11 +119,12 @@ arcs.
 
 The level above balances its clock pins to the mean clock arrival at the
 flip-flops of each clock. Release 2.0's means are given below, and ``make
-clock-check`` fails when the layout moves one of them by more than 8 ps at
-SS or FF in either mode. The table gives the mean of the clock check,
-derates included, and the mean that the sign-off command reports at the
-registers with its own extraction, as its clock latency. The two are
-measured differently and are compared only with their own kind.
+clock-check`` fails when release 2.1's layout moves one of them by more
+than 8 ps at SS or FF in either mode. The derivative is held to its own
+means instead (section Compact derivative). The table gives the mean of the
+clock check, derates included, and the mean that the sign-off command
+reports at the registers with its own extraction, as its clock latency. The
+two are measured differently and are compared only with their own kind.
 
 .. table:: Mean clock arrival of release 2.0, mode func (run r34)
 
@@ -306,11 +320,13 @@ that it touches are rerouted. Timing is met with the spares alone, and a
 short path into a spare flip-flop is padded at FF with its cluster's
 hold-delay cells.
 
-The change is kept beside release 2.1, whose files stay as they are. Its
+The change is kept beside the release, whose files stay as they are. Its
 RTL, testbench and test changes are patches in ``metal/``, which ``make
-metal-src`` applies to a copy of the project under
-``build/prfe_metal/src``. The table below lists the targets that build and
-check the change.
+metal-src`` applies to a copy of the project under ``build/prfe_metal/src``
+(``build/prfe_compact_metal/src`` for the derivative). The table below
+lists the targets that build and check the change. With
+``VARIANT=compact`` each makes the same change on the derivative's final
+database, in its own folder.
 
 .. table:: Targets of a metal-only change
 
@@ -318,35 +334,39 @@ check the change.
    Target                      Step
    ==========================  ============================================================
    ``make metal-synth``        Synthesizes the patched RTL, the reference of equivalence
-   ``make metal-layout``       Makes the change on release 2.1's final database
+   ``make metal-layout``       Makes the change on the release's final database
    ``make metal-gds``          Writes the GDS of the changed layout
    ``make metal-checks``       Revision check at the new value, scan shift of the changed
                                netlist
    ``make metal-tests``        The patched benches and unit benches, and the copies on
                                which they must fail
-   ``make metal-signoff``      All of the above, then the sign-off command on the change,
-                               after ``make signoff`` has built release 2.1
+   ``make metal-signoff``      All of the above, then the sign-off command on the change.
+                               ``make signoff`` runs it last, after the release's own
+                               sign-off
    ==========================  ============================================================
 
-The layout step (``flow/prfe/metal.tcl``) starts from release 2.1's final
-database as make builds it. It takes free spares by cluster, disconnects
-their inputs from the ties and connects them, moves the REVISION nets to
-the other cell of their pairs, destroys the wires of the touched nets
-alone and reroutes them, and fails when any cell was added, removed, moved
-or resized. The change is signed off by the sign-off command with a
-configuration of its own, ``signoff/prfe_metal.toml``. It includes the
-locked limits unchanged, starts its frozen table from release 2.1's final
-database, keeps ports, pins, pin order, outline and base layers, and runs
-the patched testbench.
+The layout step (``flow/prfe/metal.tcl``) starts from the release's final
+database as make builds it, release 2.1's or the derivative's. It takes
+free spares by cluster, disconnects their inputs from the ties and connects
+them, moves the REVISION nets to the other cell of their pairs, destroys
+the wires of the touched nets alone and reroutes them, and fails when any
+cell was added, removed, moved or resized. The change is signed off by the
+sign-off command with a configuration of its own,
+``signoff/prfe_metal.toml`` on release 2.1 and
+``signoff/prfe_compact_metal.toml`` on the derivative. Each includes the
+locked limits unchanged, the derivative's with its die limit as well,
+starts its frozen table from its release's final database, keeps ports,
+pins, pin order, outline and base layers, and runs the patched testbench.
 
-A change is rehearsed on release 2.1, as a test of the spares and not as
-a release. It raises REVISION from 0x00 to 0xFF, which moves all eight
-bits, and takes STATUS.LOCKED one ``sclk`` cycle late and reads it as 1
-only while CTRL.RUN is set. A spare flip-flop of a cluster clocked from the sync
-unit's gate takes the lock register ``u_sync.u_gate.locked`` through one
-spare inverter, so that the path from a register of a gated unit into a
-spare flip-flop is exercised at FF. Its output goes through a spare buffer
-to a spare NOR2 (or OR2, by the polarity at the read selection) beside the
+A change is rehearsed on release 2.1 and again on the derivative, by the
+same patches and layout step, as a test of the spares and not as a release.
+It raises REVISION from 0x00 to 0xFF, which moves all eight bits, and takes
+STATUS.LOCKED one ``sclk`` cycle late and reads it as 1 only while CTRL.RUN
+is set. A spare flip-flop of a cluster clocked from the sync unit's gate
+takes the lock register ``u_sync.u_gate.locked`` through one spare
+inverter, so that the path from a register of a gated unit into a spare
+flip-flop is exercised at FF. Its output goes through a spare buffer to a
+spare NOR2 (or OR2, by the polarity at the read selection) beside the
 register unit, which joins it with RUN and drives the read-selection pin
 that the lock drove. The cluster's two delay cells go ahead of the flop
 where its hold slack on placement estimates is under 10 ps, and the
@@ -356,10 +376,136 @@ with RUN set, cleared and set again.
 
 The layout step reports the spares used, the nets rerouted, the delay
 cells taken and the router's markers, and the setup at SS and hold at FF
-of the changed paths before and after the change
-(``build/prfe_metal/metal.changed.rpt``). The frozen check of the sign-off
-command gives the cells added, removed and moved against release 2.1's
-database.
+of the changed paths before and after the change (``metal.changed.rpt``
+in the change's folder). The frozen check of the sign-off command gives
+the cells added, removed and moved against the release's database.
+
+Compact derivative
+==================
+
+Release 2.2 is built from release 2.1's RTL, whose synthesized netlist it
+shares, in a smaller outline. Its function, register map, modes, clocks,
+port budgets, resets and metal revision are release 2.1's, and PARAMS
+reads 0x0000_020D with REVISION at 0x00. Its spare cells and scan chains
+follow release 2.1's rules on its own layout (86 spare clusters, chains 0
+to 6 of 1,983 or 1,984 ``sclk`` flip-flops and chain 7 of 104 ``hclk``
+flip-flops, run r39). The floorplan, pins, layout and views are its own.
+The level above must therefore place it by its own abstract, time it with
+its own Liberty models and balance its clock pins to its own mean
+arrivals, and cannot take it into a place made for release 2.1. The PRFE
+floorplan document derives its outline (section Core size) and its pins
+(section Pins).
+
+Outline
+-------
+
+The derivative keeps release 2.1's aspect ratio of 1.25, its core margin
+and the interfaces' edges. Its core is derived from the netlist at 60 %
+starting utilization, where release 2.1 keeps release 1.0's core at 53 %.
+The table below compares the two outlines (runs r38 and r39).
+
+.. table:: Outlines of releases 2.1 and 2.2
+
+   ==========================  ======================  ====================
+   Item                        Release 2.1             Release 2.2, compact
+   ==========================  ======================  ====================
+   Die                         184.572 x 148.500 um    174.096 x 140.130 um
+   Die area                    27,409 um2              24,396 um2
+   Core                        180.252 x 144.180 um    169.776 x 135.810 um
+   Rows and sites              534 of 3,338 sites      503 of 3,144 sites
+   Core margin, each side      2.16 um                 2.16 um
+   Utilization at the start    53.33 %                 60.11 %
+   M9 supply straps            28 of each supply       26 of each supply
+   ==========================  ======================  ====================
+
+The six SRAMs stand in the same two rows, in the south and in the
+north-east corner, flush with the core edges of the smaller core. The
+supply straps are 1.6 um wide and run north to south over the whole
+block, as in release 2.1, and the abstract obstructs M1 to M9 over the
+block's area outside the pins.
+
+Pins
+----
+
+The derivative has release 2.1's 206 signal pins, each on its
+interface's edge and layer with release 1.0's size. Along each edge the
+pins keep the order of release 1.0's abstract, at least 0.48 um apart on
+release 1.0's grid, within the same share of the edge as release 1.0's pin
+plan. Their places differ from release 2.1's, whose north and east pins lie
+outside the derivative's die. The table below gives each edge, with the
+stretch and the span of the pin centres counted from the edge's south end
+(west and east) or west end (north and south).
+
+.. table:: Pins of the derivative by edge
+
+   =======  =======  ======  ==================================  ======================  ====================
+   Edge     Layer    Pins    Ports                               Stretch                 Pin centres
+   =======  =======  ======  ==================================  ======================  ====================
+   West     M4       27      ``sclk``, ``srst_n``, ``adc_*``     28.026 to 112.104 um    82.284 to 112.044 um
+   East     M4       66      ``m_axis_*``                        11.210 to 84.078 um     18.924 to 82.764 um
+   North    M5       95      ``hclk``, ``hresetn``, ``ahb_*``    10.446 to 104.458 um    10.764 to 93.324 um
+   South    M5       18      ``scan_*``                          6.964 to 69.638 um      7.404 to 69.324 um
+   =======  =======  ======  ==================================  ======================  ====================
+
+Every pin's place is given by the derivative's abstract,
+``views/compact/prfe.lef``. The port budgets in picoseconds, the drive and
+load of each port and the modes are those of section Port budgets.
+
+Clock arrival
+-------------
+
+The derivative has no window against another release's mean clock
+arrivals. Its means at the flip-flops were measured by the clock check on
+its final layout (run r39) and are given below. The level above balances
+the derivative's clock pins to these values, and ``make VARIANT=compact
+clock-check`` fails a later build of the derivative that moves one of them
+by more than 8 ps at SS or FF in either mode. The means include derates,
+as in section Clocks and modes, and are equal in both modes.
+
+.. table:: Mean clock arrival of the derivative, both modes (run r39)
+
+   ==========  ========  ============  ===========
+   Clock       Corner    Flip-flops    Clock check
+   ==========  ========  ============  ===========
+   ``sclk``    SS        13,887        252.7 ps
+   ``sclk``    FF        13,887        156.0 ps
+   ``hclk``    SS        104           84.5 ps
+   ``hclk``    FF        104           50.1 ps
+   ==========  ========  ============  ===========
+
+Against release 2.0's means, which release 2.1 keeps, the derivative's
+``sclk`` arrives 3.8 ps earlier at SS and 1.0 ps later at FF, and its
+``hclk`` 6.4 ps and 2.6 ps earlier. The derivative is nevertheless held
+to its own values, which its Liberty models carry, and not to release
+2.0's.
+
+Views
+-----
+
+The derivative's views are built into ``build/prfe_compact/views/`` by
+``make VARIANT=compact views``, with the same content as section
+Rebuilding the views lists. ``make VARIANT=compact views-commit`` copies
+its LEF and Liberty models to ``views/compact/``, where they are
+committed, and the derivative's sign-off configuration compares them with
+those just built. The table below lists the derivative's hand-off files.
+
+.. table:: Views of the derivative
+
+   ==============================  ==================================
+   View                            File
+   ==============================  ==================================
+   LEF abstract                    ``views/compact/prfe.lef``
+   Liberty at SS, 0.63 V, 100 C    ``views/compact/prfe.ss.lib``
+   Liberty at FF, 0.77 V, 0 C      ``views/compact/prfe.ff.lib``
+   GDS                             ``build/prfe_compact/final.gds``
+   Netlist, SPEF of each corner    ``build/prfe_compact/views/``
+   Constraints of each mode        ``build/prfe_compact/views/*.sdc``
+   ==============================  ==================================
+
+The LEF and Liberty models in ``views/`` stay release 2.1's. The
+derivative's rehearsed metal-only change is made on its own final
+database in ``build/prfe_compact_metal/`` and signed off with its own
+configuration (section Metal-only change).
 
 Power
 =====
@@ -417,6 +563,9 @@ the targets.
 
 The committed LEF and Liberty files open with a line that says they are
 generated, and the sign-off command compares them with those just built.
+With ``VARIANT=compact`` the same targets build the derivative's views
+into ``build/prfe_compact/`` and commit them to ``views/compact/``
+(section Compact derivative).
 
 Earlier releases are rebuilt by ``make signoff`` from a clean checkout of
 their commits, and their committed LEF and Liberty models are in those
