@@ -457,6 +457,11 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-release || status=1; \
+	if [ "$(VARIANT)" = compact ]; then \
+	  $(MAKE) --no-print-directory check-lef-release-broken || status=1; \
+	  $(MAKE) --no-print-directory check-pin-plan-broken || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-broken || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory -j 3 POWER_DIR=$(BUILD_DIR)/power power || status=1; \
 	$(MAKE) --no-print-directory -f tests/units.mk unit-check UNIT_DIR=$(BUILD_DIR)/unit || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks refused-reset || status=1; \
