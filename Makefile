@@ -15,19 +15,25 @@ THREADS   ?= 8
 VARIANT ?= standard
 
 ifeq ($(VARIANT),standard)
-BUILD_DIR      ?= build/$(DESIGN)
+VARIANT_DIR    := build/$(DESIGN)
 VIEWS_COMMIT   := views
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 METAL_NAME     := $(DESIGN)_metal
 METAL_CONFIG   := signoff/$(DESIGN)_metal.toml
 else ifeq ($(VARIANT),compact)
-BUILD_DIR      ?= build/$(DESIGN)_compact
+VARIANT_DIR    := build/$(DESIGN)_compact
 VIEWS_COMMIT   := views/compact
 SIGNOFF_CONFIG ?= signoff/$(DESIGN)_compact.toml
 METAL_NAME     := $(DESIGN)_compact_metal
 METAL_CONFIG   := signoff/$(DESIGN)_compact_metal.toml
 else
 $(error VARIANT is $(VARIANT), expected standard or compact)
+endif
+
+# A folder given on the command line wins. One in the environment does
+# not, since a make call of the other build exports its own.
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR := $(VARIANT_DIR)
 endif
 
 export FLOW_VARIANT := $(VARIANT)
@@ -43,7 +49,9 @@ include $(TOOLS_MK)
 include tests/power/power.mk
 include tests/refused.mk
 
-DESIGN_NETLIST ?= $(SYNTH_NETLIST)
+ifneq ($(origin DESIGN_NETLIST),command line)
+DESIGN_NETLIST := $(SYNTH_NETLIST)
+endif
 DESIGN_SDC     ?= constraints/$(DESIGN)_func.sdc
 
 export BUILD_DIR DESIGN_NETLIST DESIGN_SDC
