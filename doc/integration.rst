@@ -569,7 +569,8 @@ into ``build/prfe_compact/`` and commit them to ``views/compact/``
 
 Earlier releases are rebuilt by ``make signoff`` from a clean checkout of
 their commits, and their committed LEF and Liberty models are in those
-commits. The table below lists them.
+commits. Releases 2.1 and 2.2 are both built from main. The table below
+lists them.
 
 .. table:: Releases
 
@@ -580,4 +581,6 @@ commits. The table below lists them.
    1.1      9969601   888.9 ps    ``views/``
    1.2      1851e11   888.9 ps    ``views/release_1_2/``, built there after release 1.1
    2.0      3362fa5   800 ps      ``views/``
+   2.1      afeb4e5   800 ps      ``views/``, also built by ``make signoff`` on main
+   2.2      8153e89   800 ps      ``views/compact/``, built by ``make compact-signoff``
    =======  ========  ==========  ==========================================================

@@ -281,6 +281,35 @@ clock pins and the SLVT root. The units' own registers and logic draw
 less on the new placement. The idle ratio is 1.91% and the partial-load
 ratio 29.69%. Leakage at full load is 0.10 mW of standard cells.
 
+Release 2.2
+-----------
+
+The compact derivative of release 2.2 has release 2.1's netlist, spares
+and workload in a smaller outline (PRFE floorplan document, section Core
+size). ``make power`` on its routed layout gave the figures below, with
+the same testbench runs and windows.
+
+.. table:: Standard-cell power at TT, release 2.1 against release 2.2, mW
+
+   ==================  ===========  ===========  ========
+   Figure              Release 2.1  Release 2.2  Change
+                       (run r40)    (run r41)
+   ==================  ===========  ===========  ========
+   Full load           29.427       29.062       -0.365
+   Clock group         5.505        5.360        -0.145
+   Registers group     10.654       10.560       -0.094
+   Logic group         13.269       13.143       -0.126
+   Idle                0.561        0.513        -0.048
+   Partial load        8.737        8.585        -0.152
+   ==================  ===========  ===========  ========
+
+On the shorter wires the clock group falls by 2.6 % and the registers and
+logic by 0.9 % each, and ``u_rrc``, ``u_ddc`` and ``u_timing`` draw 0.10 to
+0.17 mW less each. The idle
+ratio is 1.77 % and the partial-load ratio 29.54 %. The derivative's first
+layout of run r39, which the spare fix replaced, drew 29.519 mW, so the
+placement alone moves the figure by about 0.5 mW.
+
 Threshold voltage
 =================
 

@@ -29,7 +29,10 @@ grade of release 1.2 and keeps its function, registers and stream
 unchanged. Release 1.2 was closed at 1.125 GHz (888.9 ps). Release 2.1 is
 release 2.0 with spare cells and a metal revision field (PARAMS.REVISION)
 in its base layers, so that a later fix can be made in metal and vias
-alone. It keeps release 2.0's function, targets and abstract. The ports and
+alone. It keeps release 2.0's function, targets and abstract. Release 2.2
+is a compact derivative of release 2.1, the same netlist and targets in a
+die of 174.096 x 140.130 um (24,396 um2 against 27,409 um2), with its own
+abstract, pin places and mean clock arrivals. The ports and
 registers are given in the PRFE interface specification. The floorplan, the
 power grid and the clock tree are derived in the PRFE floorplan document.
 
@@ -236,7 +239,10 @@ east edge beside the stream pins. regs sits under the north edge beside the
 AHB pins, and the scan pins are on the south edge. The four phase RAMs form a
 row along the south edge and the two symbol RAMs a row along the north-east
 edge. The PRFE floorplan document derives the core size, the macro and pin
-placement, the power grid and the clock budget.
+placement, the power grid and the clock budget. The compact derivative of
+release 2.2 keeps these places in a core derived at 60 % starting
+utilization, 503 rows of 3,144 sites against release 2.1's 534 of 3,338,
+with each edge's pins in release 1.0's order.
 
 From release 2.1 clusters of spare cells cover the standard-cell area,
 with two in each of the three SRAM pin channels, so that no standard cell
