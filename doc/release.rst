@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------
-   release.rst    PRFE releases 1.0 to 2.1
+   release.rst    PRFE releases 1.0 to 2.2
    ----------------------------------------------------------------------
 
 ==========================
@@ -8,6 +8,100 @@ PRFE releases
 ==========================
 
 .. sectnum::
+
+Release 2.2
+===========
+
+Release 2.2 is a compact derivative of release 2.1 for products whose die
+has no room for release 1.0's footprint. It is release 2.1's RTL and
+synthesized netlist, with the same function, register map, REVISION 0x00,
+spare fabric and 1.25 GHz grade, in an outline of 174.096 x 140.130 um
+(24,396 um2, 11.0 % less than release 2.1's 27,409 um2). Its core is
+derived from the netlist at 60 % starting utilization by release 1.0's
+rule. It is not a drop-in for release 2.1: its abstract, pin places,
+timing models and mean clock arrivals are its own. Release 2.1 stays on
+main unchanged, and both are built from one set of scripts with settings
+of their own. Its layout is the one that ``make compact-signoff`` built from a clean
+checkout of commit 8153e89 (run r41), which gave SIGNOFF PASS (30 checks
+passed) with every project check passed and no pending row. The release run on the same build gave SIGNOFF PASS (run r41b, 31 checks
+passed, the lock and the record among them).
+
+Changes
+-------
+
+.. table:: Changes from release 2.1
+
+   ===================================  ==============================================================
+   Change                               Reason
+   ===================================  ==============================================================
+   Core of 503 rows of 3,144 sites      Release 1.0's rule at 60 %, on 13,858.9 um2 of cells (scan
+                                        twins) and SRAM outlines. Start 60.11 %.
+   Pins in release 1.0's order on the   Release 2.1's north and east pins lie outside the smaller die
+   smaller edges                        (design review C2). Each edge keeps release 1.0's order, 0.48
+                                        um apart within release 1.0's stretch.
+   Placement density 0.70               Release 2.1's headroom of 11.6 points over the uniform
+                                        density, on the derivative's 0.58.
+   Settings of each build               ``flow/prfe/standard.tcl`` and ``compact.tcl``, build folders,
+                                        views folders, sign-off and metal configurations of their
+                                        own (C4).
+   Checks of each build                 Floorplan targets, abstract and pin plan, and mean clock
+                                        arrivals per build, each seen to fail on a bad input (C1, C3).
+   ``hclk`` spare flip-flops by every   The derivative's first layout left a gated host register
+   ``hclk`` register                    22.9 um from the nearest ``hclk`` spare flip-flop (run r39).
+   Faults chosen by query               The spare cluster, the clock leaf and the clock root are
+                                        picked on the layout that the fault damages.
+   ===================================  ==============================================================
+
+Release 2.1 rebuilt from the changed scripts gives run r38's final DEF and
+GDS byte for byte (run r40).
+
+Interface
+---------
+
+Ports, registers, modes, port budgets and PARAMS (0x0000_020D) are release
+2.1's. The abstract (``views/compact/prfe.lef``) has its own outline and
+pin places, the same 206 signal pins in release 1.0's order on each edge
+and 26 M9 straps of each supply. The mean clock arrivals at the flip-flops
+are ``sclk`` 252.7 and 156.0 ps and ``hclk`` 84.5 and 50.1 ps at SS and FF,
+which the PRFE integration notes give (section Compact derivative) and the
+derivative's clock check holds within 8 ps. The Liberty models are in
+``views/compact/``.
+
+Metal change
+------------
+
+Release 2.1's rehearsed change (REVISION 0x00 to 0xFF, and STATUS.LOCKED
+one cycle late and only while RUN is set) was made again on the
+derivative's final database by the same stage and patches, with spares
+found by query, and signed off under ``signoff/prfe_compact_metal.toml``,
+which freezes the derivative's ports, pins, pin order, outline and base
+layers. It took the delay cells, flip-flop, inverter and buffer of
+cluster 79, on ``u_sync``'s gated clock, and the NOR2 of cluster 30 beside
+the register unit, rerouted 19 nets and changed no cell (run r41: SIGNOFF
+PASS prfe-compact-metal, 29 passed). The README gives the changed paths
+of both builds.
+
+Open in release 2.2
+-------------------
+
+The items of the README's list hold for release 2.2 too. The items below
+are new.
+
+.. table:: Open items of release 2.2
+
+   ==================================  ===============================================================
+   Item                                Reason
+   ==================================  ===============================================================
+   Hold at FF                          +1.9 ps at sign-off against the flow's +4.0 ps. The 4 ps margin
+                                       rests on three layouts' measured differences, not a bound.
+   No register for the outline         PARAMS and REVISION read as in release 2.1, so software must
+                                       learn the outline from the product.
+   ``u_sync`` congestion               The clock tree raises its densest tile to 89.9 %, and 87 of the
+                                       first routes' 100 overflowing edges lie there. A smaller
+                                       outline meets it first. No smaller outline was tried.
+   Shared machine                      Runs r41 and r40b ran partly beside other sign-off runs; only
+                                       their times depend on it.
+   ==================================  ===============================================================
 
 Release 2.1
 ===========

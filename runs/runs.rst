@@ -60,6 +60,12 @@ out SRAMs, taps and fillers.
    r38b   09:39  release       18.5     0      4.1       3 edges   0        11,650 um2  --release on r38's build; SIGNOFF PASS, 31
    r38c   09:01  metal change  18.5     0      4.1       n/a       0        11,650 um2  b3c114d, metal-signoff; fails record alone (no row)
    r38d   10:24  metal change  18.5     0      4.1       n/a       0        11,650 um2  9b4433e, --record; SIGNOFF PASS prfe-metal, 29
+   r39a   12:26  final, GDS    25.8     0      4.1       0         0        11,633 um2  ee33329, derivative's first layout; spare check fails
+   r39    13:01  final, GDS    20.5     0      4.0       0         0        11,595 um2  64faf41, derivative with the hclk spare step; its views
+   r40    13:30  signoff       18.5     0      4.1       3 edges   0        11,650 um2  54346ff, 2.1, make signoff; SIGNOFF PASS, 30 and 29
+   r40b   15:56  release       18.5     0      4.1       3 edges   0        11,650 um2  --release on r40's build; SIGNOFF PASS, 31
+   r41    14:37  signoff       20.5     0      4.0       0         0        11,595 um2  8153e89, 2.2, make compact-signoff; SIGNOFF PASS, 30 and 29
+   r41b   16:41  release       20.5     0      4.0       0         0        11,595 um2  --release on r41's build; SIGNOFF PASS, 31
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -93,3 +99,14 @@ with r38, r38c and r38d with r38 and r36. The overflow of runs r35 to r38 is thr
 edges one track over the adjusted capacity after the extra rounds; the
 detailed router left no marker. The cell area includes the 219.6 um2 of
 spare cells.
+
+Runs r39 to r41b are release 2.2's, the compact derivative, and release
+2.1's rebuilt from the scripts that serve both, on 2026-12-27. Runs r39a
+and r39 are both described in ``r39_compact_floorplan.rst``, r40b with r40
+and r41b with r41. The derivative's hold column is the flow's final
+figure read after the parasitics (commit e6579bd); the first layout of
+r39a read 0.6 ps before that fix. The sign-off command gave the
+derivative +25.6 ps of setup at SS and +1.9 ps of hold at FF. Its global
+route had no overflow after the extra rounds, and its cell area includes
+208.6 um2 of spare cells (205.4 um2 in r39a). Runs r40 and r40b show
+release 2.1's flow figures, equal to run r38's.
