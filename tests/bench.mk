@@ -108,21 +108,29 @@ bench-negative: $(BENCH_BIN)
 
 # Traffic runs beyond the main testbench's list, each a case folder that
 # tests/bench/prfe_case_tb.sv drives and checks
-CASE_RUNS  := eos_twice
+CASE_RUNS  := eos_twice preamble_change_13 preamble_change_25
 CASE_BENCH := tests/bench/prfe_case_tb.sv
-CASE_BIN   := $(BENCH_DIR)/case_obj/Vprfe_case_tb
 
-$(CASE_BIN): $(RTL_FILES) $(CASE_BENCH) $(KIT_MODELS)
+# One build per filter length that a case folder names (info.hex word 0x18).
+# The damaged copies are written for the top level's default length.
+CASE_DEFAULT_TAPS := $(shell sed -n 's/^ *parameter int RRC_TAPS *= *\([0-9]*\).*/\1/p' rtl/prfe.sv)
+CASE_TAPS         := $(sort $(CASE_DEFAULT_TAPS) 25)
+CASE_BIN          := $(BENCH_DIR)/case_obj_$(CASE_DEFAULT_TAPS)/Vprfe_case_tb
+CASE_BINS         := $(foreach taps,$(CASE_TAPS),$(BENCH_DIR)/case_obj_$(taps)/Vprfe_case_tb)
+
+$(BENCH_DIR)/case_obj_%/Vprfe_case_tb: $(RTL_FILES) $(CASE_BENCH) $(KIT_MODELS)
 	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module prfe_case_tb -Mdir $(BENCH_DIR)/case_obj -o Vprfe_case_tb \
-	  $(KIT_MODELS) $(RTL_FILES) $(CASE_BENCH) > $(BENCH_DIR)/case_build.log 2>&1 \
-	  || (tail -40 $(BENCH_DIR)/case_build.log; exit 1)
+	  --top-module prfe_case_tb -GRRC_TAPS=$* -Mdir $(BENCH_DIR)/case_obj_$* -o Vprfe_case_tb \
+	  $(KIT_MODELS) $(RTL_FILES) $(CASE_BENCH) > $(BENCH_DIR)/case_build_$*.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/case_build_$*.log; exit 1)
 
 .PHONY: bench-cases
-bench-cases: $(CASE_BIN)
+bench-cases: $(CASE_BINS)
 	@status=0; \
 	for run in $(CASE_RUNS); do \
-	  $(CASE_BIN) +case=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/case_$$run.log 2>&1; \
+	  taps=$$(sed -n 's/^@18 \([0-9a-f]*\).*/\1/p' tests/cases/$$run/info.hex); \
+	  $(BENCH_DIR)/case_obj_$$((0x$$taps))/Vprfe_case_tb +case=$$run +period_ns=$(PERIOD_NS) \
+	    > $(BENCH_DIR)/case_$$run.log 2>&1; \
 	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/case_$$run.log | tail -1); \
 	  printf '%-12s %s\n' $$run "$${result:-no verdict}"; \
 	  grep -q '^BENCH PASS' $(BENCH_DIR)/case_$$run.log || status=1; \
@@ -168,9 +176,11 @@ review:
 # Vectors against the models
 # ======================================================================
 
-# The committed vectors must be what the generator and the models give now
+# The committed vectors must be what the generator and the models give now.
+# The REFUSED case has a generator and a check of its own in tests/refused.mk.
 .PHONY: vectors-check
 vectors-check:
 	rm -rf $(BENCH_DIR)/vectors
 	$(PYTHON) tests/cases/generate.py --out $(BENCH_DIR)/vectors > /dev/null
-	diff -r -q tests/cases $(BENCH_DIR)/vectors --exclude=generate.py --exclude=__pycache__
+	diff -r -q tests/cases $(BENCH_DIR)/vectors --exclude=generate.py --exclude=__pycache__ \
+	  --exclude=generate_refused.py --exclude=refused

@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module prfe_case_tb;
+module prfe_case_tb #(
+  parameter int RRC_TAPS = 13
+);
 
   // ====================================================================
   // Limits and timing
@@ -20,6 +22,7 @@ module prfe_case_tb;
   localparam int  SPACING_MIN     = 6;
   localparam int  QUIET_CYCLES    = 512;
   localparam int  WAIT_LIMIT      = 10;
+  localparam int  POLL_LIMIT      = 64;
   localparam real HCLK_PERIOD_NS  = 2.5;
   localparam real HCLK_PHASE_NS   = 1.4142;
   localparam real SRST_NS         = 20.0;
@@ -31,12 +34,18 @@ module prfe_case_tb;
   localparam int INFO_SEGMENT_ADC   = 3;
   localparam int INFO_SENT          = 8;
   localparam int INFO_COUNTS        = 10;
+  localparam int INFO_RRC_TAPS      = 24;
   localparam int INFO_DRAIN_CYCLES  = 25;
   localparam int INFO_WATCHDOG      = 27;
   localparam int INFO_EARLY         = 29;
   localparam int INFO_BEAT_SPACING  = 30;
+  localparam int INFO_SEQUENCE      = 31;
+  localparam int INFO_SEQUENCE_AT   = 32;
+  localparam int INFO_SEQUENCE_BY   = 33;
 
   localparam logic [31:0] NO_CHECK = 32'hFFFF_FFFF;
+
+  localparam logic [11:0] PARAMS_ADDR = 12'h004;
 
   // Counter registers, in the order of info.hex
   localparam int COUNTERS = 7;
@@ -86,7 +95,9 @@ module prfe_case_tb;
   // Only subordinate on its bus
   assign ahb_hready = ahb_hreadyout;
 
-  prfe dut (
+  prfe #(
+    .RRC_TAPS (RRC_TAPS)
+  ) dut (
     .sclk          (sclk),
     .srst_n        (srst_n),
     .adc_valid     (adc_valid),
@@ -295,6 +306,63 @@ module prfe_case_tb;
     end
   endtask
 
+  // Write of a config.hex entry, with its read-back when bit 76 is set
+  task automatic write_entry(input logic [79:0] entry);
+    logic [31:0] data;
+    bus_access(1'b1, entry[75:64], entry[63:32], data);
+    if (entry[76]) begin
+      bus_access(1'b0, entry[75:64], '0, data);
+      if (data !== entry[31:0]) begin
+        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", entry[75:64], data,
+                       entry[31:0]));
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Register sequence between segments
+  // ====================================================================
+
+  // The entries follow the configuration in config.hex. An entry with bit
+  // 77 set is a poll, which reads its register until the bits of the mask
+  // in the data field equal the read-back field. Times are ADC cycles of
+  // the case, so the sequence starts and must end inside a gap.
+  task automatic run_sequence();
+    logic [79:0] entry;
+    logic [31:0] data;
+    int          first;
+    int          reads;
+    int unsigned now;
+
+    first = int'(info_mem[INFO_CONFIG_WORDS]);
+    while (word_index == 0 || cycle - segment_start + 1 < info_mem[INFO_SEQUENCE_AT]) begin
+      @(negedge sclk);
+    end
+    for (int k = first; k < first + int'(info_mem[INFO_SEQUENCE]); k++) begin
+      entry = config_mem[k];
+      if (entry[77]) begin
+        reads = 0;
+        do begin
+          bus_access(1'b0, entry[75:64], '0, data);
+          reads = reads + 1;
+        end while ((data & entry[63:32]) !== entry[31:0] && reads < POLL_LIMIT);
+        if ((data & entry[63:32]) !== entry[31:0]) begin
+          fail($sformatf("register 0x%03h reads 0x%08h after %0d reads, expected 0x%08h in 0x%08h",
+                         entry[75:64], data, reads, entry[31:0], entry[63:32]));
+        end
+      end else begin
+        write_entry(entry);
+      end
+    end
+
+    now = cycle - segment_start + 1;
+    $display("register sequence from ADC cycle %0d to %0d", info_mem[INFO_SEQUENCE_AT], now);
+    if (now >= info_mem[INFO_SEQUENCE_BY]) begin
+      fail($sformatf("register sequence ends at ADC cycle %0d, due before %0d", now,
+                     info_mem[INFO_SEQUENCE_BY]));
+    end
+  endtask
+
   // ====================================================================
   // Run
   // ====================================================================
@@ -314,7 +382,6 @@ module prfe_case_tb;
   endtask
 
   initial begin
-    logic [79:0] entry;
     logic [31:0] data;
     int unsigned start;
 
@@ -323,6 +390,11 @@ module prfe_case_tb;
       finish_run();
     end
     $display("case %s, sclk period %0.4f ns", case_name, period_ns);
+
+    // Words that a case does not write read as zero
+    for (int k = 0; k < INFO_WORDS; k++) begin
+      info_mem[k] = '0;
+    end
     $readmemh(case_file("adc.hex"), adc_mem);
     $readmemh(case_file("expect.hex"), expect_mem);
     $readmemh(case_file("config.hex"), config_mem);
@@ -348,22 +420,26 @@ module prfe_case_tb;
     repeat (16) @(negedge sclk);
     comparing = 1;
 
+    // Filter length of the build
+    bus_access(1'b0, PARAMS_ADDR, '0, data);
+    if (data[7:0] !== info_mem[INFO_RRC_TAPS][7:0]) begin
+      fail($sformatf("case written for %0d taps, the design has %0d", info_mem[INFO_RRC_TAPS],
+                     data[7:0]));
+      finish_run();
+    end
+
     // Configuration, CTRL last
     for (int k = 0; k < int'(info_mem[INFO_CONFIG_WORDS]); k++) begin
-      entry = config_mem[k];
-      bus_access(1'b1, entry[75:64], entry[63:32], data);
-      if (entry[76]) begin
-        bus_access(1'b0, entry[75:64], '0, data);
-        if (data !== entry[31:0]) begin
-          fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", entry[75:64], data,
-                         entry[31:0]));
-        end
-      end
+      write_entry(config_mem[k]);
     end
     repeat (16) @(negedge sclk);
 
-    // Samples, then every beat and a quiet stretch
+    // Samples, with the register sequence in their gap, then every beat
+    // and a quiet stretch
     driving = 1;
+    if (info_mem[INFO_SEQUENCE] != 0) begin
+      run_sequence();
+    end
     while (driving) begin
       @(negedge sclk);
     end

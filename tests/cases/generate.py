@@ -54,6 +54,9 @@ INFO_WATCHDOG      = 27
 INFO_FLOOR_ALT     = 28
 INFO_EARLY         = 29
 INFO_BEAT_SPACING  = 30
+INFO_SEQUENCE      = 31
+INFO_SEQUENCE_AT   = 32
+INFO_SEQUENCE_BY   = 33
 
 COUNTER_NAMES = ("FRAMES", "MISSED", "LOCKLOSS", "PREMISS", "GAPS", "SYMBOLS", "FLAGGED")
 
@@ -127,6 +130,7 @@ def package_constant(name):
 
 
 FLUSH_CYCLES      = package_constant("FLUSH_CYCLES")
+LINE_SLOTS        = package_constant("LINE_SLOTS")
 RESTART_CYCLES    = package_constant("RESTART_CYCLES")
 CUT_RESTART_SLOTS = package_constant("CUT_RESTART_SLOTS")
 
@@ -135,11 +139,11 @@ CUT_RESTART_SLOTS = package_constant("CUT_RESTART_SLOTS")
 RRC_PEAK = 29491
 
 
-def coefficients():
+def coefficients(taps=RRC_TAPS, peak=RRC_PEAK):
     """Matched-filter taps, 16-bit two's complement"""
-    middle = (RRC_TAPS - 1) / 2.0
-    pulse = [rrc_pulse((k - middle) / 2.0, RRC_ROLLOFF) for k in range(RRC_TAPS)]
-    scale = RRC_PEAK / max(pulse)
+    middle = (taps - 1) / 2.0
+    pulse = [rrc_pulse((k - middle) / 2.0, RRC_ROLLOFF) for k in range(taps)]
+    scale = peak / max(pulse)
     return [int(math.floor(scale * value + 0.5)) & 0xFFFF for value in pulse]
 
 
@@ -221,19 +225,22 @@ class Burst:
     """Consecutive slots sent without a break"""
 
     def __init__(self, frames, blanks=(), reference=None, echo=None, last_quantum=True,
-                 quantum_seed=None):
+                 quantum_seed=None, valid_cycles=None):
         # frames: list of (refs, preamble pattern or None for a wrong one)
         # reference: amplitude of the references, the channel's when None
         # echo: amplitude of a copy of the first preamble in the quantum slots
         # last_quantum: False ends the burst on its last reference
         # quantum_seed: own generator for the quantum symbols, so that a burst
         # added at the end leaves the noise of the bursts before it unchanged
+        # valid_cycles: length of the valid from the burst's start, in place
+        # of the slots rounded up to whole slots
         self.frames       = frames
         self.blanks       = list(blanks)
         self.reference    = reference
         self.echo         = echo
         self.last_quantum = last_quantum
         self.quantum_seed = quantum_seed
+        self.valid_cycles = valid_cycles
 
     def pairs(self):
         return sum(refs for refs, _ in self.frames)
@@ -309,6 +316,8 @@ class Timeline:
                     quantum(echo[j] if index == 0 and j < len(echo) else None)
             length = int(math.ceil((slot * period + late) / 2.0))
             length += (-length) % CYCLES_PER_SLOT
+            if piece.valid_cycles is not None:
+                length = piece.valid_cycles
             for first, last in piece.blanks:
                 valid.append((cycle + first, cycle + last, False))
             valid.append((cycle, cycle + length, True))
@@ -380,6 +389,7 @@ class Case:
         self.info     = {}
         self.notes    = []
         self.readback = True
+        self.sequence = []
 
     def add_segment(self, adc, beats, counts, sent):
         self.segments.append((adc, beats, counts, sent))
@@ -417,6 +427,16 @@ def config_entries(cfg, check=1):
     return entries
 
 
+# Kinds of a sequence entry. A poll reads its register until the bits of
+# the mask in the data field equal the read-back field.
+SEQUENCE_WRITE = 1
+SEQUENCE_POLL  = 2
+
+
+def sequence_write(name, value):
+    return (SEQUENCE_WRITE, REGISTER_ADDR[name], value, value & REGISTER_MASK[name])
+
+
 def write_case(case, folder):
     path = os.path.join(folder, case.name)
     os.makedirs(path, exist_ok=True)
@@ -450,9 +470,12 @@ def write_case(case, folder):
             out.write(f"{beat['cycle']:08x}{0:07x}{beat['tlast']:01x}{beat['tdata']:016x}\n")
 
     entries = config_entries(case.config, 1 if case.readback else 0)
+    what = "register writes: check, address, data, read-back"
+    if case.sequence:
+        what = "register writes, then the sequence: kind, address, data or mask, read-back"
     with open(os.path.join(path, "config.hex"), "w") as out:
-        out.write(header(case, "register writes: check, address, data, read-back"))
-        for check, addr, data, readback in entries:
+        out.write(header(case, what))
+        for check, addr, data, readback in entries + case.sequence:
             out.write(f"{check:01x}{addr:03x}{data:08x}{readback:08x}\n")
 
     info = {
@@ -463,6 +486,8 @@ def write_case(case, folder):
         INFO_SEGMENT_BEAT: segment_beat,
         INFO_RRC_TAPS:     len(case.config["COEF"]),
     }
+    if case.sequence:
+        info[INFO_SEQUENCE] = len(case.sequence)
     for k, value in enumerate(sent_words):
         info[INFO_SENT + k] = value
     for k, value in enumerate(counts_words):
@@ -481,6 +506,9 @@ def write_case(case, folder):
         INFO_FLOOR_ALT: "second FLOOR value",
         INFO_EARLY: "frames the model acquires one slot early",
         INFO_BEAT_SPACING: "fewest cycles between beats",
+        INFO_SEQUENCE: "register accesses between segments",
+        INFO_SEQUENCE_AT: "cycle at which they start",
+        INFO_SEQUENCE_BY: "cycle by which they end",
     }
     for k, name in enumerate(COUNTER_NAMES):
         names[INFO_COUNTS + k] = f"{name}, segment 0"
@@ -934,6 +962,128 @@ def run_eos_twice():
     return case
 
 
+# Short noise segments leave the look-ahead line's write pointer at entry 1
+# or 2. RUN is then cleared, PREAMBLE is changed once STATUS reads IDLE, and
+# RUN is set again before a burst that carries the new preamble. Entry 0 is
+# then next written 68 or 69 slots into the burst's segment, after its first
+# windows. Every symbol of the timing unit is written to the line, so the
+# generator counts them from reset and stops unless the count is 1 or 2
+# past a multiple of the line length.
+CHANGE_NCO_FREQ  = 0x2000_0000
+CHANGE_PEAK      = 0x4000
+CHANGE_NOISE     = 300.0
+CHANGE_GAP       = 500
+CHANGE_REFERENCE = 1250.0
+CHANGE_QUANTUM   = 300.0
+CHANGE_LEAD      = 6
+CHANGE_TRAIL     = 60
+
+# Valid cycles of each noise segment, per filter length. Both give 211
+# symbols, so the pointer rests at entry 1.
+CHANGE_SEGMENTS = {
+    13: (60, 140),
+    25: (100, 100),
+}
+
+PREAMBLE_OTHER = random.Random(17).getrandbits(64)
+
+STATUS_ADDR = 0x034
+STATUS_IDLE = 0x0000_0002
+
+
+def preamble_slot(trace):
+    """Slot within its segment of the first acquired reference"""
+    place = {}
+    slot = 0
+    for beat in trace["timing"]:
+        if beat.get("eos"):
+            slot = 0
+        elif "i" in beat:
+            place[beat["cycle"]] = slot
+            slot += 1
+    for event in trace["sync"]:
+        if event["kind"] == "ref" and event["acq"]:
+            return place[event["cycle"]]
+    return None
+
+
+def noise_segment(draw, cycles):
+    """Valid cycles of real Gaussian noise, then a gap past the flush"""
+    def sample():
+        return max(ADC_MIN, min(ADC_MAX, int(math.floor(draw.gauss(0.0, CHANGE_NOISE) + 0.5))))
+    return [(1, sample(), sample()) for _ in range(cycles)] + [(0, 0, 0)] * CHANGE_GAP
+
+
+def run_preamble_change(taps):
+    name = f"preamble_change_{taps}"
+    cfg = base_config(frame_blocks=1, miss_limit=2)
+    cfg["NCO_FREQ"] = CHANGE_NCO_FREQ
+    cfg["FLOOR"] = 0
+    cfg["COEF"] = coefficients(taps, CHANGE_PEAK)
+    other = dict(cfg)
+    other["PREAMBLE0"] = PREAMBLE_OTHER & 0xFFFF_FFFF
+    other["PREAMBLE1"] = PREAMBLE_OTHER >> 32
+
+    # Noise segments
+    draw = random.Random(170 + taps)
+    noise = []
+    for cycles in CHANGE_SEGMENTS[taps]:
+        noise += noise_segment(draw, cycles)
+
+    # Burst, its first reference centred CHANGE_LEAD cycles after the valid rises
+    channel = Channel(seed=171 + taps, reference=CHANGE_REFERENCE, quantum=CHANGE_QUANTUM,
+                      delay=2.0 * CHANGE_LEAD / SAMPLES_PER_SYMBOL)
+    gap = FLUSH_CYCLES + RESTART_CYCLES - CHANGE_GAP + 64
+    slots = 2 * BLOCK_REFS
+    timeline = Timeline(channel)
+    timeline.gap(gap)
+    timeline.burst(Burst([(BLOCK_REFS, PREAMBLE_OTHER)],
+                         valid_cycles=CHANGE_LEAD + (slots - 1) * CYCLES_PER_SLOT + CHANGE_TRAIL))
+    timeline.sent = BLOCK_REFS
+
+    case = Case(name)
+    case.config = cfg
+    adc = noise + timeline.adc(cfg["NCO_FREQ"]) + tail()
+    beats, counts, trace = expected(other, adc)
+    case.add_segment(adc, beats, counts, timeline.sent)
+    case.info[INFO_EARLY] = early_acquisitions(other, trace)
+
+    # Symbols that entered the line before the change
+    segments = len(CHANGE_SEGMENTS[taps])
+    symbols = 0
+    ends = 0
+    for beat in trace["timing"]:
+        if beat.get("eos"):
+            ends += 1
+            if ends == segments:
+                break
+        elif "i" in beat:
+            symbols += 1
+    if ends != segments or symbols % LINE_SLOTS not in (1, 2):
+        sys.exit(f"generate.py: {name}: {symbols} symbols before the change, "
+                 f"{symbols % LINE_SLOTS} past a multiple of {LINE_SLOTS}")
+    case.notes.append(f"{symbols} symbols before the change, write pointer at entry "
+                      f"{symbols % LINE_SLOTS}, preamble in slot {preamble_slot(trace)} "
+                      f"of its segment")
+
+    # The noise must give no event under the first preamble either
+    first = {}
+    top.top(cfg, noise, first)
+    if any(event["kind"] == "event" for event in first["sync"]):
+        sys.exit(f"generate.py: {name}: the noise gives a frame event under the first preamble")
+
+    case.sequence = [
+        sequence_write("CTRL", 0),
+        (SEQUENCE_POLL, STATUS_ADDR, STATUS_IDLE, STATUS_IDLE),
+        sequence_write("PREAMBLE0", other["PREAMBLE0"]),
+        sequence_write("PREAMBLE1", other["PREAMBLE1"]),
+        sequence_write("CTRL", cfg["CTRL"]),
+    ]
+    case.info[INFO_SEQUENCE_AT] = len(noise)
+    case.info[INFO_SEQUENCE_BY] = len(noise) + gap
+    return case
+
+
 RUNS = {
     "workload":    run_workload,
     "ppm_plus":    lambda: run_ppm("ppm_plus", 200.0),
@@ -949,6 +1099,8 @@ RUNS = {
     "edge":        run_edge,
     "preamble_echo": run_preamble_echo,
     "eos_twice":     run_eos_twice,
+    "preamble_change_13": lambda: run_preamble_change(13),
+    "preamble_change_25": lambda: run_preamble_change(25),
 }
 
 # ======================================================================
