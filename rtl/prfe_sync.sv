@@ -65,8 +65,10 @@ module prfe_sync
   logic [6:0] segment_count;
   logic [6:0] fill_run;
 
+  // Each segment starts at entry 0, where the preamble pattern is loaded,
+  // so that its first window already correlates with the PREAMBLE in force.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || in_eos) begin
       write_addr <= '0;
     end else if (in_valid) begin
       write_addr <= (write_addr == 7'(SLOTS - 1)) ? 7'd0 : write_addr + 7'd1;

@@ -86,8 +86,8 @@ Look-ahead line
 The line is a circular buffer of 70 entries of 32 bits (``{Q, I}``). A
 symbol is written at the write pointer, which then advances modulo 70, so
 every entry is written once in 70 slots. Each entry has its own write
-enable, from which synthesis infers a clock gate per entry. The pointer is
-not reset at ``eos``. Entry ``e`` belongs to bank ``e >> 1``, so the 35 banks
+enable, from which synthesis infers a clock gate per entry. Reset and
+``eos`` set the pointer to 0, so every segment starts in entry 0. Entry ``e`` belongs to bank ``e >> 1``, so the 35 banks
 each hold one even and one odd entry. The preamble pattern is rotated
 instead of the data, as described below. The length follows from the
 decision delay and the pipeline, as derived under Timing.
@@ -129,8 +129,11 @@ negation, and inverting the carry bit with the top 8 bits gives exactly
 ``-v``. The pattern of ``{used, P}`` per bank is a 35-entry circular register.
 It is loaded from ``cfg_preamble`` whenever a symbol is written into entry 0,
 and it rotates by one bank whenever a symbol is written into another even
-entry. A change of PREAMBLE therefore reaches the correlator within 70
-slots, while the gate uses the register at once. PREAMBLE and FRAME should
+entry. Since every segment starts in entry 0, the pattern is loaded at
+slots 0, 70, 140 and so on of each segment. A change made by the defined
+procedure is therefore in force from the first window of the next segment,
+and one made while a segment runs reaches the correlator within 70 slots.
+The gate uses the register at once. PREAMBLE and FRAME should
 be written only while the unit is not locked, and CORR takes effect at the
 next compare.
 
@@ -385,7 +388,11 @@ The gate reads slot ``s`` from the line in the 12th cycle after slot
 is overwritten by slot ``s + 70``, which is written at least 14 cycles after
 slot ``s + 63`` at the fastest input rate of one symbol every 2 cycles, so
 the read has two cycles of margin. A line of 69 slots would leave none, and
-the bank structure needs an even length. An ``eos`` takes one more stage
+the bank structure needs an even length. An ``eos`` sets the write pointer
+to 0 while the steps of the last slots may still be in the pipeline. The
+next segment's first symbol comes at least 64 cycles later, because the
+timing unit's start line holds it while an ``eos`` passes at once, so those
+steps have read their slots before entry 0 is written again. An ``eos`` takes one more stage
 than a symbol, so its step never meets the step of the symbol it came with.
 
 The delay from a symbol to its output is 63 slots plus 14 cycles, about 266
