@@ -26,7 +26,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# Resets come through their synchronizers, not straight from the pins
+# Test mode off, so the unit clock gates follow their enables
 set_case_analysis 0 [get_ports scan_mode]
 
 # ======================================================================

@@ -26,7 +26,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester drives the resets from the pins, past the synchronizers
+# Test mode holds every unit clock gate open
 set_case_analysis 1 [get_ports scan_mode]
 
 # ======================================================================
