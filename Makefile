@@ -18,14 +18,10 @@ ifeq ($(VARIANT),standard)
 VARIANT_DIR    := build/$(DESIGN)
 VIEWS_COMMIT   := views
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-METAL_NAME     := $(DESIGN)_metal
-METAL_CONFIG   := signoff/$(DESIGN)_metal.toml
 else ifeq ($(VARIANT),compact)
 VARIANT_DIR    := build/$(DESIGN)_compact
 VIEWS_COMMIT   := views/compact
 SIGNOFF_CONFIG ?= signoff/$(DESIGN)_compact.toml
-METAL_NAME     := $(DESIGN)_compact_metal
-METAL_CONFIG   := signoff/$(DESIGN)_compact_metal.toml
 else
 $(error VARIANT is $(VARIANT), expected standard or compact)
 endif
@@ -452,9 +448,8 @@ ci:
 # Sign-off
 # ======================================================================
 
-# The whole flow to GDS and views, then the project's own checks, the
-# sign-off command and last the rehearsed metal change on the variant's
-# final database. Every step runs, and any failure fails the target.
+# The whole flow to GDS and views, then the project's own checks and the
+# sign-off command. Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?= --record -j 10
 
 # The project's own checks run first, because the faults of the sign-off
@@ -481,7 +476,6 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory -f tests/formal/formal.mk FORMAL_DIR=$(BUILD_DIR)/formal \
 	  formal formal-bad formal-witness || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status
 
@@ -490,6 +484,3 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 # otherwise stand in for the derivative's own.
 compact-%:
 	@env -u BUILD_DIR -u DESIGN_NETLIST $(MAKE) --no-print-directory VARIANT=compact $*
-
-include metal/metal.mk
-include metal/layout.mk

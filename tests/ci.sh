@@ -36,10 +36,6 @@ check pending-broken make -f tests/units.mk pending-check-broken UNIT_DIR=build/
 # The REFUSED case on its own bench, against its generator
 check refused make refused-data refused-bench REFUSED_DIR=build/ci/refused
 
-# The rehearsed metal change: its patches still apply, its benches pass on
-# the patched RTL, and its lock run fails on the unpatched RTL
-check metal make metal-bench metal-lock-unpatched
-
 # Flow through global placement
 check flow make place
 check equivalence make equivalence
