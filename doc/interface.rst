@@ -42,7 +42,8 @@ divided clock.
    ========  ============================  ==========  ==========
 
 ``srst_n`` resets the sample domain. It is asynchronous and active low, and
-it must stay low for at least 20 ns with both clocks running. ``hresetn``
+it must stay low with both clocks running for at least 20 ns, 8 ``hclk``
+periods and 25 ``sclk`` periods, whichever is longest. ``hresetn``
 resets the fabric side of the register block. It is active low, asserted and
 released synchronously to ``hclk`` as AHB requires, and it must stay low for
 at least one ``hclk`` cycle. At power-up both resets must be applied. The
@@ -185,13 +186,13 @@ RTL checks only a looser limit of 16 wait states.
 
 .. table:: Wait states of a sample-domain access
 
-   ==============================================================  =======
-   Case                                                            Bound
-   ==============================================================  =======
-   Crossing free, as after an access to ID or in idle              7
-   Directly after another sample-domain access                     10
-   First access after ``hresetn`` while a request is in flight      15
-   ==============================================================  =======
+   ======================================================================  =======
+   Case                                                                    Bound
+   ======================================================================  =======
+   Crossing free, as after an access to ID, in idle or after ``srst_n``    7
+   Directly after another sample-domain access                             10
+   First access after ``hresetn`` while a request is in flight             15
+   ======================================================================  =======
 
 Register map
 ============

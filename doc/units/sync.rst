@@ -157,17 +157,23 @@ swapped. For example, with the slots 0.58 symbol before the reference
 instants the shares are 0.83 at slot ``s`` and 0.95 at slot ``s + 1``.
 
 Window ``s`` is therefore a peak when its share is at least that of window
-``s + 1``. The comparison is cross-multiplied, so no division is needed:
+``s + 1``. The comparison is cross-multiplied, so no division is needed,
+on both energies rounded half up to the same 8 significant bits:
 
 .. code-block:: text
 
-   M(s) * E(s + 1)  >=  M(s + 1) * E(s)
+   k      = bit length of max(E(s), E(s + 1)) - 8
+   E'(w)  = (E(w) + 2**(k-1)) >> k       for w = s, s + 1, where k > 0
+   E'(w)  = E(w)                          where k <= 0
+   peak   = M(s) * E'(s + 1)  >=  M(s + 1) * E'(s)
 
 A detection at slot ``s`` is a window over the threshold that is also a
 peak. It is decided when slot ``s + 63`` has arrived, one slot after the
 window itself, and needs slot ``s + 63`` of the same segment. If window
-``s + 1`` is under the threshold, window ``s`` is always a peak, so the rule
-only acts where both windows pass. The slot of equal shares is taken.
+``s + 1`` is under the threshold, window ``s`` is a peak unless the two
+shares lie within about 1 % of each other, where the rounding decides, so
+the rule acts almost only where both windows pass. The slot of equal
+shares is taken.
 
 A slot grid within about 0.01 symbol of half a symbol from the reference
 instants is not resolved. Both windows then hold the same share up to the
@@ -193,8 +199,8 @@ Adder tree level 1 to 6  10 to 14    signed, one level a stage
 ``v_I**2 + v_Q**2``      16          up to 32768
 ``E``                    21          up to ``2**20``
 ``CORR * E``             28          compared with 29-bit ``8 * M``
-``M * E`` partial        33          ``M`` times 7 bits of ``E``
-``M * E``                47          up to ``2**45``
+``E'``                   9           up to 256
+``M * E'``               35          up to ``2**33``
 =======================  ==========  ==========================
 
 Frame state
@@ -344,7 +350,9 @@ not a miss when slot ``s + 62 - K`` and every slot after it up to the
 newest carry fill, a run of ``K + 2`` slots. This is the shortest run with
 which the last slot of the window can still be cut, because the later
 slots are not known at the step. Such a step ends the frame as a cut slot
-does, with ``frame_end`` and ``ev_gap``, and discards slot ``s``. A burst
+does, with ``frame_end`` and ``ev_gap``, and discards slot ``s``. It loads
+no cut hold, because the frame ends right after a full block, as at a loss
+of lock, and the frame counter steps once, at position 0. A burst
 that ends on a frame boundary therefore gets no extra frame and no preamble
 miss. A check over the threshold opens the frame as usual, and the cut ends
 it later. Note that a blanking shorter than the flush that gives such a
@@ -378,9 +386,9 @@ Timing
 Window ``n`` is evaluated in a pipeline of 12 stages: six adder levels, of
 which the first also selects and turns the taps, the partial products of
 ``M``, their sum and the threshold compare. The energy runs beside it. In
-the same stage as the compare, the six products of ``M`` with the 7-bit
-parts of the other window's ``E`` are formed. The next stage adds them into
-the two sides of the peak test, and the one after compares them. The gate
+the same stage as the compare, both energies are rounded to ``E'``. The
+next stage forms the two products of ``M`` with the other window's ``E'``,
+and the one after compares them. The gate
 step for slot ``s`` takes place in the pipeline of slot ``s + 63``.
 
 The gate reads slot ``s`` from the line in the 12th cycle after slot

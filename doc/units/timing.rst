@@ -217,8 +217,8 @@ symbol. At the nominal rate W is one sample, so an interpolant falls on every
 sample and every second one is a symbol.
 
 At each sample the NCO first takes the loop update that is due, if any (see
-the loop filter below), and the start estimate if the sample is the first of
-its segment, then steps as follows.
+the loop filter below), and the start estimate if the sample is the trigger
+sample T, then steps as follows.
 
 #. If p >= 4096, no interpolant is produced and p becomes p - 4096.
 #. Otherwise an interpolant is produced with mu = p. With a = p + W, if
