@@ -108,32 +108,62 @@ bench-negative: $(BENCH_BIN)
 
 # Traffic runs beyond the main testbench's list, each a case folder that
 # tests/bench/prfe_case_tb.sv drives and checks
-CASE_RUNS  := eos_twice preamble_change_13 preamble_change_25
+CASE_RUNS  := eos_twice preamble_change_13 preamble_change_25 cut_hold_13 cut_hold_25 \
+              start_load_13 start_load_25
 CASE_BENCH := tests/bench/prfe_case_tb.sv
+CASE_BIN   := $(BENCH_DIR)/case_obj/Vprfe_case_tb
 
-# One build per filter length that a case folder names (info.hex word 0x18).
-# The damaged copies are written for the top level's default length.
-CASE_DEFAULT_TAPS := $(shell sed -n 's/^ *parameter int RRC_TAPS *= *\([0-9]*\).*/\1/p' rtl/prfe.sv)
-CASE_TAPS         := $(sort $(CASE_DEFAULT_TAPS) 25)
-CASE_BIN          := $(BENCH_DIR)/case_obj_$(CASE_DEFAULT_TAPS)/Vprfe_case_tb
-CASE_BINS         := $(foreach taps,$(CASE_TAPS),$(BENCH_DIR)/case_obj_$(taps)/Vprfe_case_tb)
+# Filter lengths of the case builds. The bench instantiates the block
+# without parameters, as its netlist runs need, so a build at another
+# length takes a copy of the top level with that default.
+CASE_TAPS    := 13 25
+TOP_FILE     := $(filter %/prfe.sv,$(RTL_FILES))
+TOP_TAPS     := $(shell sed -n 's/^ *parameter int RRC_TAPS *= *\([0-9]*\).*/\1/p' $(TOP_FILE))
+CASE_BINS    := $(foreach taps,$(CASE_TAPS),$(if $(filter $(TOP_TAPS),$(taps)),$(CASE_BIN),\
+                  $(BENCH_DIR)/case_obj_$(taps)/Vprfe_case_tb))
 
-$(BENCH_DIR)/case_obj_%/Vprfe_case_tb: $(RTL_FILES) $(CASE_BENCH) $(KIT_MODELS)
-	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module prfe_case_tb -GRRC_TAPS=$* -Mdir $(BENCH_DIR)/case_obj_$* -o Vprfe_case_tb \
-	  $(KIT_MODELS) $(RTL_FILES) $(CASE_BENCH) > $(BENCH_DIR)/case_build_$*.log 2>&1 \
-	  || (tail -40 $(BENCH_DIR)/case_build_$*.log; exit 1)
+# Assertions are built in, and the first failed one stops the run
+CASE_FLAGS := --binary --timing --assert -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+              --top-module prfe_case_tb -o Vprfe_case_tb
+
+$(CASE_BIN): $(RTL_FILES) $(CASE_BENCH) $(KIT_MODELS)
+	$(VERILATOR) $(CASE_FLAGS) -Mdir $(BENCH_DIR)/case_obj \
+	  $(KIT_MODELS) $(RTL_FILES) $(CASE_BENCH) > $(BENCH_DIR)/case_build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/case_build.log; exit 1)
+
+.PRECIOUS: $(BENCH_DIR)/taps%/prfe.sv
+
+$(BENCH_DIR)/taps%/prfe.sv: $(TOP_FILE)
+	mkdir -p $(dir $@)
+	sed 's/^\( *parameter int RRC_TAPS *= *\)[0-9]*/\1$*/' $< > $@
+	grep -q '^ *parameter int RRC_TAPS *= *$*$$' $@
+
+$(BENCH_DIR)/case_obj_%/Vprfe_case_tb: $(RTL_FILES) $(CASE_BENCH) $(KIT_MODELS) $(BENCH_DIR)/taps%/prfe.sv
+	$(VERILATOR) $(CASE_FLAGS) -Mdir $(BENCH_DIR)/case_obj_$* \
+	  $(KIT_MODELS) $(filter-out $(TOP_FILE),$(RTL_FILES)) $(BENCH_DIR)/taps$*/prfe.sv $(CASE_BENCH) \
+	  > $(BENCH_DIR)/case_build_$*.log 2>&1 || (tail -40 $(BENCH_DIR)/case_build_$*.log; exit 1)
+
+# Each case runs on the build of its own filter length (word 0x18 of
+# info.hex). A failed RTL assertion fails the run whatever the bench
+# printed, and a run without a verdict shows its first error instead.
+ASSERTION_LINE := s/^\[\([0-9]*\)\] %Error: \([^:]*:[0-9]*\): Assertion failed in prfe_case_tb\.dut\.[^ ]*\.\([A-Za-z0-9_]*\):.*/\3 failed at \1 ps (\2)/p
 
 .PHONY: bench-cases
 bench-cases: $(CASE_BINS)
 	@status=0; \
 	for run in $(CASE_RUNS); do \
-	  taps=$$(sed -n 's/^@18 \([0-9a-f]*\).*/\1/p' tests/cases/$$run/info.hex); \
-	  $(BENCH_DIR)/case_obj_$$((0x$$taps))/Vprfe_case_tb +case=$$run +period_ns=$(PERIOD_NS) \
-	    > $(BENCH_DIR)/case_$$run.log 2>&1; \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/case_$$run.log | tail -1); \
-	  printf '%-12s %s\n' $$run "$${result:-no verdict}"; \
-	  grep -q '^BENCH PASS' $(BENCH_DIR)/case_$$run.log || status=1; \
+	  log=$(BENCH_DIR)/case_$$run.log; \
+	  taps=$$(printf '%d' 0x$$(sed -n 's/^@18 \([0-9a-f]*\).*/\1/p' tests/cases/$$run/info.hex)); \
+	  if [ $$taps -eq $(TOP_TAPS) ]; then bin=$(CASE_BIN); else bin=$(BENCH_DIR)/case_obj_$$taps/Vprfe_case_tb; fi; \
+	  start=$$(date +%s.%N); \
+	  $$bin +case=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  assertion=$$(sed -n '$(ASSERTION_LINE)' $$log | head -1); \
+	  [ -z "$$assertion" ] || result="BENCH FAIL, $$assertion"; \
+	  [ -n "$$result" ] || result="no verdict: $$(grep -m1 -E 'Error|ERROR' $$log | cut -c1-100)"; \
+	  printf '%-14s %2d taps %6.1f s  %s\n' $$run $$taps $$(awk "BEGIN { print $$end - $$start }") "$$result"; \
+	  case "$$result" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
 

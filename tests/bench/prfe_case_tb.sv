@@ -4,9 +4,7 @@
 
 `timescale 1ns / 1ps
 
-module prfe_case_tb #(
-  parameter int RRC_TAPS = 13
-);
+module prfe_case_tb;
 
   // ====================================================================
   // Limits and timing
@@ -95,9 +93,7 @@ module prfe_case_tb #(
   // Only subordinate on its bus
   assign ahb_hready = ahb_hreadyout;
 
-  prfe #(
-    .RRC_TAPS (RRC_TAPS)
-  ) dut (
+  prfe dut (
     .sclk          (sclk),
     .srst_n        (srst_n),
     .adc_valid     (adc_valid),

@@ -15,6 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import rrc
+import sync
 import timing
 import top
 
@@ -1084,6 +1085,240 @@ def run_preamble_change(taps):
     return case
 
 
+# ======================================================================
+# Level inputs
+# ======================================================================
+
+class Levels:
+    """ADC input of flat and sloped stretches, both samples of a cycle alike"""
+
+    def __init__(self, value):
+        self.adc   = []
+        self.value = value
+
+    def word(self):
+        code = max(ADC_MIN, min(ADC_MAX, int(math.floor(self.value + 0.5))))
+        return (1, code, code)
+
+    def hold(self, cycles):
+        self.adc += [self.word()] * cycles
+
+    def ramp(self, cycles, slope):
+        for _ in range(cycles):
+            self.value += slope
+            self.adc.append(self.word())
+
+    def blank(self, cycles):
+        self.adc += [(0, 0, 0)] * cycles
+
+
+def level_config(taps, frame, timing_word):
+    """One tap of one half, so that the filter only delays and scales. GAIN
+    and FLOOR take their reset values."""
+    return {
+        "CTRL":      1,
+        "NCO_FREQ":  0,
+        "FRAME":     frame,
+        "CORR":      0,
+        "PREAMBLE0": 0,
+        "PREAMBLE1": 0,
+        "TIMING":    timing_word,
+        "GAIN":      0x7000_2000,
+        "FLOOR":     0x0000,
+        "COEF":      [0x4000] + [0] * (taps - 1),
+    }
+
+
+def level_case(name, cfg, adc):
+    case = Case(name)
+    case.config = cfg
+    adc = adc + tail()
+    beats, counts, trace = expected(cfg, adc)
+    case.add_segment(adc, beats, counts, None)
+    steps = []
+    sync.sync(cfg, trace["timing"], steps)
+    return case, trace, steps
+
+
+def loop_updates(cfg, trace):
+    """Cycle of the sample and W of the update of every symbol"""
+    entries = []
+    timing.timing(cfg, trace["rrc"], entries)
+    cycles = []
+    segment = []
+    for beat in trace["rrc"]:
+        if beat.get("eos"):
+            cycles += segment[:-timing.LINE_SAMPLES]
+            segment = []
+        elif "i" in beat:
+            segment.append(beat["cycle"])
+    cycles += segment[:-timing.LINE_SAMPLES]
+    return [(cycles[entry["sample"]], timing.ONE_SAMPLE - entry["correction"]) for entry in entries]
+
+
+def frame_references(events):
+    """References of each frame, in order of the frame ends"""
+    counts = []
+    refs = 0
+    for event in events:
+        if event["kind"] == "ref":
+            refs += 1
+        elif event["kind"] == "frame_end":
+            counts.append(refs)
+            refs = 0
+    return counts
+
+
+# Level runs, and the cycles that W may take to reach its clamp after a
+# step of the input
+LEVEL_START   = -100.0
+LEVEL_SLOPE   = -0.7
+LEVEL_LEAD    = 400
+W_CLAMP       = 3072
+SETTLE_CYCLES = 16
+
+# The ramp holds the timing loop at W = 3,072 (KP 0), so slots come every
+# 3 cycles, and CORR 0 detects on about every second slot of the ramp and
+# on every slot of DC. Zero runs of 150 cycles split by single valid cycles
+# fill the slots without clearing rok. The first valid cycle falls on the
+# first cycle of a decimator pair and leaves the fill run whole, so the
+# first two runs cut the frame one or two references into its second block.
+# A ramp one cycle longer or shorter breaks the run there, and the cut comes
+# 20 references later. The ramp starts again after the blanking, so the
+# hold's steps also come every 3 cycles, and it lasts well beyond the hold.
+CUT_HOLD_RAMP  = 1232
+CUT_HOLD_RUNS  = 3
+CUT_HOLD_ZEROS = 150
+CUT_HOLD_AFTER = 1600
+CUT_HOLD_DC    = 1500
+
+
+def run_cut_hold(taps):
+    name = f"cut_hold_{taps}"
+    cfg = level_config(taps, frame=0x0F01, timing_word=0x0000_1F00)
+    levels = Levels(LEVEL_START)
+    levels.hold(LEVEL_LEAD)
+    levels.ramp(CUT_HOLD_RAMP, LEVEL_SLOPE)
+    blank_first = len(levels.adc)
+    for run in range(CUT_HOLD_RUNS):
+        levels.blank(CUT_HOLD_ZEROS)
+        if run < CUT_HOLD_RUNS - 1:
+            levels.ramp(1, LEVEL_SLOPE)
+    blank_end = len(levels.adc)
+    levels.value = LEVEL_START
+    levels.ramp(CUT_HOLD_AFTER, LEVEL_SLOPE)
+    levels.hold(CUT_HOLD_DC)
+    case, trace, steps = level_case(name, cfg, levels.adc)
+
+    def stop(message):
+        sys.exit(f"generate.py: {name}: {message}")
+
+    # Cut one to five references into the second block
+    loads = [k for k, step in enumerate(steps) if step["hold"] == CUT_RESTART_SLOTS]
+    if not loads:
+        stop("no cut inside the segment")
+    cut = loads[0] - 1
+    refs = frame_references(trace["sync"])[0]
+    if not BLOCK_REFS + 1 <= refs <= BLOCK_REFS + 5:
+        stop(f"the cut frame holds {refs} references, not {BLOCK_REFS + 1} to {BLOCK_REFS + 5}")
+
+    # Acquired on the hold's first free step, and not before it
+    free = next(k for k in range(cut + 1, len(steps)) if steps[k]["hold"] == 0)
+    acquired = [event["step"] for event in trace["sync"] if event.get("name") == "acquired"]
+    if [step for step in acquired if step > cut][:1] != [free]:
+        stop(f"the hold's first free step {free} acquires no frame (acquisitions at {acquired})")
+
+    # W at its clamp on the ramp ahead of the blanking and through the hold
+    free_cycle = steps[free]["issue"]
+    ramp_start = LEVEL_LEAD + SETTLE_CYCLES
+    off = [(cycle, step) for cycle, step in loop_updates(cfg, trace)
+           if (ramp_start <= cycle < blank_first or blank_end + SETTLE_CYCLES <= cycle <= free_cycle)
+           and step != W_CLAMP]
+    if off:
+        stop(f"W is {off[0][1]}, not {W_CLAMP}, at cycle {off[0][0]}")
+    case.notes.append(f"cut after {refs} references at cycle {steps[cut]['issue']}, "
+                      f"first free step {free_cycle - steps[cut]['issue']} cycles later")
+    return case
+
+
+# The integrator (KI 0) runs to its clamp on the ramp, and the ramp then
+# reaches the start level, so the start estimate loads the NCO while W is
+# 3,072 and symbols come 2 and 4 cycles apart in turn. With a lead of 413
+# cycles the load makes a third symbol 2 cycles after two such, and two
+# references come 4 cycles apart. A lead of 400 cycles gives references 5
+# cycles apart, and one of 405 gives symbols 1 cycle apart.
+START_LOAD_LEAD     = 413
+START_LOAD_CYCLES   = 3000
+START_LOAD_POSITION = 4055
+START_LOAD_SPACING  = 4
+SYMBOL_SPACING      = 2
+
+
+def symbol_arrivals(cfg, trace):
+    """Cycle of every symbol at the timing unit's output, 8 cycles after its
+    sample, or 9 for the second interpolant of the sample"""
+    loop = timing.TimingLoop(cfg)
+    arrivals = []
+    for beat in trace["rrc"]:
+        if beat.get("eos"):
+            loop.segment_end()
+            continue
+        _, symbols = loop.take(beat["i"], beat["q"], (beat["rok"], beat.get("fill", 0), beat["cycle"]))
+        for _ in symbols:
+            second = loop.interpolants == 2 and not loop.symbol_next
+            arrivals.append(beat["cycle"] + 8 + int(second))
+    return arrivals, loop.starts
+
+
+def run_start_load(taps):
+    name = f"start_load_{taps}"
+    cfg = level_config(taps, frame=0x0F00, timing_word=0x0040_001F)
+    levels = Levels(LEVEL_START)
+    levels.hold(START_LOAD_LEAD)
+    levels.ramp(START_LOAD_CYCLES - START_LOAD_LEAD, LEVEL_SLOPE)
+    case, trace, _ = level_case(name, cfg, levels.adc)
+
+    def stop(message):
+        sys.exit(f"generate.py: {name}: {message}")
+
+    # One load, at position 4,055 and kind symbol, with W at its clamp
+    arrivals, starts = symbol_arrivals(cfg, trace)
+    if len(starts) != 1:
+        stop(f"{len(starts)} start estimates loaded, not 1")
+    position = starts[0]["tau"] % (2 * timing.ONE_SAMPLE)
+    if position != START_LOAD_POSITION:
+        stop(f"the NCO is loaded with {position}, not {START_LOAD_POSITION}")
+    updates = loop_updates(cfg, trace)
+    sample_cycles = [beat["cycle"] for beat in trace["rrc"] if "i" in beat]
+    load = sample_cycles[starts[0]["sample"] + timing.LINE_SAMPLES]
+    near = [step for cycle, step in updates if abs(cycle - load) <= 2 * SETTLE_CYCLES]
+    if not near or any(step != W_CLAMP for step in near):
+        stop(f"W is not {W_CLAMP} around the load at cycle {load}")
+
+    # Symbols at least 2 cycles apart, as the timing unit's port allows
+    closest_symbols = min(later - earlier for earlier, later in zip(arrivals, arrivals[1:]))
+    if closest_symbols != SYMBOL_SPACING:
+        stop(f"symbols come at least {closest_symbols} cycles apart, not {SYMBOL_SPACING}")
+
+    # References reach the gate's output 4 cycles apart at the load. A step
+    # decides its slot when the slot's 63rd successor arrives, and the
+    # frames follow one another without a gap.
+    acquired = [event["step"] for event in trace["sync"] if event.get("name") == "acquired"]
+    if len(acquired) != 1:
+        stop(f"{len(acquired)} frames acquired, not 1")
+    refs = sum(1 for event in trace["sync"] if event["kind"] == "ref")
+    decided = [arrivals[step + sync.DECISION_DELAY]
+               for step in range(acquired[0], acquired[0] + 2 * refs, 2)]
+    closest = min((later - earlier, earlier) for earlier, later in zip(decided, decided[1:]))
+    if closest[0] != START_LOAD_SPACING:
+        stop(f"references come at least {closest[0]} cycles apart, not {START_LOAD_SPACING}")
+    if abs(closest[1] - load) > 2 * SETTLE_CYCLES:
+        stop(f"the closest references come at cycle {closest[1]}, away from the load at {load}")
+    case.notes.append(f"load at cycle {load}, references decided at cycles {closest[1]} "
+                      f"and {closest[1] + closest[0]}")
+    return case
+
+
 RUNS = {
     "workload":    run_workload,
     "ppm_plus":    lambda: run_ppm("ppm_plus", 200.0),
@@ -1101,6 +1336,10 @@ RUNS = {
     "eos_twice":     run_eos_twice,
     "preamble_change_13": lambda: run_preamble_change(13),
     "preamble_change_25": lambda: run_preamble_change(25),
+    "cut_hold_13":   lambda: run_cut_hold(13),
+    "cut_hold_25":   lambda: run_cut_hold(25),
+    "start_load_13": lambda: run_start_load(13),
+    "start_load_25": lambda: run_start_load(25),
 }
 
 # ======================================================================
