@@ -313,9 +313,10 @@ formal proofs.
        model acquires, and ``a_free_on_acquire`` fires. The restart rule
        assumed that only a gap can cut a frame.
      - High
-     - A frame ended by a cut loads a cut hold of CUT_RESTART_SLOTS (305)
+     - A frame ended by a cut loads a cut hold of CUT_RESTART_SLOTS (407)
        gate steps, during which a detection is a missed frame. This is the
-       gap's frame end to earliest detection of 1,220 cycles. An eos
+       gap's frame end to earliest detection of 1,220 cycles at the
+       fastest slot rate, 3 cycles a slot. An eos
        clears the hold, and the model decides it from the slots alone.
      - Bench run gaps (the cut frame, a missed preamble inside the hold
        and an acquired one after it). Found by a probe with random bursts,
@@ -427,8 +428,10 @@ faults found, each with its fix and the test or run that covers it.
        ``ev_missed``, so REFUSED and MISSED count a refused frame in the
        same ``sclk`` cycle.
      - The new case ``refused``, with detections in the hold's first
-       (305) and last (1) nonzero steps, counted in both counters, and
-       one step after its last (0), counted in MISSED alone or acquired.
+       (407) and last (1) nonzero steps, counted in both counters, one
+       step after its last (0), acquired, and detections with the hold at
+       zero and rok clear after a blanking that ends the segment, counted
+       in MISSED alone.
        The step before the first nonzero one is the cut step itself, where
        the gate is still locked and searches for no preamble, so no
        detection can fall there.

@@ -276,7 +276,7 @@ path is idle after a reset. Each counter register is a 32-bit count of its
 event that wraps from 0xFFFF_FFFF to 0.
 
 REFUSED counts the missed frames whose detection fell in the cut hold, the
-CUT_RESTART_SLOTS (305) slots that follow a frame cut inside a segment (PRFE
+CUT_RESTART_SLOTS (407) slots that follow a frame cut inside a segment (PRFE
 block specification, section Frame synchronizer). Every such frame is also
 counted in MISSED, and both counters take it in the same ``sclk`` cycle. A
 frame missed while the cut hold is at zero, because its triggering symbol

@@ -124,7 +124,7 @@ again RESTART_CYCLES (1,409) cycles later, counted in every cycle of
 ``sclk``. A frame is acquired only on a detection whose triggering symbol
 carries rok. A blanking whose zero runs are all shorter than 192 cycles can
 still cut a frame through the fill rule without clearing rok, so the gate
-also refuses an acquisition for CUT_RESTART_SLOTS (305) slots after such a
+also refuses an acquisition for CUT_RESTART_SLOTS (407) slots after such a
 cut. The block schedule shows that a forward RAM is then always free, so
 acquisition is a function of the data and the gap lengths alone, and the
 reference model decides it from rok and the slots since the last cut.

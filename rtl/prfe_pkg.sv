@@ -14,7 +14,7 @@ package prfe_pkg;
   localparam int RESTART_CYCLES = 1409;
 
   // Gate steps without acquisition after a frame cut inside a segment
-  localparam int CUT_RESTART_SLOTS = 305;
+  localparam int CUT_RESTART_SLOTS = 407;
 
   // Back end
   localparam int RELEASE_DEPTH  = 400;

@@ -181,10 +181,15 @@ block, such a frame holds both forward RAMs until the full block's backward
 pass ends, up to 1,048 cycles after the frame end as above. The gate
 therefore holds off acquisition for CUT_RESTART_SLOTS steps after a cut
 (sync unit, section End of a burst). The frame end and the detection pass
-the same gate, so the hold is the frame end to earliest detection of the
-table, 1,220 cycles, at 4 cycles a slot: 305 slots. Slots come at least
-3.9992 cycles apart on average at 200 ppm, which takes less than a cycle
-of the 172-cycle margin over the 305 slots. The bench run gaps cuts a frame
+the same gate, so the hold must span the table's 1,220 cycles from the
+frame end to the earliest detection at the fastest slot rate that the
+timing unit gives. W is at least 3,072, so symbols come at least 1.5
+filter outputs apart, and filter outputs at least 2 cycles apart. N slots
+then span more than 1.5 N - 1 filter outputs, and 407 slots at least 610
+outputs, 1,220 cycles. CUT_RESTART_SLOTS is therefore 407, which lasts
+1,628 cycles at the nominal rate. The start estimate's load can shorten one
+interval of a segment to a single filter output, which takes at most 2
+cycles of the 172-cycle margin. The bench run gaps cuts a frame
 this way with preambles 50 and 300 references after the blanking starts,
 and the first is missed while the second is acquired.
 

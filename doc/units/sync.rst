@@ -320,17 +320,17 @@ zero runs are broken up by single valid cycles (two runs of 160 cycles
 around one valid cycle, for example) fills every slot and cuts the frame,
 while no run reaches the 192nd zero cycle that clears ``rok``. The step
 that ends a frame by a cut therefore loads a cut hold of CUT_RESTART_SLOTS
-(305) steps, which counts down by one at every later step. A detection
+(407) steps, which counts down by one at every later step. A detection
 while it is nonzero is a missed frame. The hold gives the back end the
 same time from the frame end to the earliest detection as the restart
-after a gap, 1,220 cycles at 4 cycles a slot (Back-end RAM schedule,
-section Restart after a frame end). An ``eos`` clears it, because a gap
+after a gap, 1,220 cycles at the fastest slot rate, a slot every 3 cycles
+on average (Back-end RAM schedule, section Restart after a frame end). An ``eos`` clears it, because a gap
 that ends a segment clears ``rok`` after the cut.
 
 From release 1.2 the unit reports the frames that the hold refuses. A
 missed frame whose step finds the cut hold nonzero pulses ``ev_refused``
 with ``ev_missed``, whatever the ``rok`` tag of its triggering symbol, and
-the register block counts it in REFUSED. The cut hold is nonzero in the 305
+the register block counts it in REFUSED. The cut hold is nonzero in the 407
 steps after the cut, unless an ``eos`` clears it first. The term is formed
 in the step from the same cut hold value that refused the detection, and it
 is registered beside the missed-frame event in both output stages

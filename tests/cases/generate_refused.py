@@ -64,7 +64,7 @@ ALTERNATE = (781, 1053)
 PLAIN     = (776, 1048)
 
 # The same one slot earlier, so that the hold runs out one step before the
-# preamble at reference 250 is decided
+# preamble at reference LATE is decided
 ALTERNATE_EARLY = (777, 1049)
 
 # Detections after the first acquisition, each as (event, hold, hold of
@@ -73,15 +73,24 @@ ALTERNATE_EARLY = (777, 1049)
 FIRST_STEP = ("refused", CUT_HOLD, 0)
 LAST_STEP  = ("refused", 1, 2)
 INSIDE     = ("refused", None, None)
-AFTER      = ("missed", 0, 1)
 TAKEN      = ("acquired", 0, 1)
+ROK_CLEAR  = ("missed", 0, None)
+
+# A blanking longer than the flush ends the segment, which clears the cut
+# hold, and clears rok. rok is then still clear when a preamble 190
+# references after the first blanking's start is decided, since the hold
+# outlasts RESTART_CYCLES at the nominal slot rate and no detection right
+# after the hold can find rok clear.
+RESTART_FIRST = (776, 776 + cases.FLUSH_CYCLES + 100)
+RESTART_LATER = (1800, 1800 + cases.FLUSH_CYCLES + 100)
 
 
 class Unit:
     def __init__(self, name, blanking, preambles, references, detections, trial=False,
-                 point=POINT_CHECK):
+                 point=POINT_CHECK, restart=None):
         self.name       = name
         self.blanking   = blanking
+        self.restart    = restart
         self.preambles  = preambles
         self.references = references
         self.detections = detections
@@ -98,19 +107,24 @@ class Unit:
             blanks = [(cycle, cycle + 1) for cycle in range(start, end, 2)]
         else:
             blanks = [(start, end)]
+        if self.restart:
+            blanks.append(self.restart)
         return cases.Burst(frames, blanks=blanks, quantum_seed=seed)
 
 
+# Reference whose preamble is decided at the cut hold's end
+LATE = 301
+
 UNITS = [
     # First and last nonzero steps of the hold, with rok set throughout
-    Unit("edges", ("alternate", ALTERNATE), (0, 98, 250), 290, [FIRST_STEP, LAST_STEP]),
+    Unit("edges", ("alternate", ALTERNATE), (0, 98, LATE), LATE + 40, [FIRST_STEP, LAST_STEP]),
 
     # First step after the hold, acquired with rok set
-    Unit("release", ("alternate", ALTERNATE_EARLY), (0, 148, 250), 330, [INSIDE, TAKEN]),
+    Unit("release", ("alternate", ALTERNATE_EARLY), (0, 148, LATE), LATE + 80, [INSIDE, TAKEN]),
 
-    # Earliest detection after a plain blanking, and the first step after
-    # the hold, missed because rok is still clear
-    Unit("rok", ("plain", PLAIN), (0, 128, 250), 330, [INSIDE, AFTER]),
+    # A detection in the segment after a blanking that ends it, missed
+    # because rok is still clear, with the hold at zero
+    Unit("rok", ("plain", RESTART_FIRST), (0, 190), 260, [ROK_CLEAR]),
 
     # Refused detections for the clears in the event's cycle
     Unit("trial_a", ("plain", PLAIN), (0, 128, 162, 196, 230), 270, [INSIDE] * 4, trial=True),
@@ -118,8 +132,8 @@ UNITS = [
          point=POINT_DESCEND),
 
     # REFUSED and MISSED at different counts before the second pass
-    Unit("counts", ("plain", PLAIN), (0, 128, 162, 250), 330, [INSIDE, INSIDE, AFTER],
-         point=POINT_ASCEND),
+    Unit("counts", ("plain", PLAIN), (0, 128, 162, 330), 400, [INSIDE, INSIDE, ROK_CLEAR],
+         point=POINT_ASCEND, restart=RESTART_LATER),
 
     # Counting when the sample-domain reset comes
     Unit("reset", ("plain", PLAIN), (0, 128), 260, [INSIDE], point=POINT_RESET),
