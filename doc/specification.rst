@@ -82,8 +82,11 @@ the first, so the preamble is sampled on time and no lead-in is needed.
 
 The transmitter's symbol clock may differ from the ADC's by up to 200 ppm
 either way. The interpolator can then owe two interpolants in one input
-sample, so two pairs can arrive 6 cycles apart, and every unit after timing
-accepts a pair every 6 cycles.
+sample, so two pairs can arrive 6 cycles apart. Across the start
+estimate's load the timing unit can give two symbols 1 cycle apart. The
+sync unit spaces them by 2 cycles at its input, so that two references or
+two quantum symbols arrive at least 4 cycles apart, and every unit after it
+accepts that.
 
 Streams between units
 =====================

@@ -48,15 +48,25 @@ module prfe_phase (
   // Phase measurement
   // ====================================================================
 
-  // The derotator's passes take the CORDIC first. A reference waits in its
-  // register for one cycle when it meets one, so references reach the
-  // update 23 or 24 cycles after they arrive.
+  // The derotator's passes take the CORDIC first, and a reference enters
+  // at least 4 cycles after the one before, so that the state loop has
+  // closed. A reference waits in its register for one cycle when either
+  // holds it, so references reach the update 23 or 24 cycles after they
+  // arrive.
   logic        reference_pending;
   logic [15:0] reference_i;
   logic [15:0] reference_q;
   logic        reference_start;
+  logic [2:0]  reference_recent;
 
-  assign reference_start = reference_pending & !rotate_valid;
+  assign reference_start = reference_pending & !rotate_valid & !(|reference_recent);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reference_recent <= '0;
+    else
+      reference_recent <= {reference_recent[1:0], reference_start};
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -102,9 +112,9 @@ module prfe_phase (
   // Reference fields and event delay
   // ====================================================================
 
-  logic [14:0] side_queue [4];
-  logic [1:0]  side_write;
-  logic [1:0]  side_read;
+  logic [14:0] side_queue [8];
+  logic [2:0]  side_write;
+  logic [2:0]  side_read;
   logic        side_acq;
   logic        side_first;
   logic        side_preamble;
@@ -168,8 +178,8 @@ module prfe_phase (
   );
 
   // The measurement registers are read again three cycles after they were
-  // loaded. This holds because references arrive at least 6 cycles apart,
-  // which leaves at least 5 between measurements.
+  // loaded. This holds because references enter the CORDIC at least 4
+  // cycles apart.
   assign weak_reference = measure_magnitude < cfg_floor;
   assign load           = load_pending | side_acq;
 
@@ -425,9 +435,9 @@ module prfe_phase (
       side_read  <= '0;
     end else begin
       if (ref_valid)
-        side_write <= side_write + 2'd1;
+        side_write <= side_write + 3'd1;
       if (ref_event)
-        side_read <= side_read + 2'd1;
+        side_read <= side_read + 3'd1;
     end
   end
 
@@ -594,7 +604,14 @@ module prfe_phase (
 
   a_reference_spacing : assert property (
     @(posedge clk) disable iff (rst)
-    ref_valid |-> (reference_gap >= 3'd5)
+    ref_valid |-> (reference_gap >= 3'd3)
+  );
+
+  // Five references can be in flight, since only the interval across a
+  // start estimate's load is shorter than 6 cycles
+  a_reference_queue : assert property (
+    @(posedge clk) disable iff (rst)
+    ref_valid |-> (3'(side_write - side_read) != 3'd7)
   );
 
   // Quantum symbols and frame_end keep their order against references only
@@ -613,11 +630,11 @@ module prfe_phase (
     !(ref_valid & (qsym_valid | frame_end | symbol_or_end)) & !(qsym_valid & frame_end)
   );
 
-  // Rotating passes are at least 6 cycles apart, so a reference waits one
-  // cycle at most and is accounted no later than its quantum symbol's delay
+  // A reference waits one cycle at most and is accounted no later than its
+  // quantum symbol's delay
   a_reference_wait : assert property (
     @(posedge clk) disable iff (rst)
-    (reference_pending & rotate_valid) |=> reference_start
+    (reference_pending & !reference_start) |=> reference_start
   );
 
   // Acquisition needs a free forward RAM, and so does every block start

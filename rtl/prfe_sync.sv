@@ -58,6 +58,72 @@ module prfe_sync
   localparam int REACH   = CUT + 2;
 
   // ====================================================================
+  // Input spacing
+  // ====================================================================
+
+  // Symbols enter the line at least 2 cycles apart. Across the start
+  // estimate's load the timing unit can give two in consecutive cycles,
+  // and the second then waits here for a cycle, with any eos behind it.
+  logic        entered;
+  logic        held_valid;
+  logic [15:0] held_i;
+  logic [15:0] held_q;
+  logic        held_rok;
+  logic        held_fill;
+  logic        held_eos;
+  logic        take_held;
+  logic        take_input;
+  logic        hold_input;
+
+  logic        enter_valid;
+  logic [15:0] enter_i;
+  logic [15:0] enter_q;
+  logic        enter_eos;
+  logic        enter_rok;
+  logic        enter_fill;
+
+  assign take_held  = held_valid && !entered;
+  assign take_input = in_valid && !entered && !held_valid;
+  assign hold_input = in_valid && !take_input;
+
+  assign enter_valid = take_held || take_input;
+  assign enter_i     = held_valid ? held_i : in_i;
+  assign enter_q     = held_valid ? held_q : in_q;
+  assign enter_rok   = held_valid ? held_rok : in_rok;
+  assign enter_fill  = held_valid ? held_fill : in_fill;
+  assign enter_eos   = take_held  ? held_eos || (in_eos && !in_valid)
+                     : held_valid ? 1'b0
+                     : in_eos && !hold_input;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entered    <= 1'b0;
+      held_valid <= 1'b0;
+      held_eos   <= 1'b0;
+    end else begin
+      entered <= enter_valid;
+      if (hold_input) begin
+        held_valid <= 1'b1;
+        held_eos   <= in_eos;
+      end else if (take_held) begin
+        held_valid <= 1'b0;
+        held_eos   <= 1'b0;
+      end else if (held_valid && in_eos) begin
+        held_eos   <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_input) begin
+      held_i    <= in_i;
+      held_q    <= in_q;
+      held_rok  <= in_rok;
+      held_fill <= in_fill;
+    end
+  end
+
+  // ====================================================================
   // Write pointer and segment count
   // ====================================================================
 
@@ -68,28 +134,28 @@ module prfe_sync
   // Each segment starts at entry 0, where the preamble pattern is loaded,
   // so that its first window already correlates with the PREAMBLE in force.
   always_ff @(posedge clk) begin
-    if (rst || in_eos) begin
+    if (rst || enter_eos) begin
       write_addr <= '0;
-    end else if (in_valid) begin
+    end else if (enter_valid) begin
       write_addr <= (write_addr == 7'(SLOTS - 1)) ? 7'd0 : write_addr + 7'd1;
     end
   end
 
   // The count saturates once the leaving tap is inside the segment
   always_ff @(posedge clk) begin
-    if (rst || in_eos) begin
+    if (rst || enter_eos) begin
       segment_count <= '0;
-    end else if (in_valid && segment_count != 7'(TRIGGER + 2)) begin
+    end else if (enter_valid && segment_count != 7'(TRIGGER + 2)) begin
       segment_count <= segment_count + 7'd1;
     end
   end
 
   // Consecutive fill slots up to the newest, saturating at CUT_RUN
   always_ff @(posedge clk) begin
-    if (rst || in_eos) begin
+    if (rst || enter_eos) begin
       fill_run <= '0;
-    end else if (in_valid) begin
-      if (!in_fill) begin
+    end else if (enter_valid) begin
+      if (!enter_fill) begin
         fill_run <= '0;
       end else if (fill_run != 7'(CUT_RUN)) begin
         fill_run <= fill_run + 7'd1;
@@ -105,8 +171,8 @@ module prfe_sync
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < SLOTS; e++) begin
-      if (in_valid && write_addr == 7'(e)) begin
-        line[e] <= {in_q, in_i};
+      if (enter_valid && write_addr == 7'(e)) begin
+        line[e] <= {enter_q, enter_i};
       end
     end
   end
@@ -136,17 +202,17 @@ module prfe_sync
       step_valid <= '0;
       step_eos   <= '0;
     end else begin
-      step_valid <= {step_valid[STAGES-2:0], in_valid};
-      step_eos   <= {step_eos[STAGES-1:0], in_eos};
+      step_valid <= {step_valid[STAGES-2:0], enter_valid};
+      step_eos   <= {step_eos[STAGES-1:0], enter_eos};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (enter_valid) begin
       step_gate[0]  <= segment_count >= 7'(DECIDE);
-      step_rok[0]   <= in_rok;
-      step_cut[0]   <= in_fill && (fill_run >= 7'(CUT_RUN - 1));
-      step_reach[0] <= in_fill && (fill_run >= 7'(REACH - 1));
+      step_rok[0]   <= enter_rok;
+      step_cut[0]   <= enter_fill && (fill_run >= 7'(CUT_RUN - 1));
+      step_reach[0] <= enter_fill && (fill_run >= 7'(REACH - 1));
       step_read[0]  <= read_addr;
     end
     for (int k = 1; k < STAGES; k++) begin
@@ -168,13 +234,13 @@ module prfe_sync
   logic [8:0] arrival_q;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (enter_valid) begin
       entry_parity <= write_addr[0];
       leave_bank   <= leave_addr[6:1];
       energy_first <= segment_count < 7'd2;
       energy_leave <= segment_count >= 7'(TRIGGER + 2);
-      arrival_i    <= in_i[15:7];
-      arrival_q    <= in_q[15:7];
+      arrival_i    <= enter_i[15:7];
+      arrival_q    <= enter_q[15:7];
     end
   end
 
@@ -189,7 +255,7 @@ module prfe_sync
   logic       pattern_used  [BANKS];
 
   always_ff @(posedge clk) begin
-    if (rst || (in_valid && write_addr == 7'd0)) begin
+    if (rst || (enter_valid && write_addr == 7'd0)) begin
       for (int b = 0; b < BANKS; b++) begin
         if (b == 0) begin
           pattern_used[b]  <= 1'b1;
@@ -202,7 +268,7 @@ module prfe_sync
           pattern_turns[b] <= cfg_preamble[2*(b-BANKS+TAPS-1) +: 2];
         end
       end
-    end else if (in_valid && !write_addr[0]) begin
+    end else if (enter_valid && !write_addr[0]) begin
       for (int b = 0; b < BANKS; b++) begin
         pattern_used[b]  <= pattern_used[(b+BANKS-1)%BANKS];
         pattern_turns[b] <= pattern_turns[(b+BANKS-1)%BANKS];
@@ -523,6 +589,16 @@ module prfe_sync
   assign qsym_i = ref_i;
   assign qsym_q = ref_q;
 
-  assign busy = (|step_valid) || (|step_eos) || energy_busy || gate_busy;
+  assign busy = (|step_valid) || (|step_eos) || energy_busy || gate_busy || held_valid;
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+
+  // Only one interval shorter than 2 cycles comes in a row
+  a_held_room : assert property (
+    @(posedge clk) disable iff (rst)
+    (held_valid && !take_held) |-> !in_valid
+  );
 
 endmodule

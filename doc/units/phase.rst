@@ -11,7 +11,7 @@ reference with a pipelined CORDIC, filters the phases forward with a
 steady-state Kalman gain as they arrive, and smooths each block of 256
 references backward once its last reference is in. The same CORDIC also
 turns the derotator's symbols, since each pass takes one slot of the
-pipeline and both kinds come at most once every 6 cycles. Forward estimates are kept
+pipeline and passes of either kind are at least 4 cycles apart. Forward estimates are kept
 in two 256x34 SRAMs and smoothed phases with their magnitudes in two 256x32
 SRAMs, which the derotator reads. The unit also keeps a descriptor for each
 block in flight, which tells the derotator how the block's quantum symbols
@@ -34,7 +34,7 @@ indexed by the block's sequence number modulo 4.
 Port                           Dir   Width      Use
 =============================  ====  =========  ===================================================
 ``clk``, ``rst``               in    1          Gated sample clock, synchronous reset
-``ref_valid``                  in    1          One reference, at least 6 cycles after the previous
+``ref_valid``                  in    1          One reference, at least 4 cycles after the previous
 ``ref_i``, ``ref_q``           in    16         Reference, signed
 ``ref_acq``                    in    1          First reference after an acquisition
 ``ref_first``                  in    1          First reference of a frame
@@ -145,18 +145,22 @@ address in its block.
 
 A reference is held in an input register and enters the CORDIC in the next
 cycle. A rotating pass of the derotator takes the CORDIC first, because its
-result must return after a fixed 19 cycles, and a reference that meets one
-waits in its register for one cycle. Rotating passes come at least 6 cycles
-apart, so a reference never waits twice (RTL assertion
-``a_reference_wait``). The stages from the CORDIC's entry to the RAM write
-are: half-plane turn, 16 iterations, rounding with the first magnitude
-stage, the second magnitude stage, innovation, two compression stages, and
-the state update with the write register. A reference is therefore
-accounted 23 cycles after it arrives, or 24 when it waited, and written one
-cycle later. The state loop closes in 4 cycles. The queue of reference
-fields has 4 entries and the update reads the measurement registers three
-cycles after they are loaded, so references must arrive at least 6 cycles
-apart (an RTL assertion).
+result must return after a fixed 19 cycles. A reference also enters at
+least 4 cycles after the one before, because the state loop closes in 4
+cycles and the update reads the measurement registers three cycles after
+they are loaded. A reference held by either waits in its register for one
+cycle, and never twice (RTL assertion ``a_reference_wait``), since
+rotating passes come at least 6 cycles apart and intervals under 6 cycles
+between references come only around a start estimate's load, as the
+table of the gate's output below gives. The stages from the CORDIC's entry
+to the RAM write are: half-plane turn, 16 iterations, rounding with the
+first magnitude stage, the second magnitude stage, innovation, two
+compression stages, and the state update with the write register. A
+reference is therefore accounted 23 cycles after it arrives, or 24 when it
+waited, and written one cycle later. Its fields wait in a queue of 8
+entries, of which at most 5 are in use. RTL assertions check the spacing
+of 4 cycles and the queue's room (``a_reference_spacing``,
+``a_reference_queue``).
 
 Each pass has its own product circuit (``prfe_phase_gain``), so the forward
 and backward passes never wait for each other, and neither the forward
@@ -213,10 +217,16 @@ provides it. RTL assertions check each of them.
 
    * - Property
      - Provided by
-   * - References at least 6 cycles apart
+   * - References at least 4 cycles apart, and at least 6 apart away
+       from a start estimate's load
      - The timing NCO steps by at least 0.75 sample, so two symbol intervals
        span at least 3 filter outputs, which come at least 2 cycles apart.
-       The gate's pipeline has a fixed delay.
+       The start estimate's load sets the NCO's position and kind without
+       regard to the interpolant before it, so the timing unit can give two
+       symbols 1 cycle apart there. The sync unit's input register makes
+       every symbol enter at least 2 cycles after the one before, so two
+       symbol intervals span at least 4 cycles. The gate's pipeline has a
+       fixed delay.
    * - A quantum symbol at least 2 cycles before the next reference, and a
        reference at least 2 cycles after ``frame_end``
      - Gate steps for slots come at least 2 cycles apart, and ``frame_end``

@@ -22,7 +22,7 @@ Its ports are listed in the table below.
 Port                    Dir   Width     Use
 ======================  ====  ========  ===============================================
 ``clk``, ``rst``        in    1         Gated sample clock, synchronous reset
-``qsym_valid``          in    1         One quantum symbol, at least 6 cycles apart
+``qsym_valid``          in    1         One quantum symbol, at least 4 cycles apart
 ``qsym_i``, ``qsym_q``  in    16        Quantum symbol, signed
 ``frame_end``           in    1         Frame ended by a gap or a loss of lock
 ``symbol_rd_ce``        in    1         Read request from the derotator
@@ -65,7 +65,7 @@ A read request names a word. The request and a pending write go into each
 RAM's input register in the same cycle when they address different RAMs.
 When they address the same RAM, the read is served first and the write
 stays pending for one cycle. Reads come at most once every 6 cycles and
-completed words at most once every 12, so a write waits at most one cycle
+completed words at most once every 8, so a write waits at most one cycle
 and the write buffer is free again long before the next word is complete.
 The read data is in ``symbol_rd_data`` of that RAM in the third cycle after
 the request, and it stays there until the next read of the same RAM.

@@ -30,7 +30,7 @@ of a burst is placed. Its ports are listed in the table below.
 Port                    Dir  Width  Use
 ======================  ===  =====  ==========================================
 ``clk``, ``rst``        in   1      Gated sample clock, synchronous reset
-``in_valid``            in   1      One symbol, at most one every 2 cycles
+``in_valid``            in   1      One symbol, see Look-ahead line for spacing
 ``in_i``, ``in_q``      in   16     Symbol, signed
 ``in_eos``              in   1      End of segment
 ``in_rok``              in   1      Restart allowed, tag of the symbol
@@ -82,6 +82,14 @@ table below. The negation saturates, so -32768 becomes 32767.
 
 Look-ahead line
 ---------------
+
+Symbols enter the line at least 2 cycles apart. The timing unit gives them
+at that spacing except across a start estimate's load, where two can come
+in consecutive cycles, once in a segment. The second then waits a cycle in
+an input register, with an ``eos`` that comes behind it, and a symbol that
+follows it 2 cycles after its arrival waits a cycle too. Away from the
+load two symbol intervals span at least 6 cycles, so the register is free
+again after at most two symbols (RTL assertion ``a_held_room``).
 
 The line is a circular buffer of 70 entries of 32 bits (``{Q, I}``). A
 symbol is written at the write pointer, which then advances modulo 70, so
@@ -405,7 +413,8 @@ than a symbol, so its step never meets the step of the symbol it came with.
 
 The delay from a symbol to its output is 63 slots plus 14 cycles, about 266
 cycles at the nominal rate. Outputs follow the input rate, a pair every 8
-cycles nominally and every 6 at worst.
+cycles nominally and every 6 at worst, and two references or two quantum
+symbols come at least 4 cycles apart around a start estimate's load.
 
 ``busy`` is high while any pipeline stage or output register holds a
 symbol, an ``eos`` or a pulse. Symbols waiting in the line do not keep the

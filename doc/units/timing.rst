@@ -52,7 +52,7 @@ domain. They are listed below.
    ``in_rok``      in     1      Restart allowed, travels with the sample
    ``in_fill``     in     1      Sample computed from a flush zero, travels with it
    ``cfg_timing``  in     32     TIMING register
-   ``out_valid``   out    1      One on-time symbol, at most one every 2 cycles
+   ``out_valid``   out    1      One on-time symbol, see Start estimate for spacing
    ``out_i``       out    16     I, signed, saturated
    ``out_q``       out    16     Q, signed, saturated
    ``out_eos``     out    1      End of segment
@@ -126,7 +126,11 @@ is loaded with u = tau mod 8192 when sample T leaves the line, ahead of that
 sample's step. p becomes u and the kind becomes symbol if u < 4096, and
 otherwise p becomes u - 4096 and the kind becomes midpoint. The step W, the
 integrator, the detector's previous values and any pending update are kept.
-The samples ahead of T are interpolated at the timing held before.
+The samples ahead of T are interpolated at the timing held before. The
+load takes no account of the interpolant before it, so the first symbol
+after it can follow the last one before it by a single filter output, or
+by one cycle when that one was the second interpolant of its sample. Away
+from the load, symbols come at least 2 cycles apart.
 
 START_LEVEL sets the trigger at a quarter of the reference peak power, that
 is half its amplitude, and the reset value 64 suits A = 8192 like the loop
@@ -462,8 +466,8 @@ is the second interpolant of that sample. Its update is queued 14 or 15 cycles
 after the sample. W is loaded from the queue at the arrival of sample
 n_k + 8, for use from sample n_k + 9, and that arrival comes at least 16
 cycles after sample n_k. The queue is tagged with the sample number modulo 16 and
-holds six updates, the most that can be pending because symbols lie at least
-1.5 samples apart.
+holds six updates, the most that can be pending, since no 8 samples in a
+row give more than six symbols, across a start estimate's load too.
 
 ``busy`` is asserted while any interpolant, eos, detector or start
 estimate stage is in flight and while an output register is set. Samples
