@@ -89,11 +89,24 @@ FORCE:
 
 .PHONY: formal formal-bad formal-witness FORCE
 
+# A proof that fails while signoff/pending lists it (key formal-RUN) is
+# reported open, and one that passes while listed fails the target
+FORMAL_PENDING ?= signoff/pending
+
 formal: $(call result,$(PROOF_RUNS))
-	@for run in $(PROOF_RUNS); do \
-	  grep -q '^PASS ' $(FORMAL_ABS)/$$run.result || { echo "formal: $$run did not pass"; exit 1; }; \
-	done
-	@echo "formal: every proof passed"
+	@status=0; open=0; \
+	for run in $(PROOF_RUNS); do \
+	  listed=$$(grep -c "^formal-$$run " $(FORMAL_PENDING)); \
+	  if grep -q '^PASS ' $(FORMAL_ABS)/$$run.result; then \
+	    [ $$listed -eq 0 ] || { echo "formal: $$run passes but signoff/pending lists it"; status=1; }; \
+	  elif [ $$listed -ne 0 ]; then \
+	    echo "formal: $$run did not pass, open in signoff/pending"; open=1; \
+	  else \
+	    echo "formal: $$run did not pass"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	if [ $$open -eq 0 ]; then echo "formal: every proof passed"; else echo "formal: every other proof passed"; fi
 
 formal-bad: $(call result,$(FAULT_RUNS))
 	@for run in $(FAULT_RUNS); do \

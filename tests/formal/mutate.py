@@ -38,24 +38,24 @@ DEROT_SHADOW = (
 
 SYNC_SHADOW = (
     "prfe_sync.sv",
-    "      if (in_valid && write_addr == 7'(e)) begin\n"
-    "        line[e] <= {in_q, in_i};\n"
+    "      if (enter_valid && write_addr == 7'(e)) begin\n"
+    "        line[e] <= {enter_q, enter_i};\n"
     "      end\n"
     "    end\n"
     "  end\n",
-    "      if (in_valid && write_addr == 7'(e)) begin\n"
-    "        line[e] <= {in_q, in_i};\n"
+    "      if (enter_valid && write_addr == 7'(e)) begin\n"
+    "        line[e] <= {enter_q, enter_i};\n"
     "      end\n"
     "    end\n"
     "  end\n"
     "\n"
-    "  // Slots whose last write in the mutant came without in_valid\n"
+    "  // Slots whose last write in the mutant came without enter_valid\n"
     "  logic [SLOTS-1:0] line_differs = '0;\n"
     "\n"
     "  always_ff @(posedge clk) begin\n"
     "    for (int e = 0; e < SLOTS; e++) begin\n"
     "      if (write_addr == 7'(e))\n"
-    "        line_differs[e] <= !in_valid;\n"
+    "        line_differs[e] <= !enter_valid;\n"
     "    end\n"
     "  end\n",
 )
@@ -75,7 +75,7 @@ EDITS = {
         ),
     ],
 
-    # Look-ahead line write with in_valid stuck at 1 beside the original
+    # Look-ahead line write with enter_valid stuck at 1 beside the original
     "sync_line_write": [SYNC_SHADOW],
 
     # Planted fault: the gate opens before the line holds a full window,
@@ -162,7 +162,7 @@ def check_first_ram(text):
 # The sync proof checks the line's reads through the fields and the gate
 # symbol, so those must stay its only reads
 LINE_USES = [
-    "        line[e] <= {in_q, in_i};",
+    "        line[e] <= {enter_q, enter_i};",
     "      field_i[b] = entry_parity ? line[2*b+1][15:7] : line[2*b][15:7];",
     "      field_q[b] = entry_parity ? line[2*b+1][31:23] : line[2*b][31:23];",
     "        gate_symbol = line[e];",

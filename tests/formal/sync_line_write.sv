@@ -93,7 +93,7 @@ module sync_line_write (
   always_ff @(posedge clk) begin
     if (rst)
       writes <= '0;
-    else if (in_valid && writes != 7'd127)
+    else if (u_sync.enter_valid && writes != 7'd127)
       writes <= writes + 7'd1;
   end
 
