@@ -112,7 +112,9 @@ module prfe_phase (
   // Reference fields and event delay
   // ====================================================================
 
-  logic [14:0] side_queue [8];
+  localparam int SIDE_ENTRIES = 6;
+
+  logic [14:0] side_queue [SIDE_ENTRIES];
   logic [2:0]  side_write;
   logic [2:0]  side_read;
   logic        side_acq;
@@ -435,9 +437,9 @@ module prfe_phase (
       side_read  <= '0;
     end else begin
       if (ref_valid)
-        side_write <= side_write + 3'd1;
+        side_write <= (side_write == 3'(SIDE_ENTRIES - 1)) ? 3'd0 : side_write + 3'd1;
       if (ref_event)
-        side_read <= side_read + 3'd1;
+        side_read <= (side_read == 3'(SIDE_ENTRIES - 1)) ? 3'd0 : side_read + 3'd1;
     end
   end
 
@@ -607,11 +609,16 @@ module prfe_phase (
     ref_valid |-> (reference_gap >= 3'd3)
   );
 
-  // Five references can be in flight, since only the interval across a
-  // start estimate's load is shorter than 6 cycles
+  // Five references can be in flight, since only the intervals around a
+  // start estimate's load are shorter than 6 cycles
+  logic [2:0] side_used;
+
+  assign side_used = (side_write >= side_read) ? side_write - side_read
+                                               : side_write + 3'(SIDE_ENTRIES) - side_read;
+
   a_reference_queue : assert property (
     @(posedge clk) disable iff (rst)
-    ref_valid |-> (3'(side_write - side_read) != 3'd7)
+    ref_valid |-> (side_used != 3'(SIDE_ENTRIES - 1))
   );
 
   // Quantum symbols and frame_end keep their order against references only

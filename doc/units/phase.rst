@@ -157,7 +157,7 @@ to the RAM write are: half-plane turn, 16 iterations, rounding with the
 first magnitude stage, the second magnitude stage, innovation, two
 compression stages, and the state update with the write register. A
 reference is therefore accounted 23 cycles after it arrives, or 24 when it
-waited, and written one cycle later. Its fields wait in a queue of 8
+waited, and written one cycle later. Its fields wait in a queue of 6
 entries, of which at most 5 are in use. RTL assertions check the spacing
 of 4 cycles and the queue's room (``a_reference_spacing``,
 ``a_reference_queue``).
