@@ -12,13 +12,13 @@ source flow/prfe/scan.tcl
 
 # Variant, then starting utilization, lowest and highest start, core
 # rows and sites, how the settings give the core, and the pass line's
-# words. Release 2.1 keeps release 1.0's fixed core, which a smaller
-# netlist may fill less. The compact core is derived from the netlist,
-# as release 1.0's was, so its start is held to the target within half a
-# point either way.
+# words. The standard build keeps release 1.0's fixed core, which a
+# smaller netlist may fill less. The compact build keeps release 2.2's
+# core, derived at 60 % from release 2.2's netlist, and its start is held
+# to the target within half a point either way.
 set variant_targets {
   standard  {0.53  0.0    0.535  534  3338  fixed    "the core of release 1.0"}
-  compact   {0.60  0.595  0.605  503  3144  derived  "the core derived at 60 %"}
+  compact   {0.60  0.595  0.605  503  3144  fixed    "the core of release 2.2"}
 }
 set variant $::env(FLOW_VARIANT)
 if {![dict exists $variant_targets $variant]} {

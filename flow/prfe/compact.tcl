@@ -6,11 +6,11 @@
 # Floorplan
 # ======================================================================
 
-# The core is derived from the netlist at this starting utilization by
-# release 1.0's rule
+# Release 2.2's core, which 60% gave its netlist by release 1.0's rule.
+# Later layouts keep it, so that the abstract and the pins stay in place.
 set utilization          0.60
-set core_rows            derive
-set core_sites           derive
+set core_rows            503
+set core_sites           3144
 
 # Release 1.0's pin order on each edge, 0.48 um apart within the stretch
 # of release 1.0's pin plan, as fractions of the die edge from its west
