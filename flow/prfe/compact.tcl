@@ -29,3 +29,11 @@ set pin_stretches {
 # ======================================================================
 
 set place_density        0.70
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+# Mean clock arrivals at the flip-flops at SS that the trunks aim at,
+# release 2.2's own
+set clock_mean_targets   {sclk 252.7 hclk 84.5}

@@ -199,6 +199,11 @@ set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set clock_cluster_size   20
 set clock_cluster_diameter 40
 
+# Drop of each clock's mean arrival at SS from the tree stage's estimate
+# to the extracted final layout, in ps, as the layouts of run r42 gave it
+# (27.1 and 21.4 ps on sclk, 8.7 and 8.2 ps on hclk)
+set clock_mean_drops     {sclk 24.3 hclk 8.5}
+
 # SRAM clock pins on the balanced tree (tree) or on the unit gate's own
 # net ahead of the subtree (early)
 set sram_clock_tap       tree

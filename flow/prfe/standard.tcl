@@ -21,3 +21,11 @@ set pin_script           flow/prfe/pins.tcl
 # ======================================================================
 
 set place_density        0.62
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+# Mean clock arrivals at the flip-flops at SS that the trunks aim at,
+# release 2.0's, which the level above balances to
+set clock_mean_targets   {sclk 256.5 hclk 90.9}
