@@ -169,12 +169,12 @@ command = "make -o build/prfe/floorplan.odb -o build/prfe/place.odb check-floorp
 says    = "FAIL  setting macro_channel"
 needs   = ["build/prfe/floorplan.odb", "build/prfe/place.odb"]
 
-# The leaf net clocks ungated registers, the ADC capture among them. Its
-# wire is short, so only a large factor takes its registers past the skew
-# limit (at release 2.0's layout, 400 gives 85 ps and 600 gives 120 ps).
+# The leaf net of the ADC capture register, found on the layout as built.
+# Its wire is short, so only a large factor takes its registers past the
+# skew limit.
 [[fault]]
 name    = "clock_leaf_resistance"
-build   = "python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef --net clknet_leaf_9_sclk --factor 600"
+build   = 'net=$(python3 tests/faults/pick_clock_net.py build/prfe/views/prfe.v --net leaf) && python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef --net "${net}" --factor 1000'
 command = "make -o build/prfe/views.done clock-check"
 says    = "is over 80 ps"
 needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/views/prfe.ff.spef"]
@@ -184,7 +184,7 @@ needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/pr
 # the integration notes give
 [[fault]]
 name    = "clock_root_resistance"
-build   = "python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef --net clknet_0_sclk --factor 3"
+build   = 'net=$(python3 tests/faults/pick_clock_net.py build/prfe/views/prfe.v --net root) && python3 tests/faults/slow_clock_net.py build/prfe/views/prfe.ss.spef --net "${net}" --factor 3'
 command = "make -o build/prfe/views.done clock-check"
 says    = "off release 2.0's"
 needs   = ["build/prfe/views/prfe.v", "build/prfe/views/prfe.ss.spef", "build/prfe/views/prfe.ff.spef"]
