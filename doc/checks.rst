@@ -765,6 +765,53 @@ the one below.
 
    refused-broken: refused_clear fails: REFUSED cleared 0 cycles after its event: 0x05c reads 0x00000000, expected 0x00000001
 
+Case bench cases
+================
+
+The case bench runs the case folders below, each written by
+``tests/cases/generate.py`` with the reference model's beats and counters,
+and each checked on every beat, the beat spacing, the latency limit and
+the counters. It is built with RTL assertions, and a failed assertion fails
+its run whatever the bench printed. A case names its filter length in
+``info.hex``, and a case at 25 taps runs on a build from a copy of the top
+level with that default, since the bench sets no parameter.
+
+.. table:: Cases of the case bench
+
+   ======================  ======  ==================================================================
+   Case                    Taps    Content
+   ======================  ======  ==================================================================
+   ``eos_twice``           13      An eos on a sample with two interpolants, which must clear the
+                                   cut hold
+   ``preamble_change``     13, 25  Noise segments until the line's write pointer rests at entry 1,
+                                   then RUN cleared, IDLE polled, PREAMBLE changed and RUN set, and
+                                   one frame with the new preamble
+   ``cut_hold``            13, 25  A ramp that holds W at 3,072, a frame cut one or two references
+                                   into its second block by broken-up zero runs, and a detection
+                                   on the cut hold's first free step
+   ``start_load``          13, 25  A ramp that drives the integrator to its clamp, with the start
+                                   estimate loaded after the acquisition, so that two references
+                                   come 4 cycles apart
+   ======================  ======  ==================================================================
+
+The generator checks each case's own condition and stops otherwise: the
+symbols that entered the line before the change (211), the cut's place and
+W, and the load's position and the closest references. Each case at 13 taps
+also runs as an extra bench of the sign-off configurations. On the RTL
+before the three mends, ``preamble_change_13`` read FRAMES 0 and lost
+every beat, both ``cut_hold`` cases failed ``a_free_on_acquire`` and both
+``start_load`` cases failed ``a_reference_spacing``. ``preamble_change_25``
+passed there too, because at 25 taps the burst's preamble is decided after
+the pointer has passed entry 0, so it is a regression case only.
+
+The locked run gaps holds the cut hold of 305 slots, and its last frame
+now falls inside the hold. ``make -f tests/bench.mk bench-gaps-now`` writes
+the run from the generator's present output into the build folder and
+runs it on the main testbench and on the case bench. ``vectors-check``
+leaves the locked data of gaps out of its comparison, and the generator
+does not write that run into ``tests/cases``. ``bench-gaps-now`` failed on
+an RTL copy whose 9-bit cut hold wraps (600 slots).
+
 Faults
 ======
 
