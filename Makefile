@@ -57,7 +57,7 @@ export FLOW_THREADS := $(THREADS)
 # step is held to the same CPUs.
 PIN_CPUS ?= taskset -c 0-$(shell expr $(THREADS) - 1)
 
-.PHONY: floorplan place cts route eco finish gds views views-commit views-flat check-views check-views-broken check-lef-release clock-check worst-paths check-floorplan picture signoff ci FORCE
+.PHONY: floorplan place cts route eco finish gds views views-commit views-flat check-views check-views-broken check-lef-release clock-check worst-paths check-floorplan picture signoff signoff-checks ci FORCE
 
 # ======================================================================
 # Stage inputs
@@ -452,9 +452,10 @@ ci:
 # sign-off command. Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?= --record -j 10
 
-# The project's own checks run first, because the faults of the sign-off
-# command's run take their built files (power activity, views) as inputs.
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
+# The project's own checks (make signoff-checks) run first, because the
+# faults of the sign-off command's run take their built files (power
+# activity, views) as inputs.
+signoff-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
@@ -476,6 +477,11 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory revision-check || status=1; \
 	$(MAKE) --no-print-directory -f tests/formal/formal.mk FORMAL_DIR=$(BUILD_DIR)/formal \
 	  formal formal-bad formal-witness || status=1; \
+	exit $$status
+
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status
