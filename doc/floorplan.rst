@@ -136,8 +136,9 @@ against 12,494.2 um2 for release 1.2's netlist at 888.9 ps, so it grew by
 would exceed the floorplan check's bar of 53.5 % (design review G3). The
 netlist starts at 53.40 % on the fixed core (run r34).
 
-The derivative of release 2.2 takes the core that the rule gives at 60 %,
-and its settings hold ``derive`` for the rows and sites. Its netlist is
+The derivative of release 2.2 took the core that the rule gives at 60 %,
+and release 2.4 keeps that core in its settings (503 rows of 3,144 sites),
+so that its outline and pins stay release 2.2's. Its netlist is
 release 2.1's, whose standard cells take 11,002.1 um2 with their scan twins
 and whose SRAM outlines take 2,856.8 um2. The sum of 13,858.9 um2 needs
 23,098 um2 of core at 60 %. At 1.25:1 the height is the square root of
@@ -734,6 +735,20 @@ final layout of run r39, are given in its integration notes and Liberty
 models, and are set in the check, which holds every later build of the
 derivative within 8 ps of them. The table below gives both references.
 
+Releases 2.3 and 2.4 are new layouts of the two builds, and each netlist
+change moved the means by up to 13 ps (run r42). The tree stage therefore
+sets them. A buffer that alone loads an ``hclk`` clock gate's output is
+removed, and the gate, upsized to ICGx8DC, drives the leaves, and a gate
+that a buffer below the root buffer clocks takes that buffer's input.
+Then each trunk, the buffers of the four levels below the port that every
+path passes, takes SLVT, LVT or RVT per level, slower from the root down.
+Of the nine such choices the stage keeps the one whose mean arrival at
+the flip-flops, estimated from the placement, lies closest to the build's
+reference plus the drop from that estimate to the extracted final layout
+(24.3 ps on ``sclk`` and 8.5 ps on ``hclk``, as two layouts of run r42
+gave it). The chosen trunk lay within 1.6 ps of its goal on both builds,
+and the final means within 5.2 ps of the reference.
+
 .. table:: Mean clock arrival at the flip-flops, reference of each build
 
    ==========  ========  ============================  =====================
@@ -1186,11 +1201,11 @@ that the check holds. The table below gives them.
 .. table:: Floorplan targets of each build
 
    ========================================  =========================  ===========================
-   Target                                    Release 2.1                Release 2.2, compact
+   Target                                    Standard (2.1, 2.3)        Compact (2.2, 2.4)
    ========================================  =========================  ===========================
    Setting ``utilization``                   0.53                       0.60
    Core                                      534 rows of 3,338 sites    503 rows of 3,144 sites
-   Settings ``core_rows``, ``core_sites``    534, 3338                  ``derive``, or 503 and 3144
+   Settings ``core_rows``, ``core_sites``    534, 3338                  503, 3144
    Utilization at the start                  At most 53.5 %             59.5 % to 60.5 %
    ========================================  =========================  ===========================
 
@@ -1200,11 +1215,13 @@ that core fixed, so a smaller netlist starts lower and passes, and one that
 starts over 53.5 % needs a new outline and fails. In run r34 the floorplan
 and placement checks passed with release 2.0's netlist on the core of 534
 rows of 3,338 sites, at 53.40 % at the start, 0.10 point under the bar.
-Release 1.1 started at 52.02 % (run r27) and release 2.1 at 53.33 % (run
-r38).
+Release 1.1 started at 52.02 % (run r27), release 2.1 at 53.33 % (run
+r38) and release 2.3 at 53.50 % (run r42), at the bar, with 11,046.8 um2
+of standard cells.
 
-The derivative's core is derived from the netlist again, so its start is
-held to 60 % within 0.5 point either way, as release 1.0's was to 53 %. On
-its layout of run r39 both checks passed, with the core of 503 rows of
-3,144 sites and 60.11 % at the start. A floorplan of the derivative on
-release 2.1's core fails them (PRFE project checks, section Floorplan).
+The derivative's core was derived from the netlist at 60 %, so its start
+is held to 60 % within 0.5 point either way, as release 1.0's was to 53 %.
+On its layout of run r39 both checks passed, with the core of 503 rows of
+3,144 sites and 60.11 % at the start. Release 2.4 keeps that core and
+starts at 60.33 % (run r42). A floorplan of the derivative on release
+2.1's core fails the checks (PRFE project checks, section Floorplan).

@@ -46,6 +46,19 @@ outline, pin places, abstract and mean clock arrivals are its own. Where
 this document gives figures without naming the derivative, they are
 release 2.0's or release 2.1's.
 
+Releases 2.3 and 2.4 are new layouts of releases 2.1 and 2.2 with three
+faults of the RTL mended: a PREAMBLE change made by the defined procedure
+now holds from the next segment's first window, the cut hold lasts 407
+slots, and the block accepts the references that the timing unit gives
+4 cycles apart across a start estimate's load (PRFE releases). Neither
+adds a port, a register or a mode. Release 2.3 drops into the place of
+release 2.1, with release 1.0's outline and pins and mean clock arrivals
+within 8 ps of release 2.0's. Release 2.4 drops into the place of release
+2.2, with release 2.2's outline and 208 pin shapes and mean clock arrivals
+within 8 ps of release 2.2's (section Compact derivative). Their views
+are in ``views/`` and ``views/compact/``, and no register tells them from
+releases 2.1 and 2.2.
+
 Release 1.2 (commit 1851e11, 1.125 GHz) and the releases before it are
 rebuilt from their commits, and their views are in those commits (section
 Rebuilding the views). Firmware tells releases apart by PARAMS.VERSION,
@@ -323,7 +336,12 @@ hold-delay cells.
 The change is kept beside the release, whose files stay as they are. Its
 RTL, testbench and test changes are patches in ``metal/``, which ``make
 metal-src`` applies to a copy of the project under ``build/prfe_metal/src``
-(``build/prfe_compact_metal/src`` for the derivative). The table below
+(``build/prfe_compact_metal/src`` for the derivative). The rehearsal below
+was made on the layouts of releases 2.1 and 2.2, and its targets run at
+commit e946b27. Releases 2.3 and 2.4 are new layouts, so the Makefile no
+longer includes ``metal/metal.mk`` and ``metal/layout.mk``, ``make
+signoff`` and CI no longer run the change, and its files stay in the tree
+as they were. The table below
 lists the targets that build and check the change. With
 ``VARIANT=compact`` each makes the same change on the derivative's final
 database, in its own folder.
@@ -340,9 +358,7 @@ database, in its own folder.
                                netlist
    ``make metal-tests``        The patched benches and unit benches, and the copies on
                                which they must fail
-   ``make metal-signoff``      All of the above, then the sign-off command on the change.
-                               ``make signoff`` runs it last, after the release's own
-                               sign-off
+   ``make metal-signoff``      All of the above, then the sign-off command on the change
    ==========================  ============================================================
 
 The layout step (``flow/prfe/metal.tcl``) starts from the release's final
@@ -456,7 +472,8 @@ Clock arrival
 
 The derivative has no window against another release's mean clock
 arrivals. Its means at the flip-flops were measured by the clock check on
-its final layout (run r39) and are given below. The level above balances
+its final layout (run r39) and are given below. Release 2.4 is held to
+them too. The level above balances
 the derivative's clock pins to these values, and ``make VARIANT=compact
 clock-check`` fails a later build of the derivative that moves one of them
 by more than 8 ps at SS or FF in either mode. The means include derates,

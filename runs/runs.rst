@@ -66,6 +66,10 @@ out SRAMs, taps and fillers.
    r40b   15:56  release       18.5     0      4.1       3 edges   0        11,650 um2  --release on r40's build; SIGNOFF PASS, 31
    r41    14:37  signoff       20.5     0      4.0       0         0        11,595 um2  8153e89, 2.2, make compact-signoff; SIGNOFF PASS, 30 and 29
    r41b   16:41  release       20.5     0      4.0       0         0        11,595 um2  --release on r41's build; SIGNOFF PASS, 31
+   r42a   00:32  final, GDS    16.3     0      4.1       n/a       0        11,613 um2  mends of faults 1, 2 and a first of 3; standard build
+   r42b   01:31  final, GDS    32.8     0      4.1       n/a       0        11,801 um2  all three mends; hclk mean +13.5 ps, compact core moved
+   r42    02:32  final, GDS    16.7     0      4.1       3 edges   0        11,657 um2  a9df6bf views; trunks set at the tree stage; standard
+   r42c   02:32  final, GDS    19.7     0      4.0       3 edges   0        11,658 um2  the same run's compact build, release 2.2's core
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -110,3 +114,11 @@ derivative +25.6 ps of setup at SS and +1.9 ps of hold at FF. Its global
 route had no overflow after the extra rounds, and its cell area includes
 208.6 um2 of spare cells (205.4 um2 in r39a). Runs r40 and r40b show
 release 2.1's flow figures, equal to run r38's.
+
+Runs r42a to r42c are the layouts of releases 2.3 and 2.4 in the working
+folder, timed on 2026-12-28 and described in ``r42_mended_layouts.rst``.
+Their WNS and hold are the flow's final figures; the sign-off command's
+timing group gave the standard build of r42 +23.0 ps of setup at SS and
++1.1 ps of hold at FF, and the compact build +27.3 and +2.0 ps. The
+overflow of r42a and r42b was not read; r42 and r42c end with three gcell
+edges one track over the adjusted capacity after the extra rounds.
