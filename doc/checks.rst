@@ -208,7 +208,7 @@ below gives what differs.
 .. table:: Checks that differ between the builds
 
    =================================  ==================================  ===================================
-   Check                              Release 2.1                         Release 2.2, compact
+   Check                              Standard (2.1, 2.3)                 Compact (2.2, 2.4)
    =================================  ==================================  ===================================
    ``make check-floorplan``           Core of 534 rows of 3,338 sites,    Core of 503 rows of 3,144 sites,
                                       start at most 53.5 %                start 59.5 % to 60.5 %
@@ -216,17 +216,16 @@ below gives what differs.
                                       e302da9                             pin plan of release 1.0
    ``make clock-check``               Release 2.0's mean arrivals         The derivative's own mean arrivals
    Fault ``spare_cluster_removed``    Cluster picked by query             Cluster picked by query
-   Faults on the ``sclk`` tree        ``clknet_leaf_9_sclk``,             Leaf and root picked by query
-                                      ``clknet_0_sclk``
+   Faults on the ``sclk`` tree        Leaf and root picked by query       Leaf and root picked by query
    Sign-off configuration             ``signoff/prfe.toml``               ``signoff/prfe_compact.toml``
    Metal change configuration         ``signoff/prfe_metal.toml``         ``signoff/prfe_compact_metal.toml``
    =================================  ==================================  ===================================
 
 ``make signoff`` builds the layout to GDS and views, runs the project's
-checks and the sign-off command with the build's configuration, and last
-the rehearsed metal change (``make metal-signoff``) on the build's final
-database, under the build's metal configuration. Every step runs, and any
-failure fails the target. ``make compact-signoff`` does the same for the
+checks (``make signoff-checks``) and then the sign-off command with the
+build's configuration. Every step runs, and any failure fails the target.
+The rehearsed metal change and its configurations belong to the layouts of
+releases 2.1 and 2.2 and run at commit e946b27. ``make compact-signoff`` does the same for the
 derivative. CI runs the derivative through global placement, its
 floorplan check, ``check-floorplan-broken`` below, the pin plan check on
 its placed DEF, and the sign-off command's early checks on that DEF with
