@@ -61,9 +61,12 @@ it holds.
    u_clkctl    28       70.6      85.2
    ==========  =======  ========  ========
 
-The routed layout of release 2.1 (run r38) is shown below, with the SRAMs
+The routed layout of release 2.3 (run r42) is shown below, with the SRAMs
 light green. A picture of the placed cells in the colour of each unit,
-with the spare cells, is in the README. Release 2.1's placement differs
+with the spare cells, is in the README. Release 2.3 places ``u_timing``
+in the north-west, ``u_ddc`` in the west, ``u_rrc`` in the south-west,
+``u_sync`` in the centre and ``u_phase`` and ``u_derot`` in the east.
+Release 2.1's placement differs
 from release 1.1's order above: ``u_ddc`` lies in the north-west,
 ``u_rrc`` in the west, ``u_timing`` in the south-west, ``u_sync`` in the
 centre and north, and ``u_phase`` and ``u_derot`` in the east and
@@ -75,7 +78,7 @@ along the north (52.6, 110.3 um), ``u_timing`` in the south-west (42.0,
 
 .. image:: images/prfe_routed.png
    :width: 480px
-   :alt: Routed layout of run r38
+   :alt: Routed layout of run r42
 
 The layout scripts are in ``flow/``, and both builds run the same
 scripts. The settings that the builds share are in
