@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------
-   release.rst    PRFE releases 1.0 to 2.2
+   release.rst    PRFE releases 1.0 to 2.4
    ----------------------------------------------------------------------
 
 ==========================
@@ -8,6 +8,59 @@ PRFE releases
 ==========================
 
 .. sectnum::
+
+Releases 2.3 and 2.4
+====================
+
+Releases 2.3 and 2.4 are new layouts of releases 2.1 and 2.2, in their
+outlines and with their pins, with three faults of the RTL mended. Release
+2.3 is the standard build in release 1.0's outline, release 2.4 the
+compact build in release 2.2's. Neither adds a port, register, field or
+mode, and PARAMS and REVISION read as in releases 2.1 and 2.2. Both are
+built from one set of scripts, which now also sets the clock trunks'
+delay, and neither carries a metal change.
+
+Changes
+-------
+
+.. table:: Changes from releases 2.1 and 2.2
+
+   ===================================  ==============================================================
+   Change                               Reason
+   ===================================  ==============================================================
+   Look-ahead line's write pointer set  A PREAMBLE change made by clearing RUN, waiting for IDLE and
+   to 0 at ``eos``                      writing was not in force for the next burst: the correlator's
+                                        pattern was loaded only when entry 0 was written, so windows
+                                        of a segment that started elsewhere used the old PREAMBLE.
+   CUT_RESTART_SLOTS 407, was 305       The hold was derived at 4 cycles a slot. At W = 3,072 a slot
+                                        comes every 3 cycles and the hold ended before a forward RAM
+                                        was free (``a_free_on_acquire``).
+   Sync input register, phase           Across a start estimate's load the timing unit can give two
+   estimator spacing of 4 cycles and    symbols 1 cycle apart, and references came 4 cycles apart
+   6-entry field queue                  where the phase estimator needed 6 (``a_reference_spacing``).
+                                        The timing unit's output is kept.
+   Clock trunks set by the mean         Each netlist change moved the mean arrivals by up to 13 ps.
+   arrival at the tree stage            The trunks now take the flavours that put them at the
+                                        reference, and ``hclk`` gates sit one level higher.
+   Compact core fixed                   Derived again, the core would have grown by a row and six
+                                        sites and moved every pin.
+   ===================================  ==============================================================
+
+The locked run gaps was written with the cut hold of 305 slots, and its
+last frame now falls inside the hold, so it fails on both releases and
+stands open in ``signoff/pending``. The formal proof that the line write's
+mutant changes no output no longer holds with the pointer set at ``eos``
+and stands open too. The README gives the sign-off runs.
+
+Interface
+---------
+
+Ports, registers, modes, port budgets and PARAMS are those of releases 2.1
+and 2.2. Release 2.3's abstract has release 1.0's outline and pins, and
+release 2.4's release 2.2's outline and its 208 pin shapes. The mean clock
+arrivals lie within 8 ps of the references that the PRFE integration notes
+give, release 2.0's for release 2.3 and release 2.2's for release 2.4. The
+views are in ``views/`` and ``views/compact/``.
 
 Release 2.2
 ===========
