@@ -70,6 +70,9 @@ out SRAMs, taps and fillers.
    r42b   01:31  final, GDS    32.8     0      4.1       n/a       0        11,801 um2  all three mends; hclk mean +13.5 ps, compact core moved
    r42    02:32  final, GDS    16.7     0      4.1       3 edges   0        11,657 um2  a9df6bf views; trunks set at the tree stage; standard
    r42c   02:32  final, GDS    19.7     0      4.0       3 edges   0        11,658 um2  the same run's compact build, release 2.2's core
+   r43    03:14  signoff       23.0     0      1.1       3 edges   0        11,657 um2  8d4612f, 2.3, make signoff; SIGNOFF FAIL on gaps alone
+   r43b   04:28  signoff       23.0     0      1.1       3 edges   0        11,657 um2  gatesim, mutants, coverage with their rows; all open
+   r44    04:27  signoff       27.3     0      2.0       3 edges   0        11,658 um2  7633c0b, 2.4, sign-off on r42's build; SIGNOFF OPEN
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -122,3 +125,7 @@ timing group gave the standard build of r42 +23.0 ps of setup at SS and
 +1.1 ps of hold at FF, and the compact build +27.3 and +2.0 ps. The
 overflow of r42a and r42b was not read; r42 and r42c end with three gcell
 edges one track over the adjusted capacity after the extra rounds.
+
+Runs r43 to r44 are the sign-off runs of releases 2.3 and 2.4, described
+in ``r43_releases_2_3_2_4.rst``. Their WNS and hold are the sign-off
+command's, setup at SS and hold at FF.
