@@ -208,32 +208,9 @@ review:
 
 # The committed vectors must be what the generator and the models give now.
 # The REFUSED case has a generator and a check of its own in tests/refused.mk.
-# The locked data of run gaps hold the cut hold of release 2.1 and are left
-# out, and bench-gaps-now runs the run's present output instead.
 .PHONY: vectors-check
 vectors-check:
 	rm -rf $(BENCH_DIR)/vectors
 	$(PYTHON) tests/cases/generate.py --out $(BENCH_DIR)/vectors > /dev/null
-	@echo "vectors-check: run gaps not compared, its locked data hold the cut hold of release 2.1"
 	diff -r -q tests/cases $(BENCH_DIR)/vectors --exclude=generate.py --exclude=__pycache__ \
-	  --exclude=generate_refused.py --exclude=refused --exclude=gaps
-
-# Run gaps from the generator's present output, on the main testbench and
-# on the case bench
-.PHONY: bench-gaps-now
-bench-gaps-now: $(BENCH_BIN) $(CASE_BIN)
-	rm -rf $(BENCH_DIR)/gaps_now
-	mkdir -p $(BENCH_DIR)/gaps_now/tests/cases
-	$(PYTHON) tests/cases/generate.py gaps --out $(BENCH_DIR)/gaps_now/tests/cases
-	@cd $(BENCH_DIR)/gaps_now; \
-	$(abspath $(BENCH_BIN)) +test=gaps +period_ns=$(PERIOD_NS) > bench.log 2>&1; \
-	$(abspath $(CASE_BIN)) +case=gaps +period_ns=$(PERIOD_NS) > case.log 2>&1; \
-	status=0; \
-	for log in bench case; do \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $$log.log | tail -1); \
-	  assertion=$$(sed -n '$(ASSERTION_LINE)' $$log.log | head -1); \
-	  [ -z "$$assertion" ] || result="BENCH FAIL, $$assertion"; \
-	  printf 'gaps now, %-5s bench  %s\n' $$log "$${result:-no verdict}"; \
-	  case "$$result" in "BENCH PASS") ;; *) status=1 ;; esac; \
-	done; \
-	exit $$status
+	  --exclude=generate_refused.py --exclude=refused

@@ -36,9 +36,8 @@ check pending-broken make -f tests/units.mk pending-check-broken UNIT_DIR=build/
 # The REFUSED case on its own bench, against its generator
 check refused make refused-data refused-bench REFUSED_DIR=build/ci/refused
 
-# The case bench's cases at both filter lengths, and run gaps from the
-# generator's present output
-check cases make -f tests/bench.mk bench-cases bench-gaps-now BENCH_DIR=build/ci/bench
+# The case bench's cases at both filter lengths
+check cases make -f tests/bench.mk bench-cases BENCH_DIR=build/ci/bench
 
 # Flow through global placement
 check flow make place

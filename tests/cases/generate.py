@@ -1423,12 +1423,6 @@ def corrupt(kind, folder, out):
 # Main
 # ======================================================================
 
-# The locked data of run gaps were written with a cut hold of 305 slots,
-# and its last frame falls inside the present hold. They are kept, so the
-# run's present output is written only to another folder.
-STALE_LOCKED = ("gaps",)
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected output")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
@@ -1443,11 +1437,7 @@ def main():
         print(f"{run} {args.corrupt}: {CORRUPTIONS[args.corrupt][2]}")
         return
 
-    here = os.path.dirname(os.path.abspath(__file__))
     for name in args.runs or RUNS:
-        if name in STALE_LOCKED and os.path.abspath(args.out) == here:
-            print(f"{name:12s} locked data kept, not written to {here}")
-            continue
         case = RUNS[name]()
         segment_cycles = sum(len(adc) for adc, _, _, _ in case.segments)
         case.info.setdefault(INFO_DRAIN_CYCLES, 12000)
