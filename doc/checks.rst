@@ -803,14 +803,6 @@ every beat, both ``cut_hold`` cases failed ``a_free_on_acquire`` and both
 passed there too, because at 25 taps the burst's preamble is decided after
 the pointer has passed entry 0, so it is a regression case only.
 
-The locked run gaps holds the cut hold of 305 slots, and its last frame
-now falls inside the hold. ``make -f tests/bench.mk bench-gaps-now`` writes
-the run from the generator's present output into the build folder and
-runs it on the main testbench and on the case bench. ``vectors-check``
-leaves the locked data of gaps out of its comparison, and the generator
-does not write that run into ``tests/cases``. ``bench-gaps-now`` failed on
-an RTL copy whose 9-bit cut hold wraps (600 slots).
-
 Faults
 ======
 
@@ -868,10 +860,14 @@ in the final draw or an earlier one, and how each was settled.
    Sync window energy bit 16 stuck at 0       Bench run regs, whose second burst        Killed in a counted run
                                               echoes its first preamble in the
                                               quantum slots
-   Derotator ``near_end`` inverted            Bench run gaps, a frame of one            Killed in a counted run
-                                              reference whose block becomes ready
-                                              after it is the derotator's entry,
-                                              under a later frame's flush
+   Derotator ``near_end`` inverted            Bench run gaps, a frame of one            Killed in the draws up to release
+                                              reference whose block becomes ready       2.2; survivor 107 of the draw of
+                                              after it is the derotator's entry,        releases 2.3 and 2.4, argued below
+                                              under a later frame's flush; then a       and not proved
+                                              written argument
+   Sync ``held_eos``: ``in_eos`` stuck at 0   Written argument                          Survivors 30 and 108 of the draw of
+   in its set term, and its value after                                                 releases 2.3 and 2.4, not proved
+   ``hold_input`` stuck at 1
    Derotator ``first_ram`` load condition     Formal proof on the phase unit and the    Equivalent, proved with every input
    inverted                                   derotator together                        free; the sign-off command still
                                                                                         counts it as a survivor
@@ -884,6 +880,27 @@ in the final draw or an earlier one, and how each was settled.
    CORDIC busy without the terms of stages    Written argument, monitors in the bench   Survivor, not proved
    0 to 11 and of the results                 runs and in eos_twice
    =========================================  ========================================  ======================================
+
+The draw of releases 2.3 and 2.4 caught 28 of 30 mutants over all modules
+and 17 of 20 in control logic with the design's own bench (runs r45 and
+r46), with survivors 17 (``busy_qbuf``), 30 and 108 (``held_eos``), 92
+(``first_ram``) and 107 (``near_end``).
+
+``held_eos`` is the eos that the sync unit's input register keeps behind a
+held symbol. A symbol is held only across a start estimate's load, and an
+eos comes at least 55 samples after it, since the trigger sample and the
+23 after it carry no fill, the load comes 64 samples after the trigger,
+and a flush gives 96 fill samples before its eos. No input reaches the two
+mutants' changes, which is argued and not proved.
+
+With ``near_end`` inverted, a symbol away from a block's end also needs
+the block closed, and one near it does not. Every release comes after its
+block is closed: a release waits for 400 later symbols, more than a block
+holds, so the next reference has closed the block's tail, or for a flush,
+which follows the ``frame_end`` that closes it. The two conditions then
+agree, which is argued and not proved. The frame of run gaps that killed
+the mutant in earlier draws no longer kills it on releases 2.3 and 2.4,
+and no other test was found that tells the two apart.
 
 The two proofs are described in the folder of the formal proofs (Formal
 mutant proofs). The ``first_ram`` proof composes the phase unit, the

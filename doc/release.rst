@@ -46,11 +46,11 @@ Changes
                                         sites and moved every pin.
    ===================================  ==============================================================
 
-The locked run gaps was written with the cut hold of 305 slots, and its
-last frame now falls inside the hold, so it fails on both releases and
-stands open in ``signoff/pending``. The formal proof that the line write's
-mutant changes no output no longer holds with the pointer set at ``eos``
-and stands open too. The README gives the sign-off runs.
+Each release gives SIGNOFF PASS from one make call on a clean checkout,
+``make signoff`` for release 2.3 and ``make compact-signoff`` for release
+2.4 (runs r45 and r46). The formal proof that the line write's mutant changes
+no output no longer holds with the pointer set at ``eos`` and stands open
+in ``signoff/pending``. The README gives the sign-off runs.
 
 Interface
 ---------
