@@ -73,6 +73,10 @@ out SRAMs, taps and fillers.
    r43    03:14  signoff       23.0     0      1.1       3 edges   0        11,657 um2  8d4612f, 2.3, make signoff; SIGNOFF FAIL on gaps alone
    r43b   04:28  signoff       23.0     0      1.1       3 edges   0        11,657 um2  gatesim, mutants, coverage with their rows; all open
    r44    04:27  signoff       27.3     0      2.0       3 edges   0        11,658 um2  7633c0b, 2.4, sign-off on r42's build; SIGNOFF OPEN
+   r45    06:20  signoff       23.0     0      1.1       3 edges   0        11,657 um2  fc5c6ea, 2.3, make signoff, run gaps relocked; SIGNOFF PASS, 30
+   r45b   09:05  release       23.0     0      1.1       3 edges   0        11,657 um2  --release on r45's build; SIGNOFF PASS, 31
+   r46    07:45  signoff       27.3     0      2.0       3 edges   0        11,658 um2  fc5c6ea, 2.4, make compact-signoff; SIGNOFF PASS, 30
+   r46b   10:03  release       27.3     0      2.0       3 edges   0        11,658 um2  --release on r46's build; SIGNOFF PASS, 31
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -129,3 +133,7 @@ edges one track over the adjusted capacity after the extra rounds.
 Runs r43 to r44 are the sign-off runs of releases 2.3 and 2.4, described
 in ``r43_releases_2_3_2_4.rst``. Their WNS and hold are the sign-off
 command's, setup at SS and hold at FF.
+
+Runs r45 to r46b are the sign-off and release runs of releases 2.3 and
+2.4 after run gaps was relocked, described in ``r45_signoff_2_3_2_4.rst``.
+Their WNS and hold are the sign-off command's, setup at SS and hold at FF.
