@@ -471,6 +471,7 @@ signoff-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.done
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks refused-reset || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks REFUSED_DIR=$(BUILD_DIR)/refused refused-tests || status=1; \
 	$(MAKE) --no-print-directory -f tests/bench.mk BENCH_DIR=$(BUILD_DIR)/bench bench-cases || status=1; \
+	$(MAKE) --no-print-directory -f tests/bench.mk BENCH_DIR=$(BUILD_DIR)/bench bench-line-mutant || status=1; \
 	$(MAKE) --no-print-directory CHECK_DIR=$(BUILD_DIR)/checks SCAN_NETLIST=$(BUILD_DIR)/final.v scan-shift || status=1; \
 	python3 tests/checks/slvt_share.py $(BUILD_DIR)/final.v --limit 32 || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \

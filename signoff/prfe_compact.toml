@@ -327,7 +327,8 @@ timescale = "1ns/1ps"
 
 # Runs beyond the main bench's list go to a bench of their own, which drives
 # and checks any traffic case folder: an eos that falls on a sample with two
-# interpolants, which the gate must see to clear its cut hold, a PREAMBLE
+# interpolants, which the gate must see to clear its cut hold, a frame
+# still open at its eos, whose last step reads line entry 0, a PREAMBLE
 # change by the defined procedure, a cut hold at a slot every 3 cycles and
 # references 4 cycles apart across a start estimate's load, at the default
 # 13 taps (the 25-tap cases run on the case bench's own builds)
@@ -335,6 +336,7 @@ timescale = "1ns/1ps"
 top       = "prfe_case_tb"
 files     = ["tests/bench/prfe_case_tb.sv"]
 plusargs  = ["+case=eos_twice +period_ns=0.8",
+             "+case=eos_locked +period_ns=0.8",
              "+case=preamble_change_13 +period_ns=0.8",
              "+case=cut_hold_13 +period_ns=0.8",
              "+case=start_load_13 +period_ns=0.8"]

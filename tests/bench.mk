@@ -108,7 +108,7 @@ bench-negative: $(BENCH_BIN)
 
 # Traffic runs beyond the main testbench's list, each a case folder that
 # tests/bench/prfe_case_tb.sv drives and checks
-CASE_RUNS  := eos_twice preamble_change_13 preamble_change_25 cut_hold_13 cut_hold_25 \
+CASE_RUNS  := eos_twice eos_locked preamble_change_13 preamble_change_25 cut_hold_13 cut_hold_25 \
               start_load_13 start_load_25
 CASE_BENCH := tests/bench/prfe_case_tb.sv
 CASE_BIN   := $(BENCH_DIR)/case_obj/Vprfe_case_tb
@@ -186,6 +186,35 @@ bench-cases-negative: $(CASE_BIN)
 	  fi; \
 	done; \
 	exit $$status
+
+# ======================================================================
+# Line write mutant
+# ======================================================================
+
+# The look-ahead line's write with its enable stuck at 1 changes the
+# output of case eos_locked, so the case must fail on a copy with that
+# mutant, on a beat and not on a build or a missing verdict
+LINE_MUTANT_DIR  := $(BENCH_DIR)/line_mutant
+LINE_MUTANT_CASE ?= eos_locked
+LINE_MUTANT_BIN  := $(LINE_MUTANT_DIR)/obj/Vprfe_case_tb
+
+.PHONY: bench-line-mutant
+bench-line-mutant: $(KIT_MODELS)
+	@rm -rf $(LINE_MUTANT_DIR)
+	@mkdir -p $(LINE_MUTANT_DIR)
+	@cp -r rtl $(LINE_MUTANT_DIR)/rtl
+	@patch -p1 -s -d $(LINE_MUTANT_DIR) --no-backup-if-mismatch < tests/faults/line_write_stuck.patch
+	@test "$$(diff -r rtl $(LINE_MUTANT_DIR)/rtl | grep -c '^<')" = 1 \
+	  || { echo "bench-line-mutant: the patch changes other than one line"; exit 1; }
+	@$(VERILATOR) $(CASE_FLAGS) -Mdir $(LINE_MUTANT_DIR)/obj $(KIT_MODELS) \
+	  $(patsubst rtl/%,$(LINE_MUTANT_DIR)/rtl/%,$(RTL_FILES)) $(CASE_BENCH) \
+	  > $(LINE_MUTANT_DIR)/build.log 2>&1 || { tail -20 $(LINE_MUTANT_DIR)/build.log; exit 1; }
+	@$(LINE_MUTANT_BIN) +case=$(LINE_MUTANT_CASE) +period_ns=$(PERIOD_NS) > $(LINE_MUTANT_DIR)/run.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(LINE_MUTANT_DIR)/run.log && grep -q 'ERROR beat' $(LINE_MUTANT_DIR)/run.log; then \
+	  echo "bench-line-mutant: $(LINE_MUTANT_CASE) fails on the mutant: $$(grep -m1 'ERROR beat' $(LINE_MUTANT_DIR)/run.log | cut -d' ' -f3-)"; \
+	else \
+	  echo "bench-line-mutant: $(LINE_MUTANT_CASE) does not fail on a beat with the mutant"; exit 1; \
+	fi
 
 # ======================================================================
 # Review cases

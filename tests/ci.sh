@@ -39,6 +39,9 @@ check refused make refused-data refused-bench REFUSED_DIR=build/ci/refused
 # The case bench's cases at both filter lengths
 check cases make -f tests/bench.mk bench-cases BENCH_DIR=build/ci/bench
 
+# Case eos_locked must fail on a copy with the line write's enable stuck at 1
+check line-mutant make -f tests/bench.mk bench-line-mutant BENCH_DIR=build/ci/bench
+
 # Flow through global placement
 check flow make place
 check equivalence make equivalence

@@ -963,6 +963,58 @@ def run_eos_twice():
     return case
 
 
+# The frame sent 200 ppm fast of eos_twice, with loop shifts KP = 18 and
+# KI = 7 that the TIMING register accepts but that lie outside the gain
+# bounds of the timing unit. The stretch after the restart drives the step
+# to its slow clamp, so the flush gives fewer fill symbols than the cut
+# needs, and the frame is still open when the eos reaches the gate. The
+# segment's last symbol is written to line entry 63 and is decided on
+# entry 0, which is the entry that the next segment writes first. The
+# generator stops unless all three hold.
+EOS_LOCKED_TIMING = 0x0040_0712
+EOS_LOCKED_DROP   = 107
+EOS_LOCKED_ENTRY  = 63
+
+
+def segment_tails(stream):
+    """Symbol count and trailing fill symbols of every segment"""
+    tails = []
+    count = 0
+    fill = 0
+    for beat in stream:
+        if beat.get("eos"):
+            tails.append((count, fill))
+            count = 0
+            fill = 0
+            continue
+        count += 1
+        fill = fill + 1 if beat.get("fill", 0) else 0
+    return tails
+
+
+def run_eos_locked():
+    channel = Channel(seed=16, ppm=200.0, delay=0.3)
+    cfg = base_config(frame_blocks=2, miss_limit=1)
+    cfg["TIMING"] = EOS_LOCKED_TIMING
+    timeline = Timeline(channel)
+    timeline.burst(Burst([(300, PREAMBLE)]))
+    timeline.gap(1)
+    timeline.burst(Burst([(100, None)], blanks=[(EOS_LOCKED_DROP, 800)]))
+    timeline.sent = None
+    case, trace = traffic_case("eos_locked", channel, cfg, timeline)
+    count, fill = segment_tails(trace["timing"])[0]
+    cut = sync.cut_slots(len(cfg["COEF"])) + sync.DECISION_DELAY + 1
+    if fill >= cut:
+        sys.exit(f"generate.py: eos_locked: {fill} fill symbols reach the cut at {cut}")
+    if (count - 1) % LINE_SLOTS != EOS_LOCKED_ENTRY:
+        sys.exit(f"generate.py: eos_locked: the last symbol goes to entry {(count - 1) % LINE_SLOTS}")
+    kinds = [event["kind"] for event in trace["sync"]]
+    if kinds[-3:] != ["ref", "frame_end", "event"] and kinds[-3:] != ["q", "frame_end", "event"]:
+        sys.exit("generate.py: eos_locked: the frame does not end at the eos")
+    case.notes.append(f"{fill} fill symbols before the eos, last symbol at entry {EOS_LOCKED_ENTRY}")
+    return case
+
+
 # Short noise segments leave the look-ahead line's write pointer at entry 1
 # or 2. RUN is then cleared, PREAMBLE is changed once STATUS reads IDLE, and
 # RUN is set again before a burst that carries the new preamble. Entry 0 is
@@ -1334,6 +1386,7 @@ RUNS = {
     "edge":        run_edge,
     "preamble_echo": run_preamble_echo,
     "eos_twice":     run_eos_twice,
+    "eos_locked":    run_eos_locked,
     "preamble_change_13": lambda: run_preamble_change(13),
     "preamble_change_25": lambda: run_preamble_change(25),
     "cut_hold_13":   lambda: run_cut_hold(13),

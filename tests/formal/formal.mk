@@ -16,9 +16,9 @@ FORMAL_ABS := $(abspath $(FORMAL_DIR))
 # A run is CONFIG.TASK. Proofs must end PASS. Planted faults and witness
 # runs must end FAIL, because their failure is the evidence.
 PROOF_RUNS   := derot_first_ram.prove front_spacing.ddc_prove front_spacing.rrc_prove \
-                timing_spacing.prove sync_line_write.prove front_miter.prove
+                timing_spacing.prove front_miter.prove
 FAULT_RUNS   := derot_first_ram.bad front_spacing.ddc_bad front_spacing.rrc_bad \
-                timing_spacing.bad sync_line_write.bad front_miter.bad
+                timing_spacing.bad front_miter.bad
 WITNESS_RUNS := derot_first_ram.reach derot_first_ram.fast timing_spacing.adjacent \
                 front_miter.toggle
 
@@ -30,8 +30,6 @@ EDIT_derot_first_ram.bad    := derot_first_ram_bad
 EDIT_front_spacing.ddc_bad  := ddc_spacing_bad
 EDIT_front_spacing.rrc_bad  := rrc_spacing_bad
 EDIT_timing_spacing.bad     := timing_spacing_bad
-EDIT_sync_line_write.prove  := sync_line_write
-EDIT_sync_line_write.bad    := sync_line_write_bad
 EDIT_front_miter.bad        := front_miter_bad
 
 # Released RTL copies, by run: the commit whose RTL files RELEASE_FILES

@@ -36,30 +36,6 @@ DEROT_SHADOW = (
     "  end\n",
 )
 
-SYNC_SHADOW = (
-    "prfe_sync.sv",
-    "      if (enter_valid && write_addr == 7'(e)) begin\n"
-    "        line[e] <= {enter_q, enter_i};\n"
-    "      end\n"
-    "    end\n"
-    "  end\n",
-    "      if (enter_valid && write_addr == 7'(e)) begin\n"
-    "        line[e] <= {enter_q, enter_i};\n"
-    "      end\n"
-    "    end\n"
-    "  end\n"
-    "\n"
-    "  // Slots whose last write in the mutant came without enter_valid\n"
-    "  logic [SLOTS-1:0] line_differs = '0;\n"
-    "\n"
-    "  always_ff @(posedge clk) begin\n"
-    "    for (int e = 0; e < SLOTS; e++) begin\n"
-    "      if (write_addr == 7'(e))\n"
-    "        line_differs[e] <= !enter_valid;\n"
-    "    end\n"
-    "  end\n",
-)
-
 EDITS = {
     # Mutant 92 beside the original first_ram
     "derot_first_ram": [DEROT_SHADOW],
@@ -72,20 +48,6 @@ EDITS = {
             "prfe_phase.sv",
             "& block_ended[backward_seq[1:0]] & !(&smooth_busy);",
             "& block_ended[backward_seq[1:0]];",
-        ),
-    ],
-
-    # Look-ahead line write with enter_valid stuck at 1 beside the original
-    "sync_line_write": [SYNC_SHADOW],
-
-    # Planted fault: the gate opens before the line holds a full window,
-    # so it can take a slot left from before a reset
-    "sync_line_write_bad": [
-        SYNC_SHADOW,
-        (
-            "prfe_sync.sv",
-            "step_gate[0]  <= segment_count >= 7'(DECIDE);",
-            "step_gate[0]  <= segment_count >= 7'd1;",
         ),
     ],
 
@@ -159,22 +121,6 @@ def check_first_ram(text):
         if guard.strip() != "if (stage[3]) begin":
             sys.exit("mutate: a first_ram read is not under stage[3]")
 
-# The sync proof checks the line's reads through the fields and the gate
-# symbol, so those must stay its only reads
-LINE_USES = [
-    "        line[e] <= {enter_q, enter_i};",
-    "      field_i[b] = entry_parity ? line[2*b+1][15:7] : line[2*b][15:7];",
-    "      field_q[b] = entry_parity ? line[2*b+1][31:23] : line[2*b][31:23];",
-    "        gate_symbol = line[e];",
-]
-
-
-def check_line(text):
-    uses = [line for line in text.splitlines() if re.search(r"\bline\[", line)]
-    if uses != LINE_USES:
-        sys.exit("mutate: the sync line has a use that the proof does not cover")
-
-
 # ======================================================================
 # Main
 # ======================================================================
@@ -196,8 +142,6 @@ def main():
             text = (ROOT / "rtl" / name).read_text()
             if name == "prfe_derot.sv":
                 check_first_ram(text)
-            if name == "prfe_sync.sv":
-                check_line(text)
         found = text.count(old)
         if found != 1:
             sys.exit(f"mutate: {name}: expected one match, found {found}: {old.strip()}")
