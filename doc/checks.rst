@@ -782,6 +782,9 @@ level with that default, since the bench sets no parameter.
    ======================  ======  ==================================================================
    ``eos_twice``           13      An eos on a sample with two interpolants, which must clear the
                                    cut hold
+   ``eos_locked``          13      A flush of 65 fill symbols under loop shifts outside the gain
+                                   bounds, so the frame is open at its eos, whose last symbol is
+                                   decided on line entry 0
    ``preamble_change``     13, 25  Noise segments until the line's write pointer rests at entry 1,
                                    then RUN cleared, IDLE polled, PREAMBLE changed and RUN set, and
                                    one frame with the new preamble
@@ -795,7 +798,10 @@ level with that default, since the bench sets no parameter.
 
 The generator checks each case's own condition and stops otherwise: the
 symbols that entered the line before the change (211), the cut's place and
-W, and the load's position and the closest references. Each case at 13 taps
+W, the load's position and the closest references, and for ``eos_locked``
+fewer than 68 fill symbols, the last symbol at entry 63 and the frame ended
+by the eos (seen to stop at the reset shifts and with the valid dropped 7
+cycles earlier). Each case at 13 taps
 also runs as an extra bench of the sign-off configurations. On the RTL
 before the three mends, ``preamble_change_13`` read FRAMES 0 and lost
 every beat, both ``cut_hold`` cases failed ``a_free_on_acquire`` and both
@@ -871,8 +877,8 @@ in the final draw or an earlier one, and how each was settled.
    Derotator ``first_ram`` load condition     Formal proof on the phase unit and the    Equivalent, proved with every input
    inverted                                   derotator together                        free; the sign-off command still
                                                                                         counts it as a survivor
-   Sync line write with ``in_valid`` stuck    Formal proofs along the down-converter,   Equivalent, proved but for two links
-   at 1 (earlier draws only)                  filter, timing unit and sync unit         that rest on reading the RTL
+   Sync line write with its enable stuck at   Case eos_locked on the case bench, a      Killed by ``bench-line-mutant``; not
+   1 (earlier draws only)                     frame open at its eos                     in the draw of releases 2.3 and 2.4
    qbuf clock gate enable ``busy_qbuf``       Written argument, monitors in the bench   Survivor, not proved
    inverted                                   runs and in 200 random stimuli
    Timing ``second_eos`` stuck at 0           Case eos_twice on the case bench, an      Killed in an extra run; the sign-off
@@ -902,23 +908,39 @@ agree, which is argued and not proved. The frame of run gaps that killed
 the mutant in earlier draws no longer kills it on releases 2.3 and 2.4,
 and no other test was found that tells the two apart.
 
-The two proofs are described in the folder of the formal proofs (Formal
-mutant proofs). The ``first_ram`` proof composes the phase unit, the
-derotator and the clock control, cuts only data (CORDIC, gain units, SRAM
-read data), leaves the references, events, configuration and store signals
-free, and assumes only a reset in the first cycle. It shows that the
-mutant's register equals ``first_ram`` at every read. Inputs that start
-blocks with both forward RAMs busy do not break it, because a backward pass
-waits for a free smoothed RAM and can therefore never come round to the
-derotator's entry. The line-write proof rests on a chain of proved spacing
-properties (down-converter and filter outputs never in two cycles running,
-timing outputs in at most 6 of any 11 cycles). An earlier scratch proof
-assumed that timing outputs never come in two cycles running, which is
-false at a segment start. Two links of the chain are argued from the RTL
-and not checked: the clock gating between the front units, and the
-placement of the proof's shadow counts in the sync pipeline. Each proof has
-a planted fault that makes it fail (``make -f tests/formal/formal.mk
+The ``first_ram`` proof is described in the folder of the formal proofs
+(Formal mutant proofs). It composes the phase unit, the derotator and the
+clock control, cuts only data (CORDIC, gain units, SRAM read data), leaves
+the references, events, configuration and store signals free, and assumes
+only a reset in the first cycle. It shows that the mutant's register equals
+``first_ram`` at every read. Inputs that start blocks with both forward RAMs
+busy do not break it, because a backward pass waits for a free smoothed RAM
+and can therefore never come round to the derotator's entry. It has a
+planted fault that makes it fail (``make -f tests/formal/formal.mk
 formal-bad``) and a witness that its claim is not vacuous.
+
+The sync line write with its enable stuck at 1 was held equivalent by a
+proof until the write pointer was set to 0 at eos. From then on the mutant
+rewrites line entry 0 after an eos while the ended segment's last steps can
+still read it at the gate. Those steps are dropped only if the flush has
+cut the frame, at its 68th fill symbol. A flush gives 159 filled samples to
+the interpolator, so a timing step frozen above about 4,820 gives fewer
+symbols, and the frame is still open at the eos. Case ``eos_locked`` sets
+loop shifts KP = 18 and KI = 7, which the TIMING register accepts but which
+lie outside the timing unit's gain bounds, and gets 65 fill symbols with
+the segment's last symbol at entry 63. On a copy of the RTL with the mutant
+its last eight beats differ and FLAGGED reads 37 instead of 36. ``make -f
+tests/bench.mk bench-line-mutant`` requires that failure, and it fails
+itself when given case eos_twice, which the mutant passes. The proof was
+removed from the formal suite. The frame then ends at the eos, and its
+last decided symbol is the one after the first filled slot, within the
+fill rule's allowance of four slots, so the flush adds no symbol made of
+flush zeros. Within
+the bounds, a monitor in a copy of the RTL saw at least 75 fill symbols
+before every eos of the thirteen bench runs, and a model sweep of the
+eos_twice frame (restart gaps of 1 to 16 cycles, drop points from 40 to 200
+cycles, +-200 ppm, the reset shifts and KP = 19, KI = 12) gave at least 79.
+The monitor and the sweep script are not committed.
 
 The ``busy_qbuf`` mutant changes the qbuf unit's clock only in a cycle in
 which ``busy_qbuf`` is 1, ``busy_sync`` and ``busy_derot`` are 0, and reset
@@ -1141,6 +1163,11 @@ own, and its faults by hand on copies of that build.
    ``pending-check-broken``                    Eight bad inputs, CI               Each judged as required
    Faults of the sign-off command              Run r27                            12 of 12 turn their check from pass to fail
    ``bench-cases``                             RTL after fdcc1bd                  eos_twice passes
+   ``bench-cases``                             Commit 3b72d8b                     All eight cases pass, eos_locked among them
+   ``bench-line-mutant``                       Commit 3b72d8b, line write mutant  eos_locked fails at beat 270, as it must
+   ``bench-line-mutant``, case eos_twice       Commit 3b72d8b, line write mutant  Fails, since eos_twice passes, as it must
+   Formal proofs, ``formal``                   Commit 3b72d8b                     5 proofs pass
+   Formal proofs, ``formal-bad``               Commit 3b72d8b                     Each of 5 fails its proof, as it must
    ``bench-cases-negative``                    Eleven damaged copies              Each fails, as it must
    Sign-off command, mutants only              RTL after fdcc1bd, both extra      Pass, survivors 17, 92 and 109
                                                benches
