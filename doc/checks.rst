@@ -814,7 +814,10 @@ Faults
 
 Each own check that ``make signoff`` or CI runs has a ``[[fault]]`` in
 ``signoff/prfe.toml``, which the sign-off command plants in a copy of the
-project and its build. The derivative's configuration,
+project and its build, except the checks whose passing result is itself a
+failure. The formal suite has its planted faults and witnesses, and
+``bench-line-mutant`` was seen to fail when given case eos_twice (section
+Runs). The derivative's configuration,
 ``signoff/prfe_compact.toml``, has the same faults on the derivative's
 build folder, each run with ``VARIANT=compact``. Every fault that names a
 layout object finds it by query on the build's own layout, except the two
