@@ -48,9 +48,10 @@ Changes
 
 Each release gives SIGNOFF PASS from one make call on a clean checkout,
 ``make signoff`` for release 2.3 and ``make compact-signoff`` for release
-2.4 (runs r45 and r46). The formal proof that the line write's mutant changes
-no output no longer holds with the pointer set at ``eos`` and stands open
-in ``signoff/pending``. The README gives the sign-off runs.
+2.4 (runs r47 and r48), and every project check of those calls passes.
+The formal proof that the line write's mutant changes no output was false
+with the pointer set at ``eos``, and was replaced by the case eos_locked,
+which the mutant fails. The README gives the sign-off runs.
 
 Interface
 ---------
