@@ -4,7 +4,7 @@
    ----------------------------------------------------------------------
 
 ==============================================================
-Runs r47 and r48: releases 2.3 and 2.4
+Runs r47 to r48b: releases 2.3 and 2.4
 ==============================================================
 
 Runs r47 and r48 signed off the layouts of releases 2.3 and 2.4 again
@@ -88,6 +88,20 @@ Its own checks gave the derivative's figures of run r46: power 29.535 mW
 clusters within 18.7 um, scan shift in 8 chains, and its damaged abstract,
 pin plan and floorplan copies failed as they must. Setup +27.3 ps at SS
 and hold +2.0 ps at FF, as in run r46.
+
+Release runs (r47b and r48b)
+============================
+
+``signoff run signoff/prfe.toml --release -j 10`` ran on run r47's build
+from 19:14 to 19:49 UTC, and ``signoff run signoff/prfe_compact.toml
+--release -j 10`` on run r48's build from 19:49 to 20:26, one after the
+other and each with its own output folder.
+
+.. code-block:: text
+
+   PASS  lock (3 of 3), record (23 of 23), faults (17 of 17), mutants (2 of 2) and the other checks
+   SIGNOFF PASS prfe: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS prfe-compact: 31 passed; not applicable: frozen, antenna, levels
 
 Survivors
 =========

@@ -79,6 +79,8 @@ out SRAMs, taps and fillers.
    r46b   10:03  release       27.3     0      2.0       3 edges   0        11,658 um2  --release on r46's build; SIGNOFF PASS, 31
    r47    16:10  signoff       23.0     0      1.1       3 edges   0        11,657 um2  3b72d8b, 2.3, make signoff, case eos_locked; SIGNOFF PASS, 30
    r48    18:00  signoff       27.3     0      2.0       3 edges   0        11,658 um2  3b72d8b, 2.4, make compact-signoff, case eos_locked; SIGNOFF PASS, 30
+   r47b   19:14  release       23.0     0      1.1       3 edges   0        11,657 um2  --release on r47's build; SIGNOFF PASS, 31
+   r48b   19:49  release       27.3     0      2.0       3 edges   0        11,658 um2  --release on r48's build; SIGNOFF PASS, 31
    =====  =====  ============  =======  =====  ========  ========  =======  ==========  ==================================================
 
 Times of runs r17 and later are UTC on 2026-12-26. Runs r11 to r13 used a
@@ -140,6 +142,6 @@ Runs r45 to r46b are the sign-off and release runs of releases 2.3 and
 2.4 after run gaps was relocked, described in ``r45_signoff_2_3_2_4.rst``.
 Their WNS and hold are the sign-off command's, setup at SS and hold at FF.
 
-Runs r47 and r48 are the sign-off runs of releases 2.3 and 2.4 after the
+Runs r47 to r48b are the sign-off and release runs of releases 2.3 and 2.4 after the
 line write mutant's proof was replaced by case eos_locked, described in
 ``r47_signoff_2_3_2_4.rst``, with the same layouts as runs r45 and r46.
